@@ -1,0 +1,517 @@
+Interface
+=========
+
+Sardana-DUC is seen through its block ports, its AXI4-Lite registers and the
+event queue. This chapter gives every port, register and rule that a testbench
+or a driver needs. Times are in ``core_clk`` cycles unless a unit is given.
+The datapath arithmetic (filters, NCO, mixer, gain, sums, equalizer) is given
+in the specification, chapter *Datapath*.
+
+Block ports
+-----------
+
+All ports are on the south edge. The order below is the pin order from west to
+east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``ing0_data[127:0]``
+     - in
+     - ``ing_clk0``
+     - link 0 transport word; carrier ``c`` of partition 0 in bits
+       ``32c+31:32c``, I in the lower half, both signed
+   * - ``ing0_valid``
+     - in
+     - ``ing_clk0``
+     - the word carries one sample of each of the four carriers
+   * - ``ing_clk0``
+     - in
+     -
+     - link 0 clock, 122.88 MHz, asynchronous to ``core_clk``
+   * - ``ing_rst_n0``
+     - in
+     - async
+     - link 0 reset, active low
+   * - ``ing1_*``, ``ing_clk1``, ``ing_rst_n1``
+     - in
+     -
+     - link 1, as link 0, for partition 1
+   * - ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in/out
+     - ``cfg_clk``
+     - AXI4-Lite write address (byte address)
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
+       ``s_axi_wready``
+     - in/out
+     - ``cfg_clk``
+     - AXI4-Lite write data
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out/in
+     - ``cfg_clk``
+     - AXI4-Lite write response
+   * - ``s_axi_araddr[15:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in/out
+     - ``cfg_clk``
+     - AXI4-Lite read address
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``,
+       ``s_axi_rready``
+     - out/in
+     - ``cfg_clk``
+     - AXI4-Lite read data
+   * - ``cfg_clk_out``
+     - out
+     -
+     - ``cfg_clk`` forwarded, 737.28 MHz; the AXI4-Lite master runs on it
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - configuration reset, active low
+   * - ``core_clk``
+     - in
+     -
+     - 1474.56 MHz
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``sysref``
+     - in
+     - ``core_clk``
+     - SYSREF, sampled on ``core_clk``; its rising edges align the time base
+   * - ``dac_i[15:0]``, ``dac_q[15:0]``
+     - out
+     - ``core_clk``
+     - one complex sample every cycle, signed
+   * - ``dac_ovr``
+     - out
+     - ``core_clk``
+     - overrange flag
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - test controls, 0 in functional operation
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in/out
+     - ``core_clk``
+     - scan chains, shift mode only
+   * - ``ing2_*``, ``ing_clk2``, ``ing_rst_n2``, then link 3
+     - in
+     -
+     - links 2 and 3, as link 0, for partitions 2 and 3
+
+Carriers are numbered 0 to 15 in this chapter. Carrier ``k`` is lane
+``k mod 4`` of partition ``k div 4``, and it comes in on link ``k div 4``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+   * - ``core_clk``
+     - 1474.56 MHz
+     - port
+   * - ``cfg_clk``
+     - 737.28 MHz
+     - ``core_clk`` divided by two inside the block; forwarded on ``cfg_clk_out``
+   * - ``ing_clk0`` to ``ing_clk3``
+     - 122.88 MHz
+     - ports; frequency-locked to ``core_clk`` / 12, phase unknown
+
+The divider is held while ``core_rst_n`` is low, so ``cfg_clk_out`` has no
+edges during a core reset. Its phase against ``core_clk`` is fixed at each
+release of ``core_rst_n`` and can differ between releases. The AXI4-Lite
+master must run on ``cfg_clk_out``. With ``test_mode`` = 1, ``cfg_clk`` and
+every ingest write clock are ``core_clk`` itself.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a synchronizer on
+its own clock. A reset must be held low for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - every ``core_clk`` register (time base, scheduler, pending events, ramp
+       state, carriers, sums, equalizer state, overrange, capture control), the
+       ``cfg_clk`` divider, the read sides of the queue and of all ingest FIFOs
+   * - ``cfg_rst_n``
+     - 16 ``cfg_clk`` cycles
+     - the AXI4-Lite slave, every register of the register map, the write side
+       of the queue, each partition's carrier configuration
+   * - ``ing_rst_nN``
+     - 8 ``ing_clkN`` cycles
+     - the write side of link N's four ingest FIFOs
+
+A core reset of 64 cycles covers the three-stage synchronizer, the reset
+pipeline into the partitions (six cycles) and the three ``ing_clk`` edges
+(36 cycles) with which each ingest FIFO's write side sees it.
+
+What a reset of one domain alone does to the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect elsewhere
+   * - ``core_rst_n``
+     - ``cfg_clk`` stops, so the AXI4-Lite slave and the master hold their
+       state; an access in flight completes after the release. The queue is
+       emptied: its write side is cleared at the first ``cfg_clk`` edges after
+       the release, and the read side stays empty until that clear is
+       acknowledged. Until then a push is answered SLVERR. The register map
+       keeps its values. Every ingest FIFO is emptied and discards link words
+       until the core side is out of reset.
+   * - ``cfg_rst_n``
+     - The queue is emptied, and the scheduler's pending events are discarded.
+       Register values return to their reset values, and the core side takes
+       them within four cycles. Carriers keep their ramp state and gate.
+   * - ``ing_rst_nN``
+     - Link N's four FIFOs are emptied. Their read sides stop taking words,
+       feed zero samples to their carriers and prime again once the write side
+       is out of reset.
+
+No port takes a transfer while the logic behind it is in reset: during
+``cfg_rst_n`` the slave holds ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low; during an ingest reset link words are discarded.
+
+The release order at power-up is ``core_rst_n`` first, then ``cfg_rst_n``,
+which needs ``cfg_clk`` edges. Ingest resets may be released in any order.
+
+AXI4-Lite
+---------
+
+The slave takes one access at a time. A write is accepted when both the
+address and the data are valid, and answered on ``s_axi_bresp`` one or more
+cycles later. A read is answered on ``s_axi_rdata`` after at most 12
+``cfg_clk`` cycles. When a read and a write are both pending in one cycle, the
+read is served first, so a read of the register being written returns the old
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - response
+   * - write with ``s_axi_wstrb`` other than ``4'b1111``
+     - SLVERR, nothing written
+   * - address not in the map
+     - SLVERR, read data 0
+   * - write to a read-only register
+     - OKAY, ignored
+   * - push to a full queue, or while the queue clears after a reset
+     - SLVERR, entry dropped
+   * - read of the capture window while capture is armed and not frozen
+     - SLVERR, read data 0
+
+Register map
+------------
+
+Addresses are byte addresses. Every register is 32 bits wide and reads 0 in
+unused bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - address
+     - register
+     - access
+     - function
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x5344_0001``
+   * - ``0x0004``
+     - ``CONTROL``
+     - RW
+     - bit 0 ``ARM``: arms the time base; cleared by the block when the next
+       SYSREF edge loads it. Bits 3:0 of byte 1 (``RAMP_SHIFT``, bits 11:8):
+       ramp interval is ``2**RAMP_SHIFT`` cycles, values below 3 act as 3.
+       Reset value ``0x0000_0300``.
+   * - ``0x0008``
+     - ``TIME_LOAD_LO``
+     - RW
+     - bits 31:0 of the value loaded into the time counter at SYSREF
+   * - ``0x000C``
+     - ``TIME_LOAD_HI``
+     - RW
+     - bits 47:32 of that value, in bits 15:0
+   * - ``0x0010``
+     - ``TIME_NOW_LO``
+     - RO
+     - bits 31:0 of the time counter; a read also holds bits 47:32 for
+       ``TIME_NOW_HI``
+   * - ``0x0014``
+     - ``TIME_NOW_HI``
+     - RO
+     - bits 47:32 held by the last read of ``TIME_NOW_LO``
+   * - ``0x0018``
+     - ``STATUS``
+     - RO, W1C
+     - bit 0 ``TIME_VALID`` (RO), bit 1 ``ARMED`` (RO), bit 4 ``LATE``,
+       bit 5 ``IGNORED`` (an add to an active carrier or a drop to a dropped
+       one), bit 6 ``BAD_OPCODE``, bit 7 ``PUSH_ERROR``, bit 8 ``OVR_PEAK``,
+       bit 9 ``OVR_POWER``; the sticky bits 4 to 9 are cleared by writing 1
+   * - ``0x001C``
+     - ``QUEUE_LEVEL``
+     - RO
+     - entries in the queue, 0 to 64, not counting pending events
+   * - ``0x0020``
+     - ``QUEUE_LO``
+     - WO
+     - bits 31:0 of an entry, held until ``QUEUE_HI`` is written
+   * - ``0x0024``
+     - ``QUEUE_HI``
+     - WO
+     - bits 63:32 of an entry; the write pushes the entry
+   * - ``0x0028``
+     - ``ZONE``
+     - RO
+     - bits 1:0: the Nyquist zone set in use
+   * - ``0x002C``
+     - ``CARRIER_STATE``
+     - RO
+     - bit ``k``: carrier ``k`` is enabled (its gate open)
+   * - ``0x0040``
+     - ``OVR_CONTROL``
+     - RW
+     - bit 0 peak enable, bit 1 power enable, bits 11:8 window exponent ``k``
+       (4 to 10; other values act as the nearer bound)
+   * - ``0x0044``
+     - ``OVR_PEAK_THRESHOLD``
+     - RW
+     - peak threshold on ``I*I + Q*Q``, unsigned
+   * - ``0x0048``
+     - ``OVR_POWER_THRESHOLD``
+     - RW
+     - power threshold on the window's mean of ``I*I + Q*Q``, unsigned
+   * - ``0x0050``
+     - ``CAPTURE_CONTROL``
+     - RW
+     - bit 0 ``ARM`` (cleared by the block at the trigger), bits 25:16
+       post-trigger count, 0 to 1023
+   * - ``0x0054``
+     - ``CAPTURE_STATUS``
+     - RO
+     - bit 0 armed, bit 1 triggered, bit 2 frozen, bits 25:16 ring index of
+       the trigger sample
+   * - ``0x0400`` to ``0x04FC``
+     - ``EQ_COEF``
+     - RW
+     - equalizer set ``s`` at ``0x0400 + 0x40*s``: words 0 to 5 are the real
+       taps ``hr[0]`` to ``hr[5]`` (``hr[5]`` the center), words 8 to 12 the
+       imaginary taps ``hi[0]`` to ``hi[4]``; 16-bit signed in bits 15:0
+   * - ``0x0800`` to ``0x0BFC``
+     - ``PARTITION``
+     - RW
+     - partition ``p`` at ``0x0800 + 0x100*p``; its words are listed below
+   * - ``0x1000`` to ``0x2FFF``
+     - ``RAMP``
+     - RW
+     - ramp profile of partition ``p`` at ``0x1000 + 0x800*p``; step ``s`` at
+       ``+8*s`` (lanes 0 and 1) and ``+8*s+4`` (lanes 2 and 3); lane ``l``'s
+       16-bit unsigned gain in bits ``16*(l mod 2)+15 : 16*(l mod 2)``
+   * - ``0x4000`` to ``0x4FFF``
+     - ``CAPTURE``
+     - RO
+     - capture ring, sample ``i`` at ``0x4000 + 4*i``: I in bits 15:0, Q in
+       bits 31:16
+
+A ramp word is written in two halves. The write of the low half (``+8*s``) is
+held, and the write of the high half stores the whole 64-bit word. A read
+returns the stored half.
+
+Partition words, at ``0x0800 + 0x100*p + 4*w``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word ``w``
+     - register
+     - access
+     - function
+   * - ``4*l + 0``
+     - ``NCO_FREQ``
+     - RW
+     - lane ``l``'s phase increment a cycle, unsigned, 2^32 for a full turn
+   * - ``4*l + 1``
+     - ``NCO_PHASE``
+     - RW
+     - lane ``l``'s phase loaded when the carrier is added from rest
+   * - ``4*l + 2``
+     - ``FIFO_STATUS``
+     - RO, W1C
+     - bit 0 running (primed and taking words), bit 1 overflow (sticky, cleared
+       by the link's reset or a core reset), bit 2 underflow (sticky, cleared
+       by writing 1 or by a core reset), bits 7:4 level as seen by the read
+       side
+
+Event queue
+-----------
+
+An entry is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:0
+     - timestamp, in cycles of the time counter
+   * - 51:48
+     - argument: the zone (0 to 3) of a zone event
+   * - 55:52
+     - target carrier ``k``, 0 to 15
+   * - 59:56
+     - reserved, 0
+   * - 63:60
+     - opcode: 1 add, 2 drop, 3 zone; any other is discarded and sets
+       ``BAD_OPCODE``
+
+Software writes entries in timestamp order. Each carrier, and the zone, has
+two pending slots, which the scheduler fills from the queue head as soon as
+the head's target has a free slot. A target's consecutive events must be at
+least 16 cycles apart, and its events ``n`` and ``n+2`` at least 256 cycles
+apart, so that the queue head never waits for a slot past another target's
+timestamp.
+
+An event commits in the cycle in which the time counter equals its timestamp.
+Timestamps are compared as ``(timestamp - counter) mod 2**48``: zero is due,
+and a difference with bit 47 set is late. A late event commits at once and
+sets ``LATE``. Every event that is due commits in that same cycle, for all 16
+carriers and the zone together. Events arrive only while ``TIME_VALID`` is
+set.
+
+Time base
+---------
+
+Writing ``ARM`` sets ``ARMED``. The first rising edge of ``sysref`` after that,
+captured in the ``sysref`` input register in cycle ``S``, loads the time
+counter with ``TIME_LOAD`` so that the counter holds ``TIME_LOAD`` in cycle
+``S + 2`` and counts up by one every cycle after. ``TIME_VALID`` is then set
+and ``ARMED`` cleared. The modulo-12 frame counter is aligned at the same load:
+``sample_tick`` is issued to every partition for the cycles in which
+``(counter - TIME_LOAD) mod 12 = 0``. Before the first load the frame counter
+runs freely from the core reset release.
+
+Carrier events and ramps
+------------------------
+
+Each carrier has a ramp state (``low``, ``up``, ``high``, ``down``), a step
+from 0 to 255, a current gain and the gain of its previous step. After a core
+reset every carrier is ``low`` at step 0 with gain 0, and disabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state at commit
+     - add
+     - drop
+   * - ``low``
+     - carrier restarts: enabled, step 1, gain of step 1, state ``up``
+     - ignored, ``IGNORED`` set
+   * - ``up`` at step ``s``
+     - ignored, ``IGNORED`` set
+     - reversal: step ``s-1``, current and previous gains exchanged, state
+       ``down`` (``low`` and disabled if ``s-1`` = 0)
+   * - ``high``
+     - ignored, ``IGNORED`` set
+     - step 254, gain of step 254, state ``down``
+   * - ``down`` at step ``s``
+     - reversal: step ``s+1``, gains exchanged, state ``up`` (``high`` if
+       ``s+1`` = 255)
+     - ignored, ``IGNORED`` set
+
+A committed event is applied to the lane gain register at the first edge
+after the commit cycle ``C``. The carrier's gain register at its multiplier
+holds the new gain from the edge that ends cycle ``C + 3``, which is four
+edges after the commit, on the same cycle in every partition. An add that
+enables a carrier opens its gate from cycle ``C + 3`` on, and restarts it: the
+carrier's filters are cleared, and its NCO phase is loaded with ``NCO_PHASE``
+at that same edge.
+
+Ramps step on the ramp tick, the cycles in which the low ``RAMP_SHIFT`` bits of
+the time counter are zero. At a tick in cycle ``R`` every carrier in state
+``up`` or ``down`` moves one step, and lane ``l`` of each partition reads its
+new step's gain at cycle ``R + 2l``. The lane gain register takes it at the
+edge that ends cycle ``R + 2l + 2``, so the carrier's gain register holds it
+three edges later. A ramp that reaches step 255 ends in ``high``. A ramp that
+reaches step 0 ends in ``low``, and the carrier is disabled with that step's
+gain. A commit on a lane discards that lane's ramp read issued in the four
+cycles before it.
+
+A dropped carrier (disabled) is left out of its partition's sum.
+
+Ingest
+------
+
+Each carrier's FIFO holds eight words. Its write side stores the carrier's 32
+bits of every link word with ``ingN_valid`` set, and discards a word when the
+FIFO is full (the overflow bit of ``FIFO_STATUS``). The read side counts a written
+word from the third ``core_clk`` edge after the ``ing_clk`` edge that wrote it.
+From reset or after an underflow it waits until it counts at least four words;
+from the next ``sample_tick`` on it takes one word at every ``sample_tick``.
+A ``sample_tick`` that finds the FIFO empty sets the underflow bit, gives the
+carrier a zero sample and makes the read side wait for four words again. The
+read side runs whether or not its carrier is enabled, and a disabled carrier
+discards what it takes.
+
+Outputs
+-------
+
+``dac_i`` and ``dac_q`` carry one equalized sample every cycle. ``dac_ovr``
+rises five cycles after the sample that caused it is on ``dac_i`` and
+``dac_q``, for one cycle per detection: a sample whose ``I*I + Q*Q`` reaches
+``OVR_PEAK_THRESHOLD``, or the last sample of a window of ``2**k`` samples
+whose mean ``I*I + Q*Q`` reaches ``OVR_POWER_THRESHOLD``. Windows are aligned
+to the time counter's low ``k`` bits.
+
+Capture writes every sample on ``dac_i`` and ``dac_q`` into a ring of 1,024
+while ``ARM`` is set. The first ``dac_ovr`` while armed is the trigger: its
+sample's ring index is recorded, ``ARM`` clears, and after the post-trigger
+count of further samples the ring is frozen until ``ARM`` is written again.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AXI4-Lite and the ramp player on one ramp SRAM
+     - the player goes first; the AXI4-Lite access waits at most 8 cycles
+   * - AXI4-Lite read of the capture ring while capture writes it
+     - SLVERR, read data 0
+   * - push to a full queue
+     - SLVERR, entry dropped, ``PUSH_ERROR`` set
+   * - scheduler read of an empty queue
+     - nothing is read; the scheduler reads when an entry arrives
+   * - read and write of one register in one cycle
+     - read first, returning the old value
+   * - events of several targets on one timestamp
+     - all commit in that cycle
+   * - two events of one target on one timestamp
+     - the first commits, the second commits one cycle later and sets
+       ``LATE``
+   * - add or drop during a ramp
+     - by the table above: a reversal from the current step, or ignored
+   * - zone event
+     - every equalizer tap switches to the new set at the same edge, two
+       cycles after the commit
