@@ -28,9 +28,9 @@ package duc_pkg;
 
   // event queue entry
   localparam int QUEUE_DEPTH = 64;
-  localparam int OPCODE_ADD = 4'h1;
-  localparam int OPCODE_DROP = 4'h2;
-  localparam int OPCODE_ZONE = 4'h3;
+  localparam logic [3:0] OPCODE_ADD = 4'h1;
+  localparam logic [3:0] OPCODE_DROP = 4'h2;
+  localparam logic [3:0] OPCODE_ZONE = 4'h3;
 
   // event to carrier gain, core cycles
   localparam int EVENT_LATENCY = 4;
