@@ -106,7 +106,13 @@ east.
      - links 2 and 3, as link 0, for partitions 2 and 3
 
 Carriers are numbered 0 to 15 in this chapter. Carrier ``k`` is lane
-``k mod 4`` of partition ``k div 4``, and it comes in on link ``k div 4``.
+``k mod 4`` of partition ``k div 4``, and it comes in on link ``k div 4``. The
+package parameter ``CARRIERS`` sets how many lanes each partition builds, and
+this build has ``CARRIERS`` = 2, so carriers 0, 1, 4, 5, 8, 9, 12 and 13 exist.
+A link word still holds four carrier fields, and the fields of lanes that are
+not built are not read. An event for a carrier that is not built is discarded
+and sets ``IGNORED``. Registers of such a lane read 0, and its bit of
+``CARRIER_STATE`` is 0. Ramp words keep four lane fields.
 
 Clocks
 ------

@@ -38,7 +38,8 @@ module duc_partition
 
   logic                            reset_input;
   logic                            reset_stage;
-  logic [CARRIERS-1:0]             reset_gate;
+  logic [CARRIERS-1:0]             gate_enable;
+  logic [CARRIERS-1:0]             enable_last;
   logic [CARRIERS-1:0]             reset_lane;
   logic [CLEAR_GROUPS-1:0]         clear_lane [CARRIERS];
   logic                            reset_shared;
@@ -72,7 +73,6 @@ module duc_partition
     reset_stage <= reset_input;
     reset_shared <= reset_stage;
     for (int l = 0; l < CARRIERS; l++) begin
-      reset_gate[l] <= reset_stage;
       reset_lane[l] <= reset_stage;
     end
   end
@@ -89,6 +89,23 @@ module duc_partition
       sync_input <= nco_sync;
     end
     gain_input <= gain;
+  end
+
+  // gate enables, held open through the core reset so that the synchronous clears act
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < CARRIERS; l++) begin
+      gate_enable[l] <= carrier_en[l] || reset_stage;
+    end
+  end
+
+  // A carrier's output register is new only after a cycle with its gate open, so the sum
+  // masks it by the enable of the cycle before. A re-added carrier's frozen output never counts.
+  always_ff @(posedge core_clk) begin
+    if (reset_input) begin
+      enable_last <= '0;
+    end else begin
+      enable_last <= enable_input;
+    end
   end
 
   // clear copies, each the OR of the reset and restart registers
@@ -156,10 +173,9 @@ module duc_partition
       .level           (fifo_level[4*l +: 4])
     );
 
-    // gates stay open through the core reset so that the synchronous clears act
     duc_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (enable_input[l] || reset_gate[l]),
+      .enable      (gate_enable[l]),
       .test_enable (scan_en),
       .gated_clk   (carrier_clk[l])
     );
@@ -187,7 +203,7 @@ module duc_partition
     .WIDTH (DATA_WIDTH)
   ) u_sum (
     .clk       (core_clk),
-    .enable    (enable_input),
+    .enable    (enable_last),
     .carrier_i (carrier_i),
     .carrier_q (carrier_q),
     .sum_i     (sum_i),

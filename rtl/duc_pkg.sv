@@ -1,7 +1,7 @@
 package duc_pkg;
 
   // sizing
-  localparam int CARRIERS = 4;
+  localparam int CARRIERS = 2;
   localparam int PARTITIONS = 4;
   localparam int LANES = PARTITIONS * CARRIERS;
 
