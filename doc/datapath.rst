@@ -53,11 +53,11 @@ bits, the sign included, and ``b`` fraction bits.
    * - partition sum
      - 20
      - Q3.17
-     - four carriers, never overflows
+     - up to four carriers, never overflows
    * - top sum
      - 22
      - Q5.17
-     - sixteen carriers, never overflows
+     - up to sixteen carriers, never overflows
    * - equalizer taps
      - 16
      - Q2.14
@@ -68,9 +68,9 @@ bits, the sign included, and ``b`` fraction bits.
      - full scale is four times a carrier's full scale
 
 The sums keep the carrier's LSB, so they are exact. The DAC full scale equals
-the sum of four carriers at full scale. Sixteen carriers then reach full scale
-at about 12 dB of back-off each, and a single carrier at full input scale
-reaches -12 dBFS.
+the sum of four carriers at full scale, and a single carrier at full input
+scale reaches -12 dBFS. With ``CARRIERS`` = 2 the eight carriers of the block
+reach full scale together at about 6 dB of back-off each.
 
 Rounding and saturation
 -----------------------
@@ -234,8 +234,8 @@ register ``g``. The result can't exceed its input, so it is not saturated:
 
    out = R_16( v * g )
 
-The partition sum adds the four carrier outputs, each masked by its
-``carrier_en`` input register, into 20 bits. The top adds the four partition
+The partition sum adds the outputs of its ``CARRIERS`` carriers into 20 bits,
+each masked as the section *Timing* gives. The top adds the four partition
 sums into 22 bits. Neither sum rounds or saturates.
 
 Equalizer
@@ -377,9 +377,13 @@ with the pipeline constants of the table that follows.
   NCO cosine and sine of that phase) and ``g`` the carrier gain register. An
   operand whose cycle falls before ``C + 4`` is zero, because the registers
   that carry it were cleared.
-* A disabled carrier's registers hold their values, and it is masked out of
-  the partition sum in every cycle in which its ``carrier_en`` input register
-  is 0.
+* A disabled carrier's registers hold their values. The partition sum takes
+  a carrier's output register in cycle ``t`` only if the carrier's
+  ``carrier_en`` input register was 1 in cycle ``t - 1``, which is when the
+  gate passed the edge that began cycle ``t``. The frozen output that a
+  carrier added again still holds in cycle ``C + 3`` is therefore left out,
+  and the last output of a carrier whose gate closes, in the first cycle in
+  which its ``carrier_en`` input register reads 0, is counted.
 * The partition sum output register in cycle ``t`` holds the sum of the
   masked carrier outputs of cycle ``t - LS``.
 * ``dac_i`` and ``dac_q`` in cycle ``t`` hold the equalizer output whose
@@ -439,6 +443,12 @@ overrange. Capture is not modeled. The pipeline constants come from the table
 above. Where the table has no value the model uses a placeholder, and the
 scenario generator prints which it used.
 
+The model reads ``CARRIERS`` from ``rtl/duc_pkg.sv`` and numbers the carriers
+``k = 4p + l`` as the interface chapter does, so events, link word fields,
+ramp word fields and the ``NCO_FREQ`` and ``NCO_PHASE`` addresses keep four
+lanes a partition whatever ``CARRIERS`` is. With ``CARRIERS`` = 2 the
+carriers 0, 1, 4, 5, 8, 9, 12 and 13 are built.
+
 .. list-table::
    :header-rows: 1
 
@@ -462,16 +472,15 @@ The model settles these points, which the interface chapter leaves open:
   commit on a ramping lane out of the cycles ``R`` to ``r + 4`` and ``r - 1``,
   and every add from rest out of the cycle ``r - 1``, so they don't depend on
   this choice.
-* A carrier that is added again still holds, in cycle ``C + 3``, the output
-  from the last cycle before its gate closed, and its ``carrier_en`` input
-  register is already 1, so that value enters the partition sum once.
+* An event for a carrier that is not built takes its target's pending slots
+  like any other and is discarded when it commits, setting ``IGNORED``.
 * ``sample_tick`` counts cycles since the load modulo 12, also across the wrap
   of the time counter. Every scenario loads a multiple of 12, so the link
   phases in ``scenario.hex`` read the same as counter values modulo 12 until
   the wrap.
-* The power window sums from each window start. Before the load every
-  carrier is disabled and the DAC samples are zero, so a window that began
-  before the load holds only what came after it.
+* A power window is compared only if its first sample came at or after the
+  load, so the window in which the load falls gives no detection. The top's
+  overrange monitor does the same.
 * The model reads one queue entry every two cycles from the fourth cycle
   after the load, and an entry reaches its pending slot two cycles later.
   These figures only decide when a late event commits, and no scenario has a
@@ -481,41 +490,59 @@ Scenarios
 ~~~~~~~~~
 
 Every scenario uses raised-cosine ramp profiles (top gains 65535, 61000,
-54000 and 47000 for lanes 0 to 3), a distinct NCO frequency for each carrier
-between about -580 and 580 MHz, and links at full rate carrying seven tones
-of random frequency and phase within plus and minus 44 MHz for each carrier,
-at 0.45 of full scale. ``r1_same_timestamp`` raises the carriers to 0.95 of
-full scale and every top gain to 65535, so the DAC output saturates.
+54000 and 47000 for lanes 0 to 3), a distinct NCO frequency for each built
+carrier between about -580 and 580 MHz, and links at full rate carrying seven
+tones of random frequency and phase within plus and minus 44 MHz in each of
+the four fields of a link word, at 0.45 of full scale. The fields of lanes
+that are not built carry data too. ``r1_same_timestamp`` raises the carriers
+to 0.95 of full scale and every top gain to 65535.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 68
+   :widths: 20 10 10 60
 
    * - scenario
      - compared cycles
+     - first compared cycle after the load
      - content
    * - ``workload``
      - 5640
-     - all 16 carriers added 40 cycles apart at the shortest ramp interval
-       (8 cycles), a drop during a ramp-up and an add during the ramp-down
-       that follows, drops from the top, a carrier dropped to rest and added
-       again, two zone events, peak and power detection
+     - 180
+     - the eight built carriers added 40 cycles apart at the shortest ramp
+       interval (8 cycles), a drop during a ramp-up and an add during the
+       ramp-down that follows, drops from the top, a carrier dropped to rest
+       and added again, an add for a carrier that is not built, two zone
+       events, peak and power detection
    * - ``r1_same_timestamp``
-     - 3000
-     - 16 adds and a zone event on one timestamp, a second zone event later
+     - 2427
+     - 290
+     - adds of all 16 carrier numbers and a zone event on one timestamp, a
+       second zone event, then from the top a drop of carrier 0, its add
+       16 cycles later during its ramp-down, and drops of every other carrier
+       on the timestamp of that add
    * - ``r8_reversal``
-     - 2700
-     - drops at steps 1, 128 and 254 of a ramp-up, an add during a ramp-down,
-       a drop from the top, and a carrier added again after its drop at
-       step 1
+     - 8363
+     - 190
+     - ramp interval 32 cycles, drops at steps 1, 128 and 254 of a ramp-up,
+       an add during a ramp-down, a drop from the top, and a carrier added
+       again after its drop at step 1
    * - ``r9_wrap``
      - 5000
+     - 140
      - ``TIME_LOAD`` 2404 cycles before the wrap, events on both sides of it
        and on counter values 2**48 - 1, 0 and 4, a zone event at 1024, power
        windows of 1024 samples across the wrap, one missing word on link 3
 
-The drop at step 1 in ``r8_reversal`` comes 5 cycles after its add, below the
-16 cycles that software must keep between two events of a target, because at
-the ramp interval of 8 cycles step 1 lasts only 8 cycles. Both events sit in
-the carrier's two pending slots before the first is due, and no other entry
-waits behind them, so the reason for that rule does not arise.
+Every scenario keeps the spacing rules of the interface chapter, and the
+generator fails when one does not. The drop at step 1 in ``r8_reversal``
+comes 16 cycles after its add, so that scenario uses ``RAMP_SHIFT`` = 5, where
+step 1 lasts 32 cycles. Its ramp to step 254 then takes about 8,100 cycles,
+which sets its length. In ``r1_same_timestamp`` the drop and the add of
+carrier 0 are 16 cycles apart rather than the 8 of the failing case of S2 in
+the design review, because 8 would break the spacing rule. All of its events
+are pushed before the load, and none is late.
+
+In ``workload`` the profile of partition 1 rises from a pedestal of a quarter
+of its top gain at step 1. Carrier 5 then still has a large output when its
+gate closes at the end of its ramp-down and when it is added again, so the
+DAC samples show which cycles the partition sum masks.

@@ -7,11 +7,34 @@ import numpy as np
 import coefficients as coef
 import datapath
 
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+PACKAGE = os.path.join(ROOT, "rtl", "duc_pkg.sv")
+DATAPATH_DOC = os.path.join(ROOT, "doc", "datapath.rst")
+
+
+def package_carriers(path=PACKAGE):
+    """Lanes built in each partition, from CARRIERS of duc_pkg."""
+    with open(path) as handle:
+        match = re.search(r"localparam\s+int\s+CARRIERS\s*=\s*(\d+)\s*;", handle.read())
+    if not match:
+        raise RuntimeError(f"no CARRIERS value in {path}")
+    value = int(match.group(1))
+    if not 2 <= value <= 4:
+        raise RuntimeError(f"CARRIERS = {value} in {path}, outside 2 to 4")
+    return value
+
+
 TIME_MASK = (1 << 48) - 1
 PHASE_MASK = (1 << 32) - 1
-LANES = 16
 PARTITIONS = 4
-CARRIERS = 4
+LINK_LANES = 4
+CARRIERS = package_carriers()
+
+# Carrier k is lane k mod 4 of partition k div 4 whatever CARRIERS is, so
+# carrier numbers, link fields, ramp word fields and NCO registers keep four
+# lanes a partition. Only lanes below CARRIERS are built.
+LANES = PARTITIONS * LINK_LANES
+BUILT = tuple(k for k in range(LANES) if k % LINK_LANES < CARRIERS)
 FRAME = 12
 STEPS = 256
 FIFO_DEPTH = 8
@@ -44,7 +67,14 @@ LOW, UP, HIGH, DOWN = range(4)
 
 PIPELINE_NAMES = ("LP", "LM", "LN", "LG", "LS", "LT", "LZ")
 PIPELINE_PLACEHOLDERS = {"LP": 30, "LM": 4, "LN": 22, "LG": 3, "LS": 2, "LT": 9, "LZ": 7}
-DATAPATH_DOC = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "datapath.rst")
+
+
+def partition_of(carrier):
+    return carrier // LINK_LANES
+
+
+def lane_of(carrier):
+    return carrier % LINK_LANES
 
 
 def pipeline_constants(path=DATAPATH_DOC):
@@ -115,7 +145,7 @@ class Model:
         self.constants = constants or pipeline_constants()[0]
         self.length = scenario.cycle(scenario.compare_first) + scenario.compare_count + 16
         self.log = []
-        self.status = {"late": 0, "ignored": 0, "bad_opcode": 0}
+        self.status = {"late": 0, "ignored": 0, "absent": 0, "bad_opcode": 0}
 
     # queue, pending slots, commits, ramps
     def run_control(self):
@@ -170,10 +200,9 @@ class Model:
                     self.log.append((cycle, "commit", slot, opcode, argument, bool(difference)))
 
             # ramp read slots
-            for lane_index in range(LANES):
+            for lane_index in BUILT:
                 lane = lanes[lane_index]
-                lane_in_partition = lane_index % CARRIERS
-                slot_cycle = cycle - RAMP_SLOT_SPACING * lane_in_partition
+                slot_cycle = cycle - RAMP_SLOT_SPACING * lane_of(lane_index)
                 if slot_cycle < 0 or scenario.counter(slot_cycle) & ((1 << shift) - 1):
                     continue
                 if lane.mode not in (UP, DOWN):
@@ -203,7 +232,7 @@ class Model:
                     continue
                 del in_flight[lane_index]
                 lane = lanes[lane_index]
-                level = scenario.profiles[lane_index // CARRIERS][step][lane_index % CARRIERS]
+                level = scenario.profiles[partition_of(lane_index)][step][lane_of(lane_index)]
                 lane.gain_previous = lane.gain_now
                 lane.gain_now = level
                 lane.step = step
@@ -223,8 +252,13 @@ class Model:
 
     def _apply(self, lane, lane_index, opcode, cycle, gain_updates, enable_updates):
         scenario = self.scenario
-        profile = scenario.profiles[lane_index // CARRIERS]
-        lane_in_partition = lane_index % CARRIERS
+        if lane_index not in BUILT:
+            self.status["ignored"] += 1
+            self.status["absent"] += 1
+            self.log.append((cycle, "absent", lane_index, opcode))
+            return False
+        profile = scenario.profiles[partition_of(lane_index)]
+        lane_in_partition = lane_of(lane_index)
         update = cycle + EVENT_TO_LANE
         self.log.append((cycle, "state", lane_index, lane.mode, lane.step))
         if opcode == OPCODE_ADD and lane.mode == LOW:
@@ -268,7 +302,7 @@ class Model:
             start = scenario.cycle(scenario.link_start[partition])
             words = scenario.link_words[partition]
             for lane_in_partition in range(CARRIERS):
-                lane_index = partition * CARRIERS + lane_in_partition
+                lane_index = partition * LINK_LANES + lane_in_partition
                 written = []
                 for index, (valid, data) in enumerate(words):
                     if valid:
@@ -320,7 +354,7 @@ class Model:
 
         out_i = np.zeros((LANES, length), dtype=np.int64)
         out_q = np.zeros((LANES, length), dtype=np.int64)
-        for lane_index in range(LANES):
+        for lane_index in BUILT:
             frozen = (0, 0)
             cycle = 0
             restarts = [int(c) for c in np.nonzero(sync[lane_index, :length] & enable[lane_index, :length])[0]]
@@ -337,14 +371,18 @@ class Model:
             out_i[lane_index, cycle:] = frozen[0]
             out_q[lane_index, cycle:] = frozen[1]
 
-        masked = self.carrier_enable
+        # An output register is new only after an edge that the gate passed, so the
+        # sum masks it by the enable input register of the cycle before.
+        masked = np.zeros_like(self.carrier_enable)
+        masked[:, 1:] = self.carrier_enable[:, :-1]
+        self.sum_mask = masked
         self.carrier_i = out_i
         self.carrier_q = out_q
         partition_i = np.zeros((PARTITIONS, length), dtype=np.int64)
         partition_q = np.zeros((PARTITIONS, length), dtype=np.int64)
         delay = constants["LS"]
         for partition in range(PARTITIONS):
-            rows = slice(partition * CARRIERS, partition * CARRIERS + CARRIERS)
+            rows = [partition * LINK_LANES + lane for lane in range(CARRIERS)]
             partition_i[partition, delay:] = np.sum(out_i[rows] * masked[rows], axis=0)[: length - delay]
             partition_q[partition, delay:] = np.sum(out_q[rows] * masked[rows], axis=0)[: length - delay]
         self.partition_i = partition_i
@@ -410,10 +448,14 @@ class Model:
             exponent = _effective_window(scenario.window_exponent)
             mask = (1 << exponent) - 1
             total = 0
+            whole = False
             for cycle in range(length):
+                if scenario.counter(cycle) & mask == 0:
+                    whole = True
                 total += int(power[cycle])
                 if scenario.counter(cycle) & mask == mask:
-                    if total >= scenario.power_threshold << exponent:
+                    # the window in which the load fell gives no detection
+                    if whole and total >= scenario.power_threshold << exponent:
                         detect[cycle] = True
                     total = 0
         self.detect = detect

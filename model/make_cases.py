@@ -28,15 +28,23 @@ FULL_SCALE = 32767
 LINK_PHASES = (3, 7, 0, 10)
 
 
-def raised_cosine(top):
+def raised_cosine(top, pedestal=0):
+    """Gain by step, 0 at step 0, and from the pedestal at step 1 up to the top."""
     steps = np.arange(model.STEPS)
-    return np.round(top * (1 - np.cos(np.pi * steps / (model.STEPS - 1))) / 2).astype(int)
+    if pedestal:
+        rise = (1 - np.cos(np.pi * (steps - 1) / (model.STEPS - 2))) / 2
+    else:
+        rise = (1 - np.cos(np.pi * steps / (model.STEPS - 1))) / 2
+    gains = np.round(pedestal + (top - pedestal) * rise).astype(int)
+    gains[0] = 0
+    return gains
 
 
-def profiles(tops):
-    """Ramp words by partition and step, four lanes each."""
+def profiles(tops, pedestals=None):
+    """Ramp words by partition and step, four lane fields each."""
+    pedestals = pedestals or [0] * model.PARTITIONS
     return [
-        [[int(raised_cosine(top)[step]) for top in tops[partition]] for step in range(model.STEPS)]
+        [[int(raised_cosine(top, pedestals[partition] * top)[step]) for top in tops[partition]] for step in range(model.STEPS)]
         for partition in range(model.PARTITIONS)
     ]
 
@@ -53,7 +61,8 @@ def carrier_signal(generator, count, peak):
 
 
 def link_words(generator, count, peak, gaps=()):
-    samples = [carrier_signal(generator, count, peak) for _ in range(model.CARRIERS)]
+    # lanes that are not built get data too, so that a read of their field shows
+    samples = [carrier_signal(generator, count, peak) for _ in range(model.LINK_LANES)]
     words = []
     for index in range(count):
         data = 0
@@ -64,10 +73,15 @@ def link_words(generator, count, peak, gaps=()):
 
 
 def nco_words(generator):
-    frequencies = np.linspace(-560.0, 560.0, model.LANES) + generator.uniform(-20.0, 20.0, model.LANES)
+    """Spread frequencies over the built carriers, zero for the others."""
+    count = len(model.BUILT)
+    frequencies = np.linspace(-560.0, 560.0, count) + generator.uniform(-20.0, 20.0, count)
     generator.shuffle(frequencies)
-    freq = [(int(round(f / coef.CORE_RATE * 2 ** 32)) | 1) & model.PHASE_MASK for f in frequencies]
-    phase = [int(generator.integers(0, 1 << 32)) for _ in range(model.LANES)]
+    freq = [0] * model.LANES
+    phase = [0] * model.LANES
+    for carrier, frequency in zip(model.BUILT, frequencies):
+        freq[carrier] = (int(round(frequency / coef.CORE_RATE * 2 ** 32)) | 1) & model.PHASE_MASK
+        phase[carrier] = int(generator.integers(0, 1 << 32))
     return freq, phase
 
 
@@ -105,7 +119,7 @@ def clear_of_ramp(scenario, counter, carrier, moving=True):
     For a lane at rest only a read slot in the next cycle matters, where the
     read could follow either the old or the new state."""
     interval = 1 << max(3, scenario.ramp_shift)
-    lane = carrier % model.CARRIERS
+    lane = model.lane_of(carrier)
     for offset in range(-2 * interval, 2 * interval):
         tick = counter + offset
         if tick % interval:
@@ -122,7 +136,7 @@ def clear_of_ramp(scenario, counter, carrier, moving=True):
 def step_reached(scenario, added, carrier, step):
     """Counter value from which a carrier added at rest in counter value added is at the given step."""
     interval = 1 << max(3, scenario.ramp_shift)
-    slot = 2 * (carrier % model.CARRIERS)
+    slot = 2 * model.lane_of(carrier)
     first = added + 1 + (slot - added - 1) % interval
     return first + (step - 2) * interval + 3
 
@@ -133,24 +147,43 @@ def next_clear(scenario, counter, carrier):
     return counter
 
 
+def next_rest(scenario, counter, carrier):
+    """First counter value from this one at which a lane at rest or at the top can take an event."""
+    while not clear_of_ramp(scenario, counter, carrier, moving=False):
+        counter += 1
+    return counter
+
+
+def planning(time_load, ramp_shift):
+    """A scenario without data, for placing events before the length is known."""
+    return Scenario(name="plan", time_load=time_load, compare_first=time_load, compare_count=0, ramp_shift=ramp_shift)
+
+
 def workload():
     load = 0x0000_1234_5678_9AB0
     load -= load % 12
     start = 200
     scenario = base_scenario("workload", 11, load, start - 20, 5640)
     base = load + start
-    events = [add(base + 40 * k, k) for k in range(model.LANES)]
+
+    # A pedestal in partition 1 gives carrier 5 a large last output before its gate
+    # closes at the end of its ramp-down, so the DAC shows which cycles the sum masks.
+    scenario.profiles = profiles([[65535, 61000, 54000, 47000]] * model.PARTITIONS, [0, 0.25, 0, 0])
+    events = [add(base + 40 * index, carrier) for index, carrier in enumerate(model.BUILT)]
     events += [
         drop(next_clear(scenario, base + 1200, 0), 0),
+        add(next_clear(scenario, base + 1700, 0), 0),
         drop(base + 2700, 5),
         drop(base + 2800, 4),
         zone(base + 3000, 2),
         add(next_clear(scenario, base + 3300, 4), 4),
-        drop(base + 3400, 15),
-        add(next_clear(scenario, base + 1700, 0), 0),
+        drop(base + 3400, 13),
         add(base + 4900, 5),
         zone(base + 5200, 1),
     ]
+    absent = [carrier for carrier in range(model.LANES) if carrier not in model.BUILT]
+    if absent:
+        events.append(add(base + 1000, absent[-1]))
     scenario.events = sorted(events, key=lambda event: scenario.cycle(event[0]))
     scenario.peak_enable = True
     scenario.power_enable = True
@@ -162,10 +195,28 @@ def r1_same_timestamp():
     load = 0x0000_0000_0010_0000
     load -= load % 12
     start = 300
-    scenario = base_scenario("r1_same_timestamp", 12, load, start - 10, 3000, peak=0.95, tops=(65535,) * 4)
     moment = load + start
-    events = [add(moment, k) for k in range(model.LANES)] + [zone(moment, 3), zone(moment + 1500, 1)]
-    scenario.events = events
+    plan = planning(load, 3)
+
+    # every carrier number and the zone on one timestamp, absent carriers included
+    events = [add(moment, carrier) for carrier in range(model.LANES)] + [zone(moment, 3), zone(moment + 1500, 1)]
+
+    # From the top, one carrier is dropped and added again in its ramp-down, and every
+    # other carrier is dropped on the timestamp of that add. Each target keeps two
+    # pending slots, so none of these waits behind another.
+    first, others = model.BUILT[0], model.BUILT[1:]
+    falls = moment + 2100
+    while not (
+        clear_of_ramp(plan, falls, first, moving=False)
+        and clear_of_ramp(plan, falls + 16, first)
+        and all(clear_of_ramp(plan, falls + 16, carrier, moving=False) for carrier in others)
+    ):
+        falls += 1
+    events += [drop(falls, first), add(falls + 16, first)] + [drop(falls + 16, carrier) for carrier in others]
+
+    count = falls + 16 + 300 - (moment - 10)
+    scenario = base_scenario("r1_same_timestamp", 12, load, start - 10, count, peak=0.95, tops=(65535,) * 4)
+    scenario.events = sorted(events, key=lambda event: scenario.cycle(event[0]))
     scenario.peak_enable = True
     scenario.window_exponent = 4
     return scenario
@@ -175,22 +226,29 @@ def r8_reversal():
     load = 0x0000_0040_0000_0000
     load -= load % 12
     start = 200
-    scenario = base_scenario("r8_reversal", 13, load, start - 10, 2700, partitions=(0, 1))
+    shift = 5
+    plan = planning(load, shift)
+    interval = 1 << shift
     base = load + start
-    interval = 1 << scenario.ramp_shift
 
-    # carrier 0 at rest on its read slot, then a drop at step 1 five cycles later
-    step_one = base + 40 - (base + 40) % interval
-    events = [add(step_one, 0), drop(step_one + 5, 0), add(step_one + 300, 0)]
+    # At 32 cycles a step, step 1 lasts long enough for a drop 16 cycles after the add.
+    tick = base + 40 + (-(base + 40)) % interval
+    events = [add(tick + 1, 0), drop(next_clear(plan, tick + 17, 0), 0)]
+    events += [add(next_rest(plan, tick + 400, 0), 0)]
 
     # carrier 1 dropped at step 128, then added again on the way down
     events += [add(base + 100, 1)]
-    events += [drop(next_clear(scenario, step_reached(scenario, base + 100, 1, 128), 1), 1)]
-    events += [add(next_clear(scenario, base + 1500, 1), 1)]
+    turn = next_clear(plan, step_reached(plan, base + 100, 1, 128), 1)
+    events += [drop(turn, 1), add(next_clear(plan, turn + 10 * interval, 1), 1)]
 
     # carrier 4 dropped at step 254, carrier 5 from the top
-    events += [add(base, 4), drop(next_clear(scenario, step_reached(scenario, base, 4, 254), 4), 4)]
-    events += [add(base + 10, 5), drop(base + 2300, 5)]
+    late_turn = next_clear(plan, step_reached(plan, base, 4, 254), 4)
+    events += [add(base, 4), drop(late_turn, 4)]
+    top = next_rest(plan, step_reached(plan, base + 10, 5, 255) + interval, 5)
+    events += [add(base + 10, 5), drop(top, 5)]
+
+    count = top + 6 * interval - (base - 10)
+    scenario = base_scenario("r8_reversal", 13, load, start - 10, count, partitions=(0, 1), ramp_shift=shift)
     scenario.events = sorted(events, key=lambda event: scenario.cycle(event[0]))
     scenario.peak_enable = True
     scenario.window_exponent = 5
@@ -205,15 +263,14 @@ def r9_wrap():
     events = [
         add(load + start + 50, 0),
         add(wrap - 2000, 1),
-        add(wrap - 12, 12),
         zone(wrap - 1, 1),
-        add(wrap - 1, 2),
-        add(wrap, 3),
-        add(wrap + 4, 13),
-        drop(next_clear(scenario, wrap + 300, 1), 1),
-        drop(wrap + 600, 0),
+        add(wrap - 1, 13),
+        drop(wrap, 0),
+        add(wrap + 4, 12),
+        drop(next_rest(scenario, wrap + 300, 1), 1),
         zone(wrap + 1024, 3),
         drop(wrap + 2300, 12),
+        add(next_rest(scenario, wrap + 2400, 0), 0),
     ]
     scenario.events = sorted(events, key=lambda event: scenario.cycle(event[0]))
     scenario.power_enable = True
@@ -243,20 +300,38 @@ def set_thresholds(run):
     run._overrange()
 
 
+def spacing_problems(scenario):
+    """Events of one target at least 16 cycles apart, and its events n and n+2 at least 256."""
+    problems = []
+    times = {}
+    for timestamp, opcode, target, _ in scenario.events:
+        key = "zone" if opcode == OPCODE_ZONE else f"carrier {target}"
+        times.setdefault(key, []).append(scenario.cycle(timestamp))
+    for key, cycles in times.items():
+        if any(later - earlier < 16 for earlier, later in zip(cycles, cycles[1:])):
+            problems.append(f"{key}: two events less than 16 cycles apart")
+        if any(later - earlier < 256 for earlier, later in zip(cycles, cycles[2:])):
+            problems.append(f"{key}: events n and n+2 less than 256 cycles apart")
+    return problems
+
+
 def check(run):
     scenario = run.scenario
-    problems = []
+    problems = spacing_problems(scenario)
+    absent = sum(1 for _, opcode, target, _ in scenario.events if opcode != OPCODE_ZONE and target not in model.BUILT)
+    order = [scenario.cycle(event[0]) for event in scenario.events]
+    if order != sorted(order):
+        problems.append("events out of timestamp order")
     if run.status["late"]:
         problems.append(f"{run.status['late']} late events")
-    if run.status["ignored"] or run.status["bad_opcode"]:
+    if run.status["ignored"] != absent or run.status["absent"] != absent or run.status["bad_opcode"]:
         problems.append("ignored or bad events")
     if run.pending_left:
         problems.append(f"{run.pending_left} events never played")
     for kind in ("underflow", "overflow"):
         if run.fifo_errors[kind]:
             lanes = sorted({lane for lane, _ in run.fifo_errors[kind]})
-            if kind == "overflow" or any(lane // model.CARRIERS in scenario.used_partitions for lane in lanes):
-                problems.append(f"fifo {kind} on lanes {lanes}")
+            problems.append(f"fifo {kind} on lanes {lanes}")
     for entry in run.log:
         if entry[1] == "read dropped":
             problems.append(f"ramp read dropped at cycle {entry[0]}, lane {entry[2]}")
@@ -286,12 +361,12 @@ def setup_writes(scenario):
         if list(scenario.equalizer[zone_set]) != [int(tap) for tap in coef.EQ_DEFAULT[zone_set]]:
             for word, tap in zip(list(range(6)) + list(range(8, 13)), scenario.equalizer[zone_set]):
                 writes.append((EQ_COEF + 0x40 * zone_set + 4 * word, tap & 0xFFFF))
-    for lane in range(model.LANES):
-        partition, lane_in_partition = divmod(lane, model.CARRIERS)
+    for carrier in model.BUILT:
+        partition, lane = model.partition_of(carrier), model.lane_of(carrier)
         if partition in scenario.used_partitions:
-            address = PARTITION + 0x100 * partition + 4 * (4 * lane_in_partition)
-            writes.append((address, scenario.nco_freq[lane]))
-            writes.append((address + 4, scenario.nco_phase[lane]))
+            address = PARTITION + 0x100 * partition + 4 * (4 * lane)
+            writes.append((address, scenario.nco_freq[carrier]))
+            writes.append((address + 4, scenario.nco_phase[carrier]))
     for partition in scenario.used_partitions:
         for step in range(model.STEPS):
             gains = scenario.profiles[partition][step]
@@ -341,6 +416,7 @@ def main():
     options = parser.parse_args()
 
     constants, sources = model.pipeline_constants()
+    print(f"CARRIERS {model.CARRIERS} (rtl/duc_pkg.sv), carriers built: {', '.join(map(str, model.BUILT))}")
     print("pipeline constants: " + ", ".join(f"{name} {constants[name]} ({sources[name]})" for name in model.PIPELINE_NAMES))
     failed = False
     for name in options.names:
@@ -354,9 +430,11 @@ def main():
         clipped = int(np.count_nonzero((np.abs(dac_i) >= 32767) | (dac_q <= -32768) | (dac_q >= 32767)))
         print(
             f"{name}: {len(dac_i)} compared cycles from cycle {scenario.cycle(scenario.compare_first)} after the load, "
-            f"{active} nonzero, {clipped} at full scale, {int(ovr.sum())} overrange flags, "
-            f"{len(scenario.events)} events, {len(setup_writes(scenario))} setup writes"
+            f"{run.length} modeled, {active} nonzero, {clipped} at full scale, {int(ovr.sum())} overrange flags, "
+            f"{len(scenario.events)} events, {len(setup_writes(scenario))} setup writes, RAMP_SHIFT {scenario.ramp_shift}"
         )
+        late = "no event late" if run.status["late"] == 0 else f"{run.status['late']} events late"
+        print(f"  {late}, events for carriers that are not built (IGNORED): {run.status['absent']}")
         for problem in problems:
             print(f"  problem: {problem}")
         failed |= bool(problems)

@@ -170,22 +170,61 @@ def check_arithmetic():
     check("arithmetic: equalizer gain at +400 MHz", abs(measured - predicted) < 2e-4, f"{measured:.5f} against {predicted:.5f}")
 
 
+def gain_changes(run, lane):
+    return [int(cycle) + 1 for cycle in np.nonzero(np.diff(run.lane_gain[lane]))[0]]
+
+
 def check_model():
+    with open(model.PACKAGE) as handle:
+        declared = int(re.search(r"localparam\s+int\s+CARRIERS\s*=\s*(\d+)", handle.read()).group(1))
+    expected = tuple(4 * partition + lane for partition in range(4) for lane in range(declared))
+    check("model: CARRIERS from rtl/duc_pkg.sv, carriers k = 4p + l", model.CARRIERS == declared and model.BUILT == expected, f"CARRIERS {declared}")
+
     scenario = make_cases.r1_same_timestamp()
     run = model.Model(scenario)
     run.run()
     commit = scenario.cycle(scenario.events[0][0])
-    changes = [int(np.nonzero(np.diff(run.lane_gain[lane]))[0][0]) + 1 for lane in range(model.LANES)]
-    check("model: all 16 lane gains change in cycle C + 1", changes == [commit + 1] * model.LANES)
+    check("model: every built lane gain changes in cycle C + 1", all(gain_changes(run, lane)[0] == commit + 1 for lane in model.BUILT))
+    absent = [lane for lane in range(model.LANES) if lane not in model.BUILT]
+    check("model: events for carriers not built are discarded and set IGNORED", run.status["absent"] == len(absent) and not run.lane_gain[absent].any() and not run.lane_enable[absent].any())
     check("model: zone register from cycle C + 1", run.zone[commit] == 0 and run.zone[commit + 1] == 3)
-    check("model: carrier enable input register from C + 3", all(not run.carrier_enable[lane, commit + 2] and run.carrier_enable[lane, commit + 3] for lane in range(model.LANES)))
+    check("model: carrier enable input register from C + 3", all(not run.carrier_enable[lane, commit + 2] and run.carrier_enable[lane, commit + 3] for lane in model.BUILT))
     check("model: no late event", run.status["late"] == 0)
 
+    # drop and add of one carrier, with the others' drops on the add's timestamp
+    later = [event for event in scenario.events if event[1] != model.OPCODE_ZONE and scenario.cycle(event[0]) > commit]
+    on_time = True
+    for timestamp, _, carrier, _ in later:
+        on_time &= scenario.cycle(timestamp) + 1 in gain_changes(run, carrier)
+    falls = scenario.cycle(later[0][0])
+    check("model: r1 drop, add 16 cycles later and every other drop change gains on their own timestamps", on_time and len(later) == len(model.BUILT) + 1, f"{len(later)} events")
+
     good = True
-    for lane in range(model.LANES):
-        steps = np.nonzero(np.diff(run.lane_gain[lane]))[0][1:] + 1
-        good &= all((scenario.counter(int(cycle)) - 2 * (lane % 4) - 3) % 8 == 0 for cycle in steps)
+    for lane in model.BUILT:
+        steps = [cycle for cycle in gain_changes(run, lane)[1:] if cycle < falls]
+        good &= all((scenario.counter(cycle) - 2 * model.lane_of(lane) - 3) % 8 == 0 for cycle in steps)
     check("model: ramp steps reach lane l in cycle R + 2l + 3", good)
+
+    # the sum counts an output register only after an edge that its gate passed
+    scenario = make_cases.workload()
+    run = model.Model(scenario)
+    run.run()
+    lane = 5
+    enable = run.carrier_enable[lane]
+    falls = [int(cycle) + 1 for cycle in np.nonzero(enable[:-1] & ~enable[1:])[0]]
+    rises = [int(cycle) + 1 for cycle in np.nonzero(~enable[:-1] & enable[1:])[0]]
+    last_counted = all(run.sum_mask[lane, cycle] and run.carrier_i[lane, cycle] != 0 and not run.sum_mask[lane, cycle + 1] for cycle in falls)
+    stale_left_out = all(not run.sum_mask[lane, cycle] and run.carrier_i[lane, cycle] != 0 and run.sum_mask[lane, cycle + 1] for cycle in rises[1:])
+    check("model: sum mask is the enable input register of the cycle before", np.array_equal(run.sum_mask[:, 1:], run.carrier_enable[:, :-1]) and not run.sum_mask[:, 0].any())
+    check("model: last output before the gate closes counts, stale output at a re-add doesn't", last_counted and stale_left_out and len(falls) == 1 and len(rises) == 2)
+
+    # register and link layout by carrier number
+    writes = dict(make_cases.setup_writes(scenario))
+    nco = sorted(address for address in writes if 0x0800 <= address < 0x0C00)
+    wanted = sorted(0x0800 + 0x100 * model.partition_of(k) + 4 * (4 * model.lane_of(k) + word) for k in model.BUILT for word in (0, 1))
+    check("model: NCO registers at 0x0800 + 0x100p + 4(4l + w)", nco == wanted)
+    fields = all(all((data >> (32 * lane)) & 0xFFFFFFFF for lane in range(4)) for link in scenario.link_words for _, data in link[:50])
+    check("model: link words carry four fields", fields)
 
     scenario = make_cases.r8_reversal()
     run = model.Model(scenario)
@@ -197,6 +236,11 @@ def check_model():
     check("model: a reversal moves one step, never jumps", all(abs(b - a) == 1 for a, b in zip(positions, positions[1:])))
     drops = [(entry[3], entry[4]) for entry in run.log if entry[1] == "state" and entry[3] == model.UP and entry[0] in {scenario.cycle(event[0]) for event in scenario.events if event[1] == model.OPCODE_DROP}]
     check("model: r8 drops at steps 1, 128 and 254 of a ramp-up", sorted(step for _, step in drops) == [1, 128, 254])
+    check("model: r8 ramp interval of 32 cycles or more", scenario.ramp_shift >= 5)
+
+    for name, build in make_cases.SCENARIOS.items():
+        problems = make_cases.spacing_problems(build())
+        check(f"model: {name} keeps the event spacing rules", not problems, "; ".join(problems))
 
     with tempfile.TemporaryDirectory() as folder:
         current = True

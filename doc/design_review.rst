@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+shown with a failing case, and the plan was changed before the RTL was
+written. Findings S1 to S5 come from a second reading of the plan and are
+handled the same way. The last column names the testbench run (``+test=``)
+or the script that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Eight adds on one timestamp played one a cycle: event ``k`` reached its
+       multiplier at cycle ``5 + k``, beyond the limit of 8 from event 4 on,
+       on different cycles in different partitions, and flagged late.
+     - high
+     - Pending slots for every carrier and the zone, the first ramp word
+       fetched ahead, every due slot committed on the match cycle; four
+       cycles from commit to the carrier's gain register.
+     - ``r1_same_timestamp`` (16 carriers and a zone event on one timestamp,
+       every DAC sample against the model, ``LATE`` clear)
+   * - R2
+     - ``cfg_clk`` did not leave the block, so a master dividing ``core_clk``
+       itself lands on the other phase after about half the resets and
+       loses a whole core period.
+     - high
+     - ``cfg_clk`` forwarded on ``cfg_clk_out``; the AXI4-Lite master runs on
+       it; budgets stay against ``cfg_clk`` at the block's registers.
+     - ``r2_axi_core_reset``; sign-off timing of ``s_axi_*`` in ``func``
+   * - R3
+     - A reset of one side of a two-clock FIFO left the other side's pointer:
+       ``cfg_rst_n`` alone at write pointer 40 and read pointer 30 made the
+       reader see 98 entries; ``ing_rst_n0`` alone left a false fill of 11.
+     - high
+     - Each side's reset is synchronized into the other; both pointers stay
+       at zero until both sides are out of reset; writes meanwhile are
+       refused (SLVERR) or discarded.
+     - ``r3_resets``, ``reset_lengths``
+   * - R4
+     - The partition had no ``core_rst_n``, ``test_mode`` or ``scan_en``
+       port, so its FIFO read pointers and NCOs had no reset and its gates'
+       test enable no driver.
+     - high
+     - Ports added; the reset is registered at the boundary and pipelined
+       inside.
+     - four-state reset simulation of the top with the partitions; scan
+       shift simulation through the partition chains
+   * - R5
+     - The center of the top strip (x = 190 to 250 um) held 2,700 um2, of
+       which three SRAMs took 1,639, for about 4,500 um2 of cells.
+     - high
+     - Center widened to about x = 145 to 295 um; capture SRAMs moved beside
+       the ramp SRAMs of ``u_part1`` and ``u_part2``; each strip region sized
+       from its cells at a stated density.
+     - placed top at full size, with the floorplan script's region densities
+   * - R6
+     - Skew was planned without the 5% OCV: flops at 370 and 320 ps with
+       130 ps shared gave 71.5 ps of derated skew against 60.
+     - high
+     - Targets judged with OCV: top 345 ps with 120 ps common and 30 ps
+       spread, partitions 385 ps with 30 ps spread.
+     - region insertion and skew report from the routed database, both
+       corners
+   * - R7
+     - ``cfg_clk`` reached each partition about 230 ps after ``core_clk``,
+       and the partitions' ``cfg_clk`` pins were unbalanced.
+     - medium
+     - ``cfg_clk`` on its own balanced H-tree, pins within 5 ps, partition
+       ``cfg_clk`` registers within 60 ps of its ``core_clk`` registers,
+       configuration registered into ``core_clk`` before use.
+     - region report for ``cfg_clk``; hold-buffer count in the run record
+   * - R8
+     - A reversed ramp restarted from its end: a drop at step 50 of a
+       raised-cosine ramp-up jumped from -20.7 dB to full gain.
+     - medium
+     - A ramp reverses from its current step; an add to an active carrier or
+       a drop to a dropped one is ignored and flagged.
+     - ``r8_reversal`` (drops at steps 1, 128 and 254 of a ramp-up, an add
+       during a ramp-down)
+   * - R9
+     - Near the 48-bit counter's wrap a drop two hours ahead compared below
+       the counter and played at once.
+     - medium
+     - Timestamps compared as a difference modulo 2^48, bit 47 meaning late;
+       ``sample_tick`` from its own modulo-12 counter.
+     - ``r9_wrap`` (counter loaded near 2^48, events across the wrap)
+   * - R10
+     - A partition sized at 68% of its synthesized area ends at 73 to 84%
+       after scan, tree and repair.
+     - medium
+     - Partition core sized at synthesized area times 1.16 over 0.68; 68%
+       held on the routed partition.
+     - utilization in the floorplan check script
+   * - R11
+     - The sizing rule could pick three carriers where four fit.
+     - medium
+     - None needed: two to four carriers are accepted, and the value is the
+       one whose block total comes nearest 315,000 cells.
+     - first synthesis cell counts at each value of ``CARRIERS``, in
+       ``runs/``
+   * - S1
+     - A drop prefetched at step 10 of a ramp-up and committed at step 100
+       loaded the gain of step 9, a jump of 90 steps.
+     - high
+     - Each lane keeps its previous gain beside the current one; a reversal
+       starts from it, and the prefetched word is used only for a lane at
+       rest.
+     - ``r8_reversal`` (every drop there is prefetched long before it
+       commits)
+   * - S2
+     - With one pending slot a target, drop carrier 0 at 1000 and add
+       carrier 0 at 1008 held drops of carriers 1 to 15 at 1008 behind the
+       queue head until after 1000; the last gain changed 14 cycles after its
+       match.
+     - high
+     - Two pending slots for each target; timestamp order in the queue; a
+       target's events ``n`` and ``n+2`` at least 256 cycles apart.
+     - ``queue_events`` (this sequence), ``r1_same_timestamp``
+   * - S3
+     - Real taps applied alike to I and Q give the same gain at ``-f`` and
+       ``+f``, so a 2.5 dB sinc slope across a complex band in the second
+       zone stayed uncorrected.
+     - high
+     - Complex taps with conjugate symmetry (real taps even, imaginary taps
+       odd); the equalizer, its registers and the center region sized for
+       22 multipliers.
+     - the model's quality report of each zone's set; ``workload`` with a
+       zone change
+   * - S4
+     - A core reset alone stops ``cfg_clk``, so the queue's write pointer
+       stays at 5 while the read pointer clears, and old entries play after
+       the release.
+     - high
+     - After a core reset the queue's read side stays empty until the
+       write side, on the restarted ``cfg_clk``, has cleared its pointer and
+       acknowledged.
+     - ``r2_axi_core_reset`` (five entries queued, none played after the
+       reset)
+   * - S5
+     - The top's IR analysis loaded its M7 straps with the top's own cells
+       and SRAMs only, not the four partitions below them.
+     - medium
+     - Each partition instance is loaded with its own sign-off run's
+       workload power, which the top's run requires before its IR check.
+     - the top's sign-off ``ir`` item

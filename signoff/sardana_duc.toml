@@ -1,0 +1,35 @@
+include = "signoff/sardana_duc.limits.toml"
+design = "designs/sardana_duc.json"
+
+[files]
+synth = "build/flow/sardana_duc/synth.v"
+def = "build/flow/sardana_duc/final.def"
+gds = "build/flow/sardana_duc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sardana_duc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sardana_duc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "duc_partition"
+lef = "build/flow/duc_partition/views/duc_partition.lef"
+gds = "build/flow/duc_partition/final.gds"
+lib = { slow = "build/flow/duc_partition/views/duc_partition_ss.lib", typical = "build/flow/duc_partition/views/duc_partition_tt.lib", fast = "build/flow/duc_partition/views/duc_partition_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow; functional mode holds scan_en and test_mode at 0"
