@@ -1,0 +1,455 @@
+Top control
+===========
+
+The control side of the top holds the clock divider and the reset trees, the
+AXI4-Lite slave with the register file, the event queue, the scheduler with
+the time base, and one ramp player for each partition. The scheduler commits
+timestamped events from two pending slots for each target. The ramp players
+turn the commits and the ramp ticks into the lane gain, ``carrier_en`` and
+``nco_sync`` registers that are sent to the partitions. Everything here runs
+on ``core_clk`` except the slave, the register file and the write side of the
+queue, which run on ``cfg_clk``. The register map and the event rules are
+those of the chapter *Interface*. This chapter gives the cycles as built and
+the rules that the interface leaves to the implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - unit
+     - clock
+     - function
+   * - ``duc_clocks``
+     - ``core_clk``, ``cfg_clk``
+     - ``cfg_clk`` divider, test-mode clock mux, reset synchronizers and the
+       registered reset copies for every unit and partition
+   * - ``duc_axi_regs``
+     - ``cfg_clk``, ``core_clk``
+     - AXI4-Lite slave, register map, partition configuration buses, ramp and
+       capture windows, queue push, requests into the ``core_clk`` domain and
+       the sticky status bits that ``core_clk`` events set
+   * - ``duc_queue``
+     - ``cfg_clk``, ``core_clk``
+     - 64 entries on ``duc_queue_64x64``, written on ``cfg_clk`` and read on
+       ``core_clk``
+   * - ``duc_scheduler``
+     - ``core_clk``
+     - time counter, SYSREF load, frame counter and ``sample_tick``, ramp tick,
+       pending slots and commits, zone register
+   * - ``duc_ramp_player``
+     - ``core_clk``
+     - one for each partition on ``duc_sram_256x64``: lane ramp state,
+       prefetch, SRAM arbitration, lane gain registers and send registers
+
+Cycles
+------
+
+Cycle numbers follow the time counter, as in the interface chapter: cycle
+``t`` is the cycle in which the counter holds ``t``. The table gives the
+register that holds each step of the time base, a commit and a ramp step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - step
+     - register
+     - cycle
+   * - first ``sysref`` rise after ``ARM``
+     - ``sysref`` input register
+     - ``S``
+   * - counter load
+     - counter holds ``TIME_LOAD``, ``TIME_VALID`` set
+     - ``S + 2``
+   * - first aligned sample tick
+     - ``sample_tick`` send registers
+     - ``S + 1``, then every 12
+   * - commit of an event
+     - ``commit_add``, ``commit_drop`` (scheduler)
+     - ``C``
+   * - commit applied
+     - lane gain, lane enable, lane sync registers
+     - ``C + 1``
+   * - 
+     - ``gain``, ``carrier_en``, ``nco_sync`` send registers
+     - ``C + 2``
+   * - zone commit
+     - ``zone`` register
+     - ``C + 1``
+   * - ``LATE`` or ``IGNORED`` event
+     - ``late_event``, ``ignored_event`` pulses
+     - ``C + 1``
+   * - ramp tick ``R``
+     - ``ramp_tick`` register
+     - ``R - 1``
+   * - ramp step of lane ``l``
+     - read decision on the lane's state
+     - ``R + 2l - 1``
+   * - 
+     - SRAM address register
+     - ``R + 2l``
+   * - 
+     - read data register
+     - ``R + 2l + 2``
+   * - 
+     - lane gain register, and lane enable at a ramp end at step 0
+     - ``R + 2l + 3``
+   * - 
+     - send registers
+     - ``R + 2l + 4``
+
+The partition input registers follow the send registers one cycle later, so
+a commit reaches them in ``C + 3`` and a ramp step in ``R + 2l + 5``.
+
+Clocks and resets
+-----------------
+
+``cfg_clk`` is ``core_clk`` divided by two in the register ``divider``, and
+the test-mode mux ``u_cfg_mux`` selects ``core_clk`` instead when
+``test_mode`` is 1. The divider's output drives the mux and nothing else. Its
+next state comes from a twin register, ``phase``, which toggles beside it.
+Both are held at 0 by the output of the core reset synchronizer, so
+``cfg_clk`` stops low at the first ``core_clk`` edge after ``core_rst_n``
+falls, and rises again at the first edge after the synchronizer releases.
+
+Each reset passes a three-stage ``duc_reset_sync`` on its own clock, which
+asserts at once and releases on the clock. A common register then feeds one
+registered copy for each unit and for each partition port, so every copy is
+two edges behind the synchronizer. The units use their copy as a synchronous
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - clock
+     - copies
+     - low at the units
+   * - ``core_clk``
+     - ``core_rst_n_regs``, ``_queue``, ``_scheduler``, ``_ramp[p]``,
+       ``_sum``, ``_equalizer``, ``_overrange``, ``_capture``, ``_part[p]``
+     - from the second edge after ``core_rst_n`` falls to the fifth edge
+       after it rises
+   * - ``cfg_clk``
+     - ``cfg_rst_n_regs``, ``_queue``, ``_scheduler``, ``_part[p]``
+     - the same, in ``cfg_clk`` edges
+
+A ``cfg_rst_n`` pulse that falls and rises while ``cfg_clk`` is stopped
+clears the synchronizer at once and takes effect at the first ``cfg_clk``
+edges after the core reset ends.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The control units need far less than the interface's table, which the
+ingest FIFOs of the partitions set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - reset
+     - what the control units need
+     - interface minimum
+   * - ``core_rst_n``
+     - one ``core_clk`` cycle: every copy is then low for at least four edges,
+       and the queue's clear runs after the release
+     - 64 ``core_clk`` cycles
+   * - ``cfg_rst_n``
+     - one ``cfg_clk`` cycle: the queue copy is then low for four ``cfg_clk``
+       edges, which flushes the read pointer's synchronizer to zero
+     - 16 ``cfg_clk`` cycles
+
+No minimum in the interface's table has to change.
+
+Register file
+-------------
+
+The slave takes one access at a time. In its idle state it raises
+``s_axi_arready`` for one cycle when ``s_axi_arvalid`` is high, or else
+``s_axi_awready`` and ``s_axi_wready`` together when both write valids are
+high, so a read pending in the same cycle as a write goes first. The access
+is decoded and executed in the next cycle, and the response stays valid until
+the master takes it. All ready and valid outputs are registers that a
+configuration reset clears, so no transfer is taken during ``cfg_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - read of
+     - ``cfg_clk`` cycles from the address handshake to ``s_axi_rvalid``
+   * - a register or an equalizer tap
+     - 3
+   * - a partition word
+     - 7
+   * - a ramp word
+     - 7, and up to 10 while the SRAM is busy
+   * - a capture sample
+     - 6
+
+A write of a partition word is answered without waiting for the partition,
+and a push to the queue waits two cycles for the queue's answer.
+
+The rules that the interface leaves open are settled as follows.
+
+* Address bits 1:0 are ignored.
+* Writing ``CONTROL`` always writes ``ARM``: 1 arms the time base and 0
+  disarms it. ``CONTROL.ARM`` and ``STATUS.ARMED`` read the scheduler's
+  armed state. A ``CONTROL`` write in the cycle of a load wins, so an
+  ``ARM`` = 1 written then arms again for the next SYSREF edge.
+* ``RAMP_SHIFT`` and the window exponent read back as written. The scheduler
+  and the overrange monitor apply the bounds.
+* ``QUEUE_LO`` and ``QUEUE_HI`` read 0 with OKAY.
+* The held low half of a ramp word is one register for all partitions and
+  steps. A write of a high half stores it, with the held low half, at the high
+  half's own partition and step.
+* Writing ``CAPTURE_CONTROL`` with bit 0 set arms the capture, and writing it
+  with bit 0 clear has no effect on the capture state. Bit 0 reads the
+  capture's armed state.
+* A sticky status bit whose event comes in the same cycle as its
+  write-1-to-clear stays set. The sticky bits and every register of the map
+  are cleared by ``cfg_rst_n`` and kept over a core reset alone.
+* A partition word ``w`` is in the map when ``w`` is below 16 and
+  ``w mod 4`` is not 3, whatever the number of built lanes. The partition
+  answers 0 for lanes that it does not build.
+
+Requests into the ``core_clk`` domain (arm, status clear, capture arm,
+capture read, ramp access) leave the register file as one command register
+that is high for one ``cfg_clk`` cycle, which is two ``core_clk`` cycles. A
+``core_clk`` copy of it marks the first of the two, and the register file
+turns that into one-cycle request registers for the scheduler, the capture
+unit and the ramp players. The operands (arm value, step, write data, ring
+index) are the slave's own address and data registers, which hold still
+until the access is answered. The answers come back as ``core_clk`` pulses,
+which set ``core_clk`` flags in the register file. A flag is cleared by its
+request and read by the slave on ``cfg_clk``. A core reset sets the flags,
+so an access cut by a core reset completes after the release with
+undefined read data. The sticky bits ``LATE``, ``IGNORED``, ``BAD_OPCODE``,
+``OVR_PEAK`` and ``OVR_POWER`` are ``core_clk`` registers that their event
+pulses set.
+
+Partition configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has its own send registers ``part_cfg_sel``,
+``part_cfg_write``, ``part_cfg_addr`` and ``part_cfg_wdata``. An access to
+partition ``p`` raises ``part_cfg_sel[p]`` for one ``cfg_clk`` cycle. A write
+is answered at once. For a read, the top's input register takes
+``cfg_rdata`` in the third cycle after the send register, and the slave
+answers in the fourth.
+
+Event queue
+-----------
+
+The queue is a 64-entry FIFO on ``duc_queue_64x64``. The write side runs on
+``cfg_clk`` and the read side on ``core_clk``. Both pointers are seven-bit
+binary counters, and each crosses to the other side as a Gray code through a
+three-stage ``duc_sync``. ``QUEUE_LEVEL`` is the write pointer minus the
+synchronized read pointer, registered on ``cfg_clk``. A push is stored when
+that level is below 64 and no clear is under way. The queue answers every
+push in the next ``cfg_clk`` cycle with ``push_accepted``, and the register
+file answers SLVERR and sets ``PUSH_ERROR`` when it is low.
+
+The read side keeps the head of the queue in a register. It reads the macro
+when the head register is free or being taken and no read is in flight. The
+read pointer itself is the macro's address register, and the macro's output
+goes straight into the head register, so an entry reaches the head two
+cycles after the read starts. An entry stored at a ``cfg_clk`` edge is in
+the head register five ``core_clk`` cycles later and in its slot three
+cycles after that, and the queue can deliver an entry every three cycles.
+
+Resets
+~~~~~~
+
+A configuration reset holds the write pointer at zero, and its copy also
+holds the read pointer at zero and empties the head register. Both
+synchronizers flush during the reset, so both pointers leave it at zero and
+the queue is empty.
+
+A core reset stops ``cfg_clk``, so the write side can't see it. The read
+side therefore leaves its reset with ``clear_request`` set and treats the
+queue as empty. At the first ``cfg_clk`` edges after the release, the write
+side sees the request, holds its write pointer at zero and refuses pushes.
+It waits three ``cfg_clk`` cycles for the write pointer's synchronizer to
+flush, then sets ``clear_ack``. The read side then clears its request, and
+the write side drops its acknowledgement and takes pushes again, within
+eight ``cfg_clk`` cycles of the first one. Entries stored before the core
+reset are lost, even where their push was answered OKAY, and a push that the
+slave carries out while the clear runs is answered SLVERR.
+
+Scheduler
+---------
+
+Time base
+~~~~~~~~~
+
+The counter is kept in three forms. ``time_count`` runs two cycles ahead of
+the counter and is the only incrementer. Five copies of ``time_ahead`` run one
+cycle ahead, one for the comparators of each partition's carriers and one for
+the zone and staging comparators. ``time_now`` is the counter itself, which
+``TIME_NOW_LO`` reads and whose low ten bits go to the overrange monitor. A
+load is a ``sysref`` input register rise while armed. It loads ``time_ahead``
+with ``TIME_LOAD`` and ``time_count`` with ``TIME_LOAD + 1``, both taken from
+``core_clk`` copies of the register file's values. Before the first load the
+counter counts from 0 at the core reset release.
+
+The frame counter runs one cycle ahead modulo 12 and restarts at a load.
+The four ``sample_tick`` send registers, one under each partition, take the
+same value. ``ramp_tick`` is high in the cycle before each ramp tick and is
+computed from the next value of ``time_ahead``, so ramp ticks follow a load
+without a gap.
+
+Pending slots
+~~~~~~~~~~~~~
+
+The scheduler takes the queue head into a staging register, which decodes the
+target: carriers 0 to 15 and the zone. An unknown opcode is dropped as it is
+taken and sets ``BAD_OPCODE``. The staging register fills a free slot of its
+target one cycle after it is taken, and each target keeps two slots, the
+front and the back. A commit moves the back slot to the front. Entries are
+taken from the queue before ``TIME_VALID`` is set, so that their step words
+are read ahead, and commits start with ``TIME_VALID``.
+
+Every target's front commits in the cycle in which its timestamp equals the
+counter, or at once when the difference ``(timestamp - counter) mod 2**48``
+has bit 47 set. The commit register must hold in cycle ``C`` itself, so each
+slot is compared in cycle ``C - 1`` with the counter of cycle ``C``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - next front from
+     - due and late in the next cycle
+   * - the front itself
+     - due on equality with ``time_ahead``. Late from a registered
+       subtraction, which only a load can make true.
+   * - the back slot
+     - due on equality with ``time_ahead``. Late when it was due in this
+       cycle or marked late at its fill.
+   * - the staging register
+     - both from a comparison with ``time_count``, registered while the entry
+       waits its cycle in staging
+
+These flags and the selection of the next front are the only logic before
+the commit registers, so the 48-bit comparators stay off the commit path.
+Every due front commits in the same cycle, for all 16 carriers and the zone.
+Two events of one target on one timestamp commit in consecutive cycles, the
+second as late. A commit that is late pulses ``late_event`` one cycle later.
+
+A load of the counter while events are pending leaves them in their slots. A
+front that the load leaves in the past commits, late, one cycle after the
+counter first holds ``TIME_LOAD``. A back slot left in the past commits,
+late, two cycles after it reaches the front. An event due in the first
+cycles after the load commits exactly.
+
+A configuration reset empties the staging register and every slot and clears
+the armed state. The time counter, ``TIME_VALID`` and the zone keep their
+values.
+
+Ramp player
+-----------
+
+Each partition's player holds, for each built lane, a mode (``low``, ``up``,
+``high``, ``down``), a step, the lane gain register (the current gain) and the
+gain of the previous step. The scheduler's ``commit_add`` and ``commit_drop``
+registers of the lane are applied by the table of the interface chapter at
+the edge that ends the commit cycle. A reversal swaps the current and
+previous gains, so it needs no SRAM read. An event for a lane that the
+partition does not build sets ``IGNORED`` and does nothing else.
+
+Ramp steps
+~~~~~~~~~~
+
+``ramp_tick`` and a shift register of its delayed copies give each lane its
+decision cycle ``R + 2l - 1``. A lane in ``up`` or ``down`` then reads the
+word of its next step. The lane's mode, step and gains change together at
+the edge that ends ``R + 2l + 2``, when the read data register holds the
+word. A commit applied to the lane in any of the cycles ``R + 2l - 1`` to
+``R + 2l + 2`` cancels that read, and the lane takes no step at this tick.
+An ignored event cancels nothing.
+
+Prefetch
+~~~~~~~~
+
+An add from ``low`` needs the step 1 word and a drop from ``high`` the step
+254 word at the commit itself. The player reads these words ahead. When a
+lane's next event (the front slot of its target) is an add or a drop, the
+lane wants the word of step 1 or 254. One read of a word serves every lane
+that wants it when the data arrives, and a word already in flight is not read
+again. Each lane keeps its 16-bit field of the word and which word it holds.
+A ramp-window store to step 1 or 254 clears the held copies of that word and
+cancels its reads in flight, so the word is read again after the store.
+
+A lane takes the prefetched gain only when the event has been its next event
+for at least ``PREFETCH_CYCLES`` = 10 cycles and the held word is the right
+one. Otherwise the first step keeps the lane's gain and the ramp continues
+from step 1 or 254 at the next tick. An event that obeys the interface's
+spacing rule (16 cycles) and is in its slot 10 cycles before its timestamp
+always takes its word. A late event, or the second of two events on one
+timestamp, does not. The fixed age makes the result independent of the
+SRAM's arbitration. Ten cycles covers the longest prefetch: the read can
+wait behind three ramp reads, one urgent window access and the other word's
+prefetch, and then takes three more cycles to reach the lane.
+
+SRAM arbitration
+~~~~~~~~~~~~~~~~
+
+Each SRAM does at most one access a cycle, decided one cycle before the
+address register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - order
+     - request
+   * - 1
+     - the ramp read of the lane whose decision cycle it is
+   * - 2
+     - a window access that has waited ``ACCESS_PATIENCE`` = 4 cycles
+   * - 3
+     - the step 1 word, then the step 254 word
+   * - 4
+     - a window access
+
+Ramp reads never come in two consecutive cycles, so a window access waits at
+most five cycles for the SRAM. Its answer reaches the register file three
+cycles after its address register.
+
+Send registers
+~~~~~~~~~~~~~~
+
+The lane gain, lane enable and lane sync registers feed the send registers
+``gain``, ``carrier_en`` and ``nco_sync`` one cycle later. The lane enable is
+set by an add from ``low`` and cleared when the lane reaches step 0, by a
+ramp or by a reversal. It is also the lane's bit of ``CARRIER_STATE``. The
+lane sync register is high for the one cycle after an add from ``low``.
+
+Timing
+------
+
+The control units are built for a 678.168 ps ``core_clk`` at the slow
+corner, about 20 gate levels a stage. Every output that goes to another unit
+or to a partition is a register. The paths that need care are these.
+
+* The commit path is a selection among precomputed due and late flags,
+  followed by an AND with the opcode and ``TIME_VALID``. The 48-bit
+  comparators end in registers or in those flags.
+* ``time_count`` feeds only its incrementer and the ``time_ahead`` copies.
+  Each ``time_ahead`` copy drives the comparators of four carriers.
+* The ramp player's lane logic takes the scheduler's commit registers across
+  the top strip. It is a few gates deep before the lane registers and the
+  SRAM address register.
+* Paths from ``cfg_clk`` registers to ``core_clk`` registers, and back, get
+  one ``core_clk`` period. The requests, the flags and the status bits that
+  cross are single registers on each side.
+
+In a zero-delay simulation the ``cfg_clk`` edge comes a delta after the
+``core_clk`` edge that the divider follows, so a ``cfg_clk`` register that
+reads a ``core_clk`` register takes the value of that same edge, where the
+cells take the value before it. The control units pass only levels and flags
+from ``core_clk`` to ``cfg_clk``, and no result depends on that cycle. A read
+of ``TIME_NOW_LO`` can differ by two cycles, and a status bit or a queue level
+can show one ``cfg_clk`` cycle apart, between RTL and netlist simulation.
