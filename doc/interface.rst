@@ -162,11 +162,10 @@ its own clock. A reset must be held low for at least its minimum length.
        of the queue, each partition's carrier configuration
    * - ``ing_rst_nN``
      - 8 ``ing_clkN`` cycles
-     - the write side of link N's four ingest FIFOs
+     - the write side of link N's ingest FIFOs
 
-A core reset of 64 cycles covers the three-stage synchronizer, the reset
-pipeline into the partitions (six cycles) and the three ``ing_clk`` edges
-(36 cycles) with which each ingest FIFO's write side sees it.
+The specification derives these lengths from the handshakes that each reset
+must complete.
 
 What a reset of one domain alone does to the others:
 
@@ -188,7 +187,7 @@ What a reset of one domain alone does to the others:
        Register values return to their reset values, and the core side takes
        them within four cycles. Carriers keep their ramp state and gate.
    * - ``ing_rst_nN``
-     - Link N's four FIFOs are emptied. Their read sides stop taking words,
+     - Link N's FIFOs are emptied. Their read sides stop taking words,
        feed zero samples to their carriers and prime again once the write side
        is out of reset.
 

@@ -2,14 +2,15 @@ Partition
 =========
 
 A partition (``duc_partition``) takes one transport link, moves each of its
-four carriers into the ``core_clk`` domain through its own ingest FIFO,
-interpolates each carrier by 12, mixes it with its NCO, scales it by its ramp
-gain and adds the enabled carriers into the 20-bit partial sum. Each carrier's
-datapath sits behind its own regional clock gate. The shared logic outside the
-gates holds the partition's input registers, the core reset pipeline, the read
-sides of the four FIFOs, the configuration registers and the partial sum. The
-arithmetic is that of the datapath chapter, and the port rules are those of the
-interface chapter and the specification.
+``CARRIERS`` carriers (two in this build) into the ``core_clk`` domain through
+its own ingest FIFO, interpolates each carrier by 12, mixes it with its NCO,
+scales it by its ramp gain and adds the enabled carriers into the 20-bit
+partial sum. A partition's carriers are its lanes, ``l`` = 0 to
+``CARRIERS - 1``. Each carrier's datapath sits behind its own regional clock
+gate. The shared logic outside the gates holds the partition's input
+registers, the core reset pipeline, the FIFO read sides, the configuration
+registers and the partial sum. The arithmetic is that of the datapath chapter,
+and the port rules are those of the interface chapter and the specification.
 
 Units
 -----
@@ -23,8 +24,9 @@ Units
      - function
    * - ``duc_partition``
      - all
-     - input registers, core reset pipeline, clear copies, four
-       ``duc_clock_gate`` instances, write clock multiplexer, ``scan_out``
+     - input registers, gate enables, core reset pipeline, clear copies, one
+       ``duc_clock_gate`` for each lane, write clock multiplexer,
+       ``scan_out``
    * - ``duc_ingest_reset``
      - write clock, ``core_clk``
      - ingest reset synchronizer and the hold of each FIFO side while the
@@ -81,11 +83,12 @@ Four clocks reach the partition's registers.
        ``ing_clk`` in functional mode and ``core_clk`` with ``test_mode`` = 1
        (``duc_clock_mux``)
 
-The enable of gate ``l`` is the OR of the ``carrier_en[l]`` input register and
-a copy of the core reset pipeline, so every gate is open while the
-partition's core reset is active and the synchronous clears of the carrier
-registers take effect. The test enable of every gate is ``scan_en``. Paths
-between ``core_clk`` and ``cfg_clk`` are synchronous. Only the FIFO pointers,
+The enable of gate ``l`` is an input register of its own, ``gate_enable[l]``,
+which takes ``carrier_en[l]`` ORed with the reset stage, with no logic between
+the register and the gate. Every gate is therefore open while the partition's
+core reset is active, and the synchronous clears of the carrier registers take
+effect. The test enable of every gate is ``scan_en``. Paths between
+``core_clk`` and ``cfg_clk`` are synchronous. Only the FIFO pointers,
 the ingest reset holds and the overflow flag cross between the write clock and
 ``core_clk``, each through a three-stage ``duc_sync``. The FIFO storage is read
 on ``core_clk`` only for words that the synchronized write pointer already
@@ -106,14 +109,14 @@ All registers use synchronous resets. The only asynchronous reset is inside
      - function
    * - ``reset_input``
      - 1
-     - ``core_rst_n`` input register; resets ``tick``, ``carrier_en`` and
-       ``nco_sync`` input registers
+     - ``core_rst_n`` input register; resets the ``tick``, ``carrier_en`` and
+       ``nco_sync`` input registers and ``enable_last``
    * - ``reset_stage``
      - 2
      - pipeline stage
-   * - ``reset_gate[l]``
+   * - ``gate_enable[l]``
      - 3
-     - holds gate ``l`` open
+     - holds gate ``l`` open, as the OR with ``carrier_en[l]``
    * - ``reset_lane[l]``
      - 3
      - resets the phase accumulator and the gain register of carrier ``l``
@@ -354,10 +357,15 @@ Pipeline constants
 Partial sum
 -----------
 
-Each carrier output is masked by its ``carrier_en`` input register of the same
-cycle. Two registers hold the sums of carriers 0 and 1 and of carriers 2 and
-3, and the ``sum_i`` and ``sum_q`` output registers hold their sum. Four
-18-bit carriers fit in 20 bits, so the sum is exact.
+A carrier's output register changes only at an edge that its gate passes, so
+it is new in a cycle only if the gate was open in the cycle before. Each
+carrier output is therefore masked by ``enable_last[l]``, which holds the
+``carrier_en`` input register of the cycle before. The frozen output that a
+carrier added again still holds is left out, and the last output of a carrier
+whose gate closes is counted. One register for each pair of lanes holds the
+pair's masked sum (one register in this build), and the ``sum_i`` and
+``sum_q`` output registers hold the sum of the pairs. Up to four 18-bit
+carriers fit in 20 bits, so the sum is exact.
 
 Configuration
 -------------
@@ -367,9 +375,10 @@ The configuration input registers take ``cfg_sel``, ``cfg_write``,
 lane register at the next edge. A read loads ``cfg_rdata`` at the same edge,
 the second after the edge that set the top's ``cfg_sel`` send register, and
 ``cfg_rdata`` holds that word until the next read. A write leaves it
-unchanged. Words ``4l + 3`` and every word from 16 on read 0, and writes to
-them are ignored. A write to ``FIFO_STATUS`` with bit 2 set clears lane
-``l``'s underflow flag at the second ``core_clk`` edge after the write edge. The
+unchanged. Words ``4l + 3`` and every word from ``4 * CARRIERS`` on (8 in this
+build) read 0, and writes to them are ignored. A write to ``FIFO_STATUS`` with
+bit 2 set clears lane ``l``'s underflow flag at the second ``core_clk`` edge
+after the write edge. The
 ``core_clk`` copies of ``NCO_FREQ`` and ``NCO_PHASE`` take the lane registers
 at every ``core_clk`` edge.
 

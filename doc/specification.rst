@@ -1,54 +1,419 @@
 Sardana-DUC specification
 =========================
 
+Sardana-DUC is the digital upconverter in front of one transmit DAC of the
+RF-sampling transceiver, and the chip holds four of them. It takes carriers
+from four JESD204C transport links at 122.88 MSPS, interpolates each by 12 to
+1474.56 MSPS, mixes it with its own 32-bit NCO, scales it by a ramp gain and
+sums the carriers. An inverse-sinc equalizer, whose coefficient set follows
+the selected Nyquist zone, sends one 16-bit complex sample every core cycle
+to the DAC's main datapath. An overrange monitor flags peaks and windowed
+power on ``dac_ovr``, and a capture ring keeps 1,024 samples around an
+overrange. Timestamped events add and drop carriers and change the zone. They
+are played from a 64-entry queue against a 48-bit time counter that SYSREF
+aligns, and all events due on one cycle take effect together. Control is
+32-bit AXI4-Lite.
+
+The block is built on ASAP7 as two hardened levels with seven SRAMs, all in
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - instances
+     - contents
+   * - ``sardana_duc``
+     - 1
+     - clocks and resets, AXI4-Lite slave and register file, event queue
+       (one 64x64 SRAM), scheduler and time base, one ramp player for each
+       partition (one 256x64 profile SRAM each), partial-sum adder,
+       equalizer, overrange monitor, capture ring (two 256x64 SRAMs)
+   * - ``duc_partition``
+     - ``u_part0`` to ``u_part3``, all R0
+     - the carriers of one link, each with its ingest FIFO and regional clock
+       gate, the partition's configuration registers and its partial sum
+
+Sizing
+------
+
+The package parameter ``CARRIERS`` (``rtl/duc_pkg.sv``) is the number of
+carriers that each partition builds, and the requirements accept two to four.
+It is set in the package and not at an instance, because a hardened partition
+is instantiated without parameters. The value chosen is the one whose block
+total (four partitions and the top) comes nearest the planned 315,000 cells,
+among the values whose partition fits one sign-off run on this machine (about
+110,000 cells). Filter orders follow the quality targets and are not changed
+to reach a size.
+
+.. list-table:: First synthesis (``runs/first_synthesis.rst``)
+   :header-rows: 1
+
+   * - ``CARRIERS``
+     - partition cells
+     - top cells
+     - block total
+   * - 4
+     - 141,818
+     - 47,662
+     - 614,934
+   * - 3
+     - 106,407
+     - 45,601
+     - 471,229
+   * - 2
+     - 70,792
+     - 43,914
+     - 327,082
+
+A partition of four carriers is above what one sign-off run holds. Of the
+values left, two carriers give a block total 4% above the plan and three
+carriers 50% above it, so this build has ``CARRIERS`` = 2. Carriers keep the
+numbering of the full block, carrier ``k`` being lane ``l`` of partition
+``p`` with ``k = 4p + l``. Carriers 0, 1, 4, 5, 8, 9, 12 and 13 therefore
+exist, and the interface chapter states what software sees of the others.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - clock
+     - frequency
+     - period (ps)
+     - source
+   * - ``core_clk``
+     - 1474.56 MHz
+     - 678.168
+     - port at the middle of the south edge, the DAC clock divided by 8 in
+       the converter
+   * - ``cfg_clk``
+     - 737.28 MHz
+     - 1356.337
+     - ``core_clk`` divided by two in the top, then the test-mode clock mux,
+       forwarded on ``cfg_clk_out``
+   * - ``ing_clk0`` to ``ing_clk3``
+     - 122.88 MHz
+     - 8138.021
+     - one port for each link, frequency-locked to ``core_clk`` / 12 with
+       unknown phase
+   * - ``core_clk`` in shift
+     - 200 MHz
+     - 5000
+     - ``core_clk`` port, which then clocks all registers of the block
+
+``cfg_clk`` is synchronous to ``core_clk`` and timed against it in both
+directions. The divider register in ``duc_clocks`` drives the clock mux and
+nothing else, and its next state comes from a twin register (``phase``). Both
+are held by the core reset synchronizer, so ``cfg_clk`` stops low at the first
+``core_clk`` edge after ``core_rst_n`` falls and rises again at the fourth
+edge after ``core_rst_n`` rises. The phase of ``cfg_clk`` against
+``core_clk`` is therefore set at each release of the core reset and can differ
+from one release to the next. For this reason the block forwards ``cfg_clk``
+on ``cfg_clk_out``, and the AXI4-Lite master runs on that clock. The
+generated clock is defined on the output of the mux (``u_clocks.u_cfg_mux``),
+because the clock tree builder stops at a clock defined on a register output.
+The divider register is a clock-generating cell of the ``cfg_clk`` tree. It is
+left out of the ``core_clk`` sink groups and driven from the trunk ahead of
+the top's tree.
+
+Each ingest clock clocks the write sides of its link's FIFOs and nothing
+else. Only Gray pointers, reset holds and the overflow flag cross between it
+and ``core_clk``, each through a three-stage synchronizer. A FIFO word is read
+on ``core_clk`` only after its write pointer has crossed, so the storage needs
+no synchronizer. Because the ingest clocks are frequency-locked, the FIFOs
+absorb phase and never need to adapt a rate.
+
+In a zero-delay simulation the divider changes in the time step of the
+``core_clk`` edge, so a ``cfg_clk`` register triggers one delta later and
+samples a ``core_clk`` register after that register has taken the same edge.
+The cells sample the value from before the edge. Transfers from ``core_clk``
+to ``cfg_clk`` are built to be insensitive to this. Only levels and flags
+cross in that direction, and no result depends on the cycle in which they are
+seen. The chapter *Top control* lists the status reads whose cycle can differ
+between RTL and netlist simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - as the first table, each carrier gate driven by its enable
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk`` at 200 MHz clocks all registers, the mux passes it to
+       ``cfg_clk``, ``cfg_clk_out`` and the ingest write clocks, and the
+       carrier gates are open through their test enables
+
+Both test controls are static in each mode. Setup uncertainty is 3% of each
+period (20.345 ps on ``core_clk``, 40.690 ps on ``cfg_clk``, 244.141 ps on
+the ingest clocks, 150 ps in shift) and hold uncertainty is 8 ps. Cells and
+nets are derated by 5% early and late. Setup and hold are checked at SS
+(0.63 V, 100 C), hold also at FF, and power is taken at TT.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - reset
+     - path
+     - clears
+   * - ``core_rst_n``
+     - three-stage ``duc_reset_sync`` on ``core_clk``, then a registered
+       tree with one copy for each top unit and partition (two edges), which
+       each partition registers and pipelines through three registers
+     - the ``core_clk`` registers that have a reset, the ``cfg_clk``
+       divider, the read sides of the queue and of the ingest FIFOs
+   * - ``cfg_rst_n``
+     - three-stage ``duc_reset_sync`` on ``cfg_clk``, then a registered tree
+       (two edges), which each partition registers once more
+     - AXI4-Lite slave, register file, queue (both sides), scheduler's
+       pending slots and armed state, partition configuration registers
+   * - ``ing_rst_n0`` to ``ing_rst_n3``
+     - three-stage ``duc_reset_sync`` on the write clock in the partition
+     - the write side of the link's ingest FIFOs
+
+Each reset is asserted asynchronously at its synchronizer and released on its
+clock. The kit has no scan flip-flop with an asynchronous reset, so only the
+reset synchronizers use one, and they stay off the scan chains. Every other
+register that needs a reset has a synchronous one. A synchronous reset needs
+a running clock, so each carrier's gate is held open while its partition's
+core reset is active.
+
+A reset that clears one side of a two-clock FIFO (the event queue and each
+ingest FIFO) is brought into the other side too, and both pointers stay at
+zero until both sides are out of reset. A reset of either side therefore
+empties the FIFO, and writes in the meantime are refused (SLVERR on
+AXI4-Lite) or discarded (ingest). A core reset alone stops ``cfg_clk``, so
+the queue's write side can't see it. The read side leaves the core reset
+asking for a clear, treats the queue as empty, and waits until the write side,
+on the restarted ``cfg_clk``, has held its pointer at zero for three cycles
+and acknowledged. A configuration reset alone leaves the carriers, their ramp
+state, the time counter and the zone as they are. An ingest reset alone
+empties its link's FIFOs, whose read sides then feed zero samples and prime
+again. The interface chapter gives each reset's effect at the ports.
+
+The minimum lengths are set by the longest handshake that each reset must
+complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - reset
+     - minimum
+     - derivation
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - Each ingest FIFO's read side must stay held until it sees the write
+       side's hold. The assertion reaches the partition's shared reset
+       register at the fifth edge. The next write clock edge follows within
+       12 cycles, the write side's synchronizer and hold register take three
+       write clock cycles (36), and the read side's synchronizer 3 cycles, 56
+       in all. The release reaches that register eight edges after the port
+       rises, so the port must stay low for 48 cycles, or 60 when one
+       synchronizer resolves a write clock cycle late. 64 cycles leave margin
+       and also cover the 18 cycles in which the top's datapath flushes.
+   * - ``cfg_rst_n``
+     - 16 ``cfg_clk`` cycles
+     - The queue's reset copy holds both pointers, and the read pointer's
+       synchronizer on ``cfg_clk`` must flush, which takes three edges. A
+       pulse of one cycle keeps the copies low for four edges. 16 cycles
+       leave margin. They count on a running ``cfg_clk``, which stands still
+       during a core reset.
+   * - ``ing_rst_nN``
+     - 8 ``ing_clkN`` cycles
+     - The write side must stay held until the read pointer, cleared when
+       the read side sees the hold, has crossed back through the write side's
+       three-stage synchronizer, which is four write clock edges after the
+       assertion. The write side's reset synchronizer already holds it for
+       three edges after the release, so 8 cycles leave margin.
+
+At power-up ``core_rst_n`` is released first, because ``cfg_rst_n`` needs
+``cfg_clk`` edges, and ``cfg_clk`` starts only at the fourth ``core_clk``
+edge after the core reset is released. The ingest resets can be released in
+any order. The chapter *Integration* gives the sequence.
+
+Signal path
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - stage
+     - level
+     - function
+   * - ingest FIFO
+     - partition
+     - eight 32-bit words for each carrier, written on ``ing_clk``, read on
+       ``core_clk`` at each ``sample_tick`` once four words are counted
+   * - interpolation
+     - partition
+     - half-band by 2, half-band by 2, polyphase by 3, 18-bit I and Q
+   * - NCO, mixer, gain
+     - partition
+     - 32-bit phase, complex mix, 16-bit unsigned ramp gain
+   * - partial sum
+     - partition
+     - sum of the carriers into 20-bit I and Q
+   * - adder
+     - top
+     - sum of the four partial sums into 22-bit I and Q, three stages for
+       each partition
+   * - equalizer
+     - top
+     - 11 complex taps with conjugate symmetry, one of four sets chosen by
+       the zone, rounded and saturated to ``dac_i`` and ``dac_q``
+   * - overrange monitor
+     - top
+     - peak and windowed power of the sample on ``dac_i`` and ``dac_q``,
+       raising ``dac_ovr``
+
+The top derives ``sample_tick`` from its own modulo-12 counter, aligned at
+the SYSREF load, and sends it to the four partitions with the same delay, so
+that all carriers take their samples on the same cycle. The arithmetic is
+that of the chapter *Datapath*, and the chapters *Partition* and *Top
+datapath* give the pipelines.
+
+Event path and fixed latencies
+------------------------------
+
+An event commits in the cycle in which the time counter equals its timestamp.
+The scheduler keeps two pending slots for each carrier and for the zone,
+filled ahead of time from the queue head. The ramp player reads the first
+ramp word of a pending add (step 1) or drop (step 254) before the event is
+due, so no SRAM read lies between the commit and the new gain. All slots
+that are due commit in the same cycle, and the path from the commit to each
+carrier has the same registers in all partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - cycle
+     - register
+     - place
+   * - ``C``
+     - ``commit_add``, ``commit_drop`` of each due slot
+     - scheduler, top center
+   * - ``C + 1``
+     - lane gain, lane enable and lane sync registers, zone register
+     - ramp player beside each ramp SRAM, scheduler
+   * - ``C + 2``
+     - send registers ``gain``, ``carrier_en``, ``nco_sync``
+     - top strip, under the partition's control pins
+   * - ``C + 3``
+     - partition input registers ``gain_input``, ``gate_enable``,
+       ``enable_input``, ``sync_input``
+     - partition shared strip
+   * - ``C + 4``
+     - carrier gain register, behind the gate that ``gate_enable`` opened in
+       ``C + 3``
+     - carrier region, at the gain multiplier
+
+The new gain is at each affected multiplier four cycles after the match,
+against the limit of eight, on the same cycle in all partitions. The four
+spare cycles are kept for stages that placed timing may need, added to all
+lanes alike. Later ramp steps are read from each ramp SRAM in turn. A read
+takes two cycles from the address register, so each lane has a read slot
+two cycles after the one before. Four lanes fill eight cycles, and the
+ramp interval is at least eight cycles (``RAMP_SHIFT`` of at least 3).
+
+``dac_ovr`` rises five cycles after the sample that caused it is on
+``dac_i`` and ``dac_q``, against the limit of six. The squares take two
+cycles, the peak compare and a delay or the window sum and its compare take
+two more, and ``dac_ovr`` is the fifth register. The chapter *Top datapath*
+gives the cycle table.
+
+Clock gating
+------------
+
+Each carrier's registers, other than its FIFO read side, sit behind its own
+gate (``duc_clock_gate`` on an LVT ICG). The gate's enable is
+``gate_enable[l]``, a partition input register of its own that takes
+``carrier_en[l]`` ORed with the partition's reset stage, with no logic
+between the register and the gate. The gate's clock pin sees the clock about
+150 ps before the registers below it, and the enable path loses that time, so
+the wire from ``gate_enable`` to its gate is kept short. ``scan_en`` drives the
+test enable of all gates.
+
+A carrier's output register is new only after a cycle in which its gate was
+open. The partial sum therefore masks each carrier by ``enable_last[l]``, the
+carrier's enable input register delayed by one cycle. A carrier that is added
+again never puts its frozen output into the sum, and the last output of a
+carrier whose gate closes is counted. The shared logic (FIFO read sides,
+input registers, partial sum and configuration) takes ``core_clk`` without a
+gate, and its branches are balanced against the gated branches within the
+partition's skew target.
+
 Partition boundary
 ------------------
 
 Every signal between ``sardana_duc`` and ``duc_partition`` is registered at
 both ends. The top's send register launches it, and the partition's input
 register captures it one edge later. Times below count edges of the signal's
-own clock.
+clock. ``l`` is a lane, 0 to ``CARRIERS - 1``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 16 54
 
    * - signal
      - clock
      - rule
    * - ``gain[16l+15:16l]``
      - ``core_clk``
-     - lane ``l``'s gain; the carrier's gain register takes the partition input
-       register's value at the next edge
+     - lane ``l``'s gain. The carrier's gain register takes the partition
+       input register's value at each edge that the lane's gate passes.
    * - ``carrier_en[l]``
      - ``core_clk``
-     - drives lane ``l``'s clock gate enable straight from the partition input
-       register; 1 opens the gate for the following cycle
+     - taken by two input registers. ``gate_enable[l]`` drives the lane's
+       gate enable, so a 1 opens the gate for the following cycle.
+       ``enable_input[l]``, delayed by one cycle in ``enable_last[l]``, masks
+       the lane in the partial sum.
    * - ``nco_sync[l]``
      - ``core_clk``
-     - one-cycle pulse with the ``carrier_en`` rise of an add from rest; at the
-       next edge the carrier clears its filters and loads its NCO phase
+     - one-cycle pulse with the ``carrier_en`` rise of an add from rest. At
+       the next edge the carrier clears its filters and loads its NCO phase.
    * - ``sample_tick``
      - ``core_clk``
-     - one cycle in twelve, the same cycle in every partition
+     - one cycle in twelve, the same cycle in all partitions
    * - ``sum_i``, ``sum_q``
      - ``core_clk``
-     - partial sum of the enabled carriers, from the partition's output
-       register
+     - partial sum from the partition's output register, each carrier output
+       counted only if its enable input register was set in the cycle before
+       that output
    * - ``core_rst_n``
      - ``core_clk``
-     - synchronized core reset from the top, active low, pipelined inside
+     - synchronized core reset from the top, active low, pipelined inside.
+       All gates are held open from the second edge after the input register
+       takes the reset until the second edge after it takes the release.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - synchronized configuration reset from the top, active low
    * - ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
-     - one access for each cycle with ``cfg_sel`` set; ``cfg_addr`` is the word
-       address ``w`` of the partition's register table
+     - one access for each cycle with ``cfg_sel`` set. ``cfg_addr`` is the
+       word address ``w`` of the partition's register table.
    * - ``cfg_rdata``
      - ``cfg_clk``
      - read word, from the partition's output register, held from the second
        ``cfg_clk`` edge after the one that set the top's ``cfg_sel`` send
-       register until the next access
+       register until the next read
    * - ``ing_clk``, ``ing_rst_n``, ``ing_valid``, ``ing_data``
      - ``ing_clk``
      - the block's link ports, passed straight through the top
@@ -57,4 +422,218 @@ own clock.
      - from the block ports
    * - ``scan_in[j]``, ``scan_out[j]``
      - ``core_clk`` in shift
-     - chain ``j`` of the partition
+     - chain ``j`` of the partition, 0 to 3
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle with its long side south, where all its pins
+are. The four partitions stand in a row, all R0, above a strip that holds the
+top's logic and SRAMs. Clock tree, repair and scan grow a partition's cell
+area by 8 to 24% after synthesis. The partition core is therefore sized at
+the synthesized area times 1.16 over 0.68, and the 68% is held on the routed
+partition. The outline follows from three relations:
+
+* W = 4 Wp + 40, for three channels of 10 um between the partitions and
+  margins of 5 um at the die edges.
+* H = Hp + 60, for the 45 um strip, a 10 um channel above it and a 5 um
+  margin at the north edge.
+* W = 2 H, which gives Hp = 2 Wp - 40.
+
+With a partition core of area A inside a margin m of 1.08 um, the core width
+c solves c (2 c + 2 m - 40) = A, and the die is rounded up to whole M5
+pitches and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - synthesized area
+     - partition core
+     - partition
+     - block
+   * - plan, about 70,000 cells
+     - 9,380 um2
+     - 16,000 um2
+     - 100 x 160 um
+     - 440 x 220 um
+   * - ``CARRIERS`` = 2
+     - 9,791 um2
+     - 16,702 um2
+     - 103.68 x 167.40 um
+     - 454.72 x 227.40 um
+
+The channels are 10 um wide, within the limit of 12 um. Inside a
+partition a 16 um shared strip runs along the south edge over its pins, and
+the carrier regions stand above it two abreast, each with its gate at its
+center. Under each partition the top's strip holds that link's feed-through,
+the partition's ramp SRAM with its lane gain and send registers, and the
+first stage of the partial-sum adder. The center of the strip, about
+W/2 plus and minus 0.17 W, holds the scheduler, the queue SRAM, the
+AXI4-Lite slave, the clock root and divider, the adder, the equalizer, the
+overrange monitor and the output registers. The capture SRAMs stand beside
+the ramp SRAMs of ``u_part1`` and ``u_part2``. The chapter *Physical design*
+gives the full floorplan, the pin placement and the supply grid.
+
+Clocking plan
+-------------
+
+``core_clk`` enters at the middle of the south edge. A root buffer there
+drives the ``cfg_clk`` divider, a common delay for the top's tree, and a
+balanced H-tree in the strip with branch points at a quarter and three
+quarters of W and one leg to each partition's ``core_clk`` pin, at the middle
+of its south edge. ``cfg_clk`` leaves the test-mode mux beside the root on a
+second H-tree of the same shape to the partitions' ``cfg_clk`` pins. Trunk
+buffers are placed by script, and the trunk is routed on M6 and M7 with
+double width and spacing. Configuration values are registered in the
+``core_clk`` domain before use.
+
+Insertion is the late arrival from the ``core_clk`` port with the 5% OCV
+applied. Skew is the latest late arrival minus the earliest early arrival,
+beyond the part that the two paths share. The nominal plan below meets the
+limits of the table under *Targets*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - sinks
+     - plan, nominal
+     - with OCV
+   * - top ``core_clk`` registers
+     - 345 ps, spread 30 ps, 120 ps of it shared
+     - insertion 360 x 1.05 = 378 ps, skew (360 - 120) x 1.05 - (330 - 120)
+       x 0.95 = 52.5 ps
+   * - partition ``core_clk`` pins
+     - 95 ps from the port, within 5 ps of each other
+     -
+   * - partition ``core_clk`` registers
+     - 385 ps (290 ps inside), spread 30 ps
+     - insertion 400 x 1.05 = 420 ps, skew (400 - 95) x 1.05 - (370 - 95) x
+       0.95 = 59 ps
+   * - a top and a partition register
+     -
+     - 400 x 1.05 - 330 x 0.95 = 106.5 ps, nothing shared
+   * - top ``cfg_clk`` registers
+     - 395 ps
+     - 415 ps
+   * - partition ``cfg_clk`` registers
+     - within 60 ps of the partition's ``core_clk`` registers
+     - at most about 485 ps
+
+With only the path to its pin shared, the partition skew leaves 1 ps. Within
+a carrier region the gate is shared too (about 235 ps), which gives 45 ps, so
+the partition's tree shares as much of its path below the pin as it can.
+Insertion and skew are reported for each region (the top, each partition and
+each carrier gate), nominal and with OCV, from the routed database at both
+corners.
+
+Power and cells
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - supply pins
+     - static IR drop
+   * - ``duc_partition``
+     - M1 to M6
+     - M6 straps
+     - 1.5% of the supply
+   * - ``sardana_duc``
+     - M1 to M7
+     - M7 straps over the whole block, joined to the partitions' M6 straps
+     - 1.5% of the supply
+
+The drops of the two levels add, so each level gets half of the 3% limit.
+Each SRAM counts as 3 mW, and each partition at the top as the workload
+power of its sign-off run. The chapter *Integration* gives the feed points.
+Flip-flops and clock cells are LVT, and SLVT cells are held to at most 35% of
+the cells at each level, which the first synthesis met at 18 to 25%.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - limit
+     - measured by
+   * - samples on ``dac_i`` and ``dac_q``
+     - one every core cycle
+     - testbench, sustained workload
+   * - event to carrier gain
+     - at most 8 cycles after the match, same cycle in all partitions
+     - testbench
+   * - sample to ``dac_ovr``
+     - at most 6 cycles
+     - testbench
+   * - ``core_clk`` insertion
+     - 646 ps to partition registers, 380 ps at the top
+     - region report
+   * - ``cfg_clk`` insertion
+     - 765 ps in a partition, 450 ps at the top
+     - region report
+   * - ``core_clk`` skew
+     - 60 ps within a partition or the top, 120 ps between any two
+       ``core_clk`` registers
+     - region report
+   * - partition ``core_clk`` registers behind a carrier gate
+     - at least 90%, all enable paths met at SS and FF
+     - region report, sign-off timing
+   * - setup and hold
+     - met at SS with 5% OCV, hold also at FF, in ``func`` and ``shift``
+     - sign-off
+   * - SLVT cells
+     - at most 35% at each level
+     - floorplan check
+   * - outline
+     - 2:1, long side south
+     - floorplan check
+   * - partition utilization
+     - 68% on the routed partition
+     - floorplan check
+   * - top channels
+     - at most 12 um wide
+     - floorplan check
+   * - routing layers
+     - partitions M1 to M6, top M1 to M7
+     - sign-off, floorplan check
+   * - static IR drop
+     - 3% of each rail, 1.5% at each level
+     - sign-off
+
+All timing targets are judged at SS, 0.63 V, 100 C with 5% OCV in both modes.
+The port budgets are given in the chapter *Integration*.
+
+Chapters
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - chapter
+     - contents
+   * - *Interface*
+     - ports, registers, events and the rules that a testbench or driver needs
+   * - *Datapath*
+     - arithmetic, coefficients, quality targets and the reference model
+   * - *Partition*
+     - the partition's units, pipelines and resets as built
+   * - *Top control*
+     - clocks and resets, register file, queue, scheduler and ramp players
+       as built
+   * - *Top datapath*
+     - adder, equalizer, overrange monitor and capture as built
+   * - *Physical design*
+     - floorplan, supply grid, scan, constraints and flow stages
+   * - *Integration*
+     - pins, clocks, resets, power and views for chip integration
+   * - *Verification*
+     - the testbench, its runs and the sign-off checks
+   * - *Design review*
+     - the faults found in the plan and the runs that cover them

@@ -127,7 +127,7 @@ reset.
      - low at the units
    * - ``core_clk``
      - ``core_rst_n_regs``, ``_queue``, ``_scheduler``, ``_ramp[p]``,
-       ``_sum``, ``_equalizer``, ``_overrange``, ``_capture``, ``_part[p]``
+       ``_overrange``, ``_capture``, ``_part[p]``
      - from the second edge after ``core_rst_n`` falls to the fifth edge
        after it rises
    * - ``cfg_clk``

@@ -1,0 +1,16 @@
+Sardana-DUC
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   datapath
+   partition
+   top_control
+   top_datapath
+   physical
+   integration
+   verification
+   design_review
