@@ -1,0 +1,43 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(THREADS)
+
+# libraries: standard cells first, since the first file sets the units
+foreach file $::env(SYNTH_LIBERTY) {
+  read_liberty $file
+}
+foreach file $::env(SYNTH_LEF) {
+  read_lef $file
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# registers stay as the source names them, for the sign-off rtl check and the proof
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# low-threshold cells count larger, so that they go only where timing needs them
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
+# units that the floorplan places by region keep their names on every cell
+if {$::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+
+set options [list -top $top]
+foreach module $::env(SYNTH_BLACKBOXES) {
+  lappend options -blackbox $module
+}
+read_rtl {*}$options {*}$::env(SYNTH_FILES)
+
+foreach file $::env(SYNTH_SDC) {
+  read_sdc -read_dir constraints -read_dir /opt/signoff $file
+}
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+report_results > $out/synth_results.txt
+report_cell_usage -flat > $out/synth_cells.txt
+report_estimate > $out/synth_estimate.txt
+write_register_record $out/synth_registers.tsv
+write_netlist -flat -paths $out/synth.v
