@@ -1,0 +1,172 @@
+# Sardana-DUC build: synthesis and the layout stages of each level
+
+THREADS ?= 8
+BUILD := build/flow
+LEVELS := duc_partition sardana_duc
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR THREADS
+
+include tools/tools.mk
+
+.PHONY: all synth place counts check-floorplan pictures clean-flow FORCE
+.SECONDEXPANSION:
+.SECONDARY:
+
+all: place
+
+# kit views at the slow corner; flip-flops and clock gates come from the LVT library alone
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+CELL_LIBERTY := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+  $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+MACRO_LIBERTY := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# DFFHQx4 and DFFLQx4 have no scan twin; scan flops come in by the flow; the weakest cells crowd the pins
+DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# sources, packages first; the partition leaves out the units that only the top holds
+RTL := rtl/duc_pkg.sv $(filter-out rtl/duc_pkg.sv,$(wildcard rtl/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+TOP_UNITS := sardana_duc duc_clocks duc_axi_regs duc_queue duc_queue_64x64 duc_scheduler duc_ramp_player \
+  duc_sum duc_equalizer duc_overrange duc_capture duc_sram_256x64
+RTL_sardana_duc := $(RTL)
+RTL_duc_partition := $(filter-out $(foreach unit,$(TOP_UNITS),rtl/$(unit).sv rtl/$(unit)_%.sv),$(RTL))
+
+# level settings
+SDC_duc_partition := constraints/duc_partition_func.sdc
+SDC_sardana_duc := constraints/sardana_duc_func.sdc
+BLACKBOXES_duc_partition :=
+BLACKBOXES_sardana_duc := duc_partition
+KEEP_duc_partition := duc_carrier
+KEEP_sardana_duc := duc_axi_regs duc_queue duc_scheduler duc_ramp_player duc_sum duc_equalizer \
+  duc_overrange duc_capture
+PARTITION_LEF := $(BUILD)/duc_partition/duc_partition.lef
+LEF_duc_partition := $(KIT_LEF) $(MACRO_LEF)
+LEF_sardana_duc := $(KIT_LEF) $(MACRO_LEF) $(PARTITION_LEF)
+LIBERTY := $(CELL_LIBERTY) $(MACRO_LIBERTY)
+export LIBERTY DONT_USE
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change,
+# so that a stage is redone when the content of its inputs changes, not their dates.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@echo '$(1)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# one layout stage: $(call layout,SCRIPT,STAGE,INPUT DATABASE)
+define layout
+@mkdir -p $(@D)
+LEVEL=$* OUT=$(@D) IN_DB=$(3) NETLIST=$(@D)/synth.v SDC=$(SDC_$*) LEF="$(LEF_$*)" \
+  $(LAYOUT) $(1) > $(@D)/$(2).log 2>&1 || (tail -40 $(@D)/$(2).log; exit 1)
+@grep -h -A3 "^stage " $(@D)/$(2).log || true
+endef
+
+# synthesis
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+$(BUILD)/%/synth.sum: $$(RTL_$$*) $$(SDC_$$*) tools/synth.tcl FORCE
+	$(call stamp,$* $(BLACKBOXES_$*) $(KEEP_$*) $(LIBERTY) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_FILES="$(RTL_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_KEEP="$(KEEP_$*)" \
+	  SYNTH_LIBERTY="$(LIBERTY)" SYNTH_LEF="$(KIT_LEF)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC="$(SDC_$*)" \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
+	@$(call synthesis_summary,$(@D)/synth.log)
+
+# cell counts at 4, 3 and 2 carriers, from an edited copy of the package
+CARRIER_COUNTS := 4 3 2
+counts: $(foreach n,$(CARRIER_COUNTS),$(foreach level,$(LEVELS),$(BUILD)/carriers$(n)/$(level)/synth.v))
+
+$(BUILD)/carriers%/duc_pkg.sv: rtl/duc_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/localparam int CARRIERS = [0-9]*;/localparam int CARRIERS = $*;/' $< > $@
+
+count_package = $(BUILD)/$(word 1,$(subst /, ,$(patsubst $(BUILD)/%,%,$(1))))/duc_pkg.sv
+count_level = $(word 2,$(subst /, ,$(patsubst $(BUILD)/%,%,$(1))))
+
+$(BUILD)/carriers%/synth.sum: $$(call count_package,$$@) $$(RTL_$$(call count_level,$$@)) \
+    $$(SDC_$$(call count_level,$$@)) tools/synth.tcl FORCE
+	$(call stamp,$(LIBERTY) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+
+$(BUILD)/carriers%/synth.v: $(BUILD)/carriers%/synth.sum
+	SYNTH_TOP=$(call count_level,$@) SYNTH_OUT=$(@D) SYNTH_FILES="$(call count_package,$@) \
+	  $(filter-out rtl/duc_pkg.sv,$(RTL_$(call count_level,$@)))" \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(call count_level,$@))" SYNTH_KEEP="$(KEEP_$(call count_level,$@))" \
+	  SYNTH_LIBERTY="$(LIBERTY)" SYNTH_LEF="$(KIT_LEF)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_SDC="$(SDC_$(call count_level,$@))" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
+	@$(call synthesis_summary,$(@D)/synth.log)
+
+# layout stages, each saving a database and a DEF
+FLOOR_INPUTS_duc_partition := flow/floorplan_partition.tcl flow/grid_partition.tcl
+FLOOR_INPUTS_sardana_duc := flow/floorplan_top.tcl flow/grid_top.tcl $(PARTITION_LEF)
+
+$(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v flow/load.tcl flow/pins.tcl $$(SDC_$$*) $$(FLOOR_INPUTS_$$*) FORCE
+	$(call stamp,$(LIBERTY) $(DONT_USE))
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
+	$(call layout,$(firstword $(FLOOR_INPUTS_$*)),floorplan,)
+
+$(BUILD)/%/scan.sum: $(BUILD)/%/floorplan.odb flow/load.tcl flow/scan_swap.tcl $$(SDC_$$*) FORCE
+	$(call stamp,$(LIBERTY) $(DONT_USE))
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.sum
+	$(call layout,flow/scan_swap.tcl,scan,$(@D)/floorplan.odb)
+
+$(BUILD)/%/gplace.sum: $(BUILD)/%/scan.odb flow/load.tcl flow/global_place.tcl $$(SDC_$$*) FORCE
+	$(call stamp,$(LIBERTY) $(DONT_USE))
+$(BUILD)/%/gplace.odb: $(BUILD)/%/gplace.sum
+	$(call layout,flow/global_place.tcl,gplace,$(@D)/scan.odb)
+
+$(BUILD)/%/stitch.sum: $(BUILD)/%/gplace.odb flow/load.tcl flow/scan_stitch.tcl $$(SDC_$$*) FORCE
+	$(call stamp,$(LIBERTY) $(DONT_USE))
+$(BUILD)/%/stitch.odb: $(BUILD)/%/stitch.sum
+	$(call layout,flow/scan_stitch.tcl,stitch,$(@D)/gplace.odb)
+
+$(BUILD)/%/place.sum: $(BUILD)/%/stitch.odb flow/load.tcl flow/place.tcl $$(SDC_$$*) FORCE
+	$(call stamp,$(LIBERTY) $(DONT_USE))
+$(BUILD)/%/place.odb: $(BUILD)/%/place.sum
+	$(call layout,flow/place.tcl,place,$(@D)/stitch.odb)
+
+# the partition's abstract for the top, from its placed database
+$(PARTITION_LEF): $(BUILD)/duc_partition/place.odb flow/abstract.tcl
+	$(call layout_abstract)
+define layout_abstract
+LEVEL=duc_partition OUT=$(@D) IN_DB=$< SDC=$(SDC_duc_partition) \
+  $(LAYOUT) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -40 $(@D)/abstract.log; exit 1)
+endef
+
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+
+# per-level targets
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(foreach stage,floorplan scan gplace stitch place, \
+  $(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).odb)))
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) scan-$(level) gplace-$(level) \
+  stitch-$(level) place-$(level))
+
+# floorplan and scan check on the placed database
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+check-floorplan-%: $(BUILD)/%/place.odb scripts/check_floorplan.tcl
+	LEVEL=$* IN_DB=$< SDC=$(SDC_$*) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log
+	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$*/check_floorplan.log
+
+# layout pictures, drawn by OpenROAD from the DEF
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
+picture-%: $(BUILD)/%/placed.png ;
+$(BUILD)/%/placed.png: $(BUILD)/%/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/place.def LEF="$(LEF_$*)" IMAGE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

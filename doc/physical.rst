@@ -1,0 +1,503 @@
+Physical design
+===============
+
+Sardana-DUC is laid out as two hardened levels on ASAP7. Four copies of ``duc_partition``
+(``u_part0`` to ``u_part3``, all R0) stand in a row above a strip that holds the top's own logic,
+``sardana_duc``. Every block pin is on the south edge. This chapter gives the floorplan, the supply
+grid, the scan structure and the clocking plan of both levels, and the derivation of every port
+budget and timing exception. The scripts find every object by query (``flow/``), and
+``scripts/check_floorplan.tcl`` holds the placed design to the rules given here.
+
+Partition floorplan
+-------------------
+
+Outline
+~~~~~~~
+
+Clock tree, repair and scan grow a partition's cell area by 8 to 24% after synthesis, so the core
+is sized at the synthesized cell area times 1.16, over the routed utilization of 68%. The core is
+1.08 um (four rows) inside the die on every side. The partition's height follows from the block's
+shape: the block is W = 4 Wp + 40 wide and H = Hp + 60 high, and W = 2 H gives Hp = 2 Wp - 40.
+With a core of area A, the core width c solves c (2 c + 2 m - 40) = A for the margin m = 1.08 um.
+Wp is then rounded up to 0.432 um, a whole number of M5 pitches and placement sites, and Hp up to
+0.54 um, two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - synthesized area
+     - core
+     - die Wp x Hp
+   * - plan, about 70,000 cells
+     - 9,380 um2
+     - 16,000 um2
+     - 100 x 160 um
+   * - two carriers, run of record (``runs/first_synthesis.rst``)
+     - 9,791 um2
+     - 16,702 um2
+     - 103.68 x 167.40 um
+
+Regions
+~~~~~~~
+
+A shared strip of 16 um runs along the south edge above the pins. It holds the logic that every
+carrier feeds or reads: the ingest FIFOs with their read sides, the partition input registers, the
+partial sum and the configuration interface. The carrier regions stand above it, two abreast,
+carrier 0 at the southwest, carrier 1 at the southeast, carrier 2 at the northwest and carrier 3
+at the northeast. With two carriers each region takes the full height above the strip.
+
+While the cells are placed, a region is closed to every cell outside its carrier, so the strip must
+hold the shared logic. It is 16 um high unless the shared cells need more at 55% before the scan
+swap, which is about 62% after it. Once the global placement has run, the regions are released, so
+that repair buffers and the clock tree can stand beside the logic that they serve.
+
+Each carrier's clock gate (``g_lane[l].u_gate.u_icg``) is fixed at the centre of its region. Its
+enable comes from the partition input register ``enable_input[l]``, which also masks the carrier in
+the partial sum, so the placer puts it where both paths meet timing. Fixed beside the gate, the sum's
+path missed by 47 ps at placement; placed freely, the register stands in the strip and the gate's
+enable keeps about 270 ps of slack with ideal clocks, well above the 150 ps by which the gate sees
+the clock earlier than the leaves below it (``runs/partition_placement.rst``).
+
+Pins
+~~~~
+
+All pins are on M5 at the south edge, on M5 tracks that the supply straps leave free, spread evenly
+within their group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - span
+     - order, west to east
+   * - ingest
+     - west third
+     - ``ing_data[127:0]``, ``ing_valid``, ``ing_clk``, ``ing_rst_n``, as the block's link pins below
+   * - partial sums and clock
+     - middle third
+     - ``sum_i``, ``core_clk`` at the centre of the edge, ``sum_q``
+   * - control, configuration and test
+     - east third
+     - ``core_rst_n``, ``gain``, ``carrier_en``, ``nco_sync``, ``sample_tick``, ``cfg_clk``,
+       ``cfg_rst_n``, ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Top floorplan
+-------------
+
+Outline and partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is W = 4 Wp + 40 by H = Hp + 60, long side south. Partition k stands at
+x = 5 + k (Wp + 10) and y = 55, R0, so channels between partitions and between the strip and the
+partitions are 10 um wide, and the margins at the die edges 5 um. Each x is taken to the nearest
+multiple of the M5 pitch (0.048 um), so that the partition's pins fall on the top's M5 tracks, and
+y to the next row boundary (55.08 um). No channel is wider than 12 um.
+
+The top's rows cover the strip (y = 1.08 to 45) and the channel above it. Rows in the side channels,
+in the margins and above the partitions are removed, since those areas carry supply straps only, and
+so are row pieces under 14 um, which would get no tap.
+
+Strip
+~~~~~
+
+The strip is the top's placement region. Under each partition it holds the link's ingest
+feed-through on M5 and M7 (top cells may sit beneath it), the partition's ramp SRAM with its lane
+gain registers, the send registers under the partition's control pins, and the first stage of the
+partial-sum adder under its sum pins. The centre spans W/2 +/- 0.17 W (about x = 145 to 295 um at
+the planned W = 440 um) and holds the scheduler, queue SRAM, AXI4-Lite slave, clock root and
+divider, adder, equalizer, overrange monitor and output registers.
+
+SRAMs stand at y = 1.62 um, R0 (M4 pins west) or MY (pins east), each facing the logic that it
+serves. Their rows keep 1 um from each macro, and a soft blockage of 4 um along the pin edge keeps
+the placer out but lets repair in. At 74 inputs, five hold buffers an input (BUFx2, 0.088 um2) take
+33 um2, against 168 um2 in the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - place
+     - orientation
+   * - ``u_ramp0`` ramp
+     - under ``u_part0``, east of the link feed-through
+     - MY, towards the send registers and the centre
+   * - ``u_ramp1`` ramp
+     - west of the centre, 17 um column before the capture SRAM
+     - MY
+   * - ``u_capture`` bank 0
+     - west edge of the centre
+     - MY
+   * - ``u_queue``
+     - centre, west of the clock root, at the top of the strip
+     - R0, towards the AXI4-Lite slave and the scheduler
+   * - ``u_capture`` bank 1
+     - east edge of the centre
+     - R0
+   * - ``u_ramp2`` ramp
+     - east of the centre, 17 um column after the capture SRAM
+     - R0
+   * - ``u_ramp3`` ramp
+     - under ``u_part3``, west of its control pins
+     - R0, towards the centre
+
+The ramp players of ``u_part1`` and ``u_part2`` have their partitions' control pins and the
+scheduler in the centre, so their SRAMs face the centre. Each 17 um column between a ramp SRAM and
+its capture SRAM holds the lane gain registers, beside the ramp SRAM's pins. The ``cfg_clk`` divider
+register and its test-mode mux are fixed beside the ``core_clk`` pin at the middle of the edge.
+
+Pins
+~~~~
+
+Block pins are on M5 at the south edge, in the order of the port list of ``sardana_duc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - span
+   * - link 0
+     - under the west third of ``u_part0``, below its ingest pins
+   * - link 1
+     - under the west third of ``u_part1``
+   * - centre group (AXI4-Lite, ``cfg_clk_out``, ``cfg_rst_n``, ``core_clk``, ``core_rst_n``,
+       ``sysref``, DAC, test)
+     - from the east end of link 1, with ``core_clk`` at the middle of the edge and the ports after
+       it in about 0.13 um a pin
+   * - link 2
+     - a third of Wp wide, right after the centre group
+   * - link 3
+     - under the west third of ``u_part3``
+
+The middle of the edge lies only 5 um west of ``u_part2``, and link 2 must follow the centre group.
+Its pins therefore stand about 5 um east of its partition's ingest pins, which it reaches by a short
+jog in the channel; a jog of a third of Wp had overflowed the channel below ``u_part2``.
+
+Supply grid
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition
+     - top
+   * - M1, M2
+     - rails, 0.018 um
+     - rails, 0.018 um
+   * - M5
+     - 0.12 um, pitch 2.16 um
+     - 0.12 um, pitch 2.16 um, over the strip and the SRAMs
+   * - M6
+     - 0.288 um, pitch 4.32 um, the partition's supply pins
+     - 0.288 um, pitch 4.32 um, over the strip
+   * - M7
+     -
+     - 0.544 um, pitch 10.8 um, over the whole block, the block's supply pins
+
+The SRAMs' M4 supply pins join the M5 straps, and the partitions' M6 straps join the M7 straps. V6
+cuts are 32 nm wide and need 45 nm between them, so the M6 to M7 vias stand at a pitch of
+0.08 um. Routing is M2 to M6 in a partition and M2 to M7 at the top; M1 holds the cells' pins.
+
+Scan
+----
+
+Scan flops are mux-D. After the floorplan every rising-edge flop becomes the SDFH of its size, with
+its name, place and nets; ``scan_en`` drives its SE pin. Flops with an asynchronous reset have no
+scan twin and are the reset synchronizers only, which stay off the chains. A register whose output
+is a clock, the ``cfg_clk`` divider (found in the fan-in of the generated clock's source), is not
+swapped.
+
+The chains are stitched by place after a first global placement. A partition has four chains, the
+top sixteen segments. Block chain j runs from ``scan_in[j]`` through top segment j, then through
+chain j mod 4 of partition j div 4, to ``scan_out[j]``. Each chain or segment takes a vertical strip
+of the die with an equal share of the flops, climbs the strip's west half and comes down its east
+half in bands of 2.16 um, so that it starts and ends near the south edge. It starts and ends on
+``core_clk`` registers, the scan ports' own clock in func, and never ends on the first stage of a
+synchronizer. SDFH has only QN, so data inverts at every flop. The placement's electrical
+repair gives ``scan_en`` its buffer tree.
+
+Clocking plan
+-------------
+
+``core_clk`` enters at the middle of the south edge. A root buffer there drives the divider, a
+common delay for the top's own tree, and a balanced H-tree in the strip, with branch points at a
+quarter and three quarters of W and one leg to each partition's ``core_clk`` pin at the centre of its
+south edge. ``cfg_clk`` leaves the test-mode mux beside the root on a second H-tree of the same shape
+to the partitions' ``cfg_clk`` pins. The targets and the nominal plan are those of the
+specification's clocking section; the trunk and the tree are built in the clock tree stage.
+
+The divider and the mux stand beside the root, and the two trunks have the same shape, so at a
+partition's pins ``cfg_clk`` follows ``core_clk`` by the divider's clock-to-output (about 50 ps) and
+the mux (about 25 ps). Rounded up, that is 80 ps, which the partition's constraints give as the
+source latency of ``cfg_clk``. In shift the mux passes ``core_clk`` itself, and the difference falls
+to the mux's 25 ps, taken as 30 ps. Both figures are estimates until the top's routed trunk is
+measured.
+
+Constraints
+-----------
+
+The constraints are in ps and fF, one file a level and mode in ``constraints/``. Budgets count from
+the mean clock arrival at the registers (``at_mean_arrival``).
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level and mode
+     - period (ps)
+     - defined on
+     - setup uncertainty (ps)
+   * - ``core_clk``
+     - both, func
+     - 678.168
+     - ``core_clk`` port
+     - 20.345
+   * - ``cfg_clk``
+     - top, func
+     - 1356.337
+     - output of ``u_clocks.u_cfg_mux.u_mux``, divide by 2 from ``core_clk``
+     - 40.690
+   * - ``cfg_clk``
+     - partition, func
+     - 1356.337, rising at 0
+     - ``cfg_clk`` port, source latency 80
+     - 40.690
+   * - ``cfg_clk_out``
+     - top, both modes
+     - as its source
+     - ``cfg_clk_out`` port, forwarded from the mux output
+     - 40.690 (func)
+   * - ``ing_clk0`` to ``ing_clk3``, ``ing_clk``
+     - both, func
+     - 8138.021
+     - ports
+     - 244.141
+   * - ``core_clk``
+     - both, shift
+     - 5000
+     - ``core_clk`` port; in a partition also ``cfg_clk``, source latency 30
+     - 150
+
+Hold uncertainty is 8 ps on every clock. Derates are 5% early and late on cells and nets, and 10% on
+the SRAMs, which have a typical view only. Every input is driven by a BUFx4_ASAP7_75t_L and every
+output loads 5 fF. In func ``test_mode`` and ``scan_en`` are held at 0, in shift at 1.
+
+Block ports
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input max / min (ps)
+     - output max / min (ps)
+   * - ``ing*_valid``, ``ing*_data``
+     - func
+     - ``ing_clk`` of the link
+     - 3700 / 0
+     -
+   * - ``sysref``
+     - func
+     - ``core_clk``
+     - 408.17 / 0
+     -
+   * - ``dac_i``, ``dac_q``, ``dac_ovr``
+     - func
+     - ``core_clk``
+     -
+     - 408.17 / 0
+   * - ``s_axi_*``
+     - func
+     - ``cfg_clk``
+     - 680 / 0
+     - 680 / 0
+   * - ``scan_in``, ``scan_out``
+     - func
+     - ``core_clk``
+     - 408.17 / 0
+     - 408.17 / 0
+   * - every data port
+     - shift
+     - ``core_clk``
+     - 1000 / 0
+     - 1000 / 0
+
+The scan ports carry no data in func, but the chain's last flop drives ``scan_out`` there too; they
+take the DAC's budget, since they face the same neighbour. In shift the tester gets a fifth of the
+5000 ps period each way. ``cfg_clk_out`` is a forwarded clock and carries no data budget: the AXI4-Lite
+budgets count from the block's own ``cfg_clk`` registers, so the forwarded clock must leave the
+block at their mean arrival, which the clock tree stage balances and measures.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every signal between the levels is registered at both ends. The top's send registers stand in the
+strip under the partition, within about 30 um of wire and one buffer of its pins, and its first
+sum stage and configuration read registers as near. The budgets follow from the plan's nominal
+arrivals, the top's registers at 345 ps (spread 30 ps) and the partition's at 385 ps, both counted
+from the block's ``core_clk`` port, with the derates applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - input max
+     - input min
+     - output max
+     - output min
+   * - top register's clock against the partition's mean arrival
+     - (345 + 15) 1.05 - 385 = -7
+     - (345 - 15) 0.95 - 385 = -72
+     - capture (345 - 15) 0.95 - 385 = -72
+     - capture -7
+   * - clock to output of the top's register, late or early
+     - 63
+     - 57 (SS), 25 (FF)
+     -
+     -
+   * - wire and buffer between the pin and the top's register
+     - 30
+     - 5
+     - 30
+     - 5
+   * - setup or hold of the top's register
+     -
+     -
+     - 30
+     - 10
+   * - result
+     - 86, budget 100
+     - -10 at SS, -15 at FF, budget -30
+     - 72 + 30 + 30 = 132, budget 150
+     - -7 + 10 - 5 = -2, budget 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input max / min (ps)
+     - output max / min (ps)
+   * - ``ing_valid``, ``ing_data``
+     - func
+     - ``ing_clk``
+     - 3800 / 0
+     -
+   * - ``core_rst_n``, ``sample_tick``, ``gain``, ``carrier_en``, ``nco_sync``, ``scan_in``
+     - both
+     - ``core_clk``
+     - 100 / -30
+     -
+   * - ``sum_i``, ``sum_q``
+     - both
+     - ``core_clk``
+     -
+     - 150 / 0
+   * - ``cfg_rst_n``, ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - both
+     - ``cfg_clk``
+     - 100 / -30
+     -
+   * - ``cfg_rdata``
+     - both
+     - ``cfg_clk``
+     -
+     - 150 / 0
+   * - ``scan_out``
+     - func
+     - ``core_clk``
+     -
+     - 510 / 0
+   * - ``ing_valid``, ``ing_data``
+     - shift
+     - ``core_clk``
+     - 1100 / 0
+     -
+   * - ``scan_out``
+     - shift
+     - ``core_clk``
+     -
+     - 1100 / 0
+
+The link words pass straight through the top, and so does the link's clock. The block budget of
+3.7 ns holds at the partition pin with up to 100 ps more for the data's feed-through than for the
+clock's, hence 3800 ps; the minimum stays 0, since the data's feed-through only adds delay.
+``scan_out`` drives a block port through the top, so it takes the block budget plus 100 ps of
+feed-through in each mode, and the link inputs in shift likewise. The cfg bus is timed on
+``cfg_clk`` with the same budgets as the core side, since its registers stand alike.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level
+     - reason
+   * - ``set_max_delay -ignore_clock_latency 678.168`` and ``set_false_path -hold`` from
+       ``core_rst_n``, ``cfg_rst_n``, ``ing_rst_n*``
+     - top
+     - asynchronous resets, each into a reset synchronizer here or in a partition; the wire is
+       bounded to one core cycle, the release is timed by the synchronizer
+   * - the same from ``ing_rst_n``
+     - partition
+     - the link reset into the write side's reset synchronizer
+   * - ``set_max_delay -ignore_clock_latency 678.168`` and ``set_false_path -hold`` between
+       ``ing_clk`` and ``core_clk``, both ways
+     - partition
+     - only Gray pointers and resets through three-stage synchronizers, and FIFO words read after
+       their pointer has passed, cross; each path is bounded to one core cycle
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - both
+     - static test controls, 0 in func and 1 in shift
+
+``cfg_clk`` and ``core_clk`` are synchronous and are timed both ways without an exception. There is
+no clock group and no false path that removes a setup check.
+
+Flow
+----
+
+The Makefile builds each level in stages, each saving a database and a DEF under
+``build/flow/LEVEL/``. A stage's stamp (``STAGE.sum``) holds the checksums of its inputs and is
+rewritten only when they change, so a stage is redone when the content of its inputs changes, and
+the stages after it only if its outputs change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - makes
+   * - ``synth-LEVEL``
+     - ``synth.v``, cell counts and the register record
+   * - ``counts``
+     - the partition's synthesis at 4, 3 and 2 carriers, from a copy of the package in
+       ``build/flow/carriersN/``
+   * - ``floorplan-LEVEL``
+     - outline, rows, tracks, macros, taps, supply grid, pins, regions
+   * - ``scan-LEVEL``
+     - scan flops
+   * - ``gplace-LEVEL``
+     - first placement, by wire length, for the chains
+   * - ``stitch-LEVEL``
+     - scan chains
+   * - ``place-LEVEL``
+     - timing-driven placement, electrical repair, setup repair on the placed wires, legal
+       placement, timing (before and after the setup repair) and congestion reports
+   * - ``check-floorplan-LEVEL``
+     - the floorplan and scan check on the placed database
+   * - ``picture-LEVEL``
+     - ``placed.png``
+
+The top's floorplan reads the partition's abstract, ``build/flow/duc_partition/duc_partition.lef``,
+which the placed partition gives. Until the routed partition's Liberty view exists, the top is
+timed with the partitions as boxes without timing, so paths into and out of them are not judged at
+the top.

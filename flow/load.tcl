@@ -1,0 +1,83 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set_thread_count $::env(THREADS)
+
+foreach file $::env(LIBERTY) {
+  read_liberty $file
+}
+
+# the first stage starts from the netlist, later ones from the stage before
+if {$::env(IN_DB) eq ""} {
+  foreach file $::env(LEF) {
+    read_lef $file
+  }
+  read_verilog $::env(NETLIST)
+  link_design $level
+} else {
+  read_db $::env(IN_DB)
+}
+
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# partitions route on M1 to M6, the top on M1 to M7
+proc routing_layers {} {
+  global level
+  set top_layer [expr {$level eq "sardana_duc" ? "M7" : "M6"}]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+if {$::env(IN_DB) ne ""} {
+  routing_layers
+}
+
+proc save_stage {stage} {
+  global out
+  write_db $out/$stage.odb
+  write_def $out/$stage.def
+}
+
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  puts "stage $stage: $cells cells, [format %.1f $area] um2"
+}
+
+# fixes a cell in the row at y, on the first free sites from x on
+proc fix_near {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set left [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] eq "NONE" || $other eq $inst} {
+        continue
+      }
+      set taken [$other getBBox]
+      if {[$taken yMin] == [$box yMin] && [$taken xMin] < $left + $width && [$taken xMax] > $left} {
+        set left [expr {$left + (([$taken xMax] - $left + $site - 1) / $site) * $site}]
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus FIRM
+    return
+  }
+  error "no row at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] for [$inst getName]"
+}

@@ -1,0 +1,10 @@
+foreach file $::env(LEF) {
+  read_lef $file
+}
+read_def $::env(DEF)
+
+# cells and macros by their kind, without the supply grid
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/*Tap* false} \
+  $::env(IMAGE)

@@ -1,0 +1,165 @@
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+# scan flops at their first places
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [um [$box xMin]] [um [$box yMin]]]
+  }
+}
+
+# The partition has four chains. The top has sixteen segments, and segment j leads into
+# chain j mod 4 of partition j div 4, so the segments go west to east like the partitions.
+set chains [expr {$level eq "sardana_duc" ? 16 : 4}]
+
+# Each chain takes a vertical strip of the die with an equal share of the flops. It climbs the
+# strip's west half and comes down its east half in bands of 2.16 um, to start and end near the
+# south edge.
+set band 2.16
+proc band_order {members upward} {
+  global band
+  set keyed {}
+  foreach flop $members {
+    lassign $flop inst x y
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list [expr {$upward ? $row : -$row}] $along $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
+}
+
+# whether the register's clock is core_clk alone
+proc on_core_clock {inst} {
+  set clocks [get_property [sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"] clocks]
+  expr {[lmap clock $clocks {get_name $clock}] eq "core_clk"}
+}
+
+set by_x [lsort -real -index 1 $flops]
+set total [llength $by_x]
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lrange $by_x [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set order [concat [band_order [lrange $strip 0 [expr {$half - 1}]] 1] [band_order [lrange $strip $half end] 0]]
+  set order [lmap flop $order {lindex $flop 0}]
+
+  # A chain starts and ends on core_clk registers, the ports' own clock in func, and never ends
+  # on a synchronizer's first stage.
+  set first 0
+  while {![on_core_clock [lindex $order $first]]} {
+    incr first
+  }
+  set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+  set last [expr {[llength $order] - 1}]
+  while {![on_core_clock [lindex $order $last]] ||
+         [regexp {\.stage\\?\[0\\?\]} [[lindex $order $last] getName]]} {
+    incr last -1
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  lappend orders $order
+}
+
+# the net on a port, made if the port has none
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# moves a pin of a cell onto another net
+proc move_pin {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# An output port that the netlist ties low gets the chain's end instead: a buffer on the port
+# is kept and fed from the chain, and a tie cell on it is replaced by a buffer.
+proc drive_port {name net} {
+  global block db
+  set port_net [port_net $name]
+  if {$port_net eq $net} {
+    return
+  }
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      $iterm disconnect
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_port_$name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    } elseif {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          move_pin $input $net
+        }
+      }
+    }
+  }
+}
+
+proc stitch {order first_net} {
+  set net $first_net
+  foreach inst $order {
+    move_pin [$inst findITerm SI] $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $net
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+  set end [stitch $order [port_net "scan_in\[$chain\]"]]
+  if {$level eq "sardana_duc"} {
+    set partition [$block findInst "u_part[expr {$chain / 4}]"]
+    set pin "[expr {$chain % 4}]"
+    move_pin [$partition findITerm "scan_in\[$pin\]"] $end
+    set chain_out [$partition findITerm "scan_out\[$pin\]"]
+    if {[$chain_out getNet] eq "NULL"} {
+      $chain_out connect [odb::dbNet_create $block "u_part[expr {$chain / 4}]_scan_out_$pin"]
+    }
+    set end [$chain_out getNet]
+  }
+  drive_port "scan_out\[$chain\]" $end
+  puts "chain $chain: [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+
+# tie cells that drive nothing now
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+}
+global_connect
+
+report_stage stitch
+save_stage stitch
