@@ -8,6 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR THREADS
 
 include tools/tools.mk
+include mk/ci.mk
 
 .PHONY: all synth place counts check-floorplan pictures clean-flow FORCE
 .SECONDEXPANSION:
