@@ -1,0 +1,13 @@
+read_db $::env(IN_DB)
+
+# spacers and taps have no logic and no simulation model
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $physical $::env(NETLIST)
