@@ -1,0 +1,268 @@
+Simulation checks
+=================
+
+Two short simulations of the project's own stand beside sign-off. The
+four-state reset check runs the RTL of ``sardana_duc`` through power-up and
+shows that no control output is unknown once the resets end. The scan shift
+check runs the stitched netlist of each level in shift mode and shows that
+every chain carries a pattern from its ``scan_in`` to its ``scan_out`` port.
+Both run in the simulator on four threads. Each simulation takes under a
+second, and the scan check with its netlists and chain tables takes about
+6 s for both levels. ``tools/checks.mk`` holds their make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - runs
+   * - ``make check-reset-xprop``
+     - the four-state reset check, ``tb/reset_xcheck_tb.sv``
+   * - ``make check-scan-shift``
+     - the scan shift check at both levels, ``tb/scan_shift_tb.sv``
+   * - ``make check-scan-shift-LEVEL``
+     - the scan shift check of ``duc_partition`` or ``sardana_duc``
+
+A check passes only when the simulator exits with 0 and its log holds the
+line ``RESET XCHECK PASS`` or ``SCAN SHIFT PASS``. A missing tool, file or
+table, a compile error or a run past ten minutes fails it.
+
+Four-state reset check
+----------------------
+
+The testbench instantiates the whole top, with the four partitions as RTL,
+the SRAM models of ``rtl/models`` and the kit cells of ``tb/kit_cells.sv``.
+Every register and memory word starts at X. All data and control inputs are
+held at known values (0, with ``s_axi_bready`` and ``s_axi_rready`` at 1),
+``test_mode`` and ``scan_en`` are 0, and the clocks run from time 0.
+
+.. list-table:: Stimulus
+   :header-rows: 1
+   :widths: 22 78
+
+   * - input
+     - drive
+   * - ``core_clk``
+     - 678 ps period
+   * - ``ing_clk0`` to ``ing_clk3``
+     - 12 core periods, at phases of 1.25, 3.01, 4.70 and 7.33 ns
+   * - ``core_rst_n``
+     - low from time 0 through 64 rising edges of ``core_clk``
+   * - ``cfg_rst_n``
+     - low from time 0 through 16 rising edges of ``cfg_clk_out`` after the
+       ``core_rst_n`` release
+   * - ``ing_rst_n0`` to ``ing_rst_n3``
+     - low from time 0 through 8 rising edges of the link's own clock
+   * - AXI4-Lite
+     - idle, then one read of ``ID`` 300 core cycles after the last release
+
+Each reset is released at the falling edge that follows the last of those
+rising edges, so it sees exactly the minimum length of the chapter
+*Interface*, and the resets end in the power-up order given there. ``cfg_clk`` has no edges
+while the core is in reset, so ``cfg_rst_n`` ends about 35 core cycles after
+``core_rst_n``. The ingest resets end last, about 68 ns after time 0.
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 32 68
+
+   * - outputs
+     - rule
+   * - ``dac_ovr``, ``cfg_clk_out``, every ``s_axi_*`` output, ``scan_out``
+     - not X or Z at any of 400 core cycles from the last release
+   * - ``dac_i``, ``dac_q``
+     - not X or Z from 21 core cycles after the last release to the end
+   * - ``cfg_clk_out``
+     - at least 199 rising edges in those 400 cycles
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``
+     - 0 while ``cfg_rst_n`` is held, from the fourth ``cfg_clk_out`` edge
+       after the ``core_rst_n`` release
+   * - read of ``ID``
+     - ``s_axi_rvalid`` within 32 ``cfg_clk_out`` cycles, with
+       ``0x5344_0001`` and OKAY
+
+The 21 cycles are LT (11 cycles, chapter *Datapath*) and ten more samples
+for the equalizer's eleven-tap history, since every carrier is disabled and
+each partition sum is zero after the reset. Samples are taken at the falling
+edge of ``core_clk``. Every unknown output is named in an ``ERROR`` line with
+the number of samples at which it was unknown and the first of them, and the
+run ends with ``RESET XCHECK FAIL`` and exit code 1. The log also gives the
+core cycle after the ``core_rst_n`` release at which each output first became
+known.
+
+What it shows and what it does not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check shows that the resets, at their minimum lengths and in the
+power-up order, bring every control output of the block to a known value,
+including the ones that depend on registers without a reset. It shows this
+for one start state, all X, under Verilog's X semantics, which are
+optimistic at an ``if`` or ``case`` whose condition is X. It does not cover
+a reset of one domain alone, a reset in mid-traffic or any other release
+order, which belong to the block testbench. It watches the
+block's ports only, not the registers inside, and it runs the RTL, not a
+netlist.
+
+Power-up of the AXI4-Lite slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chapter *Interface* says that the slave holds its ready outputs low
+during ``cfg_rst_n``. At power-up that cannot hold from time 0: the slave's
+reset is released through a synchronizer and a two-stage reset tree on
+``cfg_clk``, and ``cfg_clk`` has no edges until ``core_rst_n`` is released.
+The check therefore takes this rule: every ``s_axi_*`` output of the block is
+undefined while ``core_rst_n`` is held and for the first three
+``cfg_clk_out`` edges after its release, and from the fourth edge until
+``cfg_rst_n`` ends the ready and valid outputs are 0. A master that runs on
+``cfg_clk_out`` and is held by ``cfg_rst_n`` never samples them before that.
+The first run measured all of them known from the fourth edge, ten core
+cycles after the release. In silicon the synchronizer clears at once on
+``cfg_rst_n`` rather than at the first ``cfg_clk`` edge, which can only make
+this earlier.
+
+How it fails
+~~~~~~~~~~~~
+
+On a copy of ``rtl/duc_axi_regs.sv`` with the reset of ``s_axi_bvalid``
+removed, given to the check through ``XPROP_REPLACE``, the check failed with
+these lines and exit code 2 from make:
+
+::
+
+    ERROR: during cfg_rst_n at 50511: awready 0, wready 0, arready 0, bvalid x, rvalid 0, expected 0
+    ERROR: s_axi_bvalid unknown at 400 of 400 samples, first 0 core cycles after the last release
+    ERROR: AXI4-Lite ready or valid not low at 12 cfg_clk_out edges during cfg_rst_n
+    RESET XCHECK FAIL: 2 checks failed
+
+Scan shift check
+----------------
+
+The check simulates the netlist of a level after scan stitching. A script in
+``tools/`` writes the Verilog netlist from that stage's layout database
+(``SCAN_STAGE``, ``stitch`` unless set otherwise) without its tap and filler
+cells. Cell models without timing come from the kit's Liberty files through
+synthesis, and ``tb/scan_cells.sv`` adds the clock gates, which the Liberty
+models leave out. The clock mux cells (AO22 and INV) are ordinary
+combinational cells there.
+
+``scripts/scan_chains.py`` traces each chain in the netlist from
+``scan_in[j]`` through the SI and QN pins of the scan flops, and through any
+buffers and inverters between them, to ``scan_out[j]``. It writes the chain
+table (length and number of inversions of each chain), a summary and the
+order of the flops on each chain, and it fails if a chain branches, ends
+elsewhere or misses a scan flop. The kit's scan flop (SDFH) has only a QN
+output, so each flop inverts. A chain of ``n`` flops with no inverters gives
+the pattern back inverted when ``n`` is odd, and an inverter added by repair
+counts as one more inversion.
+
+At the top each partition is a black box in the netlist.
+``tb/scan_partition_standin.sv`` takes its place: its chain k is a shift
+register of the length of the partition's chain k in the partition's own
+chain table, and each stage inverts. The top's table therefore gives each
+block chain as the top segment plus that partition chain, and the check
+covers the top's segments from ``scan_in[j]`` to the partition's
+``scan_in`` pin and from its ``scan_out`` pin to ``scan_out[j]``.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1 and every other input
+at 0, so the resets are held. At the partition it drives ``cfg_clk`` from
+``core_clk``, as the top's test-mode mux does. ``core_clk`` runs at 200 MHz.
+Each chain gets a pseudo-random pattern of 256 bits of its own, shifted in
+from the first cycle, and after ``n`` shifts the testbench expects pattern
+bit ``n - L`` on ``scan_out[j]``, inverted if the chain's inversions are odd,
+for every ``n`` from the chain's length ``L`` to ``L + 255``. Because every
+flop starts at X, it also expects the first known bit on ``scan_out[j]``
+after exactly ``L`` shifts. A wrong bit is reported with the chain, the
+pattern bit and the shift count, and the run ends with ``SCAN SHIFT FAIL``.
+
+.. list-table:: First results
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - level
+     - chains
+     - flops a chain
+     - result
+   * - ``duc_partition``, stitch
+     - 4
+     - 2,849 to 2,850
+     - pass, 0.64 s
+   * - ``duc_partition``, final
+     - 4
+     - 2,849 to 2,850
+     - pass, with an even number of inverters (118 to 184) added on each
+       chain
+   * - ``sardana_duc``, stitch
+     - 16
+     - 3,425 to 3,427 (576 or 577 at the top)
+     - pass, 0.62 s
+
+The simulator compiled and ran the 70,792-cell partition netlist in 0.64 s.
+Verilator took 45 s to build the same netlist with the same testbench and
+passed it in two states. The record in ``runs/simulation_checks.rst`` has
+the figures.
+
+What it shows and what it does not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check shows that in shift mode every scan flop of the level is on one
+chain, that ``scan_en`` reaches every SE pin, that every clock gate opens
+through its test enable, that the clock muxes put ``core_clk`` on every
+flop, and that each chain has the length and polarity that the tester will
+assume. It uses zero-delay models, so it says nothing about hold or setup
+on the chains, which static timing in shift mode covers. It does not check
+capture (``scan_en`` = 0), the synchronizers and the ``cfg_clk`` divider,
+which are not on chains, or the SRAMs. At the top the partitions are
+stand-ins, so a fault inside a partition shows only in the partition's own
+run, and the stand-ins' lengths come from the partition's table of the same
+stage.
+
+How it fails
+~~~~~~~~~~~~
+
+``scripts/break_scan_chain.py`` writes a copy of a netlist in which one flop
+takes the scan input of the flop before it, so that flop drops out of the
+chain. On a copy of the partition's stitched netlist with flop 1500 of
+chain 1 rewired, given through ``SCAN_NETLIST``, the check failed:
+
+::
+
+    ERROR: chain 1, pattern bit 0 (after 2849 shifts): expected 1, scan_out[1] is 0
+    ERROR: chain 1 gives its first known bit after 2848 shifts, expected 2849
+    ERROR: chain 1, 138 of 256 pattern bits wrong
+    SCAN SHIFT FAIL: 1 of 4 chains
+
+The same edit on flop 300 of the top's chain 9 failed that chain alone, with
+its first known bit after 3,424 shifts instead of 3,425.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - variable
+     - default
+     - effect
+   * - ``SCAN_STAGE``
+     - ``stitch``
+     - layout stage whose database the scan check reads: ``stitch``,
+       ``place``, ``cts``, ``route`` or ``final``
+   * - ``SCAN_NETLIST``
+     - none
+     - an edited netlist simulated in place of the written one, against the
+       chain table of the written one; the log is ``shift_edited.log``
+   * - ``XPROP_REPLACE``
+     - none
+     - edited RTL files, each taking the place of the file of its name; the
+       log is ``sim_edited.log``
+   * - ``HOLD_FLOW``
+     - none
+     - with 1, the scan check reads the stage databases as they stand
+       instead of bringing the flow up to date first
+   * - ``CHECK_THREADS``
+     - 4
+     - threads of the simulator and of the netlist writer
+
+Logs, netlists and chain tables are written under ``build/checks/``.
