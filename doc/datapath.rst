@@ -427,11 +427,11 @@ The values are those of the RTL.
    * - LT
      - partition sum output register
      - ``dac_i`` and ``dac_q``
-     - 8
+     - 11
    * - LZ
      - zone register
      - ``dac_i`` and ``dac_q``
-     - 5
+     - 7
 
 Reference model
 ---------------

@@ -285,14 +285,17 @@ Time base
 ~~~~~~~~~
 
 The counter is kept in three forms. ``time_count`` runs two cycles ahead of
-the counter and is the only incrementer. Five copies of ``time_ahead`` run one
-cycle ahead, one for the comparators of each partition's carriers and one for
-the zone and staging comparators. ``time_now`` is the counter itself, which
-``TIME_NOW_LO`` reads and whose low ten bits go to the overrange monitor. A
-load is a ``sysref`` input register rise while armed. It loads ``time_ahead``
-with ``TIME_LOAD`` and ``time_count`` with ``TIME_LOAD + 1``, both taken from
-``core_clk`` copies of the register file's values. Before the first load the
-counter counts from 0 at the core reset release.
+the counter and is the only incrementer. ``time_ahead_next`` is ``TIME_LOAD``
+in the cycle of a load and ``time_count`` in any other, so it always holds the
+counter of the cycle after next, and the equality compares of the slots take
+it. Five copies of ``time_ahead`` take it and run one cycle ahead, one for the
+subtractions of each partition's carriers and one for the zone. ``time_now``
+is the counter itself, which ``TIME_NOW_LO`` reads and whose low ten bits go
+to the overrange monitor. A load is a ``sysref`` input register rise while
+armed. It loads ``time_ahead`` with ``TIME_LOAD`` and ``time_count`` with
+``TIME_LOAD + 1``, both taken from ``core_clk`` copies of the register file's
+values. Before the first load the counter counts from 0 at the core reset
+release.
 
 The frame counter runs one cycle ahead modulo 12 and restarts at a load.
 The four ``sample_tick`` send registers, one under each partition, take the
@@ -313,8 +316,15 @@ are read ahead, and commits start with ``TIME_VALID``.
 
 Every target's front commits in the cycle in which its timestamp equals the
 counter, or at once when the difference ``(timestamp - counter) mod 2**48``
-has bit 47 set. The commit register must hold in cycle ``C`` itself, so each
-slot is compared in cycle ``C - 1`` with the counter of cycle ``C``.
+has bit 47 set. The commit register must hold in cycle ``C`` itself. Each
+slot is therefore compared in cycle ``C - 2`` with ``time_ahead_next``, the
+counter of cycle ``C``, and the result is held in the slot's due flag. The
+front of cycle ``C - 1`` can still come from the back slot or the staging
+register, so all three are compared, and each flag moves with its entry. The
+subtraction for lateness is split at bit 24 across a
+register: the low half gives its borrow, and the high half gives its sign
+for either borrow, so the cycle that uses it only selects between the two
+signs.
 
 .. list-table::
    :header-rows: 1
@@ -323,26 +333,41 @@ slot is compared in cycle ``C - 1`` with the counter of cycle ``C``.
    * - next front from
      - due and late in the next cycle
    * - the front itself
-     - due on equality with ``time_ahead``. Late from a registered
-       subtraction, which only a load can make true.
+     - due by its flag. Late from the split subtraction with ``time_ahead``,
+       which only a load can make true.
    * - the back slot
-     - due on equality with ``time_ahead``. Late when it was due in this
-       cycle or marked late at its fill.
+     - due by its flag. Late when it was due in this cycle or before, since
+       its fill or the last load.
    * - the staging register
-     - both from a comparison with ``time_count``, registered while the entry
-       waits its cycle in staging
+     - due by its flag, late from the split subtraction with ``time_count``,
+       both registered while the entry waits its cycle in staging
 
 These flags and the selection of the next front are the only logic before
-the commit registers, so the 48-bit comparators stay off the commit path.
-Every due front commits in the same cycle, for all 16 carriers and the zone.
-Two events of one target on one timestamp commit in consecutive cycles, the
-second as late. A commit that is late pulses ``late_event`` one cycle later.
+the commit registers, so the 48-bit compares and subtractions stay off the
+commit path.
 
-A load of the counter while events are pending leaves them in their slots. A
-front that the load leaves in the past commits, late, one cycle after the
-counter first holds ``TIME_LOAD``. A back slot left in the past commits,
-late, two cycles after it reaches the front. An event due in the first
-cycles after the load commits exactly.
+Every due front commits in the cycle of its timestamp, all in the same cycle,
+for all 16 carriers and the zone, also in the first cycles after a load and
+across the wrap of the counter at ``2**48``. A load of the counter while
+events are pending leaves them in their slots, and a late event commits as
+the table below gives. Two events of one target on one timestamp commit in consecutive
+cycles, the second as late. A commit that is late pulses ``late_event`` one
+cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - late event
+     - commit cycle
+   * - entry already late when it fills an empty front
+     - its first cycle in the front
+   * - front left in the past by a load
+     - one cycle after the counter first holds ``TIME_LOAD``
+   * - back slot left in the past by a load
+     - two cycles after it reaches the front
+   * - back slot that was due while the front was pending
+     - the cycle after the front's commit
 
 A configuration reset empties the staging register and every slot and clears
 the armed state. The time counter, ``TIME_VALID`` and the zone keep their
@@ -434,11 +459,13 @@ The control units are built for a 678.168 ps ``core_clk`` at the slow
 corner, about 20 gate levels a stage. Every output that goes to another unit
 or to a partition is a register. The paths that need care are these.
 
-* The commit path is a selection among precomputed due and late flags,
-  followed by an AND with the opcode and ``TIME_VALID``. The 48-bit
-  comparators end in registers or in those flags.
-* ``time_count`` feeds only its incrementer and the ``time_ahead`` copies.
-  Each ``time_ahead`` copy drives the comparators of four carriers.
+* The commit path is a selection among registered due and late flags,
+  followed by an AND with the opcode and ``TIME_VALID``. The 48-bit equality
+  compares end in the due flags, and each subtraction ends in registers after
+  24 bits.
+* ``time_count`` feeds its incrementer, the staging subtraction and, through
+  the load select, the 35 equality compares and the ``time_ahead`` copies.
+  Each ``time_ahead`` copy drives the subtractions of four carriers.
 * The ramp player's lane logic takes the scheduler's commit registers across
   the top strip. It is a few gates deep before the lane registers and the
   SRAM address register.

@@ -16,10 +16,10 @@ section *Equalizer*, and the model takes the constants below from the RTL.
      - cycles
      - meaning
    * - LT
-     - 8
+     - 11
      - from the partition sum output registers to ``dac_i`` and ``dac_q``
    * - LZ
-     - 5
+     - 7
      - from the zone register to ``dac_i`` and ``dac_q``
    * - overrange delay
      - 5
@@ -35,10 +35,13 @@ The partition sums arrive from 100 um to 330 um away, so each one is
 registered under its partition first. Those of ``u_part0`` and ``u_part3``
 then pass a second register midway to the center. The sums of ``u_part1``
 and ``u_part2``, which are already near the center, are added in that same
-stage. The third stage adds the three values into the 22-bit block sum. Every
-partition sum therefore passes three registers, and the sum of the four
+stage. In the third stage the west sum joins the inner pair, and the east sum
+arrives at the center without logic. The fourth stage adds these two values
+into the 22-bit block sum, so no stage adds more than two values and the
+long wires from the midway registers end in registers or in one adder.
+Every partition sum therefore passes four registers, and the sum of the four
 partition sum output registers of cycle ``t`` is in the block sum register in
-cycle ``t + 3``. Four 20-bit values always fit in 22 bits, so the adder
+cycle ``t + 4``. Four 20-bit values always fit in 22 bits, so the adder
 neither rounds nor saturates.
 
 .. list-table::
@@ -55,6 +58,9 @@ neither rounds nor saturates.
        (``u_part1`` plus ``u_part2``)
      - midway, and at the center
    * - 3
+     - ``west_middle`` (``west`` plus ``middle``), ``east_center``
+     - center
+   * - 4
      - ``sum_i``, ``sum_q``
      - center, beside the equalizer
 
@@ -68,13 +74,20 @@ sum of two mirrored samples of its own rail, and each imaginary tap the
 difference of two mirrored samples of the other rail. That leaves 11
 multipliers for each output rail, 22 in all, each 23 by 16 bits.
 
-A 23 by 16 bit product does not fit in one cycle at 678 ps, so each one is
-split by the tap into two partial products that are registered apart: the
-data times the low byte of the tap, taken as unsigned, and the data times
-the high byte, taken as signed. The next stage joins each partial pair and
-adds the products two by two. The stage after it adds the six groups and the
-rounding constant ``2**17``, and the last stage saturates to 16 bits into the
-output registers, which drive ``dac_i`` and ``dac_q`` directly.
+A 23 by 16 bit product does not fit in one cycle at 678 ps, and neither
+does a long carry, so the products are cut into short rows and added in
+stages whose carries stay within 26 bits. The 23-bit operand is cut into
+four slices: three unsigned slices of 6 bits and a signed top slice of 5
+bits. Each tap times each slice is a row of 22 bits (21 for the top slice),
+44 rows for each output rail. Rows of one slice have one weight, so they are
+added without shifts: in groups of up to four, then into one sum for each
+slice. The last sum is cut at the rounding point, bit 18. One part adds the
+bits above it of the four slice sums at their weights (``2**0``, ``2**6``,
+``2**12`` and ``2**18``). The other adds the bits below it and the rounding
+constant ``2**17`` and keeps only their carry into bit 18, which is 0 to 3.
+The next stage adds the two parts into ``R_18`` of the full sum, and the
+last one saturates to 16 bits into the output registers, which drive
+``dac_i`` and ``dac_q`` directly.
 
 .. list-table::
    :header-rows: 1
@@ -89,32 +102,40 @@ output registers, which drive ``dac_i`` and ``dac_q`` directly.
      - ``operand``
      - mirrored sums and differences, 23 bits, and the center sample
    * - ``u + 2``
-     - ``low``, ``high``
-     - the two partial products of each of the 22 products
+     - ``row``, ``top_row``
+     - each tap times each slice of its operand, 44 rows a rail
    * - ``u + 3``
-     - ``group``
-     - six sums of up to two products, 42 bits
+     - ``group``, ``top_group``
+     - sums of up to four rows of one slice, 24 bits (23 for the top slice)
    * - ``u + 4``
+     - ``slice``, ``top_slice``
+     - one sum for each slice, 26 bits (25 for the top slice)
+   * - ``u + 5``
+     - ``upper``, ``round_carry``
+     - bits 41:18 of the weighted slice sums, 24 bits, and the carry of the
+       bits below with the rounding constant, 2 bits
+   * - ``u + 6``
      - ``rounded``
      - ``R_18`` of the full sum, 24 bits
-   * - ``u + 5``
+   * - ``u + 7``
      - ``dac_i``, ``dac_q``
      - ``SAT_16`` of the rounded sum
 
 Every tap is registered in the ``core_clk`` domain before use. The tap
 register takes the set that the zone register selects in the same cycle, so
 the taps of a zone event change at the second edge after its commit, all at
-the same edge. The partial products are the only stage that reads the taps,
-so ``dac_i`` in cycle ``t`` is computed from ``S[t-5]`` to ``S[t-15]`` with
-the set that the zone register held in cycle ``t - 5``. With the three stages
-of the adder, LT is 8 and LZ is 5.
+the same edge. The rows are the only stage that reads the taps, so ``dac_i``
+in cycle ``t`` is computed from ``S[t-7]`` to ``S[t-17]`` with the set that
+the zone register held in cycle ``t - 7``. With the four stages of the adder,
+LT is 11 and LZ is 7.
 
 Overrange monitor
 -----------------
 
 The monitor computes ``p = I*I + Q*Q`` of the sample on ``dac_i`` and
-``dac_q``, as a 32-bit unsigned value. The squares are split into partial
-products like the equalizer's. A sample is a peak when ``p`` is at least
+``dac_q``, as a 32-bit unsigned value. Each square is registered as two
+partial products, the sample times its low byte (unsigned) and times its
+high byte (signed). A sample is a peak when ``p`` is at least
 ``OVR_PEAK_THRESHOLD``.
 
 The power detector adds ``p`` over windows of ``2**k`` samples, where ``k`` is
@@ -125,6 +146,13 @@ At the last sample of a window the sum ``E`` is compared with the threshold,
 and the window is detected when ``E >= OVR_POWER_THRESHOLD * 2**k``. This is
 exactly the rule that the window's mean reaches the threshold, with no
 rounding of the mean. ``E`` needs 42 bits.
+
+A 42-bit sum followed by a 42-bit compare does not fit in the two cycles
+that are left, so ``E`` is kept in two halves of 21 bits. The low half is
+added in the cycle after ``p`` and its carry goes into the high half one
+cycle later. While the high half is added, the low half is compared with the
+low half of the threshold, so the last stage compares only the high halves
+and takes the low result where they are equal.
 
 A window counts only if it was seen whole. It gives no detection when the
 counter did not advance by one between two of its samples (a SYSREF load),
@@ -154,18 +182,19 @@ turns them into the sticky bits ``OVR_PEAK`` and ``OVR_POWER``.
      - first and last sample of a window, counter step
    * - ``t + 3``
      - peak compare
-     - window sum ``E``
+     - low half of ``E`` with its carry, window complete
    * - ``t + 4``
      - delay
-     - power compare
+     - high half of ``E``, low halves compared
    * - ``t + 5``
      - ``dac_ovr``, ``peak_event``
-     - ``dac_ovr``, ``power_event``
+     - high halves compared: ``dac_ovr``, ``power_event``
 
 The enables, thresholds and window exponent are configuration registers on
 ``cfg_clk``. The monitor registers them in the ``core_clk`` domain every
-cycle, and the compare stages use those copies. A change therefore takes
-effect within three cycles, and software should change them only while the
+cycle, and the compare stages use those copies. The power threshold is
+compared in two halves a cycle apart. A change therefore takes effect within
+three cycles, and software should change them only while the
 detector it affects is disabled.
 
 Capture
@@ -231,12 +260,12 @@ known while the core reset is held.
 The data registers of the adder, the equalizer, the monitor and the capture
 delay have no reset. They flush while the core reset is held, because every
 carrier is disabled then and each partition sum is zero. LT plus the delay
-line is 18 cycles, well inside the minimum core reset of 64 cycles.
+line is 21 cycles, well inside the minimum core reset of 64 cycles.
 
 The taps, thresholds and enables come from configuration registers, which
 take their reset values only at the first ``cfg_clk`` edges after the core
 reset, because the divider holds ``cfg_clk`` during that reset. At power-up
 ``dac_ovr`` can therefore follow unknown configuration values for a few
 cycles after the release of ``core_rst_n``, and ``dac_i`` and ``dac_q`` until
-the equalizer has flushed 18 cycles later. Both are known well before the
+the equalizer has flushed 21 cycles later. Both are known well before the
 minimum ``cfg_rst_n`` length has passed.

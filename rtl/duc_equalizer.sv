@@ -14,35 +14,67 @@ module duc_equalizer
   localparam int SIDE = EQ_IMAG_TAPS;
   localparam int PRE_WIDTH = SUM_WIDTH + 1;
   localparam int PRODUCTS = EQ_REAL_TAPS + EQ_IMAG_TAPS;
-  localparam int GROUPS = (PRODUCTS + 1) / 2;
-  localparam int PART_WIDTH = PRE_WIDTH + 8;
-  localparam int PRODUCT_WIDTH = PRE_WIDTH + EQ_WIDTH;
-  localparam int GROUP_WIDTH = PRODUCT_WIDTH + 1;
-  localparam int ACC_WIDTH = PRODUCT_WIDTH + 3;
+  localparam int SLICE = 6;
+  localparam int SLICES = (PRE_WIDTH + SLICE - 1) / SLICE;
+  localparam int LOW_SLICES = SLICES - 1;
+  localparam int TOP_SLICE = PRE_WIDTH - LOW_SLICES * SLICE;
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS = (PRODUCTS + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int ROW_WIDTH = EQ_WIDTH + SLICE;
+  localparam int TOP_ROW_WIDTH = EQ_WIDTH + TOP_SLICE;
+  localparam int GROUP_WIDTH = ROW_WIDTH + $clog2(GROUP_SIZE);
+  localparam int TOP_GROUP_WIDTH = TOP_ROW_WIDTH + $clog2(GROUP_SIZE);
+  localparam int SLICE_WIDTH = GROUP_WIDTH + $clog2(GROUPS);
+  localparam int TOP_SLICE_WIDTH = TOP_GROUP_WIDTH + $clog2(GROUPS);
+  localparam int ACC_WIDTH = PRE_WIDTH + EQ_WIDTH + 3;
   localparam int ROUNDED_WIDTH = ACC_WIDTH - EQ_SHIFT;
+  localparam int LOW_TERMS = (EQ_SHIFT + SLICE - 1) / SLICE;
+  localparam int LOW_WIDTH = EQ_SHIFT + $clog2(LOW_TERMS + 1);
 
-  logic signed [EQ_WIDTH-1:0]      tap [EQ_TAPS];
-  logic signed [SUM_WIDTH-1:0]     history_i [1:EQ_TAPS-1];
-  logic signed [SUM_WIDTH-1:0]     history_q [1:EQ_TAPS-1];
-  logic signed [SUM_WIDTH-1:0]     delayed_i [EQ_TAPS];
-  logic signed [SUM_WIDTH-1:0]     delayed_q [EQ_TAPS];
+  logic signed [EQ_WIDTH-1:0]        tap [EQ_TAPS];
+  logic signed [SUM_WIDTH-1:0]       history_i [1:EQ_TAPS-1];
+  logic signed [SUM_WIDTH-1:0]       history_q [1:EQ_TAPS-1];
+  logic signed [SUM_WIDTH-1:0]       delayed_i [EQ_TAPS];
+  logic signed [SUM_WIDTH-1:0]       delayed_q [EQ_TAPS];
 
-  logic signed [PRE_WIDTH-1:0]     operand_i [PRODUCTS];
-  logic signed [PRE_WIDTH-1:0]     operand_q [PRODUCTS];
+  logic signed [PRE_WIDTH-1:0]       operand_i [PRODUCTS];
+  logic signed [PRE_WIDTH-1:0]       operand_q [PRODUCTS];
 
-  logic signed [PART_WIDTH-1:0]    low_i [PRODUCTS];
-  logic signed [PART_WIDTH-1:0]    high_i [PRODUCTS];
-  logic signed [PART_WIDTH-1:0]    low_q [PRODUCTS];
-  logic signed [PART_WIDTH-1:0]    high_q [PRODUCTS];
+  logic signed [ROW_WIDTH-1:0]       row_i [LOW_SLICES][PRODUCTS];
+  logic signed [ROW_WIDTH-1:0]       row_q [LOW_SLICES][PRODUCTS];
+  logic signed [TOP_ROW_WIDTH-1:0]   top_row_i [PRODUCTS];
+  logic signed [TOP_ROW_WIDTH-1:0]   top_row_q [PRODUCTS];
 
-  logic signed [GROUP_WIDTH-1:0]   product_i [PRODUCTS];
-  logic signed [GROUP_WIDTH-1:0]   product_q [PRODUCTS];
-  logic signed [GROUP_WIDTH-1:0]   group_i [GROUPS];
-  logic signed [GROUP_WIDTH-1:0]   group_q [GROUPS];
-  logic signed [ACC_WIDTH-1:0]     total_i;
-  logic signed [ACC_WIDTH-1:0]     total_q;
-  logic signed [ROUNDED_WIDTH-1:0] rounded_i;
-  logic signed [ROUNDED_WIDTH-1:0] rounded_q;
+  logic signed [GROUP_WIDTH-1:0]     group_next_i [LOW_SLICES][GROUPS];
+  logic signed [GROUP_WIDTH-1:0]     group_next_q [LOW_SLICES][GROUPS];
+  logic signed [TOP_GROUP_WIDTH-1:0] top_group_next_i [GROUPS];
+  logic signed [TOP_GROUP_WIDTH-1:0] top_group_next_q [GROUPS];
+  logic signed [GROUP_WIDTH-1:0]     group_i [LOW_SLICES][GROUPS];
+  logic signed [GROUP_WIDTH-1:0]     group_q [LOW_SLICES][GROUPS];
+  logic signed [TOP_GROUP_WIDTH-1:0] top_group_i [GROUPS];
+  logic signed [TOP_GROUP_WIDTH-1:0] top_group_q [GROUPS];
+
+  logic signed [SLICE_WIDTH-1:0]     slice_next_i [LOW_SLICES];
+  logic signed [SLICE_WIDTH-1:0]     slice_next_q [LOW_SLICES];
+  logic signed [TOP_SLICE_WIDTH-1:0] top_slice_next_i;
+  logic signed [TOP_SLICE_WIDTH-1:0] top_slice_next_q;
+  logic signed [SLICE_WIDTH-1:0]     slice_i [LOW_SLICES];
+  logic signed [SLICE_WIDTH-1:0]     slice_q [LOW_SLICES];
+  logic signed [TOP_SLICE_WIDTH-1:0] top_slice_i;
+  logic signed [TOP_SLICE_WIDTH-1:0] top_slice_q;
+
+  logic signed [ACC_WIDTH-1:0]       weighted_i [SLICES];
+  logic signed [ACC_WIDTH-1:0]       weighted_q [SLICES];
+  logic [LOW_WIDTH-1:0]              low_next_i;
+  logic [LOW_WIDTH-1:0]              low_next_q;
+  logic signed [ROUNDED_WIDTH-1:0]   upper_next_i;
+  logic signed [ROUNDED_WIDTH-1:0]   upper_next_q;
+  logic [LOW_WIDTH-1:EQ_SHIFT]       round_carry_i;
+  logic [LOW_WIDTH-1:EQ_SHIFT]       round_carry_q;
+  logic signed [ROUNDED_WIDTH-1:0]   upper_i;
+  logic signed [ROUNDED_WIDTH-1:0]   upper_q;
+  logic signed [ROUNDED_WIDTH-1:0]   rounded_i;
+  logic signed [ROUNDED_WIDTH-1:0]   rounded_q;
 
   // taps of the selected set
   always_ff @(posedge core_clk) begin
@@ -83,46 +115,103 @@ module duc_equalizer
     operand_q[SIDE] <= PRE_WIDTH'(delayed_q[SIDE]);
   end
 
-  // A whole 23 by 16 bit product misses the cycle, so each one is registered as two partial products split at the tap's low byte.
+  // A whole 23 by 16 bit product misses the cycle, so the operand is cut into slices and each tap
+  // times slice is registered: the low slices unsigned, the top one signed.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < PRODUCTS; p++) begin
-      low_i[p] <= operand_i[p] * signed'({1'b0, tap[p][7:0]});
-      high_i[p] <= operand_i[p] * signed'(tap[p][15:8]);
-      low_q[p] <= operand_q[p] * signed'({1'b0, tap[p][7:0]});
-      high_q[p] <= operand_q[p] * signed'(tap[p][15:8]);
+      for (int s = 0; s < LOW_SLICES; s++) begin
+        row_i[s][p] <= tap[p] * signed'({1'b0, operand_i[p][s*SLICE +: SLICE]});
+        row_q[s][p] <= tap[p] * signed'({1'b0, operand_q[p][s*SLICE +: SLICE]});
+      end
+      top_row_i[p] <= tap[p] * signed'(operand_i[p][PRE_WIDTH-1 -: TOP_SLICE]);
+      top_row_q[p] <= tap[p] * signed'(operand_q[p][PRE_WIDTH-1 -: TOP_SLICE]);
     end
   end
 
-  // products added in pairs
+  // rows of one slice added in groups
   always_comb begin
-    for (int p = 0; p < PRODUCTS; p++) begin
-      product_i[p] = (GROUP_WIDTH'(high_i[p]) <<< 8) + GROUP_WIDTH'(low_i[p]);
-      product_q[p] = (GROUP_WIDTH'(high_q[p]) <<< 8) + GROUP_WIDTH'(low_q[p]);
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int g = 0; g < PRODUCTS / 2; g++) begin
-      group_i[g] <= product_i[2*g] + product_i[2*g+1];
-      group_q[g] <= product_q[2*g] + product_q[2*g+1];
-    end
-    group_i[GROUPS-1] <= product_i[PRODUCTS-1];
-    group_q[GROUPS-1] <= product_q[PRODUCTS-1];
-  end
-
-  // sum and round half up
-  always_comb begin
-    total_i = ACC_WIDTH'(1) <<< (EQ_SHIFT - 1);
-    total_q = ACC_WIDTH'(1) <<< (EQ_SHIFT - 1);
     for (int g = 0; g < GROUPS; g++) begin
-      total_i = total_i + ACC_WIDTH'(group_i[g]);
-      total_q = total_q + ACC_WIDTH'(group_q[g]);
+      for (int s = 0; s < LOW_SLICES; s++) begin
+        group_next_i[s][g] = '0;
+        group_next_q[s][g] = '0;
+        for (int p = g * GROUP_SIZE; p < (g + 1) * GROUP_SIZE && p < PRODUCTS; p++) begin
+          group_next_i[s][g] = group_next_i[s][g] + GROUP_WIDTH'(row_i[s][p]);
+          group_next_q[s][g] = group_next_q[s][g] + GROUP_WIDTH'(row_q[s][p]);
+        end
+      end
+      top_group_next_i[g] = '0;
+      top_group_next_q[g] = '0;
+      for (int p = g * GROUP_SIZE; p < (g + 1) * GROUP_SIZE && p < PRODUCTS; p++) begin
+        top_group_next_i[g] = top_group_next_i[g] + TOP_GROUP_WIDTH'(top_row_i[p]);
+        top_group_next_q[g] = top_group_next_q[g] + TOP_GROUP_WIDTH'(top_row_q[p]);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    rounded_i <= total_i[ACC_WIDTH-1:EQ_SHIFT];
-    rounded_q <= total_q[ACC_WIDTH-1:EQ_SHIFT];
+    group_i <= group_next_i;
+    group_q <= group_next_q;
+    top_group_i <= top_group_next_i;
+    top_group_q <= top_group_next_q;
+  end
+
+  // one sum for each slice
+  always_comb begin
+    for (int s = 0; s < LOW_SLICES; s++) begin
+      slice_next_i[s] = '0;
+      slice_next_q[s] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        slice_next_i[s] = slice_next_i[s] + SLICE_WIDTH'(group_i[s][g]);
+        slice_next_q[s] = slice_next_q[s] + SLICE_WIDTH'(group_q[s][g]);
+      end
+    end
+    top_slice_next_i = '0;
+    top_slice_next_q = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      top_slice_next_i = top_slice_next_i + TOP_SLICE_WIDTH'(top_group_i[g]);
+      top_slice_next_q = top_slice_next_q + TOP_SLICE_WIDTH'(top_group_q[g]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    slice_i <= slice_next_i;
+    slice_q <= slice_next_q;
+    top_slice_i <= top_slice_next_i;
+    top_slice_q <= top_slice_next_q;
+  end
+
+  // The slices are joined at their weights in two parts cut at the rounding point: the bits above
+  // it, and the carry that the bits below it and the rounding constant give into it.
+  always_comb begin
+    for (int s = 0; s < LOW_SLICES; s++) begin
+      weighted_i[s] = ACC_WIDTH'(slice_i[s]) <<< (s * SLICE);
+      weighted_q[s] = ACC_WIDTH'(slice_q[s]) <<< (s * SLICE);
+    end
+    weighted_i[SLICES-1] = ACC_WIDTH'(top_slice_i) <<< (LOW_SLICES * SLICE);
+    weighted_q[SLICES-1] = ACC_WIDTH'(top_slice_q) <<< (LOW_SLICES * SLICE);
+    low_next_i = LOW_WIDTH'(1) << (EQ_SHIFT - 1);
+    low_next_q = LOW_WIDTH'(1) << (EQ_SHIFT - 1);
+    upper_next_i = '0;
+    upper_next_q = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      low_next_i = low_next_i + LOW_WIDTH'(weighted_i[s][EQ_SHIFT-1:0]);
+      low_next_q = low_next_q + LOW_WIDTH'(weighted_q[s][EQ_SHIFT-1:0]);
+      upper_next_i = upper_next_i + weighted_i[s][ACC_WIDTH-1:EQ_SHIFT];
+      upper_next_q = upper_next_q + weighted_q[s][ACC_WIDTH-1:EQ_SHIFT];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    upper_i <= upper_next_i;
+    upper_q <= upper_next_q;
+    round_carry_i <= low_next_i[LOW_WIDTH-1:EQ_SHIFT];
+    round_carry_q <= low_next_q[LOW_WIDTH-1:EQ_SHIFT];
+  end
+
+  // rounded half up
+  always_ff @(posedge core_clk) begin
+    rounded_i <= upper_i + ROUNDED_WIDTH'(round_carry_i);
+    rounded_q <= upper_q + ROUNDED_WIDTH'(round_carry_q);
   end
 
   // saturate into the output registers

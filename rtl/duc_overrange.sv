@@ -20,11 +20,13 @@ module duc_overrange
   localparam int WINDOW_MAX = 10;
   localparam int WINDOW_MIN = 4;
   localparam int ENERGY_WIDTH = POWER_WIDTH + WINDOW_MAX;
+  localparam int LOW_WIDTH = ENERGY_WIDTH / 2;
+  localparam int HIGH_WIDTH = ENERGY_WIDTH - LOW_WIDTH;
 
   logic                    peak_enable_core;
   logic                    power_enable_core;
   logic [POWER_WIDTH-1:0]  peak_threshold_core;
-  logic [ENERGY_WIDTH-1:WINDOW_MIN] energy_threshold;
+  logic [ENERGY_WIDTH-1:0] energy_threshold;
   logic [WINDOW_MAX-1:0]   window_mask;
   logic [WINDOW_MAX-1:0]   window_mask_next;
   logic [3:0]              exponent;
@@ -43,11 +45,18 @@ module duc_overrange
   logic                    window_broken;
 
   logic                    window_continues;
-  logic [ENERGY_WIDTH-1:0] energy;
+  logic [LOW_WIDTH:0]      energy_low;
+  logic [POWER_WIDTH-1:LOW_WIDTH] power_high;
+  logic                    start_delayed;
   logic                    window_valid;
   logic                    energy_complete;
   logic                    peak_hit;
 
+  logic [HIGH_WIDTH-1:0]   energy_high;
+  logic                    low_reached;
+  logic [HIGH_WIDTH-1:0]   threshold_high;
+  logic                    energy_reached;
+  logic                    complete_delayed;
   logic                    peak_delayed;
   logic                    power_hit;
 
@@ -67,7 +76,7 @@ module duc_overrange
     peak_enable_core <= peak_enable;
     power_enable_core <= power_enable;
     peak_threshold_core <= peak_threshold;
-    energy_threshold <= (ENERGY_WIDTH-WINDOW_MIN)'(power_threshold) << (exponent - 4'(WINDOW_MIN));
+    energy_threshold <= ENERGY_WIDTH'(power_threshold) << exponent;
     window_mask <= window_mask_next;
     window_changed <= window_mask_next != window_mask;
   end
@@ -90,16 +99,18 @@ module duc_overrange
     window_broken <= (time_current != time_previous + 1'b1) || window_changed;
   end
 
-  // window energy and peak compare
+  // low half of the window energy, peak compare
   // A counter load or an exponent change breaks the window in progress, which then gives no detection.
   assign window_continues = window_start || (window_valid && !window_broken);
 
   always_ff @(posedge core_clk) begin
     if (window_start) begin
-      energy <= ENERGY_WIDTH'(power);
+      energy_low <= (LOW_WIDTH+1)'(power[LOW_WIDTH-1:0]);
     end else begin
-      energy <= energy + ENERGY_WIDTH'(power);
+      energy_low <= (LOW_WIDTH+1)'(energy_low[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(power[LOW_WIDTH-1:0]);
     end
+    power_high <= power[POWER_WIDTH-1:LOW_WIDTH];
+    start_delayed <= window_start;
     energy_complete <= window_last && window_continues;
     peak_hit <= peak_enable_core && (power >= peak_threshold_core);
   end
@@ -112,11 +123,23 @@ module duc_overrange
     end
   end
 
-  // power compare
+  // high half with the low half's carry
+  // The low half is compared a cycle ahead, so that the flag waits only for the high half's compare.
   always_ff @(posedge core_clk) begin
+    if (start_delayed) begin
+      energy_high <= HIGH_WIDTH'(power_high);
+    end else begin
+      energy_high <= energy_high + HIGH_WIDTH'(power_high) + HIGH_WIDTH'(energy_low[LOW_WIDTH]);
+    end
+    low_reached <= energy_low[LOW_WIDTH-1:0] >= energy_threshold[LOW_WIDTH-1:0];
+    complete_delayed <= energy_complete;
     peak_delayed <= peak_hit;
-    power_hit <= power_enable_core && energy_complete && (energy[ENERGY_WIDTH-1:WINDOW_MIN] >= energy_threshold);
   end
+
+  // power compare
+  assign threshold_high = energy_threshold[ENERGY_WIDTH-1:LOW_WIDTH];
+  assign energy_reached = energy_high > threshold_high || (energy_high == threshold_high && low_reached);
+  assign power_hit = power_enable_core && complete_delayed && energy_reached;
 
   // flag and status pulses
   always_ff @(posedge core_clk) begin

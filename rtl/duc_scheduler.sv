@@ -39,6 +39,7 @@ module duc_scheduler
   localparam int TARGETS = PARTITIONS * 4 + 1;
   localparam int ZONE_TARGET = TARGETS - 1;
   localparam int COPIES = PARTITIONS + 1;
+  localparam int HALF = TIME_WIDTH / 2;
 
   logic                      sysref_sample;
   logic                      sysref_last;
@@ -60,13 +61,20 @@ module duc_scheduler
   logic [TIME_WIDTH-1:0]     staging_time;
   logic [1:0]                staging_info;
   logic [TARGETS-1:0]        staging_target;
-  logic [TIME_WIDTH-1:0]     staging_difference;
+  logic                      staging_equal;
   logic                      staging_due;
+  logic                      staging_borrow;
+  logic                      staging_sign;
+  logic                      staging_sign_borrowed;
   logic                      staging_late;
 
   logic [TARGETS-1:0]        front_valid;
   logic [TIME_WIDTH-1:0]     front_time [TARGETS];
   logic [1:0]                front_info [TARGETS];
+  logic [TARGETS-1:0]        front_due;
+  logic [TARGETS-1:0]        front_borrow;
+  logic [TARGETS-1:0]        front_sign;
+  logic [TARGETS-1:0]        front_sign_borrowed;
   logic [TARGETS-1:0]        front_behind;
   logic [TARGETS-1:0]        front_behind_valid;
   logic [TARGETS-1:0]        back_valid;
@@ -78,13 +86,14 @@ module duc_scheduler
   logic                      commit_zone;
   logic [TARGETS-1:0]        commit_late;
   logic [TARGETS-1:0]        fill;
+  logic [TARGETS-1:0]        back_fill;
 
   logic [TARGETS-1:0]        front_valid_next;
   logic [TIME_WIDTH-1:0]     front_time_next [TARGETS];
   logic [1:0]                front_info_next [TARGETS];
+  logic [TARGETS-1:0]        front_due_next;
   logic [TARGETS-1:0]        due_next;
   logic [TARGETS-1:0]        late_next;
-  logic [TIME_WIDTH-1:0]     front_difference [TARGETS];
   logic [TARGETS-1:0]        front_equal;
   logic [TARGETS-1:0]        back_equal;
 
@@ -121,9 +130,9 @@ module duc_scheduler
     end
   end
 
-  // The incrementer runs two cycles ahead of the counter, and the comparators
-  // take copies one cycle ahead: one copy for each partition's carriers and one
-  // for the zone, to keep the fanout off the compare paths.
+  // The incrementer runs two cycles ahead of the counter, and time_ahead_next is
+  // that value with the load applied. The copies of time_ahead one cycle ahead feed
+  // the subtractions, one for each partition's carriers and one for the zone.
   assign time_ahead_next = load ? time_load_core : time_count;
 
   always_ff @(posedge core_clk) begin
@@ -209,29 +218,37 @@ module duc_scheduler
     end
   end
 
-  // Every slot is compared with the counter of the next cycle, so the commit
-  // register is exact, and a difference with bit 47 set is late. Staging is
-  // compared two cycles ahead and settles for a cycle before it fills a slot. A
-  // front that stays is due on equality. It is late only when a load of the counter
-  // has left it behind, which the registered comparator finds a cycle later.
-  assign staging_difference = staging_time - time_count;
+  // Timestamps are compared with the counter two cycles ahead and the results
+  // registered, so that the commit register only selects flags. The subtraction
+  // for lateness is split at bit 24 across the register: the low half gives its
+  // borrow, the high half its sign for either borrow. Staging settles for a cycle
+  // before it fills a slot, so its subtraction from time_count never predates a load.
+  assign staging_equal = staging_time == time_ahead_next;
 
   always_ff @(posedge core_clk) begin
-    staging_due <= staging_time == time_count;
-    staging_late <= staging_difference[TIME_WIDTH-1];
+    staging_due <= staging_equal;
+    staging_borrow <= staging_time[HALF-1:0] < time_count[HALF-1:0];
+    staging_sign <= behind(staging_time[TIME_WIDTH-1:HALF], time_count[TIME_WIDTH-1:HALF], 1'b0);
+    staging_sign_borrowed <= behind(staging_time[TIME_WIDTH-1:HALF], time_count[TIME_WIDTH-1:HALF], 1'b1);
   end
 
+  assign staging_late = staging_borrow ? staging_sign_borrowed : staging_sign;
+
+  // A front that stays is due by its flag. It is late only when a load of the
+  // counter has left it behind, which the split subtraction finds a cycle later.
   always_comb begin
     for (int k = 0; k < TARGETS; k++) begin
-      front_equal[k] = front_time[k] == time_ahead[k / 4];
-      front_difference[k] = front_time[k] - time_ahead[k / 4];
-      back_equal[k] = back_time[k] == time_ahead[k / 4];
+      front_equal[k] = front_time[k] == time_ahead_next;
+      back_equal[k] = back_time[k] == time_ahead_next;
+      front_behind[k] = front_borrow[k] ? front_sign_borrowed[k] : front_sign[k];
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < TARGETS; k++) begin
-      front_behind[k] <= front_difference[k][TIME_WIDTH-1];
+      front_borrow[k] <= front_time[k][HALF-1:0] < time_ahead[k / 4][HALF-1:0];
+      front_sign[k] <= behind(front_time[k][TIME_WIDTH-1:HALF], time_ahead[k / 4][TIME_WIDTH-1:HALF], 1'b0);
+      front_sign_borrowed[k] <= behind(front_time[k][TIME_WIDTH-1:HALF], time_ahead[k / 4][TIME_WIDTH-1:HALF], 1'b1);
       front_behind_valid[k] <= front_valid[k] && !commit[k] && !load;
     end
   end
@@ -240,23 +257,27 @@ module duc_scheduler
   always_comb begin
     for (int k = 0; k < TARGETS; k++) begin
       fill[k] = staging_valid && staging_settled && staging_target[k] && !(front_valid[k] && back_valid[k]);
+      back_fill[k] = front_valid[k] && fill[k] && !commit[k];
       if (commit[k] && back_valid[k]) begin
         front_valid_next[k] = 1'b1;
         front_time_next[k] = back_time[k];
         front_info_next[k] = back_info[k];
-        due_next[k] = back_equal[k];
-        late_next[k] = back_late[k] || back_due[k];
+        front_due_next[k] = back_equal[k];
+        due_next[k] = back_due[k];
+        late_next[k] = back_late[k];
       end else if (commit[k] || !front_valid[k]) begin
         front_valid_next[k] = fill[k];
         front_time_next[k] = staging_time;
         front_info_next[k] = fill[k] ? staging_info : 2'b00;
+        front_due_next[k] = staging_equal;
         due_next[k] = fill[k] && staging_due;
         late_next[k] = fill[k] && staging_late;
       end else begin
         front_valid_next[k] = 1'b1;
         front_time_next[k] = front_time[k];
         front_info_next[k] = front_info[k];
-        due_next[k] = front_equal[k];
+        front_due_next[k] = front_equal[k];
+        due_next[k] = front_due[k];
         late_next[k] = front_behind[k] && front_behind_valid[k];
       end
     end
@@ -271,29 +292,32 @@ module duc_scheduler
       for (int k = 0; k < TARGETS; k++) begin
         if (commit[k]) begin
           back_valid[k] <= 1'b0;
-        end else if (front_valid[k] && fill[k]) begin
+        end else if (back_fill[k]) begin
           back_valid[k] <= 1'b1;
         end
       end
     end
   end
 
+  // A back slot is late when it was due in this cycle or before, since its fill
+  // or the last load of the counter.
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < TARGETS; k++) begin
       front_time[k] <= front_time_next[k];
       front_info[k] <= front_info_next[k];
-      if (front_valid[k] && fill[k] && !commit[k]) begin
+      front_due[k] <= front_due_next[k];
+      if (back_fill[k]) begin
         back_time[k] <= staging_time;
         back_info[k] <= staging_info;
-      end
-      if (load) begin
-        back_due[k] <= 1'b0;
-        back_late[k] <= 1'b0;
-      end else if (front_valid[k] && fill[k] && !commit[k]) begin
-        back_due[k] <= staging_due;
-        back_late[k] <= staging_late;
+        back_due[k] <= staging_equal;
       end else begin
         back_due[k] <= back_equal[k];
+      end
+      if (load) begin
+        back_late[k] <= 1'b0;
+      end else if (back_fill[k]) begin
+        back_late[k] <= staging_late || staging_due;
+      end else begin
         back_late[k] <= back_late[k] || back_due[k];
       end
     end
@@ -336,5 +360,12 @@ module duc_scheduler
       zone <= front_info[ZONE_TARGET];
     end
   end
+
+  // sign of the high half of a difference, less the low half's borrow
+  function automatic logic behind(input logic [HALF-1:0] time_high, input logic [HALF-1:0] counter_high, input logic borrow);
+    logic [HALF-1:0] difference;
+    difference = time_high - counter_high - HALF'(borrow);
+    return difference[HALF-1];
+  endfunction
 
 endmodule

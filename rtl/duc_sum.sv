@@ -16,6 +16,10 @@ module duc_sum
   logic signed [PSUM_WIDTH-1:0] east_q;
   logic signed [PSUM_WIDTH:0]   middle_i;
   logic signed [PSUM_WIDTH:0]   middle_q;
+  logic signed [SUM_WIDTH-1:0]  west_middle_i;
+  logic signed [SUM_WIDTH-1:0]  west_middle_q;
+  logic signed [PSUM_WIDTH-1:0] east_center_i;
+  logic signed [PSUM_WIDTH-1:0] east_center_q;
 
   // stage under each partition
   always_ff @(posedge core_clk) begin
@@ -35,10 +39,18 @@ module duc_sum
     middle_q <= (PSUM_WIDTH+1)'(near_q[1]) + (PSUM_WIDTH+1)'(near_q[2]);
   end
 
+  // west joins the inner pair, east arrives at the center
+  always_ff @(posedge core_clk) begin
+    west_middle_i <= SUM_WIDTH'(west_i) + SUM_WIDTH'(middle_i);
+    west_middle_q <= SUM_WIDTH'(west_q) + SUM_WIDTH'(middle_q);
+    east_center_i <= east_i;
+    east_center_q <= east_q;
+  end
+
   // block sum
   always_ff @(posedge core_clk) begin
-    sum_i <= SUM_WIDTH'(west_i) + SUM_WIDTH'(east_i) + SUM_WIDTH'(middle_i);
-    sum_q <= SUM_WIDTH'(west_q) + SUM_WIDTH'(east_q) + SUM_WIDTH'(middle_q);
+    sum_i <= west_middle_i + SUM_WIDTH'(east_center_i);
+    sum_q <= west_middle_q + SUM_WIDTH'(east_center_q);
   end
 
 endmodule
