@@ -102,12 +102,15 @@ so are row pieces under 14 um, which would get no tap.
 Strip
 ~~~~~
 
-The strip is the top's placement region. Under each partition it holds the link's ingest
-feed-through on M5 and M7 (top cells may sit beneath it), the partition's ramp SRAM with its lane
-gain registers, the send registers under the partition's control pins, and the first stage of the
-partial-sum adder under its sum pins. The centre spans W/2 +/- 0.17 W (about x = 145 to 295 um at
-the planned W = 440 um) and holds the scheduler, queue SRAM, AXI4-Lite slave, clock root and
-divider, adder, equalizer, overrange monitor and output registers.
+The strip is the top's placement region. An SRAM closes M2 to M4 over 42 of the strip's 44 um,
+so that wires along the strip pass it only on M6 or in the channel above. The SRAMs therefore stand
+at the two ends of the strip, where few wires cross them, and the middle, from about x = 117 to
+391 um, holds the scheduler, queue SRAM, AXI4-Lite slave, clock root and divider, adder, equalizer
+with its coefficient registers, overrange monitor and output registers. Under each partition, in
+the top rows of the channel beneath its pins, stand the registers that face it: the send and
+configuration registers under its control pins and the first sum stage under its sum pins, so that
+each is within about 30 um of its pin (``runs/top_congestion.rst``). The link's ingest feed-through
+runs on M5 and M7 above the cells and SRAMs below it.
 
 SRAMs stand at y = 1.62 um, R0 (M4 pins west) or MY (pins east), each facing the logic that it
 serves. Their rows keep 1 um from each macro, and a soft blockage of 4 um along the pin edge keeps
@@ -118,34 +121,59 @@ the placer out but lets repair in. At 74 inputs, five hold buffers an input (BUF
    :header-rows: 1
 
    * - SRAM
-     - place
+     - x (um)
      - orientation
-   * - ``u_ramp0`` ramp
-     - under ``u_part0``, east of the link feed-through
-     - MY, towards the send registers and the centre
-   * - ``u_ramp1`` ramp
-     - west of the centre, 17 um column before the capture SRAM
-     - MY
+     - logic it faces
    * - ``u_capture`` bank 0
-     - west edge of the centre
+     - 1.08, at the core's west edge
      - MY
-   * - ``u_queue``
-     - centre, west of the clock root, at the top of the strip
-     - R0, towards the AXI4-Lite slave and the scheduler
+     - the capture logic in a 17 um column
    * - ``u_capture`` bank 1
-     - east edge of the centre
+     - 34.80
      - R0
+     - the same column
+   * - ``u_ramp0`` ramp
+     - 53.52, back to back with bank 1
+     - MY
+     - its player in a 24 um column under ``u_part0``'s control pins
+   * - ``u_ramp1`` ramp
+     - 94.24
+     - MY
+     - its player in the middle, towards ``u_part1``'s control pins
+   * - ``u_queue``
+     - 291.80, at the strip's bottom
+     - MY
+     - the scheduler in the 90 um west of ``u_ramp2``
    * - ``u_ramp2`` ramp
-     - east of the centre, 17 um column after the capture SRAM
+     - 396.16
      - R0
+     - its player in the middle, under ``u_part2``'s control pins
    * - ``u_ramp3`` ramp
-     - under ``u_part3``, west of its control pins
-     - R0, towards the centre
+     - 436.88, at the core's east edge
+     - R0
+     - its player in a 24 um column under ``u_part3``'s control pins
 
-The ramp players of ``u_part1`` and ``u_part2`` have their partitions' control pins and the
-scheduler in the centre, so their SRAMs face the centre. Each 17 um column between a ramp SRAM and
-its capture SRAM holds the lane gain registers, beside the ramp SRAM's pins. The ``cfg_clk`` divider
-register and its test-mode mux are fixed beside the ``core_clk`` pin at the middle of the edge.
+During global placement the following cells are held in regions, which are released before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box
+     - cells
+   * - ``controlK``
+     - east third of partition K, the 12 rows under it
+     - ``u_rampK`` send registers (``gain``, ``carrier_en``, ``nco_sync``) and the
+       ``u_regs`` registers of partition K's configuration bus (``part_cfg_*``, ``partition_data``)
+   * - ``sumK``
+     - middle third of partition K, the 6 rows under it
+     - ``u_sum.near_i`` and ``u_sum.near_q`` of partition K
+   * - ``ramp0``, ``ramp3``
+     - the 24 um column between the SRAMs, y = 1.08 to 45 um
+     - the rest of ``u_ramp0`` and ``u_ramp3``
+
+The ``cfg_clk`` divider register and its test-mode mux are fixed beside the ``core_clk`` pin at the
+middle of the edge.
 
 Pins
 ~~~~

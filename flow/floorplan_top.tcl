@@ -29,16 +29,12 @@ for {set k 0} {$k < 4} {incr k} {
   [$block findInst u_part$k] setPlacementStatus FIRM
 }
 
-# The strip holds the top's logic. Under each partition stand its ramp SRAM with the lane gain
-# registers, the send registers under the partition's control pins in its east third, and the first
-# sum stage; the centre holds the scheduler, queue, AXI4-Lite, clocks, adder, equalizer, overrange
-# and outputs, with the capture SRAMs beside the ramp SRAMs of u_part1 and u_part2. The ramp SRAMs
-# of u_part0 and u_part3 stand under their partitions' middle thirds, between the link feed-through
-# and the control pins, and face the centre, where their players' logic is drawn.
+# The strip holds the top's logic. The registers that face a partition stand under its pins, the
+# SRAMs in two groups at the strip's ends, and the rest between them.
 set center [expr {$width / 2}]
-set center_half [expr {0.17 * $width}]
 set sram_y [expr {$margin + 2 * 0.27}]
 set sram_width 16.72
+set third [expr {$part_width / 3}]
 
 proc find_macro {pattern master} {
   global block
@@ -62,21 +58,28 @@ set ramps [lmap k {0 1 2 3} {find_macro "u_ramp$k.*" fakeram_256x64}]
 set captures [find_macro "u_capture.*" fakeram_256x64]
 set queue [find_macro "u_queue.*" fakeregfile_64x64]
 
-# The ramp SRAMs of u_part1 and u_part2 face the centre, where their players' logic and their
-# partitions' control pins are. A column of 17 um between each and its capture SRAM holds the lane
-# gain registers, and the capture SRAMs face the centre too.
-set west_edge [expr {$center - $center_half}]
-set east_edge [expr {$center + $center_half}]
-set column 17
-place_sram [lindex $ramps 0] [expr {[lindex $part_x 0] + $part_width / 3 + 1}] MY
-place_sram [lindex $ramps 1] [expr {$west_edge - $column - $sram_width}] MY
-place_sram [lindex $captures 0] $west_edge MY
-place_sram [lindex $captures 1] [expr {$east_edge - $sram_width}] R0
-place_sram [lindex $ramps 2] [expr {$east_edge + $column}] R0
-place_sram [lindex $ramps 3] [expr {[lindex $part_x 3] + 2 * $part_width / 3 - 1 - $sram_width}] R0
+# An SRAM closes M2 to M4 over 42 of the strip's 44 um, so that only M6 and the channel above it
+# carry wires along the strip past it. The SRAMs therefore stand at the strip's ends, where few
+# wires cross, and leave the middle to the equalizer, its coefficient registers, the adder and the
+# scheduler. At the west end the capture banks face a column with the capture logic, u_ramp0 stands
+# back to back with bank 1, and u_ramp1 follows a column for u_ramp0's player. At the east end
+# u_ramp3 stands at the core's edge, and u_ramp2 a column west of it.
+set capture_column 17
+set player_column 24
+set west $margin
+set east [expr {[um [[$block getCoreArea] xMax]] - $sram_width}]
+place_sram [lindex $captures 0] $west MY
+place_sram [lindex $captures 1] [expr {$west + $sram_width + $capture_column}] R0
+place_sram [lindex $ramps 0] [expr {$west + 2 * $sram_width + $capture_column + 2}] MY
+place_sram [lindex $ramps 1] [expr {$west + 3 * $sram_width + $capture_column + 2 + $player_column}] MY
+place_sram [lindex $ramps 3] $east R0
+place_sram [lindex $ramps 2] [expr {$east - $player_column - $sram_width}] R0
 
-# the queue between the AXI4-Lite slave and the scheduler, west of the clock root, at the strip's top
-place_macro -macro_name [$queue getName] -location [list [expr {$center - 24}] [expr {45 - 1 - 28}]] -orientation R0
+# The queue faces east, to the scheduler, which takes the 90 um west of u_ramp2 at about 40%. It
+# stands at the strip's bottom, so that the channel above it stays open.
+set scheduler_span 90
+set queue_x [expr {$east - $player_column - $sram_width - 5 - $scheduler_span - 1 - 8.36}]
+place_macro -macro_name [$queue getName] -location [list $queue_x $sram_y] -orientation MY
 $queue setPlacementStatus FIRM
 
 # Rows keep 1 um from every macro. Logic stays in the strip and the channel above it: rows in the
@@ -110,6 +113,62 @@ foreach sram [concat $ramps $captures $queue] {
   }
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
+
+# Regions that hold cells during global placement: the registers that face each partition stand
+# under its pins, and the players of the outer ramp SRAMs in the column beside their SRAM.
+proc fence {name box members} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "region $name: [format {%.2f %.2f %.2f %.2f} {*}$box], [llength $members] cells"
+}
+
+proc registers_of {partition} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp "^u_ramp$partition\\.(gain|carrier_en|nco_sync)\\\[" $name]
+        || [regexp "^u_regs\\.(part_cfg_sel|part_cfg_write|partition_data)\\\[$partition\\\]" $name]
+        || ([regexp {^u_regs\.part_cfg_addr\[(\d+)\]} $name -> bit] && $bit / 8 == $partition)
+        || ([regexp {^u_regs\.part_cfg_wdata\[(\d+)\]} $name -> bit] && $bit / 32 == $partition)} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc cells_matching {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# send, configuration and first sum registers in the top rows under each partition's pins
+set top_row [expr {$part_y - 3.24}]
+for {set k 0} {$k < 4} {incr k} {
+  set x [lindex $part_x $k]
+  fence control$k [list [expr {$x + 2 * $third}] $top_row [expr {$x + $part_width}] $part_y] [registers_of $k]
+  fence sum$k [list [expr {$x + $third}] [expr {$part_y - 1.62}] [expr {$x + 2 * $third}] $part_y] \
+    [cells_matching "^u_sum\\.near_\[iq\]\\\[$k\\\]"]
+}
+
+# players of u_ramp0 and u_ramp3 in the columns beside their SRAMs
+set ramp_box [lmap sram $ramps {$sram getBBox}]
+fence ramp0 [list [expr {[um [[lindex $ramp_box 0] xMax]] + 1}] $margin [expr {[um [[lindex $ramp_box 1] xMin]] - 1}] 45] \
+  [cells_matching {^u_ramp0\.}]
+fence ramp3 [list [expr {[um [[lindex $ramp_box 2] xMax]] + 1}] $margin [expr {[um [[lindex $ramp_box 3] xMin]] - 1}] 45] \
+  [cells_matching {^u_ramp3\.}]
 
 # clock root: the cfg_clk divider and its test-mode mux beside the core_clk pin
 set mux [$block findInst u_clocks.u_cfg_mux.u_mux]
@@ -152,7 +211,6 @@ foreach port $ports {
   }
 }
 
-set third [expr {$part_width / 3}]
 set clock_x [lindex [free_tracks [expr {$center - 0.5}] [expr {$center + 0.5}]] 0]
 set after_end [expr {max([lindex $part_x 2], $clock_x + 1 + 0.13 * [llength $after])}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.2] -pin_size {0.024 0.4} -force_to_die_boundary
