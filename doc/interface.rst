@@ -179,7 +179,9 @@ What a reset of one domain alone does to the others:
        state; an access in flight completes after the release. The queue is
        emptied: its write side is cleared at the first ``cfg_clk`` edges after
        the release, and the read side stays empty until that clear is
-       acknowledged. Until then a push is answered SLVERR. The register map
+       acknowledged. Until then a push is answered SLVERR, and so is a push
+       in flight whose response was not yet shown when the reset came. A push
+       already answered OKAY is emptied with the rest. The register map
        keeps its values. Every ingest FIFO is emptied and discards link words
        until the core side is out of reset.
    * - ``cfg_rst_n``
@@ -191,9 +193,11 @@ What a reset of one domain alone does to the others:
        feed zero samples to their carriers and prime again once the write side
        is out of reset.
 
-No port takes a transfer while the logic behind it is in reset: during
-``cfg_rst_n`` the slave holds ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` low; during an ingest reset link words are discarded.
+No port takes a transfer while the logic behind it is in reset: from the
+assertion of ``cfg_rst_n`` until its synchronizer releases, the slave holds
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` low, also at power-up before ``cfg_clk`` runs; during an
+ingest reset link words are discarded.
 
 The release order at power-up is ``core_rst_n`` first, then ``cfg_rst_n``,
 which needs ``cfg_clk`` edges. Ingest resets may be released in any order.
@@ -276,7 +280,9 @@ unused bits.
    * - ``0x001C``
      - ``QUEUE_LEVEL``
      - RO
-     - entries in the queue, 0 to 64, not counting pending events
+     - entries in the queue memory, 0 to 64; entries already read by the
+       scheduler, whether in a pending slot or in the two-entry read stage
+       that waits for a free slot, are not counted
    * - ``0x0020``
      - ``QUEUE_LO``
      - WO

@@ -3,6 +3,7 @@ module duc_axi_regs
 (
   input  logic                                     cfg_clk,
   input  logic                                     cfg_rst_n,
+  input  logic                                     cfg_rst_n_sync,
   input  logic                                     core_clk,
   input  logic                                     core_rst_n,
 
@@ -41,6 +42,7 @@ module duc_axi_regs
   output logic                                     queue_push,
   output logic [63:0]                              queue_push_data,
   input  logic                                     queue_push_accepted,
+  input  logic                                     queue_clearing,
   input  logic [6:0]                               queue_level,
 
   // ramp players
@@ -85,6 +87,12 @@ module duc_axi_regs
   output logic [PARTITIONS-1:0][CFG_DATA_WIDTH-1:0] part_cfg_wdata,
   input  logic [PARTITIONS-1:0][CFG_DATA_WIDTH-1:0] part_cfg_rdata
 );
+
+  logic aw_ready;
+  logic w_ready;
+  logic ar_ready;
+  logic b_valid;
+  logic r_valid;
 
   typedef enum logic [3:0] {
     STATE_IDLE,
@@ -244,11 +252,11 @@ module duc_axi_regs
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       state <= STATE_IDLE;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      aw_ready <= 1'b0;
+      w_ready <= 1'b0;
+      ar_ready <= 1'b0;
+      b_valid <= 1'b0;
+      r_valid <= 1'b0;
       command <= 1'b0;
       queue_push <= 1'b0;
       part_cfg_sel <= '0;
@@ -259,21 +267,21 @@ module duc_axi_regs
       case (state)
         STATE_IDLE: begin
           if (s_axi_arvalid) begin
-            s_axi_arready <= 1'b1;
+            ar_ready <= 1'b1;
             state <= STATE_READ_ACCEPT;
           end else if (s_axi_awvalid && s_axi_wvalid) begin
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
+            aw_ready <= 1'b1;
+            w_ready <= 1'b1;
             state <= STATE_WRITE_ACCEPT;
           end
         end
         STATE_READ_ACCEPT: begin
-          s_axi_arready <= 1'b0;
+          ar_ready <= 1'b0;
           state <= STATE_EXECUTE;
         end
         STATE_WRITE_ACCEPT: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
+          aw_ready <= 1'b0;
+          w_ready <= 1'b0;
           state <= STATE_EXECUTE;
         end
         STATE_EXECUTE: begin
@@ -326,18 +334,18 @@ module duc_axi_regs
         end
         STATE_READ_RESPONSE: begin
           if (s_axi_rvalid && s_axi_rready) begin
-            s_axi_rvalid <= 1'b0;
+            r_valid <= 1'b0;
             state <= STATE_IDLE;
           end else begin
-            s_axi_rvalid <= 1'b1;
+            r_valid <= 1'b1;
           end
         end
         STATE_WRITE_RESPONSE: begin
           if (s_axi_bvalid && s_axi_bready) begin
-            s_axi_bvalid <= 1'b0;
+            b_valid <= 1'b0;
             state <= STATE_IDLE;
           end else begin
-            s_axi_bvalid <= 1'b1;
+            b_valid <= 1'b1;
           end
         end
         default: begin
@@ -407,7 +415,11 @@ module duc_axi_regs
       if (state == STATE_WAIT_PARTITION && wait_count == '0) begin
         s_axi_rdata <= partition_data[partition];
       end
-      if (state == STATE_WAIT_QUEUE && wait_count == '0 && !queue_push_accepted) begin
+      // A push that a core reset swept before its response was shown is answered SLVERR.
+      if (state == STATE_WAIT_QUEUE && wait_count == '0 && (!queue_push_accepted || queue_clearing)) begin
+        s_axi_bresp <= RESPONSE_SLVERR;
+      end
+      if (state == STATE_WRITE_RESPONSE && !b_valid && in_block && block_word == WORD_QUEUE_HI && queue_clearing) begin
         s_axi_bresp <= RESPONSE_SLVERR;
       end
       if (state == STATE_WAIT_RAMP && ramp_finished) begin
@@ -444,7 +456,7 @@ module duc_axi_regs
       if (state == STATE_EXECUTE && !writing && mapped && in_block && block_word == WORD_TIME_NOW_LO) begin
         time_now_high <= time_now[47:32];
       end
-      if (state == STATE_WAIT_QUEUE && wait_count == '0 && !queue_push_accepted) begin
+      if (state == STATE_WAIT_QUEUE && wait_count == '0 && (!queue_push_accepted || queue_clearing)) begin
         push_error <= 1'b1;
       end else if (state == STATE_EXECUTE && writing && strobe_full && in_block && block_word == WORD_STATUS && write_data[7]) begin
         push_error <= 1'b0;
@@ -588,5 +600,13 @@ module duc_axi_regs
       end
     end
   end
+
+  // The synchronizer's output falls with cfg_rst_n at once, also before cfg_clk runs after a
+  // core reset, so no handshake completes while the slave is in reset.
+  assign s_axi_awready = aw_ready && cfg_rst_n_sync;
+  assign s_axi_wready = w_ready && cfg_rst_n_sync;
+  assign s_axi_arready = ar_ready && cfg_rst_n_sync;
+  assign s_axi_bvalid = b_valid && cfg_rst_n_sync;
+  assign s_axi_rvalid = r_valid && cfg_rst_n_sync;
 
 endmodule

@@ -17,6 +17,7 @@ module duc_clocks
   output logic [PARTITIONS-1:0] core_rst_n_part,
 
   // cfg_clk reset copies
+  output logic                  cfg_rst_n_sync,
   output logic                  cfg_rst_n_regs,
   output logic                  cfg_rst_n_queue,
   output logic                  cfg_rst_n_scheduler,
@@ -78,6 +79,8 @@ module duc_clocks
     .rst_in_n  (cfg_rst_n),
     .rst_out_n (cfg_sync_n)
   );
+
+  assign cfg_rst_n_sync = cfg_sync_n;
 
   // configuration reset tree
   always_ff @(posedge cfg_clk) begin

@@ -10,6 +10,7 @@ module duc_queue
   input  logic        push,
   input  logic [63:0] push_data,
   output logic        push_accepted,
+  output logic        clearing,
   output logic [6:0]  level,
 
   // read side, core_clk
@@ -117,6 +118,8 @@ module duc_queue
 
   // read side, two cycles from the pointer to the head register
   assign issue = !clear_request && !fetch && (read_pointer != write_pointer_sync) && (!head_valid || head_ready);
+
+  assign clearing = clear_request;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -73,6 +73,7 @@ module sardana_duc
   logic                                      core_rst_n_capture;
   logic [PARTITIONS-1:0]                     core_rst_n_part;
   logic                                      cfg_rst_n_regs;
+  logic                                      cfg_rst_n_sync;
   logic                                      cfg_rst_n_queue;
   logic                                      cfg_rst_n_scheduler;
   logic [PARTITIONS-1:0]                     cfg_rst_n_part;
@@ -92,6 +93,7 @@ module sardana_duc
   logic                                      queue_push;
   logic [63:0]                               queue_push_data;
   logic                                      queue_push_accepted;
+  logic                                      queue_clearing;
   logic [6:0]                                queue_level;
   logic                                      head_valid;
   logic [63:0]                               head_data;
@@ -161,6 +163,7 @@ module sardana_duc
     .core_rst_n_overrange (core_rst_n_overrange),
     .core_rst_n_capture   (core_rst_n_capture),
     .core_rst_n_part      (core_rst_n_part),
+    .cfg_rst_n_sync       (cfg_rst_n_sync),
     .cfg_rst_n_regs       (cfg_rst_n_regs),
     .cfg_rst_n_queue      (cfg_rst_n_queue),
     .cfg_rst_n_scheduler  (cfg_rst_n_scheduler),
@@ -173,6 +176,7 @@ module sardana_duc
   duc_axi_regs u_regs (
     .cfg_clk               (cfg_clk),
     .cfg_rst_n             (cfg_rst_n_regs),
+    .cfg_rst_n_sync        (cfg_rst_n_sync),
     .core_clk              (core_clk),
     .core_rst_n            (core_rst_n_regs),
     .s_axi_awaddr          (s_axi_awaddr),
@@ -205,6 +209,7 @@ module sardana_duc
     .queue_push            (queue_push),
     .queue_push_data       (queue_push_data),
     .queue_push_accepted   (queue_push_accepted),
+    .queue_clearing        (queue_clearing),
     .queue_level           (queue_level),
     .ramp_request          (ramp_request),
     .ramp_write            (ramp_write),
@@ -249,6 +254,7 @@ module sardana_duc
     .push          (queue_push),
     .push_data     (queue_push_data),
     .push_accepted (queue_push_accepted),
+    .clearing      (queue_clearing),
     .level         (queue_level),
     .head_valid    (head_valid),
     .head_data     (head_data),
