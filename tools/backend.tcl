@@ -1,0 +1,35 @@
+# Layout steps after placement that the layout tool does by commands of its own. The flow scripts
+# call these procs, so that another tool can take the steps over by a new version of this file.
+
+# clock tree from the root buffer and tree buffers given, with a limit on skew; on the nets given,
+# else on the clocks' sources
+proc build_clock_tree {root_buffer buffers max_skew {nets {}}} {
+  set options [list -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew]
+  if {[llength $nets]} {
+    lappend options -clk_nets $nets
+  }
+  clock_tree_synthesis {*}$options
+}
+
+# slew, load and fanout repair that takes in the nets of ports under case analysis too
+proc repair_design_all_nets {} {
+  repair_design -case_ports
+}
+
+# setup and hold repair on extracted wires, with rerouting and a new extraction in each round
+proc repair_on_extraction {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# parasitics of the routed wires handed to the timer at once
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# opens and dead ends in the wiring, and a fresh count of the router's rule markers into a file
+proc check_routed_layout {drc_file} {
+  set faults [check_wiring]
+  detailed_route -check_only -output_drc $drc_file
+  return $faults
+}
