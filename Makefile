@@ -9,8 +9,10 @@ export PLATFORM_DIR THREADS
 
 include tools/tools.mk
 include mk/ci.mk
+include tools/backend.mk
+include tools/checks.mk
 
-.PHONY: all synth place counts check-floorplan pictures clean-flow FORCE
+.PHONY: all synth place counts check-floorplan pictures clean-flow views FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
@@ -43,6 +45,8 @@ RTL_duc_partition := $(filter-out $(foreach unit,$(TOP_UNITS),rtl/$(unit).sv rtl
 # level settings
 SDC_duc_partition := constraints/duc_partition_func.sdc
 SDC_sardana_duc := constraints/sardana_duc_func.sdc
+SHIFT_SDC_duc_partition := constraints/duc_partition_shift.sdc
+SHIFT_SDC_sardana_duc := constraints/sardana_duc_shift.sdc
 BLACKBOXES_duc_partition :=
 BLACKBOXES_sardana_duc := duc_partition
 KEEP_duc_partition := duc_carrier
@@ -52,7 +56,9 @@ PARTITION_LEF := $(BUILD)/duc_partition/duc_partition.lef
 LEF_duc_partition := $(KIT_LEF) $(MACRO_LEF)
 LEF_sardana_duc := $(KIT_LEF) $(MACRO_LEF) $(PARTITION_LEF)
 LIBERTY := $(CELL_LIBERTY) $(MACRO_LIBERTY)
-export LIBERTY DONT_USE
+LIBERTY_FAST := $(subst _SS_,_FF_,$(CELL_LIBERTY)) $(MACRO_LIBERTY)
+LIBERTY_TYPICAL := $(subst _SS_,_TT_,$(CELL_LIBERTY)) $(MACRO_LIBERTY)
+export LIBERTY LIBERTY_FAST DONT_USE
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change,
 # so that a stage is redone when the content of its inputs changes, not their dates.
@@ -66,8 +72,8 @@ endef
 # one layout stage: $(call layout,SCRIPT,STAGE,INPUT DATABASE)
 define layout
 @mkdir -p $(@D)
-LEVEL=$* OUT=$(@D) IN_DB=$(3) NETLIST=$(@D)/synth.v SDC=$(SDC_$*) LEF="$(LEF_$*)" \
-  $(LAYOUT) $(1) > $(@D)/$(2).log 2>&1 || (tail -40 $(@D)/$(2).log; exit 1)
+LEVEL=$* OUT=$(@D) IN_DB=$(3) NETLIST=$(@D)/synth.v SDC=$(SDC_$*) SHIFT_SDC=$(SHIFT_SDC_$*) LEF="$(LEF_$*)" \
+  $(4) $(LAYOUT) $(1) > $(@D)/$(2).log 2>&1 || (tail -40 $(@D)/$(2).log; exit 1)
 @grep -h -A3 "^stage " $(@D)/$(2).log || true
 endef
 
@@ -137,6 +143,99 @@ $(BUILD)/%/place.sum: $(BUILD)/%/stitch.odb flow/load.tcl flow/place.tcl $$(SDC_
 $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	$(call layout,flow/place.tcl,place,$(@D)/stitch.odb)
 
+# clock tree and repair, routing, and the finished layout, timed at the slow and the fast corner;
+# the top builds its own trunk, and times the paths into and out of the partitions by their views
+CTS_SCRIPT_duc_partition := flow/cts.tcl
+CTS_SCRIPT_sardana_duc := flow/cts_top.tcl
+VIEW_LIBERTY_sardana_duc = $(VIEWS)/duc_partition_ss.lib $(VIEWS)/duc_partition_ff.lib
+VIEW_TIMING_sardana_duc = LIBERTY="$(LIBERTY) $(VIEWS)/duc_partition_ss.lib" \
+  LIBERTY_FAST="$(LIBERTY_FAST) $(VIEWS)/duc_partition_ff.lib"
+
+$(BUILD)/%/cts.sum: $(BUILD)/%/place.odb flow/load.tcl flow/corners.tcl $$(CTS_SCRIPT_$$*) $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) \
+    $$(VIEW_LIBERTY_$$*) FORCE
+	$(call stamp,$(LIBERTY) $(LIBERTY_FAST) $(DONT_USE))
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
+	$(call layout,$(CTS_SCRIPT_$*),cts,$(@D)/place.odb,$(VIEW_TIMING_$*))
+
+$(BUILD)/%/route.sum: $(BUILD)/%/cts.odb flow/load.tcl flow/corners.tcl flow/route.tcl $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) \
+    $$(VIEW_LIBERTY_$$*) FORCE
+	$(call stamp,$(LIBERTY) $(LIBERTY_FAST) $(DONT_USE))
+$(BUILD)/%/route.odb: $(BUILD)/%/route.sum
+	$(call layout,flow/route.tcl,route,$(@D)/cts.odb,$(VIEW_TIMING_$*))
+
+$(BUILD)/%/final.sum: $(BUILD)/%/route.odb flow/load.tcl flow/corners.tcl flow/finish.tcl $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) \
+    $$(VIEW_LIBERTY_$$*) FORCE
+	$(call stamp,$(LIBERTY) $(LIBERTY_FAST) $(DONT_USE))
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sum
+	$(call layout,flow/finish.tcl,final,$(@D)/route.odb,$(VIEW_TIMING_$*))
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
+# the layout with the kit's cells, streamed by KLayout
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_GDS_sardana_duc = $(BUILD)/duc_partition/final.gds
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(MACRO_GDS_$$*)
+	klayout -zz -rd def_file=$< -rd lefs="$(abspath $(LEF_$*))" -rd cells="$(KIT_GDS) $(abspath $(MACRO_GDS_$*))" \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$* -rd out=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 \
+	  || (tail -20 $(@D)/gds.log; exit 1)
+	@tail -1 $(@D)/gds.log
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
+.PHONY: $(foreach level,$(LEVELS),gds-$(level))
+
+# The partition's views for the top: timing at each corner, each in a session of its own, from
+# constraints without the ports' driving cell; its LEF, netlist and parasitics.
+VIEWS := $(BUILD)/duc_partition/views
+LIBERTY_ss := $(LIBERTY)
+LIBERTY_tt := $(LIBERTY_TYPICAL)
+LIBERTY_ff := $(LIBERTY_FAST)
+VIEW_FILES := $(foreach corner,ss tt ff,$(VIEWS)/duc_partition_$(corner).lib) $(VIEWS)/duc_partition.lef \
+  $(VIEWS)/duc_partition.v $(VIEWS)/duc_partition.spef
+
+views: $(VIEW_FILES)
+$(VIEWS)/duc_partition_view.sdc: $(SDC_duc_partition)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/duc_partition_%.lib: $(BUILD)/duc_partition/final.odb $(BUILD)/duc_partition/final.spef \
+    $(VIEWS)/duc_partition_view.sdc flow/load.tcl flow/views.tcl
+	LEVEL=duc_partition OUT=$(@D) IN_DB=$< SDC=$(VIEWS)/duc_partition_view.sdc LIBERTY="$(LIBERTY_$*)" \
+	  VIEWS=$(@D) VIEW_CORNER=$* SPEF=$(BUILD)/duc_partition/final.spef \
+	  $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (tail -40 $(@D)/views_$*.log; exit 1)
+$(VIEWS)/duc_partition.lef: $(VIEWS)/duc_partition_ss.lib ;
+$(VIEWS)/duc_partition.v: $(BUILD)/duc_partition/final.v
+	cp $< $@
+$(VIEWS)/duc_partition.spef: $(BUILD)/duc_partition/final.spef
+	cp $< $@
+
+# clock insertion and skew by region in both modes, clock gating and SLVT shares, on the finished layout
+define project_check
+LEVEL=$* OUT=$(BUILD)/$* IN_DB=$(BUILD)/$*/final.odb SDC=$(2) SHIFT_SDC=$(SHIFT_SDC_$*) MODE=$(3) \
+  REPORT=$(BUILD)/$*/$(4) PARTITION_REPORTS=$(BUILD)/duc_partition $(VIEW_TIMING_$*) $(LAYOUT) $(1) > $(BUILD)/$*/$(4).log 2>&1 || (tail -20 $(BUILD)/$*/$(4).log; exit 1)
+endef
+# the top adds the partition's own report behind each copy's pins
+CLOCK_REPORT_INPUTS_sardana_duc = $(BUILD)/duc_partition/clock_report_func.txt $(BUILD)/duc_partition/clock_report_shift.txt
+$(BUILD)/%/clock_report_func.txt: $(BUILD)/%/final.odb scripts/clock_report.tcl flow/corners.tcl $(LAYOUT_HOOKS) \
+    $$(CLOCK_REPORT_INPUTS_$$*)
+	$(call project_check,scripts/clock_report.tcl,$(SDC_$*),func,clock_report_func.txt)
+$(BUILD)/%/clock_report_shift.txt: $(BUILD)/%/final.odb scripts/clock_report.tcl flow/corners.tcl $(LAYOUT_HOOKS) \
+    $$(CLOCK_REPORT_INPUTS_$$*)
+	$(call project_check,scripts/clock_report.tcl,$(SHIFT_SDC_$*),shift,clock_report_shift.txt)
+clock-report-%: $(BUILD)/%/clock_report_func.txt $(BUILD)/%/clock_report_shift.txt
+	@grep -h "^CLOCK REPORT" $(BUILD)/$*/clock_report_func.txt $(BUILD)/$*/clock_report_shift.txt
+	@! grep -q "^CLOCK REPORT FAIL" $(BUILD)/$*/clock_report_func.txt $(BUILD)/$*/clock_report_shift.txt
+gating-share-%: $(BUILD)/%/final.odb scripts/gating_share.tcl
+	$(call project_check,scripts/gating_share.tcl,$(SDC_$*),func,gating_share.txt)
+	@tail -2 $(BUILD)/$*/gating_share.txt.log
+	@grep -q "^GATING SHARE PASS" $(BUILD)/$*/gating_share.txt.log
+slvt-share-%: $(BUILD)/%/final.odb scripts/slvt_share.tcl
+	$(call project_check,scripts/slvt_share.tcl,$(SDC_$*),func,slvt_share.txt)
+	@tail -2 $(BUILD)/$*/slvt_share.txt.log
+	@grep -q "^SLVT SHARE PASS" $(BUILD)/$*/slvt_share.txt.log
+
+# what the top takes from the partition, and sign-off runs of each level, one at a time
+handoff: views $(BUILD)/duc_partition/final.gds
+signoff-%: FORCE
+	signoff run signoff/$*.toml
+.PHONY: handoff
+
 # the partition's abstract for the top, from its placed database
 $(PARTITION_LEF): $(BUILD)/duc_partition/place.odb flow/abstract.tcl
 	$(call layout_abstract)
@@ -149,10 +248,10 @@ place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 
 # per-level targets
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
-$(foreach level,$(LEVELS),$(foreach stage,floorplan scan gplace stitch place, \
+$(foreach level,$(LEVELS),$(foreach stage,floorplan scan gplace stitch place cts route final, \
   $(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).odb)))
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) scan-$(level) gplace-$(level) \
-  stitch-$(level) place-$(level))
+  stitch-$(level) place-$(level) cts-$(level) route-$(level) final-$(level))
 
 # floorplan and scan check on the placed database
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))

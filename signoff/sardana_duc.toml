@@ -33,3 +33,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow; functional mode holds scan_en and test_mode at 0"
+
+# scan ports face the DAC's neighbour in func; in shift the tester takes a fifth of the period each way
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.40817]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.40817]
+
+[[timing.port]]
+name = ["ing0_*", "ing1_*", "ing2_*", "ing3_*", "sysref", "scan_in*", "s_axi_*", "dac_*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]

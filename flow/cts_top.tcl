@@ -1,0 +1,382 @@
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+set width [um [[$block getDieArea] xMax]]
+set quarter [expr {$width / 4}]
+set trunk_master BUFx12f_ASAP7_75t_L
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# a clock buffer between two nets, fixed in the row at x y
+proc clock_buffer {name x y input output} {
+  global block db trunk_master
+  set inst [odb::dbInst_create $block [$db findMaster $trunk_master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  foreach step {0 4 -4 8 -8 16 -16 24 -24 32 -32 48 -48} {
+    if {![catch {fix_near $inst [expr {$x + $step}] $y}]} {
+      return $inst
+    }
+  }
+  error "no row near $x $y for $name"
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [um $x] [um $y]
+}
+
+# A buffer ahead of the given one, beside it, so that every branch behind it is delayed alike
+proc add_delay {buffer} {
+  global block
+  set input [[$buffer findITerm A] getNet]
+  set count 0
+  while {[$block findNet [$buffer getName]_delay$count] ne "NULL"} {
+    incr count
+  }
+  set net [clock_net [$buffer getName]_delay$count]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  set box [$buffer getBBox]
+  clock_buffer [$buffer getName]_delay$count [um [$box xMin]] [expr {[um [$box yMin]] + 0.1}] $input $net
+}
+
+# Trunk of one clock: beside the source, a root buffer that feeds the H-tree to the partitions' pins
+# and a common delay ahead of the net on which the top's own tree is built. Returns both buffers.
+proc build_trunk {clock source_net root_x root_y branch_y} {
+  global block quarter
+  set feed [clock_net ${clock}_trunk]
+  set top_net [clock_net ${clock}_top]
+  set legs {}
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "duc_partition"} {
+      dict set legs [$inst getName] $iterm
+    } else {
+      $iterm disconnect
+      $iterm connect $top_net
+    }
+  }
+  set root [clock_buffer ${clock}_root_buffer $root_x $root_y $source_net $feed]
+  set delay [clock_buffer ${clock}_top_buffer [expr {$root_x + 2}] $root_y $source_net $top_net]
+
+  # Branch points at a quarter and three quarters of the width, and a leg buffer under each pin.
+  # Driven from the branch point, a pin saw a slew of 165 ps.
+  foreach side {west east} x [list $quarter [expr {3 * $quarter}]] {
+    set branch_net [clock_net ${clock}_$side]
+    clock_buffer ${clock}_${side}_buffer $x $branch_y $feed $branch_net
+    dict for {partition iterm} $legs {
+      lassign [location $iterm] pin_x pin_y
+      if {($side eq "west") == ($pin_x < 2 * $quarter)} {
+        set leg_net [clock_net ${clock}_$partition]
+        $iterm disconnect
+        $iterm connect $leg_net
+        clock_buffer ${clock}_${partition}_buffer $pin_x [expr {$pin_y - 4}] $branch_net $leg_net
+      }
+    }
+  }
+  puts "$clock trunk: [dict size $legs] partition pins, [llength [$top_net getITerms]] sinks of the top's tree"
+  return [list $root $delay]
+}
+
+proc port_location {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The strip's M5 straps and its last M6 strap ran up to 0.13 um below the partitions' pins, and
+# wires into the pins on the tracks beside them broke M5 spacing and end-of-line rules (168 markers).
+# The supply shapes under each partition end 2 um below it, which leaves the wires a free approach.
+proc clear_pin_approach {margin} {
+  global block
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "duc_partition"} {
+      set box [$inst getBBox]
+      lappend bands [list [$box xMin] [$box xMax] [expr {[$box yMin] - [ord::microns_to_dbu $margin]}] [$box yMin]]
+    }
+  }
+  set cut 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        foreach band $bands {
+          lassign $band left right low high
+          if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= $low || [$box yMin] >= $high} {
+            continue
+          }
+          if {[$box yMin] >= $low && [$box yMax] <= $high} {
+            odb::dbSBox_destroy $box
+          } elseif {![$box isVia] && [$box yMin] < $low && [$box yMax] <= $high} {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $low [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+          } else {
+            continue
+          }
+          incr cut
+          break
+        }
+      }
+    }
+  }
+  puts "supply shapes cut below the partitions: $cut"
+}
+clear_pin_approach 2.0
+
+# SRAM clock pins, taken off before the tree and hung on the register tree after it, since the tree
+# builder would put them on one macro tree with a delay of its own
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fake* $master]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend srams [list $iterm [$net getName]]
+      } elseif {$net ne "NULL" && [string match *clk [[$iterm getMTerm] getName]]} {
+        lappend srams [list $iterm [$net getName]]
+      }
+    }
+  }
+}
+
+# core_clk from its port; the cfg_clk divider and the test-mode mux's core_clk input stay on the port's net
+set mux [$block findInst u_clocks.u_cfg_mux.u_mux]
+set root_sinks [list [$mux getName]]
+foreach register [get_cells -quiet [get_fanin -to [get_pins u_clocks.u_cfg_mux.u_mux/A1] -startpoints_only -only_cells]] {
+  lappend root_sinks [get_full_name $register]
+}
+set core_source [[$block findBTerm core_clk] getNet]
+set cfg_source [[$mux findITerm Y] getNet]
+foreach pair $srams {
+  [lindex $pair 0] disconnect
+}
+set held {}
+foreach name $root_sinks {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] eq $core_source} {
+      lappend held $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# cfg_clk from the mux output; the forwarded port is taken off until the tree stands
+set cfg_port [$block findBTerm cfg_clk_out]
+if {[$cfg_port getNet] ne $cfg_source} {
+  error "cfg_clk_out is not on the mux output net [$cfg_source getName]"
+}
+$cfg_port disconnect
+
+lassign [port_location core_clk] port_x port_y
+lassign [location [$mux findITerm Y]] mux_x mux_y
+set core_trunk [build_trunk core_clk $core_source [expr {$port_x - 3}] 2 20]
+set cfg_trunk [build_trunk cfg_clk $cfg_source [expr {$mux_x + 3}] 3 26]
+foreach iterm $held {
+  $iterm connect $core_source
+}
+
+# the link clocks reach only their partition's pin: one buffer each, so that each has a tree
+foreach link {0 1 2 3} {
+  set net [[$block findBTerm ing_clk$link] getNet]
+  lassign [port_location ing_clk$link] x y
+  set load [clock_net ing_clk${link}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $load
+  }
+  clock_buffer ing_clk${link}_buffer $x 2 $net $load
+}
+
+# Clock wires are priced on M5, where the tree routes, not by the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 40 {core_clk_top cfg_clk_top}
+
+# the top tree's net that a clock net hangs from, through buffers and inverters
+set root_cache [dict create]
+proc root_of {net} {
+  global root_cache
+  set name [$net getName]
+  if {[dict exists $root_cache $name]} {
+    return [dict get $root_cache $name]
+  }
+  set root ""
+  if {$name in {core_clk_top cfg_clk_top}} {
+    set root $name
+  } else {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        set root [root_of [[[$iterm getInst] findITerm A] getNet]]
+      }
+    }
+  }
+  dict set root_cache $name $root
+  return $root
+}
+
+# register clock pins by the top tree they hang from: {root {x y net ...}}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set root [root_of $net]
+  if {$root ne ""} {
+    lassign [location $iterm] x y
+    dict lappend leaves $root [list $x $y $net]
+  }
+}
+proc nearest_leaf {root x y} {
+  global leaves
+  set best ""
+  set best_distance 1e9
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# each SRAM clock pin on the leaf net of the nearest register of its clock
+foreach pair $srams {
+  lassign $pair iterm source
+  set root [expr {$source eq [$cfg_source getName] ? "cfg_clk_top" : "core_clk_top"}]
+  lassign [location $iterm] x y
+  set net [nearest_leaf $root $x $y]
+  $iterm connect $net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] ($root)"
+}
+
+# The forwarded cfg_clk leaves from a leaf of the cfg_clk tree, through a buffer of its own, so that
+# it leaves near the mean arrival at the cfg_clk registers, which the AXI4-Lite budgets count from.
+lassign [port_location cfg_clk_out] x y
+set forward_net [clock_net cfg_clk_forward]
+$cfg_port connect $forward_net
+set forward_buffer [clock_buffer cfg_clk_forward_buffer $x 2 [nearest_leaf cfg_clk_top $x 2] $forward_net]
+
+# Port budgets count from the mean arrival at the registers, so the constraints are read again
+# once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at $pin: $text"
+  }
+  expr {($early + $late) / 2}
+}
+proc partition_arrival {clock scene} {
+  set sum 0.0
+  foreach partition {0 1 2 3} {
+    set sum [expr {$sum + [pin_arrival u_part$partition/$clock $clock $scene]}]
+  }
+  expr {$sum / 4}
+}
+proc report_balance {label} {
+  foreach clock {core_clk cfg_clk} {
+    set pins {}
+    foreach partition {0 1 2 3} {
+      lappend pins [format %.1f [pin_arrival u_part$partition/$clock $clock slow]]
+    }
+    puts [format "%s: %s top registers %.1f ps, partition pins %s ps, slow corner, placed wires" \
+      $label $clock [mean_clock_arrival $clock slow] [join $pins " "]]
+  }
+  if {![catch {pin_arrival cfg_clk_out cfg_clk slow} forward]} {
+    puts [format "%s: cfg_clk_out at %.1f ps" $label $forward]
+  }
+}
+report_balance "tree as built"
+
+# The partition's registers stand about 230 ps behind its core_clk pin at the slow corner. The trunks
+# are delayed alike, which keeps cfg_clk's lag at the pins, until those registers are within 10 ps of
+# 40 ps after the top's, as the port budgets assume; or the top's tree is delayed where the partitions
+# come late.
+set inside [expr {[info exists ::env(PARTITION_INSERTION)] ? $::env(PARTITION_INSERTION) : 230.0}]
+set lead 40.0
+lassign $core_trunk core_feed core_delay
+lassign $cfg_trunk cfg_feed cfg_delay
+for {set round 0} {$round < 12} {incr round} {
+  set gap [expr {[partition_arrival core_clk slow] + $inside - [mean_clock_arrival core_clk slow] - $lead}]
+  puts [format "trunk balance: partition registers %+.1f ps against the plan" $gap]
+  if {$gap < -10} {
+    add_delay $core_feed
+    add_delay $cfg_feed
+  } elseif {$gap > 10} {
+    add_delay $core_delay
+    add_delay $cfg_delay
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
+report_balance "trunk balanced"
+
+add_shift_mode
+
+estimate_parasitics -placement
+report_clock_skew > $out/cts_skew.rpt
+report_worst_slack -max > $out/cts_before_repair.rpt
+report_worst_slack -min >> $out/cts_before_repair.rpt
+report_tns >> $out/cts_before_repair.rpt
+puts "stage cts before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# The timer gives a net under case analysis no slew, and sign-off still holds scan_en's pins to
+# their limit, so its tree is repaired with the net left free.
+buffer_ports -inputs
+unset_case_analysis [get_ports scan_en]
+repair_design_all_nets
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup, then hold in both modes with a margin for flat timing. Sized freely, the repair took
+# slack from 24,000 cells that met for area, since the scan outputs' miss looked out of reach.
+repair_timing -setup -skip_size_down -skip_vt_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+report_stage cts
+save_stage cts
+
+estimate_parasitics -placement
+report_balance "repaired"
+report_worst_slack -max > $out/cts_timing.rpt
+report_tns >> $out/cts_timing.rpt
+report_worst_slack -min >> $out/cts_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $out/cts_timing.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $out/cts_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out/cts_paths.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $out/cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_electrical.rpt
+puts "stage cts timing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
