@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: ci ci-lock ci-model ci-bench ci-flow ci-early ci-floorplan tool-check
+.PHONY: ci ci-lock ci-model ci-bench ci-flow ci-early ci-floorplan ci-checks tool-check
 
-ci: ci-lock ci-model ci-bench ci-flow ci-early ci-floorplan
+ci: ci-lock ci-model ci-bench ci-flow ci-early ci-floorplan ci-checks
 
 tool-check: tool-versions
 	@command -v $(SIGNOFF) >/dev/null || { echo "missing: signoff"; exit 1; }
@@ -18,17 +18,23 @@ ci-lock:
 ci-model:
 	python3 model/selftest.py
 
-# the testbench on the RTL at each level, as sign-off runs it
+# the testbench on the RTL at each level, with its mutants, as sign-off runs it
 ci-bench:
-	$(SIGNOFF) run signoff/duc_partition.toml --only lock,design,bench --out $(CI_OUT)/duc_partition-bench
-	$(SIGNOFF) run signoff/sardana_duc.toml --only lock,design,bench --out $(CI_OUT)/sardana_duc-bench
+	$(SIGNOFF) run signoff/duc_partition.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/duc_partition-bench
+	$(SIGNOFF) run signoff/sardana_duc.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/sardana_duc-bench
 
-# the flow at full size, as far as each level goes
-ci-flow: place
+# the flow at full size, as far as each level goes: the partition through routing, the top
+# through placement until it first routes
+CI_ROUTED := duc_partition
+ci-flow: place $(foreach level,$(CI_ROUTED),$(BUILD)/$(level)/final.odb) views
+	$(foreach level,$(CI_ROUTED),python3 scripts/flow_gate.py $(level) $(BUILD)/$(level) signoff/pending &&) true
 
 # constraints and taps of each placed level
-ci-early: place
+ci-early: place views
 	$(SIGNOFF) run signoff/duc_partition.toml --early $(BUILD)/duc_partition/place.def --out $(CI_OUT)/duc_partition-early
 	$(SIGNOFF) run signoff/sardana_duc.toml --early $(BUILD)/sardana_duc/place.def --out $(CI_OUT)/sardana_duc-early
 
 ci-floorplan: check-floorplan
+
+# the project's own simulations of the reset and of scan shift
+ci-checks: check-reset-xprop check-scan-shift
