@@ -147,6 +147,8 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 # the top builds its own trunk, and times the paths into and out of the partitions by their views
 CTS_SCRIPT_duc_partition := flow/cts.tcl
 CTS_SCRIPT_sardana_duc := flow/cts_top.tcl
+ROUTE_SCRIPT_duc_partition := flow/route.tcl
+ROUTE_SCRIPT_sardana_duc := flow/route_top.tcl
 VIEW_LIBERTY_sardana_duc = $(VIEWS)/duc_partition_ss.lib $(VIEWS)/duc_partition_ff.lib
 VIEW_TIMING_sardana_duc = LIBERTY="$(LIBERTY) $(VIEWS)/duc_partition_ss.lib" \
   LIBERTY_FAST="$(LIBERTY_FAST) $(VIEWS)/duc_partition_ff.lib"
@@ -157,11 +159,11 @@ $(BUILD)/%/cts.sum: $(BUILD)/%/place.odb flow/load.tcl flow/corners.tcl $$(CTS_S
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	$(call layout,$(CTS_SCRIPT_$*),cts,$(@D)/place.odb,$(VIEW_TIMING_$*))
 
-$(BUILD)/%/route.sum: $(BUILD)/%/cts.odb flow/load.tcl flow/corners.tcl flow/route.tcl $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) \
+$(BUILD)/%/route.sum: $(BUILD)/%/cts.odb flow/load.tcl flow/corners.tcl $$(ROUTE_SCRIPT_$$*) $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) \
     $$(VIEW_LIBERTY_$$*) FORCE
 	$(call stamp,$(LIBERTY) $(LIBERTY_FAST) $(DONT_USE))
 $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
-	$(call layout,flow/route.tcl,route,$(@D)/cts.odb,$(VIEW_TIMING_$*))
+	$(call layout,$(ROUTE_SCRIPT_$*),route,$(@D)/cts.odb,$(VIEW_TIMING_$*))
 
 $(BUILD)/%/final.sum: $(BUILD)/%/route.odb flow/load.tcl flow/corners.tcl flow/finish.tcl $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) \
     $$(VIEW_LIBERTY_$$*) FORCE
@@ -177,6 +179,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(MACRO_GDS_$$*)
 	klayout -zz -rd def_file=$< -rd lefs="$(abspath $(LEF_$*))" -rd cells="$(KIT_GDS) $(abspath $(MACRO_GDS_$*))" \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$* -rd out=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 \
 	  || (tail -20 $(@D)/gds.log; exit 1)
+	@grep -q "^gds: $@," $(@D)/gds.log || (tail -20 $(@D)/gds.log; rm -f $@; exit 1)
 	@tail -1 $(@D)/gds.log
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 .PHONY: $(foreach level,$(LEVELS),gds-$(level))

@@ -34,15 +34,16 @@ proc location {iterm} {
   list [um $x] [um $y]
 }
 
-# A buffer ahead of the given one, beside it, so that every branch behind it is delayed alike
+# A buffer ahead of the given one, beside it, so that every branch behind it is delayed alike. Its
+# net needs a name of its own: a SPEF node of a net named as an instance reads as that one's pin.
 proc add_delay {buffer} {
   global block
   set input [[$buffer findITerm A] getNet]
   set count 0
-  while {[$block findNet [$buffer getName]_delay$count] ne "NULL"} {
+  while {[$block findInst [$buffer getName]_delay$count] ne "NULL"} {
     incr count
   }
-  set net [clock_net [$buffer getName]_delay$count]
+  set net [clock_net [$buffer getName]_delay${count}_out]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
   set box [$buffer getBBox]
@@ -69,13 +70,23 @@ proc build_trunk {clock source_net root_x root_y branch_y} {
     }
   }
   set root [clock_buffer ${clock}_root_buffer $root_x $root_y $source_net $feed]
+  assign_ndr -ndr clock_trunk -net [$feed getName]
   set delay [clock_buffer ${clock}_top_buffer [expr {$root_x + 2}] $root_y $source_net $top_net]
 
-  # Branch points at a quarter and three quarters of the width, and a leg buffer under each pin.
-  # Driven from the branch point, a pin saw a slew of 165 ps.
-  foreach side {west east} x [list $quarter [expr {3 * $quarter}]] {
+  # A branch point midway between the pins of each half, near a quarter and three quarters of the
+  # width, and a leg buffer under each pin. Driven from the branch point, a pin saw a slew of 165 ps.
+  foreach side {west east} {
+    set pins_x {}
+    dict for {partition iterm} $legs {
+      set pin_x [lindex [location $iterm] 0]
+      if {($side eq "west") == ($pin_x < 2 * $quarter)} {
+        lappend pins_x $pin_x
+      }
+    }
+    set x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
     set branch_net [clock_net ${clock}_$side]
     clock_buffer ${clock}_${side}_buffer $x $branch_y $feed $branch_net
+    assign_ndr -ndr clock_trunk -net [$branch_net getName]
     dict for {partition iterm} $legs {
       lassign [location $iterm] pin_x pin_y
       if {($side eq "west") == ($pin_x < 2 * $quarter)} {
@@ -89,6 +100,9 @@ proc build_trunk {clock source_net root_x root_y branch_y} {
   puts "$clock trunk: [dict size $legs] partition pins, [llength [$top_net getITerms]] sinks of the top's tree"
   return [list $root $delay]
 }
+
+# the trunk from the root to the legs at double width and spacing; the legs end on the 24 nm pins
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 
 proc port_location {name} {
   global block
@@ -143,9 +157,7 @@ foreach inst [$block getInsts] {
   if {[string match fake* $master]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend srams [list $iterm [$net getName]]
-      } elseif {$net ne "NULL" && [string match *clk [[$iterm getMTerm] getName]]} {
+      if {$net ne "NULL" && [string match *clk [[$iterm getMTerm] getName]]} {
         lappend srams [list $iterm [$net getName]]
       }
     }
@@ -180,8 +192,8 @@ if {[$cfg_port getNet] ne $cfg_source} {
 }
 $cfg_port disconnect
 
-lassign [port_location core_clk] port_x port_y
-lassign [location [$mux findITerm Y]] mux_x mux_y
+set port_x [lindex [port_location core_clk] 0]
+set mux_x [lindex [location [$mux findITerm Y]] 0]
 set core_trunk [build_trunk core_clk $core_source [expr {$port_x - 3}] 2 20]
 set cfg_trunk [build_trunk cfg_clk $cfg_source [expr {$mux_x + 3}] 3 26]
 foreach iterm $held {
@@ -259,14 +271,19 @@ proc nearest_leaf {root x y} {
   return $best
 }
 
-# each SRAM clock pin on the leaf net of the nearest register of its clock
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the nearest register of its
+# clock. Hung on that leaf net, two capture banks made its registers the latest of the top by 15 ps.
 foreach pair $srams {
   lassign $pair iterm source
   set root [expr {$source eq [$cfg_source getName] ? "cfg_clk_top" : "core_clk_top"}]
   lassign [location $iterm] x y
-  set net [nearest_leaf $root $x $y]
+  set leaf [nearest_leaf $root $x $y]
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  set net [clock_net $name]
   $iterm connect $net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] ($root)"
+  clock_buffer ${name}_buffer $x $y $parent $net
+  puts "$name on [$parent getName] beside [$leaf getName] ($root)"
 }
 
 # The forwarded cfg_clk leaves from a leaf of the cfg_clk tree, through a buffer of its own, so that
@@ -274,7 +291,7 @@ foreach pair $srams {
 lassign [port_location cfg_clk_out] x y
 set forward_net [clock_net cfg_clk_forward]
 $cfg_port connect $forward_net
-set forward_buffer [clock_buffer cfg_clk_forward_buffer $x 2 [nearest_leaf cfg_clk_top $x 2] $forward_net]
+clock_buffer cfg_clk_forward_buffer $x 2 [nearest_leaf cfg_clk_top $x 2] $forward_net
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again
 # once the tree stands.
@@ -316,10 +333,11 @@ report_balance "tree as built"
 
 # The partition's registers stand about 230 ps behind its core_clk pin at the slow corner. The trunks
 # are delayed alike, which keeps cfg_clk's lag at the pins, until those registers are within 10 ps of
-# 40 ps after the top's, as the port budgets assume; or the top's tree is delayed where the partitions
-# come late.
-set inside [expr {[info exists ::env(PARTITION_INSERTION)] ? $::env(PARTITION_INSERTION) : 230.0}]
-set lead 40.0
+# 15 ps after the top's; or the top's tree is delayed where the partitions come late. Extracted, the
+# top's tree read 11 ps earlier and the pins 10 ps later than on placed wires, which leaves the plan's
+# 40 ps between them.
+set inside 230.0
+set lead 15.0
 lassign $core_trunk core_feed core_delay
 lassign $cfg_trunk cfg_feed cfg_delay
 for {set round 0} {$round < 12} {incr round} {
@@ -349,9 +367,12 @@ puts "stage cts before repair"
 report_worst_slack -max
 report_worst_slack -min
 
+# a buffer on every port that switches, which later repairs keep
+buffer_ports -inputs
+buffer_ports -outputs
+
 # The timer gives a net under case analysis no slew, and sign-off still holds scan_en's pins to
 # their limit, so its tree is repaired with the net left free.
-buffer_ports -inputs
 unset_case_analysis [get_ports scan_en]
 repair_design_all_nets
 set_case_analysis 0 [get_ports scan_en]

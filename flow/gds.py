@@ -24,11 +24,12 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"gds: no cell {top} in the DEF")
 
-# every cell that the design places must have a layout
+# Every cell that the design places must have a layout. The kit's SRAM macros have none and
+# stay as empty cells, which sign-off takes as black boxes.
 empty = []
 for index in top_cell.called_cells():
     cell = layout.cell(index)
-    if cell.is_empty() and cell.child_instances() == 0:
+    if cell.is_empty() and cell.child_instances() == 0 and not cell.name.startswith("fake"):
         empty.append(cell.name)
 if empty:
     sys.exit(f"gds: {len(empty)} cells without a layout, such as {', '.join(sorted(empty)[:5])}")

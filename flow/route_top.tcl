@@ -1,0 +1,40 @@
+set ::clock_tree_built 1
+source flow/corners.tcl
+set_propagated_clock [all_clocks]
+add_shift_mode
+
+# global route, then repair on its wires
+global_route -congestion_report_file $out/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $out/route_before_repair.rpt
+report_tns >> $out/route_before_repair.rpt
+report_worst_slack -min >> $out/route_before_repair.rpt
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design_all_nets
+set_case_analysis 0 [get_ports scan_en]
+# Sized freely here, the repair took slack from 15,000 cells that met for area, and the total
+# negative slack grew from 7.9 to 30.4 ns.
+repair_timing -setup -skip_size_down -skip_vt_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $out/route_global.rpt
+report_tns >> $out/route_global.rpt
+report_worst_slack -min >> $out/route_global.rpt
+puts "stage route global timing"
+report_worst_slack -max
+report_worst_slack -min
+
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# repair on extracted wires, each round routed again and undone if it loses
+repair_on_extraction 3 10 $::env(PLATFORM_DIR)/rcx_patterns.rules
+check_antennas -report_file $out/route_antenna.rpt
+
+report_stage route
+save_stage route
