@@ -52,7 +52,8 @@ BLACKBOXES_sardana_duc := duc_partition
 KEEP_duc_partition := duc_carrier
 KEEP_sardana_duc := duc_axi_regs duc_queue duc_scheduler duc_ramp_player duc_sum duc_equalizer \
   duc_overrange duc_capture
-PARTITION_LEF := $(BUILD)/duc_partition/duc_partition.lef
+# the top is built on the routed partition's own LEF, which sign-off holds it to
+PARTITION_LEF := $(BUILD)/duc_partition/views/duc_partition.lef
 LEF_duc_partition := $(KIT_LEF) $(MACRO_LEF)
 LEF_sardana_duc := $(KIT_LEF) $(MACRO_LEF) $(PARTITION_LEF)
 LIBERTY := $(CELL_LIBERTY) $(MACRO_LIBERTY)
@@ -240,7 +241,7 @@ signoff-%: FORCE
 .PHONY: handoff
 
 # the partition's abstract for the top, from its placed database
-$(PARTITION_LEF): $(BUILD)/duc_partition/place.odb flow/abstract.tcl
+$(BUILD)/duc_partition/duc_partition.lef: $(BUILD)/duc_partition/place.odb flow/abstract.tcl
 	$(call layout_abstract)
 define layout_abstract
 LEVEL=duc_partition OUT=$(@D) IN_DB=$< SDC=$(SDC_duc_partition) \
