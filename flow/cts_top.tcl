@@ -192,6 +192,12 @@ if {[$cfg_port getNet] ne $cfg_source} {
 }
 $cfg_port disconnect
 
+# Synthesis named the mux output after the port that it drove. Renamed, it can't merge with the
+# port's own net when the netlist is written from the layout.
+if {[$cfg_source getName] eq "cfg_clk_out"} {
+  $cfg_source rename cfg_clk_root
+}
+
 set port_x [lindex [port_location core_clk] 0]
 set mux_x [lindex [location [$mux findITerm Y]] 0]
 set core_trunk [build_trunk core_clk $core_source [expr {$port_x - 3}] 2 20]

@@ -8,7 +8,7 @@ duc_partition,exceptions,12
 duc_partition,hold_slack_ns,0.009174
 duc_partition,max_delays_ns,0.678168
 duc_partition,period_ns,0.678168
-duc_partition,power_mw,14.0732
+duc_partition,power_mw,15.8519
 duc_partition,setup_slack_ns,0.014628
 duc_partition,synth_cells,70793
 duc_partition,timed_endpoints,45710

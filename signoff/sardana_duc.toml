@@ -50,3 +50,9 @@ name = ["ing0_*", "ing1_*", "ing2_*", "ing3_*", "sysref", "scan_in*", "s_axi_*",
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# Registers are 32-bit words, so an address's two lowest bits select nothing.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite accesses are whole 32-bit words; address bits 1 and 0 select no byte"
