@@ -149,6 +149,13 @@ proc clear_pin_approach {margin} {
 }
 clear_pin_approach 2.0
 
+# Synthesis named the cfg_clk mux output after the port that it drove. Renamed, it can't merge with
+# the port's own net when the netlist is written from the layout.
+set mux_output [[[$block findInst u_clocks.u_cfg_mux.u_mux] findITerm Y] getNet]
+if {[$mux_output getName] eq "cfg_clk_out"} {
+  $mux_output rename cfg_clk_root
+}
+
 # SRAM clock pins, taken off before the tree and hung on the register tree after it, since the tree
 # builder would put them on one macro tree with a delay of its own
 set srams {}
@@ -191,12 +198,6 @@ if {[$cfg_port getNet] ne $cfg_source} {
   error "cfg_clk_out is not on the mux output net [$cfg_source getName]"
 }
 $cfg_port disconnect
-
-# Synthesis named the mux output after the port that it drove. Renamed, it can't merge with the
-# port's own net when the netlist is written from the layout.
-if {[$cfg_source getName] eq "cfg_clk_out"} {
-  $cfg_source rename cfg_clk_root
-}
 
 set port_x [lindex [port_location core_clk] 0]
 set mux_x [lindex [location [$mux findITerm Y]] 0]
