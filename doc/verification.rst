@@ -117,6 +117,8 @@ Runs
        the end. The run prints ``FIGURE dac_samples_per_cycle``, the number of
        samples equal to the model's divided by the cycles of the window, or 0
        when any FIFO flagged an error. It also gives the activity for power.
+       After the window the run checks partition 0's registers, as listed
+       below.
      - throughput target; S3 (zone change)
    * - ``r1_same_timestamp``
      - Adds of all 16 carrier numbers and a zone event on one timestamp,
@@ -209,6 +211,37 @@ Runs
        ``core_rst_n`` while words keep arriving.
      -
 
+The partition's own sign-off runs the same bench with the partition in
+place as ``dut.u_part0``, but only the ``workload`` run, so the workload
+scenario and the checks after it are made to reach partition 0's controls
+and limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - part of the workload
+     - what it reaches
+   * - carrier 0 dropped at the top of its ramp, added again at rest
+     - The restart clears every filter, NCO and mixer register of lane 0.
+       Partition 0's ramp profile starts at half its top gain (a pedestal),
+       so any state left from before the drop would reach the DAC.
+   * - carrier 1 dropped during its ramp-up and added during the ramp-down
+     - ramp reversal in partition 0
+   * - two bursts of 40 full-scale words on link 0, random signs on I and Q
+     - saturation at both limits in the interpolators and the mixers of
+       carriers 0 and 1
+   * - carrier 0 at ``NCO_FREQ`` 3 x 2^29 from ``NCO_PHASE`` 5 x 2^29
+     - every octant boundary of the CORDIC, exactly
+   * - link 0 stopped for eight words after the window
+     - ``FIFO_STATUS`` underflow with running set again, cleared by a write
+       of one for carrier 0 alone and then for carrier 1
+   * - link 0's clock burst, then ``ing_rst_n0``
+     - overflow, cleared by the link reset, and the FIFOs of carriers 0 and 1
+       priming again with their level in range
+   * - ``NCO_FREQ`` and ``NCO_PHASE`` of carriers 0 and 1, then ``cfg_rst_n``
+     - distinct values read back, then 0 after the reset
+
 Findings R4 to R7, R10 and R11 concern reset connectivity, floorplan,
 clocking and sizing, and are covered by the four-state and scan simulations,
 the region clock report and the flow's own checks rather than by this bench.
@@ -272,23 +305,5 @@ left to the scan shift simulation.
 Open failures
 -------------
 
-Two rules of the interface chapter fail on the RTL and stay in the runs as
-listed misses.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - run
-     - seen
-     - rule
-   * - ``queue_events``
-     - ``QUEUE_LEVEL`` is two lower than the entries that wait outside the
-       pending slots, and a carrier's 67th push is accepted
-     - ``QUEUE_LEVEL`` counts the entries in the queue, at most 64, and a
-       push to a full queue is refused with ``PUSH_ERROR``.
-   * - ``reset_lengths``
-     - A push whose ``QUEUE_HI`` write is accepted before ``core_rst_n`` is
-       answered OKAY after the release, but its entry never plays
-     - Until the queue's clear is acknowledged after a core reset, a push is
-       answered SLVERR.
+All eleven runs pass on the RTL as it stands
+(``signoff run signoff/sardana_duc.toml --only bench``).

@@ -168,11 +168,33 @@ def workload():
 
     # A pedestal in partition 1 gives carrier 5 a large last output before its gate
     # closes at the end of its ramp-down, so the DAC shows which cycles the sum masks.
-    scenario.profiles = profiles([[65535, 61000, 54000, 47000]] * model.PARTITIONS, [0, 0.25, 0, 0])
+    scenario.profiles = profiles([[65535, 61000, 54000, 47000]] * model.PARTITIONS, [0.5, 0.25, 0, 0])
+
+    # Carrier 0 steps by 135 degrees from 225, so its NCO sees every octant boundary.
+    scenario.nco_freq[0] = 3 << 29
+    scenario.nco_phase[0] = 5 << 29
+
+    # Two full-scale bursts on link 0 saturate the filters and mixers of carriers 0 and 1.
+    generator = np.random.default_rng(17)
+    for first_word in (150, 380):
+        for index in range(first_word, first_word + 40):
+            valid, data = scenario.link_words[0][index]
+            for lane in range(2):
+                i, q = (int(value) for value in generator.choice([-FULL_SCALE - 1, FULL_SCALE], 2))
+                data &= ~(0xFFFF_FFFF << (32 * lane))
+                data |= (((q & 0xFFFF) << 16) | (i & 0xFFFF)) << (32 * lane)
+            scenario.link_words[0][index] = (valid, data)
+
+    # Carrier 0 ramps down to rest and restarts with the pedestal gain, which shows
+    # any filter state left from before the drop. Carrier 1 turns back in its ramps.
+    interval = 1 << max(3, scenario.ramp_shift)
+    carrier_rest = next_rest(scenario, step_reached(scenario, base, 0, 255) + interval, 0)
     events = [add(base + 40 * index, carrier) for index, carrier in enumerate(model.BUILT)]
     events += [
-        drop(next_clear(scenario, base + 1200, 0), 0),
-        add(next_clear(scenario, base + 1700, 0), 0),
+        drop(carrier_rest, 0),
+        add(next_rest(scenario, carrier_rest + (model.STEPS + 4) * interval, 0), 0),
+        drop(next_clear(scenario, base + 1200, 1), 1),
+        add(next_clear(scenario, base + 1700, 1), 1),
         drop(base + 2700, 5),
         drop(base + 2800, 4),
         zone(base + 3000, 2),

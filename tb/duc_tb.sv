@@ -339,6 +339,8 @@ module duc_tb;
   // 0: dac_ovr not checked, 1: dac_ovr must stay low, 2: dac_ovr checked
   // against the bench's own detection on the observed samples
   int ovr_mode = 0;
+  // outputs are judged only once the resets have acted, since gate-level runs start at random
+  bit powered_up = 0;
   int ovr_check_from = 0;
   int ovr_errors = 0;
   int ovr_hits = 0;
@@ -438,7 +440,7 @@ module duc_tb;
         ovr_hits++;
       end
     end
-    if (ovr_mode == 1 && dac_ovr) begin
+    if (ovr_mode == 1 && powered_up && dac_ovr) begin
       ovr_errors++;
       if (ovr_errors <= DETAIL_LIMIT) begin
         fail("dac_ovr high with overrange detection disabled");
@@ -697,6 +699,7 @@ module duc_tb;
   endtask
 
   task automatic power_up();
+    powered_up = 0;
     core_rst_n = 0;
     cfg_rst_n = 0;
     ing_rst_n = 4'b0000;
@@ -708,6 +711,7 @@ module duc_tb;
     #(random_phase());
     cfg_rst_n = 1;
     wait_cfg_edges(8);
+    powered_up = 1;
   endtask
 
   // time base
@@ -1079,6 +1083,60 @@ module duc_tb;
     if (workload) begin
       figure_lines.push_back($sformatf("FIGURE dac_samples_per_cycle %0.6f",
                                        fifo_errors == 0 ? real'(vector_matches) / real'(compare_count) : 0.0));
+    end
+  endtask
+
+  // Partition 0 registers after the workload. The partition's own bench runs
+  // the workload alone, so its FIFO and reset controls are checked here too.
+  task automatic check_partition0_controls();
+    logic [31:0] pattern [2][2];
+
+    watchdog_cycles = cycle + 6000;
+    links_random();
+    wait_fifos_running(16'h0003, 400, "link 0 after the vectors");
+    check_fifos(16'h0003, 32'h1, 32'h7, "link 0 after the vectors");
+
+    // underflow and its write-1-to-clear
+    link_gap[0] = 8;
+    wait_cycles(100);
+    check_fifos(16'h0003, 32'h4, 32'h5, "link 0 stopped");
+    wait_fifos_running(16'h0003, 300, "link 0 after it resumed");
+    check_fifos(16'h0003, 32'h5, 32'h7, "link 0 after it resumed");
+    write_register(fifo_status_address(0), 32'h4);
+    check_fifos(16'h0001, 32'h1, 32'h7, "carrier 0 after clearing underflow");
+    check_fifos(16'h0002, 32'h5, 32'h7, "carrier 1 while carrier 0 clears underflow");
+    write_register(fifo_status_address(1), 32'h4);
+    check_fifos(16'h0003, 32'h1, 32'h7, "link 0 after clearing underflow");
+
+    // overflow, cleared by the link reset
+    ing_burst[0] = 12;
+    wait_cycles(160);
+    check_fifos(16'h0003, 32'h2, 32'h2, "link 0 after a burst");
+    pulse_reset(RESET_ING, ING_RESET_CYCLES + 1);
+    check_fifos(16'h0003, 32'h0, 32'h2, "overflow after ing_rst_n0");
+    wait_fifos_running(16'h0003, 300, "link 0 after ing_rst_n0");
+    check_fifos(16'h0003, 32'h1, 32'h7, "link 0 after ing_rst_n0");
+    check_fifo_levels(16'h0003, "link 0 after ing_rst_n0");
+
+    // NCO registers read back, then cleared by cfg_rst_n
+    pattern = '{'{32'hA5C3_0F96, 32'h5A3C_F069}, '{32'h0000_0001, 32'hFFFF_FFFE}};
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      write_register(nco_freq_address(carrier), pattern[carrier][0]);
+      write_register(nco_phase_address(carrier), pattern[carrier][1]);
+    end
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      expect_register(nco_freq_address(carrier), pattern[carrier][0], 32'hFFFF_FFFF,
+                      $sformatf("NCO_FREQ of carrier %0d", carrier));
+      expect_register(nco_phase_address(carrier), pattern[carrier][1], 32'hFFFF_FFFF,
+                      $sformatf("NCO_PHASE of carrier %0d", carrier));
+    end
+    pulse_reset(RESET_CFG, CFG_RESET_CYCLES + 4);
+    wait_cfg_edges(8);
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      expect_register(nco_freq_address(carrier), 32'h0, 32'hFFFF_FFFF,
+                      $sformatf("NCO_FREQ of carrier %0d after cfg_rst_n", carrier));
+      expect_register(nco_phase_address(carrier), 32'h0, 32'hFFFF_FFFF,
+                      $sformatf("NCO_PHASE of carrier %0d after cfg_rst_n", carrier));
     end
   endtask
 
@@ -2515,7 +2573,10 @@ module duc_tb;
     void'($urandom(seed));
     $display("RUN %s, core_clk period %0.6f ns, seed %0d", test_name, period_ns, seed);
     case (test_name)
-      "workload": run_vectors("workload", 1, 0);
+      "workload": begin
+        run_vectors("workload", 1, 0);
+        check_partition0_controls();
+      end
       "r1_same_timestamp": run_vectors("r1_same_timestamp", 0, 1);
       "r8_reversal": run_vectors("r8_reversal", 0, 0);
       "r9_wrap": run_vectors("r9_wrap", 0, 1);
