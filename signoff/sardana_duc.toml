@@ -56,3 +56,22 @@ output_ns = [0.0, 1.0]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "AXI4-Lite accesses are whole 32-bit words; address bits 1 and 0 select no byte"
+
+# block resets, each asserted at once and released through its synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clocks.u_core_sync.stage"]
+reason = "the core reset is asserted asynchronously and released through a three-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clocks.u_cfg_sync.stage"]
+reason = "the configuration reset is asserted asynchronously and released through a three-stage synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["ing_rst_n*"]
+to = ["u_part*.ing_rst_n"]
+reason = "each link reset goes straight to its partition's pin, where the partition's own reset synchronizer on the ingest clock takes it; the partition's sign-off checks that synchronizer"

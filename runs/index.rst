@@ -1,0 +1,105 @@
+Runs
+====
+
+Each row is a run that decided something; its record gives the failing paths or report lines, the
+diagnosis and the fix. Setup and hold are worst slacks at SS and FF in ps, from the flow's own
+extraction unless marked as sign-off's. The SRAM models have a typical view only, so every figure
+that times a path through an SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 9 9 9 10 7 10 16
+
+   * - level
+     - run
+     - stage reached
+     - setup
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - partition
+     - synthesis at 4, 3, 2 carriers
+     - synthesis
+     - estimate
+     -
+     -
+     -
+     -
+     - 19,521 / 14,674 / 9,791
+     - ``first_synthesis.rst``
+   * - partition
+     - placement A to F
+     - placement
+     - -46.9 to +21.4
+     - 0 at F
+     - -38.4 (ideal clocks)
+     - 0
+     -
+     - 10,854
+     - ``partition_placement.rst``
+   * - partition
+     - back end A to C
+     - GDS, views
+     - +1.4 (sign-off +14.6)
+     - 0
+     - +10.4 (sign-off +9.2)
+     - 0
+     - 0
+     - 11,203
+     - ``partition_backend.rst``
+   * - partition
+     - whole sign-off
+     - sign-off
+     - +14.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 11,203
+     - ``partition_backend.rst``; open: mutants
+   * - top
+     - placement, first RTL
+     - placement
+     - -281.1
+     - -101,712
+     - -10.8 (ideal clocks)
+     - 4,787 edges
+     -
+     - 8,908
+     - ``top_placement.rst``
+   * - top
+     - placement, pipelined RTL
+     - placement
+     - +4.6
+     - 0
+     - -11.0 (ideal clocks)
+     - 16,093 edges
+     -
+     - not kept
+     - ``top_placement.rst``
+   * - top
+     - congestion runs 0 to 7
+     - placement
+     - +17.6 at run 7
+     - 0
+     -
+     - 0
+     -
+     - not kept
+     - ``top_congestion.rst``
+   * - top
+     - back end A to E
+     - GDS
+     - -68.0 (sign-off -35.9)
+     - -4,136
+     - +13.2 (sign-off +12.4)
+     - 0
+     - 0
+     - 10,846 at routing
+     - ``top_backend.rst``
+
+Gate-level and RTL simulation checks are in ``simulation_checks.rst``, and the mutant runs in
+``mutants.rst``.
