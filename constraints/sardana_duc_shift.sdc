@@ -13,6 +13,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the link clocks low in shift, where each partition's test-mode mux passes
+# core_clk to its ingest side instead.
+set_case_analysis 0 [get_ports {ing_clk0 ing_clk1 ing_clk2 ing_clk3}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
