@@ -1,0 +1,75 @@
+Top sign-off, first whole run
+=============================
+
+``signoff run signoff/sardana_duc.toml`` on the routed top of commit 876fab1 (the layout of run E
+in ``top_backend.rst``, rebuilt in ``build/flow``), with the partition's routed views. The run's
+first attempt found a combinational loop through the ``cfg_clk`` trunk and two drivers on
+``cfg_clk_out``: synthesis had named the mux output net after the port, and once the trunk script
+moved the port to a buffer of its own, the netlist written from the layout merged the two nets.
+The trunk script now renames that net first, and the run below has neither fault.
+
+Lines from the report
+---------------------
+
+::
+
+    PASS  structure    7 of 7 items passed
+    FAIL  grid         5 of 7 items passed
+            fail connected/VDD: 1002 pins and shapes are cut off: PHY_EDGE_ROW_192_Left_1580/VDD, ...
+    PASS  bench        18 of 18 items passed
+    OPEN  slack        40 of 42 items passed
+            fail setup/func/SS: -0.035943 ns, u_equalizer.operand_i[0][15] to u_equalizer.row_i[2][0][20]; 238 of 21630 endpoints miss
+            fail output_setup/func/SS: -0.034444 ns, u_part3/scan_out[3] to scan_out[15]; 7 of 90 endpoints miss
+    FAIL  equiv        5 of 6 items passed
+            fail macros: 16 of 1474 macro inputs differ from the synthesised netlist: u_part3/scan_in[0], ...
+    FAIL  gatesim      8 of 22 items passed
+            fail synth/test=r2_axi_core_reset: fails from ones: ERROR cycle 1: dac_ovr high with overrange detection disabled
+    FAIL  lvs          6 of 7 items passed
+            fail opens: 2 of 85217 nets open: VDD (FILLER_192_10/VDD on M1 at 1.674 53.190 um does not reach port VDD), VSS (...)
+    PASS  power        7 of 7 items passed
+            note: each duc_partition counts with the 15.85 mW of its own run
+    ERROR ir           0 of 2 items passed
+            error drop/VDD: VDD is not in one piece; see the check grid
+    FAIL  rtl          4 of 6 items passed
+            error registers: 2009 of 10263 registers' next states are undecided, with differences elsewhere: u_equalizer.top_row_i[0][10], ...
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 10 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to u_clocks.u_cfg_sync.stage[2] ...
+    FAIL  constrained  18 of 19 items passed
+            fail input_delay/shift: 4 inputs have no set_input_delay: ing_clk0, ing_clk1, ing_clk2, ing_clk3
+    PASS  clocks, electrical, sdc, exceptions, corners, parasitics, routing, macros, coverage, placement, size
+
+Diagnosis and what followed
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cause
+     - what followed
+   * - grid, lvs, ir
+     - the trunk script cuts the supply shapes 2 um below each partition to clear the partitions'
+       pins for the router; that also cuts the rows along the strip's top edge off the grid
+     - open; the cut belongs in the top's grid script as a halo below the partitions' macro grid,
+       with the rows under it fed from the strip's own straps
+   * - crossings
+     - no entries for the block's resets and the link resets
+     - entries with their reasons added to ``signoff/sardana_duc.toml`` (not rerun)
+   * - constrained
+     - in shift the link clock ports carry nothing, but had no constraint
+     - held at 0 by case analysis in the shift SDC; the early check then passed constrained,
+       exceptions and sdc in both modes
+   * - gatesim
+     - the bench judged ``dac_ovr`` from cycle 1, before the resets had acted, in runs that start
+       from all ones
+     - the bench now judges it after power-up; not rerun at gate level. ``ingest_errors`` from all
+       ones stopped without a message and is not diagnosed
+   * - equiv, rtl
+     - the top's scan segments feed the partitions' ``scan_in`` pins; 2,009 equalizer registers stay
+       undecided after the setup repair restructured their cones
+     - open
+   * - slack
+     - the equalizer's adder rows and the ``scan_out`` feed-through from the outer partitions
+     - open, in ``signoff/pending``
+
+``drc`` had not ended when this record was written.

@@ -15,7 +15,7 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 **Status: not signed off.** Both levels are routed at full size with GDS. The partition's whole
 sign-off run is open on the bench's mutants alone; the top misses setup by 35.9 ps at sign-off and
 its clock trunk misses three of the clock targets. [signoff/pending](signoff/pending) lists every
-open item with its figure. Figures below are from the runs named, at commit `FIGURE_COMMIT`.
+open item with its figure. Figures below are from the runs named, from the routed layouts of commits 44be407 (partition) and 876fab1 (top).
 
 ## Targets and results
 
