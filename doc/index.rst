@@ -13,4 +13,5 @@ Sardana-DUC
    physical
    integration
    verification
+   checks
    design_review

@@ -100,6 +100,16 @@ that times a path through an SRAM is an estimate.
      - 0
      - 10,846 at routing
      - ``top_backend.rst``
+   * - top
+     - whole sign-off
+     - sign-off
+     - -35.9
+     - -2,556
+     - +12.4
+     - 0
+     - 0
+     - 10,846 at routing
+     - ``top_signoff.rst``
 
 Gate-level and RTL simulation checks are in ``simulation_checks.rst``, and the mutant runs in
 ``mutants.rst``.
