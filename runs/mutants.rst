@@ -102,12 +102,17 @@ that still lists the old miss.
      - 14
    * - ``sardana_duc``, all modules
      - not measured
-     - not measured
+     - 23 of 30
      - 26
    * - ``sardana_duc``, control
      - not measured
-     - not measured
+     - 13 of 20
      - 14
+
+The top's figures come from ``signoff run signoff/sardana_duc.toml --only mutants -j 8`` on the
+bench of this change. Its survivors lie in the ramp players (an access stage stuck, a lane state
+compare), the queue's settle count, the scheduler and partition 3's half-band filter; they stay open
+in ``signoff/pending``.
 
 All eleven bench runs pass after the change (18 of 18 items, 89 s with the
 build). The ``workload`` run takes 36,872 core cycles, 0.6 s of wall time.
