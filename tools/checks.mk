@@ -23,10 +23,11 @@ check-reset-xprop:
 	@grep -h "known\|^resets\|^RESET" $(xprop_log)
 	@grep -q "^RESET XCHECK PASS" $(xprop_log)
 
-# Scan shift: the netlist of a stage after stitching (SCAN_STAGE), its chains traced into a table,
-# and a shift of every chain. The top's partitions are stand-ins with the partition's chain table.
-# SCAN_NETLIST puts an edited copy of a netlist in place of the written one.
-SCAN_STAGE ?= stitch
+# Scan shift: the netlist of the final layout, or of another stage after stitching (SCAN_STAGE),
+# its chains traced into a table, and a shift of every chain. The top's partitions are stand-ins
+# with the partition's chain table. SCAN_NETLIST puts an edited copy of a netlist in place of the
+# written one.
+SCAN_STAGE ?= final
 SCAN_STAGES := stitch place cts route final
 SCAN_NETLIST ?=
 SCAN_CHAINS_duc_partition := 4
