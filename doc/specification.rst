@@ -74,6 +74,30 @@ numbering of the full block, carrier ``k`` being lane ``l`` of partition
 ``p`` with ``k = 4p + l``. Carriers 0, 1, 4, 5, 8, 9, 12 and 13 therefore
 exist, and the interface chapter states what software sees of the others.
 
+The top's count in the first synthesis was taken while its units were still
+being written. With the complex equalizer of the committed RTL, synthesis
+measures the sizes below, and the block holds 344,001 synthesized cells, 9%
+above the planned 315,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesized cells
+     - sign-off ceiling
+   * - ``duc_partition``
+     - 70,000
+     - 70,796 (partition run D)
+     - 140,000
+   * - ``sardana_duc``
+     - 35,000
+     - 60,817 (top run K)
+     - 70,000
+
+The sign-off ceiling, twice each level's first estimate, is a guard against
+a netlist that has blown up, not a planned size.
+
 Clocks and modes
 ----------------
 
@@ -430,9 +454,9 @@ Floorplan
 The block is a 2:1 rectangle with its long side south, where all its pins
 are. The four partitions stand in a row, all R0, above a strip that holds the
 top's logic and SRAMs. Clock tree, repair and scan grow a partition's cell
-area by 8 to 24% after synthesis. The partition core is therefore sized at
-the synthesized area times 1.16 over 0.68, and the 68% is held on the routed
-partition. The outline follows from three relations:
+area after synthesis, and the partition core is sized for that growth, so
+that the routed partition stands at 68% utilization. The outline follows from
+three relations:
 
 * W = 4 Wp + 40, for three channels of 10 um between the partitions and
   margins of 5 um at the die edges.
@@ -440,28 +464,9 @@ partition. The outline follows from three relations:
   margin at the north edge.
 * W = 2 H, which gives Hp = 2 Wp - 40.
 
-With a partition core of area A inside a margin m of 1.08 um, the core width
-c solves c (2 c + 2 m - 40) = A, and the die is rounded up to whole M5
-pitches and rows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - synthesized area
-     - partition core
-     - partition
-     - block
-   * - plan, about 70,000 cells
-     - 9,380 um2
-     - 16,000 um2
-     - 100 x 160 um
-     - 440 x 220 um
-   * - ``CARRIERS`` = 2
-     - 9,791 um2
-     - 16,702 um2
-     - 103.68 x 167.40 um
-     - 454.72 x 227.40 um
+The chapter *Physical design* derives the outline from the synthesized area.
+A partition measures 102.816 by 165.780 um and the block 451.264 by
+225.780 um (101,886 um2).
 
 The channels are 10 um wide, within the limit of 12 um. Inside a
 partition a 16 um shared strip runs along the south edge over its pins, and
@@ -547,15 +552,19 @@ Power and cells
    * - ``duc_partition``
      - M1 to M6
      - M6 straps
-     - 1.5% of the supply
+     - 1.0% of the supply
    * - ``sardana_duc``
      - M1 to M7
      - M7 straps over the whole block, joined to the partitions' M6 straps
-     - 1.5% of the supply
+     - 2.0% of the supply
 
-The drops of the two levels add, so each level gets half of the 3% limit.
-Each SRAM counts as 3 mW, and each partition at the top as the workload
-power of its sign-off run. The chapter *Integration* gives the feed points.
+The limit of 3% per rail is shared out between the levels, because their
+drops add. A partition's cells draw their current through the top's grid
+before their own. The top takes 2.0%, since its grid feeds the partitions'
+M6 straps and holds the seven SRAMs, and each partition 1.0%, of which the
+routed partition uses about 0.15% (partition run C). Each SRAM counts as
+3 mW, and each partition at the top as the workload power of its sign-off
+run. The chapter *Integration* gives the feed points.
 Flip-flops and clock cells are LVT, and SLVT cells are held to at most 35% of
 the cells at each level, which the first synthesis met at 18 to 25%.
 
@@ -598,10 +607,10 @@ Targets
      - at most 35% at each level
      - floorplan check
    * - outline
-     - 2:1, long side south
-     - floorplan check
+     - 2:1, long side south, die at most 102,950 um2
+     - floorplan check, sign-off
    * - partition utilization
-     - 68% on the routed partition
+     - 68% on the routed partition, 67.5 to 68.5%
      - floorplan check
    * - top channels
      - at most 12 um wide
@@ -610,7 +619,7 @@ Targets
      - partitions M1 to M6, top M1 to M7
      - sign-off, floorplan check
    * - static IR drop
-     - 3% of each rail, 1.5% at each level
+     - 3% of each rail, shared between the levels as under *Power and cells*
      - sign-off
 
 All timing targets are judged at SS, 0.63 V, 100 C with 5% OCV in both modes.

@@ -1,9 +1,11 @@
 kind = "block"
 kit = "asap7"
+# a ceiling, twice the planned 70,000 cells of a partition: the size check then bars 210,000
 cells = 140000
 
+# the partition's share of the block's 3% static drop per rail; the top takes 2.0%
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -18,17 +20,17 @@ uncertainty_ns = [0.008, 0.15]
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.67817
-uncertainty_ns = [0.008, 0.020344]
+period_ns = 0.678168
+uncertainty_ns = [0.008, 0.020345]
 
 [[timing.clock]]
 name = "cfg_clk"
 modes = ["func"]
-period_ns = 1.35634
-uncertainty_ns = [0.008, 0.040689]
+period_ns = 1.356337
+uncertainty_ns = [0.008, 0.040690]
 
 [[timing.clock]]
 name = "ing_clk"
 modes = ["func"]
-period_ns = 8.13803
-uncertainty_ns = [0.008, 0.24414]
+period_ns = 8.138021
+uncertainty_ns = [0.008, 0.244141]
