@@ -4,7 +4,7 @@ Simulation checks
 Two short simulations of the project's own stand beside sign-off. The
 four-state reset check runs the RTL of ``sardana_duc`` through power-up and
 shows that no control output is unknown once the resets end. The scan shift
-check runs the stitched netlist of each level in shift mode and shows that
+check runs the final netlist of each level in shift mode and shows that
 every chain carries a pattern from its ``scan_in`` to its ``scan_out`` port.
 Both run in the simulator on four threads. Each simulation takes under a
 second, and the scan check with its netlists and chain tables takes about
@@ -138,9 +138,9 @@ these lines and exit code 2 from make:
 Scan shift check
 ----------------
 
-The check simulates the netlist of a level after scan stitching. A script in
-``tools/`` writes the Verilog netlist from that stage's layout database
-(``SCAN_STAGE``, ``stitch`` unless set otherwise) without its tap and filler
+The check simulates the netlist of a level's final layout, or of another stage
+after scan stitching. A script in ``tools/`` writes the Verilog netlist from
+that stage's layout database (``SCAN_STAGE``, ``final`` unless set otherwise) without its tap and filler
 cells. Cell models without timing come from the kit's Liberty files through
 synthesis, and ``tb/scan_cells.sv`` adds the clock gates, which the Liberty
 models leave out. The clock mux cells (AO22 and INV) are ordinary
@@ -248,7 +248,7 @@ Settings
      - default
      - effect
    * - ``SCAN_STAGE``
-     - ``stitch``
+     - ``final``
      - layout stage whose database the scan check reads: ``stitch``,
        ``place``, ``cts``, ``route`` or ``final``
    * - ``SCAN_NETLIST``
@@ -435,3 +435,25 @@ any standard cell's supply pin drops more than 1.5% of the 0.7 V supply. It list
 memories and partitions apart, so the memory nodes stay in view. It fails on a missing file, an
 unread line or a file without cell pins, and was seen to fail with ``--limit 1.0`` on the top of
 run J (worst cell pin 1.04%).
+
+Floorplan check
+---------------
+
+``make check-floorplan`` reads each level's routed database and checks the outline against the
+2:1 shape, the partition's utilization (cell area over core area) against the band of 67.5 to
+68.5%, the top's row utilization, the SLVT share, pin sides and layers, the supply and routing
+layers, that every region box lies inside the core, the carrier regions and gates, the SRAM
+orientations and halos, the channels, and the scan chains, which it follows through buffers,
+inverters and the top's ``scan_en`` gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - routed partition of run E (103.248 x 166.320 um)
+     - ``FAIL utilization: 67.41% of the core, wanted 67.5 to 68.5%``
+   * - routed partition of run F with the core's top edge moved down 3.24 um
+     - ``FAIL utilization: 69.69% of the core, wanted 67.5 to 68.5%``
+   * - routed top of run L, whose ramp regions ran from 45 to 2,000 um
+     - ``FAIL regions_inside: 10 regions, outside the core: ramp0 ramp3``

@@ -14,29 +14,46 @@ Partition floorplan
 Outline
 ~~~~~~~
 
-Clock tree, repair and scan grow a partition's cell area by 8 to 24% after synthesis, so the core
-is sized at the synthesized cell area times 1.16, over the routed utilization of 68%. The core is
-1.08 um (four rows) inside the die on every side. The partition's height follows from the block's
-shape: the block is W = 4 Wp + 40 wide and H = Hp + 60 high, and W = 2 H gives Hp = 2 Wp - 40.
-With a core of area A, the core width c solves c (2 c + 2 m - 40) = A for the margin m = 1.08 um.
-Wp is then rounded up to 0.432 um, a whole number of M5 pitches and placement sites, and Hp up to
-0.54 um, two rows.
+The core is sized at the synthesized cell area times the growth that clock tree, repair and scan
+bring, over the routed utilization of 68%. The growth is 14.2%, measured in partition run E
+(9,793 um2 of synthesized cells, 11,186 um2 routed). The core is 1.08 um (four rows) inside the die
+on every side. The partition's height follows from the block's shape, Hp = 2 Wp - 40 by the
+specification's floorplan. With a core of area A, the core width c solves c (2 c + 2 m - 40) = A
+for the margin m = 1.08 um. Wp is then taken to the nearest multiple of 0.432 um, a whole number of
+M5 pitches and placement sites, and Hp to the nearest 0.54 um, two rows. Run E had Wp rounded up
+(103.248 by 166.320 um), and its routed partition stood at 67.41%, below the band of 67.5 to 68.5%
+that the floorplan check holds, so both now go to the nearest step.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - synthesized area
+     - growth
      - core
      - die Wp x Hp
+     - block W x H
    * - plan, about 70,000 cells
      - 9,380 um2
+     - 16%
      - 16,000 um2
      - 100 x 160 um
-   * - two carriers, run of record (``runs/first_synthesis.rst``)
+     - 440 x 220 um
+   * - two carriers, first synthesis (``runs/first_synthesis.rst``), top run K and partition run D
      - 9,791 um2
+     - 16%
      - 16,702 um2
      - 103.68 x 167.40 um
+     - 454.72 x 227.40 um
+   * - two carriers, routed growth of partition run E
+     - 9,793 um2
+     - 14.2%
+     - 16,446 um2
+     - 102.816 x 165.780 um
+     - 451.264 x 225.780 um
+
+The specification limits the block's die to 102,950 um2. The outline of the last row gives
+101,886 um2, and that of run K gave 103,403 um2.
 
 Regions
 ~~~~~~~
@@ -532,9 +549,9 @@ the stages after it only if its outputs change.
      - timing-driven placement, electrical repair, setup repair on the placed wires, legal
        placement, timing (before and after the setup repair) and congestion reports
    * - ``check-floorplan-LEVEL``
-     - the floorplan and scan check on the routed database: utilization (68% of a partition's
-       core), outline, channels, pins, regions and chains, which it follows through buffers,
-       inverters and the top's ``scan_en`` gates
+     - the floorplan and scan check on the routed database: utilization (67.5 to 68.5% of a
+       partition's core), outline, channels, pins, regions and chains, which it follows through
+       buffers, inverters and the top's ``scan_en`` gates
    * - ``picture-LEVEL``
      - ``placed.png``
 

@@ -4,18 +4,21 @@ set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
 
-# outline: the core holds the synthesized area grown by 16% at 68%, and H = 2 W - 40 keeps the block 2:1
+# Outline: the core holds the synthesized area grown by 14.2%, as the routed partition grew
+# (11,186 um2 of cells from 9,793 synthesized), at the routed utilization of 68%, and H = 2 W - 40
+# keeps the block 2:1. W and H go to the nearest M5 pitch and row pair, since W rounded up
+# left the routed partition at 67.4%, below the band of 67.5 to 68.5%.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core_area [expr {$cell_area * 1.16 / 0.68}]
+set core_area [expr {$cell_area * 1.142 / 0.68}]
 set margin 1.08
 set b [expr {2 * $margin - 40}]
 set core_width [expr {(-$b + sqrt($b * $b + 8 * $core_area)) / 4}]
-set width [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
-set height [expr {ceil((2 * $width - 40) / 0.54) * 0.54}]
+set width [expr {round(($core_width + 2 * $margin) / 0.432) * 0.432}]
+set height [expr {round((2 * $width - 40) / 0.54) * 0.54}]
 puts "outline: synthesized area [format %.1f $cell_area] um2, core [format %.1f $core_area] um2, die [format %.3f $width] x [format %.3f $height] um"
 
 initialize_floorplan -site asap7sc7p5t \

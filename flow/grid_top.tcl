@@ -31,12 +31,12 @@ pdngen
 # on the tracks beside them broke M5 spacing and end-of-line rules (168 markers). Above M2 the
 # supply shapes end 2 um below each partition.
 set block [ord::get_db_block]
-set margin [ord::microns_to_dbu 2.0]
+set cut_gap [ord::microns_to_dbu 2.0]
 set bands {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "duc_partition"} {
     set box [$inst getBBox]
-    lappend bands [list [$box xMin] [$box xMax] [expr {[$box yMin] - $margin}] [$box yMin]]
+    lappend bands [list [$box xMin] [$box xMax] [expr {[$box yMin] - $cut_gap}] [$box yMin]]
   }
 }
 

@@ -68,7 +68,8 @@ result placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells unpla
 # utilization
 if {$level eq "duc_partition"} {
   set utilization [expr {$cell_area / $core_area}]
-  result utilization [expr {$utilization <= 0.68}] "[format %.1f [expr {100 * $utilization}]]% of the core, at most 68%"
+  result utilization [expr {$utilization >= 0.675 && $utilization <= 0.685}] \
+    "[format %.2f [expr {100 * $utilization}]]% of the core, wanted 67.5 to 68.5%"
 } else {
   set rows 0.0
   foreach row [$block getRows] {
@@ -172,6 +173,17 @@ set limit [[$tech findLayer $top_layer] getRoutingLevel]
 result grid_layers [expr {$highest == $limit}] "supply grid up to routing level $highest, the level's top is $top_layer ($limit)"
 set max_layer [$block getMaxRoutingLayer]
 result routing_layers [expr {$max_layer <= $limit && $max_layer > 0}] "routing up to level $max_layer, at most $top_layer"
+
+# every region box inside the core
+set outside {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend outside [$region getName]
+    }
+  }
+}
+result regions_inside [expr {[llength $outside] == 0}] "[llength [$block getRegions]] regions, outside the core: [join $outside { }]"
 
 # carrier regions in a partition: each carrier's cells in its quadrant above the strip, its gate at the centre
 if {$level eq "duc_partition"} {
