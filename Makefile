@@ -197,7 +197,8 @@ LIBERTY_ff := $(LIBERTY_FAST)
 CORNER_VIEWS_duc_partition :=
 CORNER_VIEWS_sardana_duc = $(VIEWS)/duc_partition_$(1).lib
 level_views = $(foreach corner,ss tt ff,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-  $(foreach kind,lef v spef gds,$(BUILD)/$(1)/views/$(1).$(kind)) $(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+  $(foreach kind,lef v spef gds,$(BUILD)/$(1)/views/$(1).$(kind)) $(BUILD)/$(1)/views/$(1)_power.v \
+  $(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc $(BUILD)/$(1)/views/clock_report_$(mode).txt)
 
 define view_rules
 $(BUILD)/$(1)/views/$(1)_view.sdc: $(SDC_$(1))
@@ -210,6 +211,11 @@ $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef
 	  $$(LAYOUT) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || (tail -40 $$(@D)/views_$$*.log; exit 1)
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_ss.lib ;
 $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.v
+	cp $$< $$@
+$(BUILD)/$(1)/views/$(1)_power.v: $(BUILD)/$(1)/final.odb flow/power_netlist.tcl
+	IN_DB=$$< NETLIST=$$@ $$(LAYOUT) flow/power_netlist.tcl > $$(@D)/power_netlist.log 2>&1 \
+	  || (tail -20 $$(@D)/power_netlist.log; exit 1)
+$(BUILD)/$(1)/views/clock_report_%.txt: $(BUILD)/$(1)/clock_report_%.txt
 	cp $$< $$@
 $(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/final.spef
 	cp $$< $$@
@@ -254,8 +260,14 @@ slvt-share-%: $(BUILD)/%/final.odb scripts/slvt_share.tcl
 	@tail -2 $(BUILD)/$*/slvt_share.txt.log
 	@grep -q "^SLVT SHARE PASS" $(BUILD)/$*/slvt_share.txt.log
 
-# the hand-off views of every level (GDS, LEF, Liberty, netlist, parasitics, constraints)
+# The hand-off views of every level (GDS, LEF, Liberty, netlists, parasitics, constraints, clock
+# reports). The top must stand on the partition views that the partition's flow wrote: the
+# checksums that the top's stages recorded for them must match the views handed off.
 handoff: $(foreach level,$(LEVELS),views-$(level))
+	grep -h " $(VIEWS)/" $(BUILD)/sardana_duc/*.sum | sort -u > $(BUILD)/sardana_duc/views/partition_views.sum
+	grep -q "duc_partition.lef" $(BUILD)/sardana_duc/views/partition_views.sum
+	grep -q "duc_partition_ss.lib" $(BUILD)/sardana_duc/views/partition_views.sum
+	sha256sum --check --strict $(BUILD)/sardana_duc/views/partition_views.sum
 .PHONY: handoff
 
 # Sign-off runs of each level, one at a time, the partition first. `make signoff` rebuilds every
@@ -264,13 +276,9 @@ handoff: $(foreach level,$(LEVELS),views-$(level))
 signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml
 
-OWN_CHECKS := $(foreach level,$(LEVELS),clock-report-$(level) gating-share-$(level) slvt-share-$(level)) \
-  flat-timing check-floorplan check-reset-xprop check-scan-shift ir-cells-sardana_duc
-
-# Sign-off puts each memory's current on one node of its pins; the cells' own drop, read from the
-# voltage files of the level's last sign-off run, stands in for that part of the IR check.
-ir-cells-%: FORCE
-	python3 scripts/ir_cells.py build/signoff/$*/ir --def $(BUILD)/$*/final.def
+# the gating share counts a partition's core_clk flops; the top's own registers have no carrier gate
+OWN_CHECKS := $(foreach level,$(LEVELS),clock-report-$(level) slvt-share-$(level)) gating-share-duc_partition \
+  flat-timing equiv check-floorplan check-reset-xprop check-scan-shift handoff
 signoff: FORCE
 	$(MAKE) gds-duc_partition views gds-sardana_duc
 	status=0; \

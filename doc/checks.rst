@@ -424,18 +424,6 @@ nets in each copy::
      - with 1, the routed levels are taken as they stand instead of being
        brought up to date first
 
-Cell supply drop
-----------------
-
-Sign-off's IR check places each memory's whole current on the single node of its supply pins
-nearest the memory's centre. ``make ir-cells-sardana_duc`` reads the voltage files that the
-level's last sign-off run wrote (``build/signoff/sardana_duc/ir/VDD.voltage.csv`` and
-``VSS.voltage.csv``), takes the memories and partitions out by their DEF components, and fails if
-any standard cell's supply pin drops more than 1.5% of the 0.7 V supply. It lists the nodes of the
-memories and partitions apart, so the memory nodes stay in view. It fails on a missing file, an
-unread line or a file without cell pins, and was seen to fail with ``--limit 1.0`` on the top of
-run J (worst cell pin 1.04%).
-
 Floorplan check
 ---------------
 

@@ -180,6 +180,20 @@ foreach inst [$block getInsts] {
 }
 set partitions [lsort $partitions]
 
+# clock pins of the registers that drive the DAC outputs, which the DAC datapath balances against
+set output_registers {}
+if {$level eq "sardana_duc"} {
+  foreach cell [get_cells -quiet [get_fanin -to [get_ports dac_*] -startpoints_only -only_cells]] {
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $pin]} {
+      lappend output_registers [get_full_name $pin]
+    }
+  }
+  if {![llength $output_registers]} {
+    error "no register drives a dac_ port"
+  }
+}
+
 set lines {}
 set failures {}
 proc out {line} {
@@ -366,6 +380,21 @@ foreach scene {slow fast} {
         set late [tcl::mathfunc::max {*}[lmap pair $pairs {lindex $pair 1}]]
         row $scene $derate core_clk "SRAM clock pins" [llength $pairs] $early $late $late [mean_of $pairs]
       }
+    }
+
+    # registers that drive the DAC outputs, for the record
+    if {[llength $output_registers]} {
+      set pairs {}
+      foreach pin $output_registers {
+        set pair [arrival $pin core_clk $scene]
+        if {![llength $pair]} {
+          error "core_clk does not reach $pin"
+        }
+        lappend pairs $pair
+      }
+      set early [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 0}]]
+      set late [tcl::mathfunc::max {*}[lmap pair $pairs {lindex $pair 1}]]
+      row $scene $derate core_clk "dac_ output registers" [llength $pairs] $early $late $late [mean_of $pairs]
     }
 
     # the partition's pins: the clock at each pin, as this level sees it

@@ -1,0 +1,2 @@
+read_db $::env(IN_DB)
+write_verilog -include_pwr_gnd $::env(NETLIST)
