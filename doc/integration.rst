@@ -1,101 +1,194 @@
 Integration
 ===========
 
-Sardana-DUC is handed to chip integration as one hardened block,
-``sardana_duc``, which holds four hardened ``duc_partition`` instances. In
-the current floorplan the block measures 454.72 by 227.40 um. It uses metal
-up to M7, its supply pins are its M7 straps, and all signal pins are on M5 at
-the south edge. The transport layer and the DAC's datapath both sit south of
-the block, so the pins follow their pin orders.
+Sardana-DUC is handed to chip integration as one hardened block, ``sardana_duc``, which holds four
+hardened ``duc_partition`` instances (``u_part0`` to ``u_part3``, all R0). The block measures
+451.264 by 225.780 um and its partitions 102.816 by 165.780 um, as derived in the chapter *Physical
+design*. It uses metal up to M7. Its supply pins are its M7 straps, and all 710 signal pins are on
+M5 at the south edge, where the transport layer and the DAC's datapath sit.
+
+Layout figures in this chapter come from top run M and partition run F (``runs/``), built on this
+outline. Each figure names its run.
 
 Pins
 ----
 
-The pins stand in the order of the port list of ``rtl/sardana_duc.sv``, from
-west to east, and a bus runs from its highest bit in the west. The floorplan
-script reads the port list, so a change there moves the pins. The spans
-below are those of the current outline.
+The pins follow the port list of ``rtl/sardana_duc.sv`` from west to east, and a bus runs from its
+highest bit in the west. ``flow/floorplan_top.tcl`` reads that port list and places each group with
+``flow/pins.tcl``, evenly over the M5 tracks that the supply straps leave free, so a change of the
+port list moves the pins. Each pin is 0.024 by 0.4 um. ``u_partK`` stands at
+x = 5 + K (Wp + 10) um, taken to the M5 pitch of 0.048 um, and y = 55.08 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 58 28
+   :widths: 12 44 26 18
 
    * - group
      - ports, west to east
-     - span (um)
+     - placement
+     - span in run M (um)
    * - link 0
      - ``ing0_data[127:0]``, ``ing0_valid``, ``ing_clk0``, ``ing_rst_n0``
-     - 6.1 to 38.4, under ``u_part0``
+     - west third of ``u_part0``, 1 um inside
+     - 6.06 to 37.98
    * - link 1
      - ``ing1_data[127:0]``, ``ing1_valid``, ``ing_clk1``, ``ing_rst_n1``
-     - 119.8 to 152.1, under ``u_part1``
+     - west third of ``u_part1``
+     - 118.91 to 151.02
    * - control
-     - ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
-       ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
-       ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
-       ``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``,
-       ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
-       ``s_axi_rvalid``, ``s_axi_rready``, ``cfg_clk_out``, ``cfg_rst_n``
-     - 154.5 to 225.6
+     - ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``,
+       ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``,
+       ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``,
+       ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``,
+       ``s_axi_rready``, ``cfg_clk_out``, ``cfg_rst_n``
+     - from link 1 to ``core_clk``
+     - 153.32 to 224.22
    * - time base
      - ``core_clk``, ``core_rst_n``, ``sysref``
-     - 226.9 to 228.0, ``core_clk`` at the middle of the edge
+     - ``core_clk`` on the first free track from 0.5 um west of the centre, the rest at about
+       0.13 um a pin
+     - 225.42 to 226.57 (centre 225.63)
    * - DAC
      - ``dac_i[15:0]``, ``dac_q[15:0]``, ``dac_ovr``
-     - 228.1 to 232.3
+     - after the time base
+     - 226.67 to 230.89
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 232.4 to 236.7
+     - after the DAC
+     - 230.99 to 235.31
    * - link 2
      - ``ing2_data[127:0]``, ``ing2_valid``, ``ing_clk2``, ``ing_rst_n2``
-     - 238.4 to 270.2, under ``u_part2``
+     - a third of Wp wide, 1 um after the test group
+     - 236.46 to 268.09
    * - link 3
      - ``ing3_data[127:0]``, ``ing3_valid``, ``ing_clk3``, ``ing_rst_n3``
-     - 347.1 to 379.5, under ``u_part3``
+     - west third of ``u_part3``
+     - 344.51 to 376.62
 
-The block has 710 signal pins. The chapter *Interface* gives the function of
-each port.
+Links 0, 1 and 3 stand right below their partitions' ingest pins. Link 2 must follow the centre
+group, so its pins stand about 5 um east of those of ``u_part2`` (run M).
+
+The pins take each neighbour's signals in that neighbour's pin order, west to east, so that the
+wires between them do not cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - neighbour
+     - signal
+     - block pins, west to east
+   * - transport, link N (N = 0 to 3)
+     - link word, four carriers of 16-bit I and Q
+     - ``ingN_data[127]`` to ``ingN_data[0]``
+   * -
+     - word valid
+     - ``ingN_valid``
+   * -
+     - link clock, 122.88 MHz
+     - ``ing_clkN``
+   * -
+     - link reset, active low
+     - ``ing_rst_nN``
+   * - DAC datapath
+     - I sample, 16 bits signed
+     - ``dac_i[15]`` to ``dac_i[0]``
+   * -
+     - Q sample, 16 bits signed
+     - ``dac_q[15]`` to ``dac_q[0]``
+   * -
+     - overrange flag
+     - ``dac_ovr``
+
+The chapter *Interface* gives the function of each port.
 
 Clocks
 ------
 
-``core_clk`` comes from the converter, where it is the DAC clock divided by
-8, and enters at the middle of the south edge. The DAC's datapath balances
-its tree against the block's ``core_clk`` insertion, whose targets are in the
-specification. Each ``ing_clkN`` comes with its link from the transport layer,
-frequency-locked to ``core_clk`` / 12 at any phase.
+``core_clk`` comes from the converter, where it is the DAC clock divided by 8, and enters at the
+centre of the south edge (225.42 um in run M). The DAC's datapath must balance its own tree against
+the block's arrivals at the top's ``core_clk`` registers, and in particular at the registers that
+drive ``dac_i``, ``dac_q`` and ``dac_ovr``. The figures below are nominal arrivals from the
+``core_clk`` port on the extracted wires of run M, without derating, as the clock report gives
+them at SS and FF. The ``cfg_clk`` divider and the SRAM clock pins are not counted as registers.
 
-The AXI4-Lite master must be clocked from ``cfg_clk_out``, not from a
-divider in the chip. The block divides ``core_clk`` by two in a register that
-``core_rst_n`` holds, so the phase of ``cfg_clk`` against ``core_clk`` is set
-anew at each release of the core reset. A master that divides ``core_clk``
-itself lands on the other phase after about half the resets, and a transfer
-launched at 678 ps is then captured at 1356 ps, a full core period short.
-``cfg_clk_out`` has no edges while ``core_rst_n`` is low, and in shift it
-carries ``core_clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The AXI4-Lite budgets count from the mean arrival of ``cfg_clk`` at the
-block's registers, and the block's clock tree is built so that
-``cfg_clk_out`` leaves the block at that time. The chip's clock path from the
-``cfg_clk_out`` pin to the master's registers counts on the master's side. It
-delays the master's launch within the 680 ps that the block's inputs allow,
-and the block's outputs hold only to 0 ps after that reference, so any delay
-of the master's clock needs hold margin on the chip's side.
+   * - sinks, run M (ps)
+     - SS
+     - FF
+   * - top ``core_clk`` registers (8,899), mean
+     - 323.8
+     - 193.9
+   * - earliest to latest
+     - 310.5 to 337.7
+     - 186.7 to 203.8
+   * - output registers that drive ``dac_`` (33), mean
+     - 324.3
+     - 192.7
+   * - earliest to latest
+     - 316.0 to 334.6
+     - 187.3 to 200.4
+
+With 5% OCV the latest top arrival at SS, 337.7 ps, becomes 354.6 ps, within the specification's
+limit of 380 ps. ``scripts/clock_report.tcl`` (``make clock-report-sardana_duc``) reports the top's
+region with and without OCV at SS and FF in both modes.
+
+Each ``ing_clkN`` comes with its link from the transport layer, frequency-locked to
+``core_clk`` / 12 at any phase. The block gives it one buffer ahead of the partition's pin.
+
+AXI4-Lite and ``cfg_clk_out``
+-----------------------------
+
+The block divides ``core_clk`` by two in a register that ``core_rst_n`` holds, so the phase of
+``cfg_clk`` against ``core_clk`` is set anew at each release of the core reset. The AXI4-Lite master
+must therefore be clocked from ``cfg_clk_out`` and not from a divider in the chip. A master that
+divides ``core_clk`` itself lands on the other phase after about half the resets, and a transfer
+launched at 678 ps is then captured at 1356 ps, a full core period short. ``cfg_clk_out`` has no
+edges while ``core_rst_n`` is low, and in shift it carries ``core_clk``.
+
+AXI4-Lite gets 680 ps each way outside the block, and the SDC uses 680 ps. The delays count from
+the mean arrival of ``cfg_clk`` at the block's own ``cfg_clk`` registers (384.3 ps at SS and
+221.8 ps at FF from the ``core_clk`` port, nominal, run M). The clock tree stage builds
+``cfg_clk_out`` so that it leaves the block at that time. The master must meet the following, with
+its times counted from that edge at the ``cfg_clk_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - path
+     - SDC
+     - the master must meet
+   * - master to ``s_axi_*`` inputs
+     - input delay 680 ps max, 0 min
+     - its outputs reach the block's pins at most 680 ps after the edge and change no earlier than
+       the edge
+   * - ``s_axi_*`` outputs to master
+     - output delay 680 ps max, 0 min
+     - the wire and its setup take at most 680 ps before the next edge, and its hold time less the
+       wire's least delay is at most 0 ps, since the block's outputs may change right after the edge
+
+The chip's clock path from the ``cfg_clk_out`` pin to the master's registers counts on the master's
+side. It delays the master's launch within the 680 ps that the block's inputs allow, and any delay
+of the master's clock needs hold margin on the chip's side, because the block's outputs hold only to
+0 ps after the edge.
 
 Port budgets
 ------------
 
-Delays count from the mean clock arrival at the block's port registers.
-Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every output is loaded
-with 5 fF.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. The inside share is
+the period less the outside delay, and the clock uncertainty comes out of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 18 18 18
+   :widths: 30 18 18 16 18
 
    * - ports
      - clock
-     - outside the block, max
+     - outside, max
      - outside, min
      - inside the block
    * - ``ing0_*`` to ``ing3_*`` (valid and data)
@@ -113,133 +206,164 @@ with 5 fF.
      - 408.17 ps, output
      - 0
      - 270 ps
-   * - ``s_axi_*`` inputs
+   * - ``s_axi_*``
      - ``cfg_clk``
-     - 680 ps, input
-     - 0
-     - 676 ps
-   * - ``s_axi_*`` outputs
-     - ``cfg_clk``
-     - 680 ps, output
+     - 680 ps each way
      - 0
      - 676 ps
 
-The inside share is the period less the outside delay, and the clock
-uncertainty comes out of it. The resets are asynchronous, and each wire from
-a reset pin to its synchronizer is held to one core cycle. In shift the
-data ports get 1000 ps outside the block each way, a fifth of the shift
-period. In functional mode ``scan_in`` and ``scan_out`` take the DAC's
-budget, although ``scan_out`` is then held low.
-
-Resets at power-up
-------------------
-
-The minimum length of each reset is given in the chapter *Interface*, and
-its derivation in the specification. At power-up the chip takes these steps.
-
-#. Assert ``core_rst_n``, ``cfg_rst_n`` and ``ing_rst_n0`` to ``ing_rst_n3``
-   in any order, and start ``core_clk`` and the ingest clocks.
-#. Hold ``core_rst_n`` low for at least its minimum length of running
-   ``core_clk``, and each ingest reset for its minimum length of its running
-   ``ing_clk``.
-#. Release ``core_rst_n``. ``cfg_clk_out`` starts at the fourth ``core_clk``
-   edge after the release.
-#. Hold ``cfg_rst_n`` low for at least its minimum length counted in
-   ``cfg_clk_out`` cycles, then release it. The slave's ready outputs stay
-   low until then, and the master starts after the release.
-#. Release the ingest resets at any time after their minimum length, in any
-   order.
-
-A later ``core_rst_n`` alone stops ``cfg_clk_out`` and empties the event
-queue, and the master must wait for ``cfg_clk_out`` to run again. The
-chapter *Interface* gives what each reset alone does at the ports.
+The resets are asynchronous, and each wire from a reset pin to its synchronizer is held to one core
+cycle. In functional operation the chip must hold ``test_mode``, ``scan_en`` and ``scan_in[15:0]``
+low. In shift every data port gets 1000 ps outside the block each way, a fifth of the shift period.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``. Its pins are M7 straps over
-the whole block, 0.544 um wide with a pair every 10.8 um, and they join the
-partitions' M6 straps. The chip feeds them from its grid above.
+The block has one supply, ``VDD`` and ``VSS``. Its pins are M7 straps over the whole height,
+0.544 um wide with a pair every 10.8 um, and they join the partitions' M6 straps. The chip feeds
+them from its grid above.
 
-For the IR analysis the chip grid is modeled by feed points on the block's
-M7 straps where the chip's M8 straps cross them. The model takes the M8
-straps of each net every 40 um, from y = 20 um, so each M7 strap is fed at
-y = 20, 60, 100, 140, 180 and 220 um. The block's static drop from those
-points to any cell is at most 3% of the supply, 1.5% in the top and 1.5% in
-a partition. The drop in the chip grid up to the feed points is the chip's.
-Sign-off reads these points from ``signoff/sardana_duc_feeds.toml``, which
-``scripts/feed_points.py`` writes from the routed top's M7 straps.
-Power is taken at TT with the activity of the testbench's sustained workload.
-Each of the seven SRAMs counts as 3 mW, and each partition as the power of
-its sign-off run.
+For the IR analysis the chip grid is modelled by feed points where the chip's M8 straps cross the
+block's M7 straps, every 40 um from y = 20 um, so each M7 strap is fed at y = 20, 60, 100, 140, 180
+and 220 um. ``scripts/feed_points.py`` writes these points from the routed top's DEF into
+``signoff/sardana_duc_feeds.toml``, which sign-off reads. The drop in the chip grid up to the feed
+points is the chip's.
 
-Views
------
-
-The Makefile builds each level in stages under ``build/flow/LEVEL/``, where
-LEVEL is ``duc_partition`` or ``sardana_duc``. Only synthesis and placement
-are built so far. The flow has no routing stage yet, so the views that follow
-a routed layout have no target.
+The block's static drop of 3% per rail is shared out between the levels, since their drops add.
+Each partition takes 1.0% and the top 2.0%, because the top's grid feeds the partitions' M6 straps
+and holds the seven SRAMs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 36
+   :widths: 40 20 40
 
-   * - view
-     - where
-     - make target
-   * - netlist, synthesized
-     - ``build/flow/LEVEL/synth.v``
-     - ``synth-LEVEL``, ``synth``
-   * - placed database and DEF
-     - ``build/flow/LEVEL/place.odb``, ``place.def``
-     - ``place-LEVEL``, ``place``
-   * - partition LEF, abstract of the placed partition
-     - ``build/flow/duc_partition/duc_partition.lef``
-     - the file itself, which the top's floorplan requires
-   * - SDC for each mode
-     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
-     - none, committed files
-   * - layout picture
-     - ``build/flow/LEVEL/placed.png``
-     - ``picture-LEVEL``, ``pictures``
-   * - GDS
-     - ``build/flow/LEVEL/final.gds``, as the sign-off configuration expects
-     - none yet
-   * - block LEF
-     -
-     - none yet
-   * - Liberty for SS, TT and FF
-     - ``build/flow/duc_partition/views/duc_partition_ss.lib``, ``_tt.lib``,
-       ``_ff.lib``, as the sign-off configuration expects
-     - none yet
-   * - routed netlist and SPEF
-     -
-     - none yet
+   * - figure
+     - limit
+     - measured
+   * - partition, static drop
+     - 1.0%
+     - 0.14% on VDD, 0.13% on VSS (partition run F, sign-off)
+   * - top, worst node (the queue SRAM's supply node)
+     - 2.0%
+     - 1.80% on VDD, 1.73% on VSS (run M, sign-off)
 
-Each partition's Liberty view is to be written in a separate session for
-each corner, from an SDC without driving cells. The committed SDCs take the
-port references from a procedure of the sign-off installation
-(``at_mean_arrival``), so the hand-off SDC has to be written out with those
-delays resolved.
+Power is taken at TT with the activity of the testbench's sustained workload. The block draws
+147.26 mW (run M) and each partition 15.86 mW (partition run F). Each SRAM counts as 3 mW in power
+and IR drop, so these figures are estimates.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a synchronizer on its own clock. No
+port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - reset
+     - minimum length
+     - release
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - first, and ``cfg_clk_out`` starts at the fourth ``core_clk`` edge after it
+   * - ``cfg_rst_n``
+     - 16 ``cfg_clk_out`` cycles
+     - after ``core_rst_n``, counted on a running ``cfg_clk_out``
+   * - ``ing_rst_n0`` to ``ing_rst_n3``
+     - 8 cycles of that link's ``ing_clk``
+     - any time after the minimum, in any order
+
+At power-up the chip asserts all resets in any order and starts ``core_clk`` and the link clocks. It
+then releases the resets in the order of the table, each after its minimum length of its running
+clock. The slave's ready outputs stay low until ``cfg_rst_n`` is released, and the master starts
+after that release. A later ``core_rst_n`` alone stops ``cfg_clk_out`` and empties the event queue,
+and the master must wait for ``cfg_clk_out`` to run again. The chapter *Interface* gives what each
+reset alone does at the ports, and the specification derives the lengths.
 
 Test mode and scan
 ------------------
 
-``test_mode`` and ``scan_en`` are static. Both are 0 in functional operation
-and 1 for a scan shift, which runs on ``core_clk`` at up to 200 MHz. With
-``test_mode`` = 1 the block clocks ``cfg_clk``, ``cfg_clk_out`` and the
-ingest write clocks from ``core_clk``. With ``scan_en`` = 1 the carrier gates
-are open and the scan flip-flops shift.
+``test_mode`` and ``scan_en`` are static, 0 in functional operation and 1 for a scan shift. With
+``test_mode`` = 1 the block clocks ``cfg_clk``, ``cfg_clk_out`` and the ingest write clocks from
+``core_clk``, and the tester must hold ``ing_clk0`` to ``ing_clk3`` low. With ``scan_en`` = 1 the
+carrier gates are open and the scan flip-flops shift.
 
-The block has 16 chains, from ``scan_in[j]`` to ``scan_out[j]``. Chain ``j``
-runs through top segment ``j`` and then through chain ``j mod 4`` of
-partition ``j div 4``. At the synthesized register counts a chain holds about
-3,400 flip-flops. The scan flip-flops are mux-D with only an inverted output,
-so the data inverts at each flip-flop of a chain. The reset synchronizers and
-the ``cfg_clk`` divider register are not on a chain, and no chain ends on a
-synchronizer's first stage. The chains are inserted by the layout flow, and
-the partitions' RTL ties their ``scan_out`` to 0. At the top each chain passes
-an AND gate with ``scan_en`` on its way into a partition and on its way out
-to ``scan_out[j]``, so that with ``scan_en`` = 0 the partitions' scan inputs
-and the block's scan outputs are 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - chains
+     - 16, from ``scan_in[j]`` to ``scan_out[j]``
+   * - order of chain ``j``
+     - top segment ``j``, then chain ``j mod 4`` of partition ``j div 4``
+   * - length
+     - 3,425 to 3,427 flip-flops: 576 or 577 in the top segment and 2,849 or 2,850 in the
+       partition (stitched databases of the scan shift check, ``runs/simulation_checks.rst``)
+   * - shift clock
+     - ``core_clk``, at most 200 MHz
+   * - flip-flops
+     - mux-D with only an inverted output, so the data inverts at each flip-flop. A chain's
+       polarity follows from the number of its flip-flops and of the inverters that repair added.
+   * - outside the chains
+     - the reset synchronizers and the ``cfg_clk`` divider register
+
+The chains are inserted by the layout flow, and the partitions' RTL ties their ``scan_out`` to 0. At
+the top each chain passes an AND gate with ``scan_en`` on its way into a partition and on its way
+out to ``scan_out[j]``, so with ``scan_en`` = 0 the partitions' scan inputs and the block's scan
+outputs are 0.
+
+Views
+-----
+
+``make views-LEVEL`` builds the views of a level from its finished layout under
+``build/flow/LEVEL/views/``, and ``make handoff`` builds both levels. LEVEL is ``duc_partition`` or
+``sardana_duc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - view
+     - file
+     - written by
+   * - GDS
+     - ``LEVEL.gds``
+     - ``make gds-LEVEL``, whose ``flow/gds.py`` merges the final DEF with the kit's cell GDS, and
+       for the top with the partition's GDS. The SRAMs have no layout in the kit and stay empty
+       cells.
+   * - abstract LEF
+     - ``LEVEL.lef``
+     - ``flow/views.tcl`` in its SS session, from the final database: pins, supply straps, and every
+       used layer closed
+   * - Liberty at SS, TT and FF
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``flow/views.tcl``, one session for each corner, from the final database and SPEF and the
+       ``func`` SDC without ``set_driving_cell``, which would count into every arc. The top counts
+       the partitions by their views of the same corner.
+   * - netlist without supply pins
+     - ``LEVEL.v``
+     - the final stage (``flow/finish.tcl``), fillers left out
+   * - netlist with supply pins
+     -
+     - not written by the present flow
+   * - SPEF
+     - ``LEVEL.spef``
+     - the final stage, with the kit's single set of RC rules, so one SPEF serves SS, TT and FF
+   * - SDC of each mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - copies of ``constraints/``
+
+The SDCs take their port references from a procedure of the sign-off installation
+(``at_mean_arrival``), so the chip's tools need the delays written out with those references
+resolved. The views are not compared with their own layout.
+
+The top is built on the views that the partition's own flow wrote: its LEF for the floorplan and
+routing, its SS and FF Liberty for timing from the clock tree stage on, and its GDS in the merge.
+
+The SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical timing model only, which
+the SDCs derate by 10% each way. Every figure of the top that times a path through an SRAM is
+therefore an estimate, at every corner and in the top's Liberty views too, and so are the power
+and IR figures that take each SRAM as 3 mW. The partition holds no SRAM.

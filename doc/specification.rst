@@ -562,7 +562,7 @@ The limit of 3% per rail is shared out between the levels, because their
 drops add. A partition's cells draw their current through the top's grid
 before their own. The top takes 2.0%, since its grid feeds the partitions'
 M6 straps and holds the seven SRAMs, and each partition 1.0%, of which the
-routed partition uses about 0.15% (partition run C). Each SRAM counts as
+routed partition uses 0.14% (partition run F). Each SRAM counts as
 3 mW, and each partition at the top as the workload power of its sign-off
 run. The chapter *Integration* gives the feed points.
 Flip-flops and clock cells are LVT, and SLVT cells are held to at most 35% of
