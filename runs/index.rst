@@ -201,6 +201,46 @@ that times a path through an SRAM is an estimate.
      - 0
      - 11,447
      - ``top_signoff.rst``; open: IR drop at the queue memory's node (``tool:``)
+   * - partition
+     - E, outline with W rounded up
+     - GDS
+     - flow
+     -
+     -
+     -
+     -
+     - 11,186
+     - ``closure.rst``; 67.41%, below the band
+   * - partition
+     - F, outline to the nearest step, whole sign-off
+     - sign-off
+     - +17.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 11,250
+     - ``closure.rst``; 68.31%; failed only the record
+   * - top
+     - L, new outline
+     - GDS
+     - +5.4 (flow)
+     - 0
+     - +10.0 (flow)
+     -
+     -
+     - 11,511
+     - ``closure.rst``; ramp fences outside the core
+   * - top
+     - M, fences in the strip, whole sign-off
+     - sign-off
+     - +8.3
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 11,295
+     - ``closure.rst``; failed only levels and the record
 
 Gate-level and RTL simulation checks are in ``simulation_checks.rst``, and the mutant runs in
 ``mutants.rst``.
