@@ -179,11 +179,15 @@ What a reset of one domain alone does to the others:
        state; an access in flight completes after the release. The queue is
        emptied: its write side is cleared at the first ``cfg_clk`` edges after
        the release, and the read side stays empty until that clear is
-       acknowledged. Until then a push is answered SLVERR, and so is a push
-       in flight whose response was not yet shown when the reset came. A push
-       already answered OKAY is emptied with the rest. The register map
-       keeps its values. Every ingest FIFO is emptied and discards link words
-       until the core side is out of reset.
+       acknowledged. Counting the rising edges of ``cfg_clk_out`` from the
+       first one after the release as edge 1, a ``QUEUE_HI`` write accepted
+       at edge 4 or later is pushed, and one accepted earlier is answered
+       SLVERR. So is a push in flight whose response was not yet shown when
+       the reset came. A push already answered OKAY is emptied with the rest.
+       A core reset asserted before the previous clear was acknowledged can
+       end the refusal earlier. The register map keeps its values. Every
+       ingest FIFO is emptied and discards link words until the core side is
+       out of reset.
    * - ``cfg_rst_n``
      - The queue is emptied, and the scheduler's pending events are discarded.
        Register values return to their reset values, and the core side takes

@@ -1294,6 +1294,42 @@ module duc_tb;
     end
   endtask
 
+  // A core reset alone, then one push whose write handshake falls on the
+  // given cfg_clk_out edge after the release, edge 1 being the first.
+  task automatic push_after_core_reset(input int handshake_edge, input logic [1:0] expected);
+    logic [63:0] entry;
+    logic [1:0] response;
+    int released_at;
+    int handshake_at;
+
+    entry = queue_entry(OPCODE_ZONE, 0, 3, 48'h0000_0040_0000);
+    write_register(REG_QUEUE_LO, entry[31:0]);
+    pulse_reset(RESET_CORE, CORE_RESET_CYCLES);
+    time_valid = 0;
+    released_at = cfg_edges;
+    handshake_at = 0;
+    repeat (handshake_edge - 3) @(posedge cfg_clk_out);
+    fork
+      axi.write(REG_QUEUE_HI, entry[63:32], 4'hF, response);
+      while (handshake_at == 0) begin
+        @(negedge cfg_clk_out);
+        if (s_axi_awvalid && s_axi_awready) begin
+          handshake_at = cfg_edges - released_at + 1;
+        end
+      end
+    join
+
+    $display("R3 core_rst_n: push with its handshake at cfg_clk_out edge %0d answered %0d",
+             handshake_at, response);
+    if (handshake_at != handshake_edge) begin
+      fail($sformatf("push meant for cfg_clk_out edge %0d after the core reset took its handshake at edge %0d",
+                     handshake_edge, handshake_at));
+    end else if (response != expected) begin
+      fail($sformatf("push with its handshake at cfg_clk_out edge %0d after the core reset answered %0d, expected %0d",
+                     handshake_at, response, expected));
+    end
+  endtask
+
   // R3: each reset alone in mid-traffic
   task automatic run_r3_resets();
     logic [47:0] stamp;
@@ -1479,6 +1515,10 @@ module duc_tb;
       fail("LATE set after core_rst_n: an entry from before the reset played");
     end
     wait_dac_active(200, "carrier 12 after core_rst_n", seen_at);
+
+    // the last refused push after a core reset and the first taken one
+    push_after_core_reset(3, SLVERR);
+    push_after_core_reset(4, OKAY);
   endtask
 
   // reset lengths
