@@ -5,8 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown with a failing case, and the plan was changed before the RTL was
 written. Findings S1 to S5 come from a second reading of the plan and are
-handled the same way. The last column names the testbench run (``+test=``)
-or the script that covers the case.
+handled the same way. Findings C1 to C7 come from the closure at 68%
+partition utilization and name the run that shows the fix. The last column
+names the testbench run (``+test=``) or the script that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,57 @@ or the script that covers the case.
      - Each partition instance is loaded with its own sign-off run's
        workload power, which the top's run requires before its IR check.
      - the top's sign-off ``ir`` item
+   * - C1
+     - The floorplan check accepted any partition utilization up to 68%, so
+       the partition of run D, at 67.0%, passed while sized too large.
+     - medium
+     - The check holds the routed partition to 67.5 to 68.5%, and the outline
+       follows the routed growth of the cells, rounded to the nearest pitch
+       and row pair.
+     - ``make check-floorplan-duc_partition``: fails on run E (67.41%) and on a
+       core cut by 3.24 um (69.69%), passes run F (68.31%)
+   * - C2
+     - Each level was given half of the 3% IR limit, although the top's grid
+       feeds the partitions and holds the seven SRAMs, and the routed
+       partition drops about 0.15%; the top's queue SRAM node read 1.70%.
+     - medium
+     - The limit is shared out as 1.0% for the partition and 2.0% for the top.
+     - sign-off ``ir`` of partition run F (0.14%) and top run M (1.80%)
+   * - C3
+     - The routed top picture showed two grey columns from the strip to the
+       north edge: the ramp fences ran from 45 to 2,000 um, because the grid
+       script reused the floorplan's ``margin`` variable.
+     - medium
+     - The grid script has a name of its own for the gap; the floorplan check
+       fails on a region outside the core.
+     - ``make check-floorplan-sardana_duc`` (fails on run L, passes run M);
+       ``runs/pictures/sardana_duc_routed.png`` of run M
+   * - C4
+     - The scan shift check last ran on a stitched netlist, not on the layout
+       that is handed off; on the final top netlist its tracer stopped at a
+       ``CKINVDCx20`` that repair put on a chain.
+     - medium
+     - The check reads the final netlist of each level, and the tracer
+       follows ``CKINVDC`` inverters.
+     - ``make check-scan-shift`` on runs F and M (20 chains)
+   * - C5
+     - Mutants 15 and 107 of the top (the queue's clear acknowledge late or
+       early after a core reset) survived, since the interface gave no first
+       accepted push.
+     - low
+     - The interface states the first accepted ``cfg_clk_out`` edge, and the
+       bench pushes at the edge before it and at it.
+     - ``r3_resets``; top mutants 28 of 30 and 17 of 20
+       (``runs/mutants.rst``)
+   * - C6
+     - The partitions' ``core_clk`` pins spread 13.1 ps and ``u_part3``'s
+       ``cfg_clk`` lagged 61.8 ps, against the plan's 5 and 60 ps.
+     - low
+     - The trunk rebuilt on the new outline with the fences in the strip.
+     - ``make clock-report-sardana_duc`` of run M (1.4 ps and 57.4 ps)
+   * - C7
+     - ``make signoff`` ran the gating share on the top level too, whose own
+       registers have no carrier gate (0 of 8,904), so it could never pass.
+     - low
+     - It runs the partition's share alone, as the specification counts it.
+     - ``make gating-share-duc_partition`` (96.1%)
