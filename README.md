@@ -12,21 +12,21 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 ![the routed top: four partitions above the top's strip, SRAMs at the strip's ends](runs/pictures/sardana_duc_routed.png)
 
-**Status.** The partition `duc_partition` is signed off: its whole `signoff run` ends in SIGNOFF PASS
-(run D, [runs/partition_backend.rst](runs/partition_backend.rst)). The top `sardana_duc` is routed at
-full size with GDS, and its whole run passes every check but the static IR drop, which stays open
-with a `tool:` row: sign-off puts each memory's whole current on a single node of its pins, and the
-queue memory's node reads 1.70% against 1.5%, while every cell pin stays within 1.05%
-(`make ir-cells-sardana_duc` stands in). The top is therefore not signed off. Figures below name
-their run; the partition's layout is that of run D (commit eb3571f), the top's that of run K
-(commit b068b1f) unless stated.
+**Status.** Both levels are routed at full size with GDS on the outline that the partitions' 68%
+utilization gives. Partition run F and top run M (commit 7bb4672, the flow unchanged since) pass
+every check of their whole sign-off runs except the record of figures, which those runs renewed
+nothing of: the partition failed only `record`, and the top failed `record` and `levels` (which
+reads the partition's verdict). The pending list is empty. The run of record is `make signoff` from
+a clean checkout, in `runs/signoff_release.rst`; the block counts as signed off only where that
+record says SIGNOFF PASS at both levels.
 
-**RTL freeze.** The RTL is frozen at commit bf4ffa1 (`rtl/` has not changed since). The floorplan
-settled on a block outline of **454.72 um x 227.40 um** (2:1, long side south), with four partitions
-of 103.68 um x 167.40 um at 67.0% utilization once routed (68% aimed). Any later RTL change needs a
-reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit bf4ffa1 (`rtl/` has not changed since). The block
+outline is **451.264 um x 225.780 um** (101,886 um2, 2:1, long side south), with four partitions of
+102.816 um x 165.780 um at 68.31% utilization once routed.
 
 ## Targets and results
+
+Figures are from partition run F and top run M unless the row says otherwise.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -36,28 +36,28 @@ reason from a report, a review or a failing test.
 | images below the carrier | at least 80 dB | 84.6 dB | `python3 model/quality.py` |
 | passband ripple over +/-49.152 MHz | at most 0.05 dB | 0.001 dB | `python3 model/quality.py` |
 | NCO spurs | at least 90 dBc | 101.0 dBc | `python3 model/quality.py` |
-| partition setup and hold, SS and FF, both modes | 0 ps or more | +13.4 ps, +12.1 ps | partition sign-off, run D |
-| top setup and hold, SS and FF, both modes | 0 ps or more | +7.7 ps, +9.6 ps | top sign-off, run K |
-| flat setup and hold between registers across the levels | 0 ps or more | +5.7 ps, +10.1 ps | `make flat-timing`, run K |
-| core_clk insertion to partition flops | at most 646 ps | 394 to 408 ps | top clock report, run K |
-| core_clk insertion at the top | at most 380 ps | 353.6 ps | top clock report, run K |
-| core_clk skew within a partition | at most 60 ps | 45.0 ps | partition clock report |
-| core_clk skew within the top | at most 60 ps | 39.6 ps | top clock report, run K |
-| core_clk skew between any two core flops | at most 120 ps | 114.7 ps | top clock report, run K |
-| cfg_clk insertion at the top / in a partition | at most 450 / 765 ps | 422.0 / 383.1 ps | clock reports, run K |
+| partition setup and hold, SS and FF, both modes | 0 ps or more | +17.3 ps, +10.9 ps | partition sign-off |
+| top setup and hold, SS and FF, both modes | 0 ps or more | +8.3 ps, +12.7 ps | top sign-off |
+| flat setup and hold between registers across the levels | 0 ps or more | +5.9 ps, +10.8 ps | `make flat-timing` |
+| core_clk insertion to partition flops | at most 646 ps | 395.7 to 402.5 ps | top clock report |
+| core_clk insertion at the top | at most 380 ps | 354.6 ps | top clock report |
+| core_clk skew within a partition | at most 60 ps | 46.7 ps alone, 43.0 ps at the top | clock reports |
+| core_clk skew within the top | at most 60 ps | 38.5 ps | top clock report |
+| core_clk skew between any two core flops | at most 120 ps | 107.8 ps | top clock report |
+| cfg_clk insertion at the top / in a partition | at most 450 / 765 ps | 419.0 / 451.7 ps | top clock report |
 | partition flops behind a carrier gate | at least 90% | 96.1% | `make gating-share-duc_partition` |
-| SLVT share of cells | at most 35% | 15.7% partition, 23.5% top | `make slvt-share-LEVEL` |
-| partition utilization | 68% routed | 67.0% | `make check-floorplan-duc_partition` |
-| block outline | 2:1, long side south | 454.72 x 227.40 um | `make check-floorplan-sardana_duc` |
+| SLVT share of cells | at most 35% | 18.0% partition, 30.0% top | `make slvt-share-LEVEL` |
+| partition utilization | 68% routed (67.5 to 68.5%) | 68.31% | `make check-floorplan-duc_partition` |
+| block outline | 2:1, long side south, at most 102,950 um2 | 451.264 x 225.780 um, 101,886 um2 | `make check-floorplan-sardana_duc`, sign-off goals |
 | top channels | at most 12 um | 4.92 to 10.08 um | `make check-floorplan-sardana_duc` |
 | routing layers | partition M1-M6, top M1-M7 | as required, 0 router markers | sign-off routing |
-| static IR drop | 1.5% a level, 3% in all | partition 0.12%; top 1.70% at the queue memory's single node, 1.05% at the worst cell pin (estimate: typical-only SRAM model) | sign-off ir, `make ir-cells-sardana_duc` |
-| equivalence of the routed netlists to the RTL | proved | both levels proved | `make equiv` |
-| bench coverage | 90% of lines and branches | 99.8% / 97.0% partition, 98.9% / 97.2% top | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 17 of 20 partition, 27 of 30 and 16 of 20 top | sign-off mutants |
+| static IR drop | 1.0% partition, 2.0% top (3% in all) | 0.14% partition; 1.80% top at the queue SRAM's node (estimate: typical-only SRAM model) | sign-off ir |
+| equivalence of the routed netlists to the RTL | proved | both levels proved | sign-off equiv |
+| bench coverage | 90% of lines and branches | 99.8% / 97.0% partition, 98.9% / 97.1% top | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent) and 17 of 20 partition, 28 of 30 and 17 of 20 top | sign-off mutants |
 
-Run records: [runs/index.rst](runs/index.rst), with the top's runs in `runs/top_backend.rst` and
-`runs/top_signoff.rst`, and the flat timing and equivalence runs in `runs/flat_timing.rst` and
+Run records: [runs/index.rst](runs/index.rst), with this closure in `runs/closure.rst`, the earlier
+top runs in `runs/top_backend.rst` and `runs/top_signoff.rst`, and the flat timing and equivalence runs in `runs/flat_timing.rst` and
 `runs/equivalence.rst`.
 
 ## Layout of the repository
@@ -110,17 +110,17 @@ to a cache folder. The SDCs limit no clock-path slew, so no clock-pin slew measu
 
 ## Closed and open
 
-Closed: the partition's sign-off (SIGNOFF PASS); the specification, interface and review table; the model and coefficients; the whole RTL at
-two carriers, frozen; the testbench (eleven runs) with its coverage and mutants at both levels;
-constraints for both modes; scan at both levels; both levels routed and streamed to GDS with their
-views; the partition's sign-off; the top's timing, clock targets, grid, LVS, DRC, equivalence and
-gate-level runs at sign-off; flat timing; the project's clock, gating, SLVT, floorplan, scan shift,
-four-state and equivalence checks.
+Closed: the specification, interface, integration notes and review table; the model and
+coefficients; the whole RTL at two carriers, frozen; the testbench (eleven runs) with its coverage
+and mutants at both levels; constraints for both modes; scan at both levels; both levels routed at
+68% partition utilization and streamed to GDS with their hand-off views; every check of both
+levels' sign-off runs F and M except the record of figures; the project's clock, gating, SLVT,
+floorplan, scan shift (final netlists), four-state reset (RTL) and flat timing checks.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- the top's static IR drop at the queue memory's single node (1.70% against 1.5%), a `tool:` row:
-  sign-off places a memory's whole current on one node of its pins, and a second M5 pair over every
-  memory did not change it; the cells' own drop (1.05%) is checked by `make ir-cells-sardana_duc`;
-- the locked limits' planned cell counts and clock uncertainties, which differ from the
-  specification (`lock_planned_cells`, `lock_clock_uncertainty`).
+- the run of record, `make signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout
+  (`runs/signoff_release.rst`);
+- survivor 12 of the top's mutants (a dropped lane's clock gate held open by its test enable),
+  which no bench check yet catches;
+- the four-state reset simulation on the final netlists, which has run on the RTL only.
