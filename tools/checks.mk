@@ -1,5 +1,5 @@
-# The project's own simulation checks: the four-state reset check of the top RTL and the scan
-# shift check of each level's stitched netlist, both run in poppy.
+# The project's own simulation checks: the four-state reset check of the top RTL and of the
+# final netlists, and the scan shift check of each level's netlist, all run in poppy.
 
 SIMULATION_TOOL ?= poppy
 CHECKS := build/checks
@@ -7,7 +7,8 @@ CHECK_THREADS ?= 4
 CHECK_SEED ?= 1
 CHECK_TIMEOUT ?= 600
 
-.PHONY: check-reset-xprop check-scan-shift $(foreach level,$(LEVELS),check-scan-shift-$(level))
+.PHONY: check-reset-xprop check-reset-xprop-rtl check-reset-xprop-final check-scan-shift \
+  $(foreach level,$(LEVELS),check-scan-shift-$(level))
 
 # four-state reset check; XPROP_REPLACE lists edited copies of RTL files, each taking the place
 # of the file of its name
@@ -15,7 +16,9 @@ XPROP_REPLACE ?=
 xprop_rtl = $(foreach file,$(RTL_sardana_duc),$(or $(filter %/$(notdir $(file)),$(XPROP_REPLACE)),$(file)))
 xprop_log = $(CHECKS)/reset_xprop/$(if $(XPROP_REPLACE),sim_edited.log,sim.log)
 
-check-reset-xprop:
+check-reset-xprop: check-reset-xprop-rtl check-reset-xprop-final
+
+check-reset-xprop-rtl:
 	@mkdir -p $(CHECKS)/reset_xprop
 	timeout $(CHECK_TIMEOUT) $(SIMULATION_TOOL) sim $(xprop_rtl) rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v \
 	  tb/kit_cells.sv tb/reset_xcheck_tb.sv --top reset_xcheck_tb --timescale 1ps/1ps --seed $(CHECK_SEED) \
@@ -81,3 +84,21 @@ $(foreach level,$(LEVELS),check-scan-shift-$(level)): check-scan-shift-%: $(CHEC
 	  > $(call scan_log,$*) 2>&1 || { grep -h "ERROR\|FATAL\|error" $(call scan_log,$*) | head -40; exit 1; }
 	@grep -h "^chain\|^SCAN SHIFT" $(call scan_log,$*)
 	@grep -q "^SCAN SHIFT PASS" $(call scan_log,$*)
+
+# The same testbench on the final netlist of the top, with the final partition netlist in
+# u_part0 to u_part3 and the cell models of the scan check. XPROP_NETLIST_LEVEL puts an edited
+# copy of a netlist in place of the written one.
+XPROP_NETLIST_sardana_duc ?=
+XPROP_NETLIST_duc_partition ?=
+xprop_netlists = $(foreach level,$(LEVELS),$(or $(XPROP_NETLIST_$(level)),$(CHECKS)/$(level)/final/netlist.v))
+xprop_edited = $(strip $(foreach level,$(LEVELS),$(XPROP_NETLIST_$(level))))
+xprop_final_log = $(CHECKS)/reset_xprop/$(if $(xprop_edited),final_edited.log,final.log)
+
+check-reset-xprop-final: $(xprop_netlists) $(SCAN_MODELS) tb/scan_cells.sv
+	@mkdir -p $(CHECKS)/reset_xprop
+	timeout $(CHECK_TIMEOUT) $(SIMULATION_TOOL) sim $(SCAN_MODELS) tb/scan_cells.sv rtl/models/fakeram_256x64.v \
+	  rtl/models/fakeregfile_64x64.v $(xprop_netlists) tb/reset_xcheck_tb.sv --top reset_xcheck_tb -nospecify \
+	  --timescale 1ps/1ps --seed $(CHECK_SEED) --threads $(CHECK_THREADS) > $(xprop_final_log) 2>&1 \
+	  || { grep -h -i "error\|fatal" $(xprop_final_log) | head -40; exit 1; }
+	@grep -h "known\|^resets\|^RESET" $(xprop_final_log)
+	@grep -q "^RESET XCHECK PASS" $(xprop_final_log)
