@@ -2,12 +2,13 @@ Simulation checks
 =================
 
 Two short simulations of the project's own stand beside sign-off. The
-four-state reset check runs the RTL of ``sardana_duc`` through power-up and
-shows that no control output is unknown once the resets end. The scan shift
+four-state reset check runs the RTL of ``sardana_duc``, and then the final
+netlists of both levels, through power-up and shows that no control output
+is unknown once the resets end. The scan shift
 check runs the final netlist of each level in shift mode and shows that
 every chain carries a pattern from its ``scan_in`` to its ``scan_out`` port.
-Both run in the simulator on four threads. Each simulation takes under a
-second, and the scan check with its netlists and chain tables takes about
+Both run in the simulator on four threads. Each simulation takes a few
+seconds at most, and the scan check with its netlists and chain tables takes about
 6 s for both levels. ``tools/checks.mk`` holds their make targets.
 
 .. list-table::
@@ -30,9 +31,33 @@ table, a compile error or a run past ten minutes fails it.
 Four-state reset check
 ----------------------
 
-The testbench instantiates the whole top, with the four partitions as RTL,
-the SRAM models of ``rtl/models`` and the kit cells of ``tb/kit_cells.sv``.
-Every register and memory word starts at X. All data and control inputs are
+The testbench instantiates the whole top and runs twice, once on the RTL and
+once on the final netlists of both levels. ``make check-reset-xprop`` runs
+both, and each run has a target of its own.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 16 30 40 14
+
+   * - run
+     - target
+     - design and models
+     - log
+   * - RTL
+     - ``check-reset-xprop-rtl``
+     - the RTL of the top and of the four partitions, the SRAM models of
+       ``rtl/models`` and the kit cells of ``tb/kit_cells.sv``
+     - ``sim.log``
+   * - netlist
+     - ``check-reset-xprop-final``
+     - the final netlist of ``sardana_duc`` with the final netlist of
+       ``duc_partition`` in ``u_part0`` to ``u_part3``, the cell models and
+       clock gates of the scan shift check and the SRAM models of
+       ``rtl/models``
+     - ``final.log``
+
+The logs are written to ``build/checks/reset_xprop/``. Every register and
+memory word starts at X. All data and control inputs are
 held at known values (0, with ``s_axi_bready`` and ``s_axi_rready`` at 1),
 ``test_mode`` and ``scan_en`` are 0, and the clocks run from time 0.
 
@@ -89,7 +114,56 @@ edge of ``core_clk``. Every unknown output is named in an ``ERROR`` line with
 the number of samples at which it was unknown and the first of them, and the
 run ends with ``RESET XCHECK FAIL`` and exit code 1. The log also gives the
 core cycle after the ``core_rst_n`` release at which each output first became
-known.
+known. A run that has no result 1,000 core cycles after time 0, about twice
+its normal length, ends with ``RESET XCHECK FAIL: no result`` and the state of
+the resets. That happens when ``cfg_clk_out`` never toggles, because the
+release of ``cfg_rst_n`` and the read of ``ID`` both wait for its edges.
+
+Netlist run
+~~~~~~~~~~~
+
+The netlists are the ones that the scan shift check writes from the final
+layout databases (``build/checks/LEVEL/final/netlist.v``, without tap and
+filler cells), and the make target builds them in the same way. The top's
+netlist instantiates ``duc_partition`` four times, so both netlists are
+compiled together and the partition netlist is simulated in every instance.
+The cell models have no timing and the run uses no specify blocks. Apart
+from the reset synchronizers, which are the kit's flops with asynchronous
+set and reset (DFFASRHQNx1), every register resets through logic on its D
+input. ``XPROP_NETLIST_sardana_duc`` and
+``XPROP_NETLIST_duc_partition`` put an edited copy of a netlist in place of
+the written one, and the log is then ``final_edited.log``.
+
+.. list-table:: Results, netlists of partition run F and top run M
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - run
+     - ``dac_i``, ``dac_q`` known
+     - ``s_axi_rdata`` known
+     - result
+   * - RTL
+     - core cycle 17
+     - core cycle 10
+     - pass, under 1 s
+   * - netlist
+     - core cycle 1, already during the core reset
+     - core cycle 8
+     - pass, 2 s
+
+The cycles count from the ``core_rst_n`` release, as the logs give them.
+Both runs end with the same line:
+
+::
+
+    RESET XCHECK PASS: no control output unknown in 400 core cycles after the resets, dac_i and dac_q known within 21
+
+No output stayed unknown in the netlist run. Every output is known as early
+as in the RTL run or earlier, and the largest difference is at the DAC
+ports. The equalizer's taps stay X until the configuration reset loads the
+default coefficients. While the partition sums are zero, the RTL's product
+of an X tap and a zero sample is X, whereas the gate-level multiplier gives
+0.
 
 What it shows and what it does not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,11 +172,19 @@ The check shows that the resets, at their minimum lengths and in the
 power-up order, bring every control output of the block to a known value,
 including the ones that depend on registers without a reset. It shows this
 for one start state, all X, under Verilog's X semantics, which are
-optimistic at an ``if`` or ``case`` whose condition is X. It does not cover
+optimistic at an ``if`` or ``case`` whose condition is X. The netlist run
+has gates in place of those statements, so it passes without that optimism.
+Only the cell models keep some, at their clock, reset and scan enable pins,
+which are known in this run. It does not cover
 a reset of one domain alone, a reset in mid-traffic or any other release
 order, which belong to the block testbench. It watches the
-block's ports only, not the registers inside, and it runs the RTL, not a
-netlist.
+block's ports only, not the registers inside. A reset fault whose X does not
+reach a port is therefore not seen. A copy of the partition netlist whose
+ingest reset synchronizer (``u_ingest_reset.u_write_reset``) had its reset
+pins tied high passed, because every carrier is disabled and nothing from
+the ingest FIFOs reaches the ports. The netlist run uses zero-delay models,
+so it says nothing about recovery and removal timing at the synchronizers,
+which static timing covers.
 
 Power-up of the AXI4-Lite slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,16 +206,41 @@ this earlier.
 How it fails
 ~~~~~~~~~~~~
 
-On a copy of ``rtl/duc_axi_regs.sv`` with the reset of ``s_axi_bvalid``
-removed, given to the check through ``XPROP_REPLACE``, the check failed with
-these lines and exit code 2 from make:
+On a copy of ``rtl/duc_axi_regs.sv`` without the reset of ``b_valid``, the
+register behind ``s_axi_bvalid``, given to the RTL run through
+``XPROP_REPLACE``, the check failed with these lines and exit code 2 from
+make:
 
 ::
 
-    ERROR: during cfg_rst_n at 50511: awready 0, wready 0, arready 0, bvalid x, rvalid 0, expected 0
-    ERROR: s_axi_bvalid unknown at 400 of 400 samples, first 0 core cycles after the last release
-    ERROR: AXI4-Lite ready or valid not low at 12 cfg_clk_out edges during cfg_rst_n
-    RESET XCHECK FAIL: 2 checks failed
+    ERROR: s_axi_bvalid unknown at 397 of 400 samples, first 3 core cycles after the last release
+    FATAL: tb/reset_xcheck_tb.sv:301: RESET XCHECK FAIL: 1 checks failed
+
+The output is gated by the synchronized ``cfg_rst_n``, so it stays 0 while
+that reset is held and turns X once it ends.
+
+The netlist run was given a copy of the top's final netlist in which the
+three flops of the ``cfg_clk`` reset synchronizer (``u_clocks.u_cfg_sync``)
+have their RESETN pins on a tie-high net instead of the buffered
+``cfg_rst_n``, through ``XPROP_NETLIST_sardana_duc``. The configuration
+logic is never reset, and the run failed in 3 s with eleven checks and exit
+code 2 from make. These are some of its lines:
+
+::
+
+    ERROR: during cfg_rst_n at 50511: awready x, wready x, arready x, bvalid x, rvalid x, expected 0
+    ERROR: read of ID: rvalid x, rdata xxxxxxxx, rresp xx after 32 cfg_clk_out cycles, expected 1, 53440001, 00
+    ERROR: dac_ovr unknown at 400 of 400 samples, first 0 core cycles after the last release
+    ERROR: s_axi_rdata unknown at 400 of 400 samples, first 0 core cycles after the last release
+    FATAL: tb/reset_xcheck_tb.sv:301: RESET XCHECK FAIL: 11 checks failed
+
+The same edit on the ``core_clk`` synchronizer (``u_clocks.u_core_sync``)
+leaves the ``cfg_clk`` divider at X, so ``cfg_clk_out`` never toggles and
+``cfg_rst_n`` is never released. That run failed at the testbench's limit:
+
+::
+
+    FATAL: tb/reset_xcheck_tb.sv:183: RESET XCHECK FAIL: no result in 1000 core cycles, core_rst_n 1, cfg_rst_n 0, ing_rst_n 1111, 0 cfg_clk_out edges
 
 Scan shift check
 ----------------

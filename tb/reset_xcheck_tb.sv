@@ -175,6 +175,15 @@ module reset_xcheck_tb;
     end
   end
 
+  // A clock divider or reset tree that never leaves X stops cfg_clk_out, and with it the
+  // cfg_rst_n release and the read, so the run is ended after twice its normal length.
+  localparam int LIMIT_CYCLES = 1000;
+  initial begin
+    repeat (LIMIT_CYCLES) @(posedge core_clk);
+    $fatal(1, "RESET XCHECK FAIL: no result in %0d core cycles, core_rst_n %b, cfg_rst_n %b, ing_rst_n %b, %0d cfg_clk_out edges",
+           LIMIT_CYCLES, core_rst_n, cfg_rst_n, ing_rst_n, cfg_edges);
+  end
+
   // No port takes a transfer while the logic behind it is in reset. The slave's reset needs
   // cfg_clk edges to pass its synchronizer and tree, so its ready and valid outputs are checked
   // low from the fourth cfg_clk_out edge after the core release until cfg_rst_n ends.
