@@ -115,7 +115,7 @@ coefficients; the whole RTL at two carriers, frozen; the testbench (eleven runs)
 and mutants at both levels; constraints for both modes; scan at both levels; both levels routed at
 68% partition utilization and streamed to GDS with their hand-off views; every check of both
 levels' sign-off runs F and M except the record of figures; the project's clock, gating, SLVT,
-floorplan, scan shift (final netlists), four-state reset (RTL) and flat timing checks.
+floorplan, scan shift and four-state reset (final netlists, and the RTL) and flat timing checks.
 
 Open:
 
@@ -123,4 +123,5 @@ Open:
   (`runs/signoff_release.rst`);
 - survivor 12 of the top's mutants (a dropped lane's clock gate held open by its test enable),
   which no bench check yet catches;
-- the four-state reset simulation on the final netlists, which has run on the RTL only.
+- a weakness of the four-state reset check: a partition netlist with its ingest reset synchronizer
+  tied off still passes, since every carrier is disabled during the check (`doc/checks.rst`).
