@@ -273,7 +273,7 @@ handoff: $(foreach level,$(LEVELS),views-$(level))
 # Sign-off runs of each level, one at a time, the partition first. `make signoff` rebuilds every
 # level to GDS and runs both, then the project's own checks; each step runs even if one before
 # it failed, and the target fails if any did.
-# SIGNOFF_FLAGS passes --record or --release to both runs.
+# SIGNOFF_FLAGS passes --record or --release to both runs; sign-off refuses the two together.
 SIGNOFF_FLAGS ?=
 signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)

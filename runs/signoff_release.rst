@@ -1,0 +1,43 @@
+Whole sign-off from a clean checkout
+====================================
+
+``make signoff`` was run from a clean checkout of commit 9e8fe24 with an empty build folder, on
+15 cores, with both sign-off runs asked for the release bars and a new record at once::
+
+    make signoff SIGNOFF_FLAGS="--release --record"
+
+Every level was rebuilt from the RTL to GDS with its views in 13 min 46 s of wall time, with all
+the project's checks. The final DEFs are byte-identical to those of partition run F and top run M
+(``86b92c69...`` and ``0d80e122...``), so the figures of ``runs/closure.rst`` stand for this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - both levels to GDS and views
+     - built
+   * - ``signoff-duc_partition``, ``signoff-sardana_duc``
+     - not run: ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a
+       run of your own``
+   * - ``clock-report-LEVEL``, both modes and corners
+     - CLOCK REPORT PASS at both levels
+   * - ``slvt-share-LEVEL``, ``gating-share-duc_partition``
+     - 18.0% and 30.0%; 96.1%
+   * - ``flat-timing``
+     - FLAT TIMING PASS in every corner and mode; +5.9 ps setup and +10.8 ps hold between registers
+   * - ``equiv``
+     - EQUIV PASS at both levels
+   * - ``check-floorplan``
+     - FLOORPLAN CHECK PASS at both levels
+   * - ``check-reset-xprop``
+     - RESET XCHECK PASS (the RTL run; the netlist run joined the target after this commit)
+   * - ``check-scan-shift``
+     - SCAN SHIFT PASS: 4 chains in the partition, 16 at the top, on the final netlists
+   * - ``handoff``
+     - every view built; the partition LEF and Liberty that the top's stages recorded match the
+       views handed off
+
+The sign-off command takes ``--record`` and ``--release`` only in separate runs, so the record is
+written first, in whole runs of its own on the same build (below), and the release runs follow
+once it is committed.
