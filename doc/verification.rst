@@ -157,7 +157,9 @@ Runs
        FIFO bits, carriers, zone and time base are cleared, the register map
        is kept, the DAC is quiet, the FIFOs prime again, and no entry from
        before the reset plays. An access is presented in the first cycle
-       after each reset ends.
+       after each reset ends. Two more core resets follow, each with one
+       ``QUEUE_HI`` write whose handshake falls on ``cfg_clk_out`` edge 3
+       (answered SLVERR) and edge 4 (pushed) after the release.
      - R3
    * - ``reset_lengths``
      - Each reset held for exactly its minimum length (64 ``core_clk``, 16

@@ -185,6 +185,11 @@ Fix
      - both pending slots of every carrier that is not built are filled,
        and both entries must play with ``IGNORED`` and without ``LATE``
        (``queue_events``)
+   * - 15
+     - the queue's clear acknowledge held for one more ``cfg_clk`` cycle
+     - after a core reset alone, a ``QUEUE_HI`` write accepted at the
+       fourth ``cfg_clk_out`` edge after the release must be answered OKAY
+       (``r3_resets``)
    * - 23
      - test clock input of partition 0's write clock mux stuck at 1
      - ``test_mode`` set for 48 core cycles: ``cfg_clk_out`` must give an edge
@@ -207,9 +212,34 @@ Fix
      - an add in partition 3 starts the ramp in any lane state
      - an add to each ramping carrier of partitions 2 and 3 must set
        ``IGNORED`` alone (``queue_events``)
+   * - 107 (control)
+     - the queue's settle count going from 3 to 0 in one step
+     - after a second core reset alone, a ``QUEUE_HI`` write accepted at the
+       third edge must be answered SLVERR (``r3_resets``)
 
-Every mutant was first run alone against its run with a copy of the
-sign-off's mutant build, then in the sign-off's own draw.
+Every mutant of the first round was first run alone against its run with a
+copy of the sign-off's mutant build, then in the sign-off's own draw.
+
+Mutants 15 and 107 were answered in a later round. Both move the end of the
+queue's refusal after a core reset, for which the interface gave no length,
+so the runs accepted either answer. The length follows from the RTL. The
+first ``cfg_clk`` edge after the release comes when the divider leaves its
+reset. From that edge on the write side sees ``clear_request``, counts
+``settle`` from 3 to 0 on edges 1 to 3 and sets ``clear_ack`` on edge 4.
+The read side drops ``clear_request`` on the next core edge, the write side
+drops ``clear_ack`` on edge 5, and the queue is writable on edge 6. The slave
+presents a push two ``cfg_clk`` edges after it accepts the write, so a
+``QUEUE_HI`` write accepted on edge 4 is the first one pushed. The interface
+now gives that rule, counted on ``cfg_clk_out``.
+
+``r3_resets`` ends with two more core resets alone, one push after each,
+accepted on edge 3 and edge 4. The bench records the edge at which the slave
+accepted the write and fails if it is not the intended one. Each mutant was
+applied by hand to a copy of the RTL under ``build/h1``, and ``r3_resets``
+failed with::
+
+    mutant 15:  ERROR cycle 6084: push with its handshake at cfg_clk_out edge 4 after the core reset answered 2, expected 0
+    mutant 107: ERROR cycle 5990: push with its handshake at cfg_clk_out edge 3 after the core reset answered 0, expected 2
 
 Results
 ~~~~~~~
@@ -219,7 +249,13 @@ Commands::
     signoff run signoff/sardana_duc.toml --only lock,design,bench,mutants -j 8 --out build/s3_bench/t-mutants
     signoff run signoff/duc_partition.toml --only lock,design,bench,mutants -j 8 --out build/s3_bench/p-mutants
 
-The top's lines::
+Commands of the queue round, one at a time::
+
+    signoff run signoff/sardana_duc.toml --only bench -j 4 --out build/h1/bench
+    signoff run signoff/sardana_duc.toml --only mutants -j 4 --out build/h1/mutants
+    signoff run signoff/duc_partition.toml --only mutants -j 4 --out build/h1/p-mutants
+
+The top's lines of the first round::
 
     PASS  bench        18 of 18 items passed, 118 s
     FAIL  mutants      2 of 3 items passed, 638 s
@@ -235,27 +271,43 @@ still lists the old miss. The partition passes both counts as well::
     all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
     control  85 % (at least 70), 17 of 20 caught
 
+The queue round's lines, the top first::
+
+    PASS  bench        18 of 18 items passed, 113 s
+    PASS  mutants      2 of 2 items passed, 831 s
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+    PASS  mutants      2 of 2 items passed, 325 s
+    all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - level and draw
      - before
-     - after
+     - first round (``build/s3_bench``)
+     - queue round (``build/h1``)
      - needed
    * - ``sardana_duc``, all modules
      - 23 of 30
      - 27 of 30
+     - 28 of 30
      - 26
    * - ``sardana_duc``, control
      - 13 of 20
      - 16 of 20
+     - 17 of 20
      - 14
    * - ``duc_partition``, all modules
      - 28 of 30
      - 27 of 30
+     - 27 of 30
      - 26
    * - ``duc_partition``, control
+     - 17 of 20
      - 17 of 20
      - 17 of 20
      - 14
@@ -263,6 +315,11 @@ still lists the old miss. The partition passes both counts as well::
 The eleven runs take 184,302 core cycles together, up from 178,958: 4,258
 more in ``queue_events``, 846 in ``ingest_errors`` and 240 in ``axi_map``. The
 ``workload`` run keeps its 36,872 cycles and ``dac_samples_per_cycle`` of 1.
+The queue round adds 188 cycles to ``r3_resets``, 184,490 in all. The
+partition's sign-off runs ``workload`` alone, which did not change, so its
+draw and verdicts are those of the first round. The gate-level check was not
+run for the queue round. The new pushes use only the block's ports, so they
+need no change there.
 
 The partition's draw has moved since its first round, because its RTL
 changed in between. Its survivors are 5, 22, 90, 100 and 104 as listed
@@ -293,17 +350,12 @@ Survivors left at the top
      - clock gate of lane 1 in partition 0 held open
      - The dropped lane keeps clocking, but the sum masks its output by the
        enable of the cycle before, and the restart clears its registers, so
-       only power changes.
-   * - 15
-     - the queue's clear acknowledge held for one more ``cfg_clk`` cycle
-     - Pushes are refused for one more ``cfg_clk`` cycle after a core reset.
-       The interface refuses pushes until the clear is acknowledged and
-       gives no length, and a refused push is answered SLVERR and never
-       plays, which the runs accept.
-   * - 107 (control)
-     - the queue's settle count going from 3 to 0 in one step
-     - The clear is acknowledged two ``cfg_clk`` cycles earlier, which only
-       moves the same unstated end of the refusal window.
+       no port changes, only power. The gate's own pins show it, but the
+       bench may not reach inside the design. A scratch copy of the bench
+       that read the gate's ``GCLK`` failed sign-off's design check with
+       ``fail bench/inside: 1 places where the bench reaches inside the
+       design``. A test would need the gate's activity at a port, which is a
+       change of the design and was not made.
    * - 93 (control)
      - the scheduler's ``staging_sign`` stuck at 0
      - An entry that reaches a slot already late, with the low half of its
