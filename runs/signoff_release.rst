@@ -41,3 +41,22 @@ the project's checks. The final DEFs are byte-identical to those of partition ru
 The sign-off command takes ``--record`` and ``--release`` only in separate runs, so the record is
 written first, in whole runs of its own on the same build (below), and the release runs follow
 once it is committed.
+
+Record runs
+-----------
+
+The record was then written by whole runs of each level on that same build, the partition first,
+on 14 cores, in 39 min 32 s for both (commit 9e8fe24; ``runs/signoff.csv``)::
+
+    make signoff-duc_partition signoff-sardana_duc SIGNOFF_FLAGS="--record -j 14"
+
+    SIGNOFF PASS duc_partition: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    PASS  drc          3 of 3 items passed, 1457 s
+    PASS  ir           2 of 2 items passed, 905 s
+    PASS  mutants      2 of 2 items passed, 963 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=60817 die_area_um2=1.0189e+05 cell_area_um2=11295 power_mw=147.26
+      setup_slack_ns=0.008251 hold_slack_ns=0.012661
+    SIGNOFF PASS sardana_duc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels are signed off on these runs. The figures equal those of runs F and M in the README.
