@@ -51,9 +51,12 @@ on 14 cores, in 39 min 32 s for both (commit 9e8fe24; ``runs/signoff.csv``)::
     make signoff-duc_partition signoff-sardana_duc SIGNOFF_FLAGS="--record -j 14"
 
     SIGNOFF PASS duc_partition: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
-    PASS  drc          3 of 3 items passed, 1457 s
+
+and the top's run::
+
     PASS  ir           2 of 2 items passed, 905 s
     PASS  mutants      2 of 2 items passed, 963 s
+    PASS  drc          3 of 3 items passed, 1457 s
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     figures: synth_cells=60817 die_area_um2=1.0189e+05 cell_area_um2=11295 power_mw=147.26
       setup_slack_ns=0.008251 hold_slack_ns=0.012661

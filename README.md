@@ -12,13 +12,12 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 ![the routed top: four partitions above the top's strip, SRAMs at the strip's ends](runs/pictures/sardana_duc_routed.png)
 
-**Status.** Both levels are routed at full size with GDS on the outline that the partitions' 68%
-utilization gives. Partition run F and top run M (commit 7bb4672, the flow unchanged since) pass
-every check of their whole sign-off runs except the record of figures, which those runs renewed
-nothing of: the partition failed only `record`, and the top failed `record` and `levels` (which
-reads the partition's verdict). The pending list is empty. The run of record is `make signoff` from
-a clean checkout, in `runs/signoff_release.rst`; the block counts as signed off only where that
-record says SIGNOFF PASS at both levels.
+**Status.** Both levels are signed off. `make signoff` from a clean checkout of commit 9e8fe24 with
+an empty build folder rebuilt both levels to GDS in 14 minutes with every project check passing,
+and whole sign-off runs on that build end in **SIGNOFF PASS** at the partition and at the top
+([runs/signoff_release.rst](runs/signoff_release.rst), figures in `runs/signoff.csv`). Their layouts
+are byte-identical to partition run F and top run M ([runs/closure.rst](runs/closure.rst)), whose
+figures the table gives. The pending list is empty.
 
 **RTL freeze.** The RTL is frozen at commit bf4ffa1 (`rtl/` has not changed since). The block
 outline is **451.264 um x 225.780 um** (101,886 um2, 2:1, long side south), with four partitions of
@@ -113,15 +112,16 @@ to a cache folder. The SDCs limit no clock-path slew, so no clock-pin slew measu
 Closed: the specification, interface, integration notes and review table; the model and
 coefficients; the whole RTL at two carriers, frozen; the testbench (eleven runs) with its coverage
 and mutants at both levels; constraints for both modes; scan at both levels; both levels routed at
-68% partition utilization and streamed to GDS with their hand-off views; every check of both
-levels' sign-off runs F and M except the record of figures; the project's clock, gating, SLVT,
-floorplan, scan shift and four-state reset (final netlists, and the RTL) and flat timing checks.
+68% partition utilization and streamed to GDS with their hand-off views (`make handoff`); both
+levels' sign-off (SIGNOFF PASS, recorded); the project's clock, gating, SLVT, floorplan, scan shift,
+four-state reset (final netlists and RTL), flat timing and equivalence checks.
 
 Open:
 
-- the run of record, `make signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout
-  (`runs/signoff_release.rst`);
-- survivor 12 of the top's mutants (a dropped lane's clock gate held open by its test enable),
-  which no bench check yet catches;
+- the release runs (`signoff run --release`) of both levels, which follow the record and are
+  reported in `runs/signoff_release.rst` once finished;
+- survivor 12 of the top's mutants (a dropped lane's clock gate held open by its test enable) is
+  caught by no test: it changes no port, and a check on the gate's pins would reach inside the
+  design, which sign-off's bench rule refuses (`runs/mutants.rst`);
 - a weakness of the four-state reset check: a partition netlist with its ingest reset synchronizer
   tied off still passes, since every carrier is disabled during the check (`doc/checks.rst`).
