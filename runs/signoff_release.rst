@@ -63,3 +63,16 @@ and the top's run::
     SIGNOFF PASS sardana_duc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Both levels are signed off on these runs. The figures equal those of runs F and M in the README.
+
+Release runs
+------------
+
+With the record committed (1e42b90), the release bars were applied to both levels on the same
+build, the partition first, in 36 min 21 s::
+
+    make signoff-duc_partition signoff-sardana_duc SIGNOFF_FLAGS="--release -j 14"
+
+    SIGNOFF PASS duc_partition: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS sardana_duc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Nothing is open at either level. The release is commit 1e42b90 for the design, flow and record.

@@ -14,7 +14,8 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 **Status.** Both levels are signed off. `make signoff` from a clean checkout of commit 9e8fe24 with
 an empty build folder rebuilt both levels to GDS in 14 minutes with every project check passing,
-and whole sign-off runs on that build end in **SIGNOFF PASS** at the partition and at the top
+and whole sign-off runs on that build end in **SIGNOFF PASS** at the partition and at the top, both
+with the record and then with the release bars (release 1.0 at commit 1e42b90)
 ([runs/signoff_release.rst](runs/signoff_release.rst), figures in `runs/signoff.csv`). Their layouts
 are byte-identical to partition run F and top run M ([runs/closure.rst](runs/closure.rst)), whose
 figures the table gives. The pending list is empty.
@@ -113,13 +114,11 @@ Closed: the specification, interface, integration notes and review table; the mo
 coefficients; the whole RTL at two carriers, frozen; the testbench (eleven runs) with its coverage
 and mutants at both levels; constraints for both modes; scan at both levels; both levels routed at
 68% partition utilization and streamed to GDS with their hand-off views (`make handoff`); both
-levels' sign-off (SIGNOFF PASS, recorded); the project's clock, gating, SLVT, floorplan, scan shift,
+levels' sign-off and release runs (SIGNOFF PASS, recorded); the project's clock, gating, SLVT, floorplan, scan shift,
 four-state reset (final netlists and RTL), flat timing and equivalence checks.
 
 Open:
 
-- the release runs (`signoff run --release`) of both levels, which follow the record and are
-  reported in `runs/signoff_release.rst` once finished;
 - survivor 12 of the top's mutants (a dropped lane's clock gate held open by its test enable) is
   caught by no test: it changes no port, and a check on the gate's pins would reach inside the
   design, which sign-off's bench rule refuses (`runs/mutants.rst`);
