@@ -2,11 +2,14 @@
 # call these procs, so that another tool can take the steps over by a new version of this file.
 
 # clock tree from the root buffer and tree buffers given, with a limit on skew; on the nets given,
-# else on the clocks' sources
-proc build_clock_tree {root_buffer buffers max_skew {nets {}}} {
+# else on the clocks' sources. The tree builder aims at four fifths of the slew that it is given.
+proc build_clock_tree {root_buffer buffers max_skew {nets {}} {max_slew 0}} {
   set options [list -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew]
   if {[llength $nets]} {
     lappend options -clk_nets $nets
+  }
+  if {$max_slew > 0} {
+    lappend options -max_slew $max_slew
   }
   clock_tree_synthesis {*}$options
 }
