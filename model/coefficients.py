@@ -29,7 +29,7 @@ GRID = 4000
 
 
 def best_rounding(scaled, response, offset, accept):
-    """Floor or ceiling for every tap: the accepted choice with the lowest stopband peak."""
+    """Floor or ceiling for each tap, taking the accepted choice with the lowest stopband peak."""
     floor = np.floor(scaled).astype(np.int64)
     count = len(scaled)
     choices = (np.arange(1 << count)[:, None] >> np.arange(count)) & 1
@@ -49,7 +49,7 @@ def halfband(taps, rate):
     scale = 2 ** HB_FRACTION
     stopband = 0.5 - passband[::4]
     response = np.stack([2 * np.cos(2 * np.pi * stopband * (2 * m + 1)) for m in range(sides)], axis=1)
-    # each polyphase branch must sum to exactly 1/2 so the zero-stuffed DC has no image
+    # each polyphase branch must sum to 1/2 to keep the zero-stuffed DC free of images
     quantized = best_rounding(side_taps * scale, response, 0.5 * scale, lambda q: q.sum(axis=1) == scale // 4)
 
     center = (taps - 1) // 2
@@ -78,7 +78,7 @@ def polyphase_prototype():
     quantized = np.round(half_taps * scale).astype(np.int64)
     coefficients = np.concatenate((quantized, quantized[::-1]))
 
-    # every phase sums to exactly 1, so the stuffed DC has no image
+    # each phase must sum to 1 to keep the stuffed DC free of images
     for phase in range(POLY_PHASES):
         indices = np.arange(phase, POLY_TAPS, POLY_PHASES)
         error = coefficients[indices].sum() - scale

@@ -30,9 +30,8 @@ PARTITIONS = 4
 LINK_LANES = 4
 CARRIERS = package_carriers()
 
-# Carrier k is lane k mod 4 of partition k div 4 whatever CARRIERS is, so
-# carrier numbers, link fields, ramp word fields and NCO registers keep four
-# lanes a partition. Only lanes below CARRIERS are built.
+# carrier k is lane k mod 4 of partition k div 4 whatever CARRIERS is, and only
+# lanes below CARRIERS are built
 LANES = PARTITIONS * LINK_LANES
 BUILT = tuple(k for k in range(LANES) if k % LINK_LANES < CARRIERS)
 FRAME = 12
@@ -53,12 +52,12 @@ RAMP_SLOT_SPACING = 2
 RAMP_READ_TO_LANE = 3
 OVR_DELAY = 5
 
-# A commit in cycles READ_DISCARD[0]..READ_DISCARD[1] around a lane's ramp read
-# slot cancels that read and its step, so the step and the gain never part.
+# a commit from READ_DISCARD[0] to READ_DISCARD[1] cycles around a lane's ramp read
+# cancels the read and its step, which keeps the step and the gain together
 READ_DISCARD = (-1, 2)
 
-# The queue timing inside the scheduler is not part of the interface. These
-# only decide when a late event plays; scenarios keep every event early.
+# queue timing inside the scheduler, left open by the interface, which only decides
+# when a late event plays (no scenario has one)
 QUEUE_FIRST_READ = 4
 QUEUE_READ_INTERVAL = 2
 QUEUE_TO_SLOT = 2
@@ -328,7 +327,7 @@ class Model:
                     read_cycles.append(int(tick))
                     self.fifo_words[lane_index, tick_index] = (_signed16(sample & 0xFFFF), _signed16(sample >> 16))
 
-                # the write side sees reads late, so keep clear of full
+                # the write side sees reads late and must keep clear of full
                 read_array = np.array(read_cycles, dtype=np.int64)
                 for index, (write_cycle, _) in enumerate(written):
                     if write_cycle > length - 2 * FRAME:
@@ -371,8 +370,8 @@ class Model:
             out_i[lane_index, cycle:] = frozen[0]
             out_q[lane_index, cycle:] = frozen[1]
 
-        # An output register is new only after an edge that the gate passed, so the
-        # sum masks it by the enable input register of the cycle before.
+        # an output register is new only after an edge that the gate passed, and the sum
+        # masks it by the enable input register of the cycle before
         masked = np.zeros_like(self.carrier_enable)
         masked[:, 1:] = self.carrier_enable[:, :-1]
         self.sum_mask = masked

@@ -61,7 +61,7 @@ def carrier_signal(generator, count, peak):
 
 
 def link_words(generator, count, peak, gaps=()):
-    # lanes that are not built get data too, so that a read of their field shows
+    # lanes that are not built carry data too, to show any read of their field
     samples = [carrier_signal(generator, count, peak) for _ in range(model.LINK_LANES)]
     words = []
     for index in range(count):
@@ -114,7 +114,7 @@ def zone(timestamp, value):
 
 
 def clear_of_ramp(scenario, counter, carrier, moving=True):
-    """True when a commit at this counter value is away from every ramp tick and read of the lane.
+    """True when a commit at this counter value is away from all ramp ticks and reads of the lane.
 
     For a lane at rest only a read slot in the next cycle matters, where the
     read could follow either the old or the new state."""
@@ -166,15 +166,15 @@ def workload():
     scenario = base_scenario("workload", 11, load, start - 20, 5640)
     base = load + start
 
-    # A pedestal in partition 1 gives carrier 5 a large last output before its gate
-    # closes at the end of its ramp-down, so the DAC shows which cycles the sum masks.
+    # a pedestal in partition 1 leaves carrier 5 a large last output when its gate closes,
+    # which shows on the DAC which cycles the sum masks
     scenario.profiles = profiles([[65535, 61000, 54000, 47000]] * model.PARTITIONS, [0.5, 0.25, 0, 0])
 
-    # Carrier 0 steps by 135 degrees from 225, so its NCO sees every octant boundary.
+    # carrier 0 steps by 135 degrees from 225 and meets all octant boundaries
     scenario.nco_freq[0] = 3 << 29
     scenario.nco_phase[0] = 5 << 29
 
-    # Two full-scale bursts on link 0 saturate the filters and mixers of carriers 0 and 1.
+    # full-scale bursts on link 0 to saturate carriers 0 and 1
     generator = np.random.default_rng(17)
     for first_word in (150, 380):
         for index in range(first_word, first_word + 40):
@@ -185,13 +185,12 @@ def workload():
                 data |= (((q & 0xFFFF) << 16) | (i & 0xFFFF)) << (32 * lane)
             scenario.link_words[0][index] = (valid, data)
 
-    # Link 0 misses two words with two between them, so the write pointers of its
-    # FIFOs hold through a gap at both values of their bit 1.
+    # two missing words on link 0 hold the write pointers at both values of bit 1
     for index in (250, 253):
         scenario.link_words[0][index] = (0, scenario.link_words[0][index][1])
 
-    # Carrier 0 ramps down to rest and restarts with the pedestal gain, which shows
-    # any filter state left from before the drop. Carrier 1 turns back in its ramps.
+    # carrier 0 restarts on the pedestal gain, which shows any filter state left from
+    # before its drop, and carrier 1 turns back in its ramps
     interval = 1 << max(3, scenario.ramp_shift)
     carrier_rest = next_rest(scenario, step_reached(scenario, base, 0, 255) + interval, 0)
     events = [add(base + 40 * index, carrier) for index, carrier in enumerate(model.BUILT)]
@@ -225,12 +224,11 @@ def r1_same_timestamp():
     moment = load + start
     plan = planning(load, 3)
 
-    # every carrier number and the zone on one timestamp, absent carriers included
+    # all carrier numbers and the zone on one timestamp, absent carriers included
     events = [add(moment, carrier) for carrier in range(model.LANES)] + [zone(moment, 3), zone(moment + 1500, 1)]
 
-    # From the top, one carrier is dropped and added again in its ramp-down, and every
-    # other carrier is dropped on the timestamp of that add. Each target keeps two
-    # pending slots, so none of these waits behind another.
+    # one carrier dropped from the top and added again in its ramp-down, the others dropped
+    # on the timestamp of that add, which none waits for because each target has two slots
     first, others = model.BUILT[0], model.BUILT[1:]
     falls = moment + 2100
     while not (
@@ -258,7 +256,7 @@ def r8_reversal():
     interval = 1 << shift
     base = load + start
 
-    # At 32 cycles a step, step 1 lasts long enough for a drop 16 cycles after the add.
+    # at 32 cycles a step, step 1 lasts long enough for a drop 16 cycles after the add
     tick = base + 40 + (-(base + 40)) % interval
     events = [add(tick + 1, 0), drop(next_clear(plan, tick + 17, 0), 0)]
     events += [add(next_rest(plan, tick + 400, 0), 0)]

@@ -31,7 +31,7 @@ def image_rejection():
 
 
 def stage_stopbands():
-    """Each stage's own stopband peak, dB below its DC gain."""
+    """Stopband peak of each stage alone, dB below its DC gain."""
     rows = []
     stages = [
         ("HB1", coef.HB1_COEF, 2 * coef.INPUT_RATE, coef.INPUT_RATE - coef.BAND_EDGE),

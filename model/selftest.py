@@ -111,7 +111,7 @@ def check_arithmetic():
     check("arithmetic: polyphase branches", same)
     check("arithmetic: causality, y3[12n+j] from x[0..n]", np.array_equal(datapath.interpolate(x[:10]), y3[:120]))
 
-    # cordic over every phase the converter sees
+    # cordic over all phases the converter sees
     phase = np.arange(1 << 20, dtype=np.int64) << 12
     cosine, sine = datapath.cordic(phase)
     angle = 2 * np.pi * phase / 2 ** 32
@@ -139,7 +139,7 @@ def check_arithmetic():
     i_out, q_out = datapath.mix(np.full(count, 60000), np.zeros(count, dtype=np.int64), cosine, sine)
     check("arithmetic: positive NCO word moves the carrier up", int(np.argmax(np.abs(np.fft.fft(i_out + 1j * q_out)))) == 37)
 
-    # ramp gain never grows the sample
+    # ramp gain does not grow the sample
     values = generator.integers(-(1 << 17), 1 << 17, 10000)
     levels = generator.integers(0, 1 << 16, 10000)
     check("arithmetic: gain output within its input", np.all(np.abs(datapath.gain(values, levels)) <= np.abs(values)))
