@@ -348,14 +348,11 @@ Survivors left at the top
        nothing.
    * - 12
      - clock gate of lane 1 in partition 0 held open
-     - The dropped lane keeps clocking, but the sum masks its output by the
-       enable of the cycle before, and the restart clears its registers, so
-       no port changes, only power. The gate's own pins show it, but the
-       bench may not reach inside the design. A scratch copy of the bench
-       that read the gate's ``GCLK`` failed sign-off's design check with
-       ``fail bench/inside: 1 places where the bench reaches inside the
-       design``. A test would need the gate's activity at a port, which is a
-       change of the design and was not made.
+     - While the ramp player sends a restart with every enable, no port
+       changes, only power, as three proofs show (see *Mutant 12 and the
+       carrier gates* below). A time base reload can break that rule, and the
+       mutant then changes ``dac_i`` and ``dac_q``, but so does the defect
+       that it exposes, so no passing run can catch it.
    * - 93 (control)
      - the scheduler's ``staging_sign`` stuck at 0
      - An entry that reaches a slot already late, with the low half of its
@@ -374,6 +371,102 @@ Survivors left at the top
        of the carrier's 18-bit output, and the DAC takes 16 bits of the sum.
        A pedestal in partition 3's profile in ``r9_wrap`` did not show it
        either, and that change was not kept.
+
+Mutant 12 and the carrier gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 12 ties the test enable of lane 1's gate in partition 0 high, so the
+lane is clocked in every cycle, also while carrier 1 is dropped. Its filters
+keep taking the samples that the FIFO gives them, its NCO keeps adding
+``NCO_FREQ``, and its gain register keeps loading the lane gain. The question
+is whether any of that reaches a port once the carrier is added again.
+
+In the RTL every register of ``duc_carrier`` is one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - registers
+     - at a gated edge with every clear copy high
+   * - frame phase, delay lines, pair, product, accumulator and output
+       registers of the half-bands, the polyphase filter, the mixer and the
+       gain stage, the NCO's CORDIC stages and its output
+     - cleared by their clear copy
+   * - NCO phase accumulator
+     - loaded with ``NCO_PHASE`` on ``restart``, or cleared on ``reset``
+   * - gain register
+     - loaded with the lane gain in every gated cycle, or cleared on
+       ``reset``
+
+The partition registers every clear copy as ``reset_stage`` or ``nco_sync``
+(outside a core reset), in the same cycle as ``reset_lane`` and
+``sync_input``, so a full clear always comes with ``reset`` or ``restart``.
+It registers the gate enable from ``carrier_en`` (or the core reset) in the
+same edge, so the first gated edge after an enable that rises with
+``nco_sync`` is a full clear. The sum masks each lane by ``enable_last``, the
+enable of two cycles before, which is high only when the lane's output
+register was written by a gated edge in the cycle before. The two lanes
+therefore differ only between an edge that the gate holds back and the next
+full clear, and the sum never adds a lane in that interval.
+
+Three proofs in ``formal/`` (chapter *Simulation checks*, *Carrier gate
+proofs*) cover the three steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - proof
+     - result
+     - time
+   * - ``carrier_clear``
+     - after one full clear with ``reset`` or ``restart``, all 5,173
+       register bits of two carriers from independent start states are
+       equal, so the carrier's past is lost at that edge
+     - PASS, 7 s
+   * - ``partition_mask``
+     - in ``duc_partition``, a lane that missed an edge since its last full
+       clear never reaches ``sum_i`` or ``sum_q``, for any inputs in which
+       an enable rises with its ``nco_sync``
+     - PASS (unbounded), 3 s
+   * - ``ramp_restart``
+     - the ramp player raises a carrier enable only with its ``nco_sync``,
+       given ramp ticks at least 8 cycles apart
+     - PASS (unbounded), 1 s
+
+Each proof failed on a bad input as listed in that chapter. The draw's own
+proof of mutant 12 did not finish within its minute.
+
+The time base breaks the last proof's premise. A reload puts the counter at
+``TIME_LOAD`` whatever its value before, so with ``TIME_LOAD`` and the
+counter before the load both at a multiple of 8, the ramp ticks in two
+consecutive cycles. If the two ticks find a lane going down at step 1, both
+issue a ramp read. The first read lands and ends the ramp in ``low`` with the
+carrier disabled. The second lands one cycle later, finds the lane in
+``low`` at step 0 and takes the branch of a lane going down, so the lane goes
+to step 255, ``down`` and enabled, without a restart. The chapter *Carrier
+events and ramps* ends that ramp in ``low`` and disabled. A scratch copy of
+the reset check's testbench showed it on the RTL. It added carrier 1 with
+``RAMP_SHIFT`` 3, dropped it at step 2 so that it reversed to step 1, wrote
+``ARM`` and timed the SYSREF edge for a load one cycle after the lane's last
+tick. The lane's ``carrier_en`` fell for one cycle and rose again with
+``nco_sync`` at 0, ``CARRIER_STATE`` read ``0x0000_0002`` 40 cycles later,
+and the carrier then ramped down from step 255 for 1.38 us. By the same
+reading of the RTL, two ticks in the middle of a ramp move a lane two steps
+with the gain of one, which was not simulated.
+
+In that case the gated lane misses one edge and resumes without a clear,
+while the mutant's lane misses none. The same scratch run on a copy of
+``rtl/duc_partition.sv`` with lane 1's test enable tied high gave different
+``dac_i`` and ``dac_q``. The 2,000 samples compared after the re-enable do
+not match, for example ``0x0715``, ``0x0532`` against ``0x0384``, ``0x080D``
+at the 400th. A bench run for this case would fail on the design as well,
+because the design departs from the specification there, so none was added
+to the bench and no mutant run was made. The defect is open. The RTL is
+frozen, so its fix is an ECO, or else a rule that software reloads the time
+base only while no carrier ramps. The bench, the draw and the counts stay
+those of the queue round above.
 
 Gate-level runs from all ones
 -----------------------------

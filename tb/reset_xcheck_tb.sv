@@ -12,10 +12,35 @@ module reset_xcheck_tb;
   localparam int ING_HALF_PERIOD = 6 * 2 * CORE_HALF_PERIOD;
   localparam int ING_PHASE [4] = '{1250, 3010, 4700, 7330};
 
-  // core cycles watched after the last reset release, and the read of ID among them
+  // Link 0 starts its clock only after the core reset, so that nothing but its own reset
+  // clears its FIFOs' write side.
+  localparam int LATE_LINK = 0;
+
+  // core cycles watched after the last reset release before carrier 0 is added, and the read of
+  // ID among them
   localparam int WATCH_CYCLES = 400;
   localparam int READ_CYCLE = 300;
   localparam logic [31:0] ID_VALUE = 32'h5344_0001;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0004;
+  localparam logic [15:0] REG_TIME_NOW_LO = 16'h0010;
+  localparam logic [15:0] REG_STATUS = 16'h0018;
+  localparam logic [15:0] REG_QUEUE_LO = 16'h0020;
+  localparam logic [15:0] REG_QUEUE_HI = 16'h0024;
+  localparam logic [15:0] REG_CARRIER_STATE = 16'h002C;
+  localparam logic [15:0] PARTITION_BASE = 16'h0800;
+  localparam logic [15:0] RAMP_BASE = 16'h1000;
+
+  // Carrier 0 is added with link 0 running. RAMP_SHIFT is 15, so the ramp stays at step 1 for
+  // the whole run and never reads a profile word that was not written.
+  localparam logic [15:0] FIRST_GAIN = 16'h8000;
+  localparam logic [31:0] NCO_FREQUENCY = 32'h1555_5555;
+  localparam logic [31:0] CONTROL_ARM = 32'h0000_0F01;
+  localparam int EVENT_LEAD = 120;
+  localparam int ENABLED_CYCLES = 1200;
+  localparam int POLL_LIMIT = 32;
 
   // The partition sums are zero while every carrier is disabled, and the DAC ports follow them
   // through LT (11 cycles) and ten more samples of the equalizer's eleven taps.
@@ -29,6 +54,7 @@ module reset_xcheck_tb;
 
   logic [127:0] ing_data [4];
   logic [3:0] ing_valid = '0;
+  logic sysref = 1'b0;
 
   logic [15:0] s_axi_awaddr = '0;
   logic        s_axi_awvalid = 1'b0;
@@ -84,7 +110,7 @@ module reset_xcheck_tb;
     .cfg_rst_n     (cfg_rst_n),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .sysref        (1'b0),
+    .sysref        (sysref),
     .dac_i         (dac_i),
     .dac_q         (dac_q),
     .dac_ovr       (dac_ovr),
@@ -108,12 +134,32 @@ module reset_xcheck_tb;
   for (genvar link = 0; link < 4; link++) begin : g_link
     initial begin
       ing_data[link] = '0;
+      if (link == LATE_LINK) begin
+        wait (core_rst_n);
+      end
       #(ING_PHASE[link]);
       forever begin
         ing_clk[link] = 1'b1;
         #(ING_HALF_PERIOD);
         ing_clk[link] = 1'b0;
         #(ING_HALF_PERIOD);
+      end
+    end
+
+    // link 0 sends a valid word in every cycle of its clock, also during its reset
+    if (link == 0) begin : g_traffic
+      initial begin
+        int word;
+        word = 0;
+        ing_valid[link] = 1'b1;
+        forever begin
+          for (int field = 0; field < 4; field++) begin
+            ing_data[link][32*field +: 16] = 16'(word * 1237 + field * 4099);
+            ing_data[link][32*field+16 +: 16] = 16'(word * 2741 + field * 613 + 77);
+          end
+          word++;
+          @(negedge ing_clk[link]);
+        end
       end
     end
 
@@ -143,6 +189,7 @@ module reset_xcheck_tb;
   // watched outputs; dac_i and dac_q get DAC_DEPTH cycles after the last release
   localparam int WATCHED = 13;
   localparam int FIRST_DAC = 11;
+  localparam int RDATA = 7;
   localparam string WATCHED_NAMES [WATCHED] = '{"dac_ovr", "cfg_clk_out", "s_axi_awready", "s_axi_wready",
     "s_axi_bresp", "s_axi_bvalid", "s_axi_arready", "s_axi_rdata", "s_axi_rresp", "s_axi_rvalid", "scan_out",
     "dac_i", "dac_q"};
@@ -176,8 +223,8 @@ module reset_xcheck_tb;
   end
 
   // A clock divider or reset tree that never leaves X stops cfg_clk_out, and with it the
-  // cfg_rst_n release and the read, so the run is ended after twice its normal length.
-  localparam int LIMIT_CYCLES = 1000;
+  // cfg_rst_n release and every access, so the run is ended at 2.5 times its normal length.
+  localparam int LIMIT_CYCLES = 5000;
   initial begin
     repeat (LIMIT_CYCLES) @(posedge core_clk);
     $fatal(1, "RESET XCHECK FAIL: no result in %0d core cycles, core_rst_n %b, cfg_rst_n %b, ing_rst_n %b, %0d cfg_clk_out edges",
@@ -201,28 +248,158 @@ module reset_xcheck_tb;
     end
   end
 
-  // one AXI4-Lite read of ID on cfg_clk_out
-  localparam int READ_LIMIT = 32;
-  task automatic read_id();
+  // AXI4-Lite accesses on cfg_clk_out. Inputs change 50 ps after a rising edge, and ready and
+  // valid are sampled at the falling edge before the handshake edge.
+  localparam int ACCESS_LIMIT = 32;
+  bit access_failed = 1'b0;
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data);
     int waited;
+    bit address_taken;
+    bit data_taken;
     @(posedge cfg_clk_out);
     #50;
-    s_axi_araddr = 16'h0000;
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    waited = 0;
+    while ((s_axi_awvalid || s_axi_wvalid) && waited < ACCESS_LIMIT) begin
+      @(negedge cfg_clk_out);
+      address_taken = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_taken = s_axi_wvalid && s_axi_wready === 1'b1;
+      @(posedge cfg_clk_out);
+      #50;
+      waited++;
+      if (address_taken) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    do begin
+      @(negedge cfg_clk_out);
+      waited++;
+    end while (s_axi_bvalid !== 1'b1 && waited < ACCESS_LIMIT);
+    if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== 2'b00) begin
+      access_failed = 1'b1;
+      $display("ERROR: write of %h to %h: bvalid %b, bresp %b after %0d cfg_clk_out cycles, expected 1, 00",
+               data, address, s_axi_bvalid, s_axi_bresp, waited);
+      failures++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    @(posedge cfg_clk_out);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data);
+    int waited;
+    bit taken;
+    @(posedge cfg_clk_out);
+    #50;
+    s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     waited = 0;
-    do begin
+    taken = 1'b0;
+    while (!taken && waited < ACCESS_LIMIT) begin
+      @(negedge cfg_clk_out);
+      taken = s_axi_arready === 1'b1;
       @(posedge cfg_clk_out);
-      waited++;
-    end while (s_axi_arready !== 1'b1 && waited < READ_LIMIT);
-    #50;
-    s_axi_arvalid = 1'b0;
-    while (s_axi_rvalid !== 1'b1 && waited < READ_LIMIT) begin
-      @(posedge cfg_clk_out);
+      #50;
       waited++;
     end
-    if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== ID_VALUE || s_axi_rresp !== 2'b00) begin
-      $display("ERROR: read of ID: rvalid %b, rdata %h, rresp %b after %0d cfg_clk_out cycles, expected 1, %h, 00",
-               s_axi_rvalid, s_axi_rdata, s_axi_rresp, waited, ID_VALUE);
+    s_axi_arvalid = 1'b0;
+    do begin
+      @(negedge cfg_clk_out);
+      waited++;
+    end while (s_axi_rvalid !== 1'b1 && waited < ACCESS_LIMIT);
+    data = s_axi_rdata;
+    access_failed |= s_axi_rvalid !== 1'b1;
+    if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== 2'b00 || $isunknown(s_axi_rdata)) begin
+      $display("ERROR: read of %h: rvalid %b, rdata %h, rresp %b after %0d cfg_clk_out cycles, expected 1, known, 00",
+               address, s_axi_rvalid, s_axi_rdata, s_axi_rresp, waited);
+      failures++;
+      data = '0;
+    end
+    @(posedge cfg_clk_out);
+  endtask
+
+  task automatic read_id();
+    logic [31:0] data;
+    axi_read(REG_ID, data);
+    if (data !== ID_VALUE) begin
+      $display("ERROR: read of ID gave %h, expected %h", data, ID_VALUE);
+      failures++;
+    end
+  endtask
+
+  // core cycles sampled since the last release, and the one in which carrier 0 was seen enabled
+  int watched = 0;
+  int enabled_cycle = -1;
+
+  // A ramp write loads s_axi_rdata with the word that it overwrites, which is X in a memory that
+  // was never written. From the first ramp write on, s_axi_rdata is judged only with s_axi_rvalid.
+  bit ramp_written = 1'b0;
+
+  // Carrier 0 is brought up after a check that its FIFO runs: a ramp step, an NCO frequency, the
+  // time base started by a SYSREF pulse, and an add event a little ahead of the time counter. The
+  // sequence ends at the first access without a handshake.
+  task automatic add_carrier_0();
+    logic [31:0] data;
+    logic [31:0] stamp;
+    int polls;
+
+    axi_read(PARTITION_BASE + 16'd8, data);
+    if (!data[0]) begin
+      $display("ERROR: FIFO_STATUS of carrier 0 is %h, expected running with link 0 live", data);
+      failures++;
+    end
+
+    ramp_written = 1'b1;
+    axi_write(RAMP_BASE + 16'd8, {16'h0000, FIRST_GAIN});
+    axi_write(RAMP_BASE + 16'd12, 32'h0000_0000);
+    axi_write(PARTITION_BASE, NCO_FREQUENCY);
+    axi_write(REG_CONTROL, CONTROL_ARM);
+    if (access_failed) begin
+      return;
+    end
+
+    @(negedge core_clk);
+    sysref = 1'b1;
+    repeat (4) @(negedge core_clk);
+    sysref = 1'b0;
+
+    polls = 0;
+    do begin
+      axi_read(REG_STATUS, data);
+      polls++;
+    end while (!data[0] && !access_failed && polls < POLL_LIMIT);
+    if (!data[0]) begin
+      $display("ERROR: TIME_VALID not set after the SYSREF pulse, STATUS %h", data);
+      failures++;
+      return;
+    end
+
+    axi_read(REG_TIME_NOW_LO, data);
+    stamp = data + EVENT_LEAD;
+    axi_write(REG_QUEUE_LO, stamp);
+    axi_write(REG_QUEUE_HI, {4'h1, 4'h0, 4'd0, 4'h0, 16'h0000});
+
+    if (access_failed) begin
+      return;
+    end
+
+    polls = 0;
+    do begin
+      axi_read(REG_CARRIER_STATE, data);
+      polls++;
+    end while (!data[0] && !access_failed && polls < POLL_LIMIT);
+    if (data[0]) begin
+      enabled_cycle = watched;
+    end else begin
+      $display("ERROR: carrier 0 not enabled after %0d reads of CARRIER_STATE (%h)", polls, data);
       failures++;
     end
   endtask
@@ -248,6 +425,8 @@ module reset_xcheck_tb;
     time last_release;
     time dac_deadline;
     int edges_before;
+    int dac_active;
+    bit done;
     int unknown_count [WATCHED];
     time first_unknown [WATCHED];
     unknown_count = '{default: 0};
@@ -260,22 +439,33 @@ module reset_xcheck_tb;
     $display("resets released: core_rst_n at %0t ps, cfg_rst_n at %0t ps, the last at %0t ps", core_release,
              cfg_release, last_release);
 
+    dac_active = 0;
+    done = 1'b0;
     fork
       begin
         repeat (READ_CYCLE) @(posedge core_clk);
         read_id();
+        wait (watched >= WATCH_CYCLES);
+        add_carrier_0();
+        repeat (enabled_cycle >= 0 ? ENABLED_CYCLES : 1) @(posedge core_clk);
+        done = 1'b1;
       end
       begin
-        for (int cycle = 0; cycle < WATCH_CYCLES; cycle++) begin
+        while (!done) begin
           @(negedge core_clk);
           for (int index = 0; index < WATCHED; index++) begin
-            if (!known(index) && (index < FIRST_DAC || $time >= dac_deadline)) begin
+            if (!known(index) && (index < FIRST_DAC || $time >= dac_deadline) && !(index == RDATA && ramp_written &&
+                s_axi_rvalid !== 1'b1)) begin
               if (unknown_count[index] == 0) begin
                 first_unknown[index] = $time;
               end
               unknown_count[index]++;
             end
           end
+          if (enabled_cycle >= 0 && !$isunknown({dac_i, dac_q}) && {dac_i, dac_q} != '0) begin
+            dac_active++;
+          end
+          watched++;
         end
       end
     join
@@ -284,12 +474,23 @@ module reset_xcheck_tb;
     for (int index = 0; index < WATCHED; index++) begin
       if (unknown_count[index] > 0) begin
         $display("ERROR: %s unknown at %0d of %0d samples, first %0d core cycles after the last release", WATCHED_NAMES[index],
-                 unknown_count[index], WATCH_CYCLES, (first_unknown[index] - last_release) / (2 * CORE_HALF_PERIOD));
+                 unknown_count[index], watched, (first_unknown[index] - last_release) / (2 * CORE_HALF_PERIOD));
         failures++;
       end
     end
-    if (cfg_edges - edges_before < WATCH_CYCLES / 2 - 1) begin
-      $display("ERROR: cfg_clk_out rose %0d times in %0d core cycles", cfg_edges - edges_before, WATCH_CYCLES);
+    if (enabled_cycle < 0) begin
+      $display("ERROR: carrier 0 was not brought up");
+      failures++;
+    end else begin
+      $display("carrier 0 enabled at core cycle %0d after the last release, dac_i or dac_q not 0 at %0d of the %0d samples after",
+               enabled_cycle, dac_active, watched - enabled_cycle);
+      if (dac_active == 0) begin
+        $display("ERROR: dac_i and dac_q stayed 0 for %0d core cycles after carrier 0 was added", watched - enabled_cycle);
+        failures++;
+      end
+    end
+    if (cfg_edges - edges_before < watched / 2 - 1) begin
+      $display("ERROR: cfg_clk_out rose %0d times in %0d core cycles", cfg_edges - edges_before, watched);
       failures++;
     end
     if (held_low_misses > 0) begin
@@ -300,8 +501,8 @@ module reset_xcheck_tb;
     if (failures > 0) begin
       $fatal(1, "RESET XCHECK FAIL: %0d checks failed", failures);
     end
-    $display("RESET XCHECK PASS: no control output unknown in %0d core cycles after the resets, dac_i and dac_q known within %0d",
-             WATCH_CYCLES, DAC_DEPTH);
+    $display("RESET XCHECK PASS: no control output unknown in %0d core cycles after the resets, dac_i and dac_q known within %0d, carrier 0 live for %0d",
+             watched, DAC_DEPTH, watched - enabled_cycle);
     $finish;
   end
 
