@@ -195,10 +195,9 @@ module duc_tb;
     cfg_edges <= cfg_edges + 1;
   end
 
-  // Each ingest clock rises on a core_clk falling edge, so its edges fall
-  // half a core period after a core edge. A burst shortens its period to six
-  // core cycles for a number of periods (the only way the bench can make a
-  // link outrun its FIFO's read side).
+  // Ingest clocks rise on core_clk falling edges, half a core period clear of
+  // the core edges. A burst shortens the period to six core cycles, which is
+  // the only way to make a link outrun the read side of its FIFO.
   int ing_next_rise [4];
   int ing_next_fall [4];
   int ing_burst [4];
@@ -260,9 +259,9 @@ module duc_tb;
               index < link_words[n]) begin
             {ing_valid[n], ing_data[n]} = link_memory[n * LINK_WORDS + index];
           end else if (next_edge >= link_start[n] && index >= link_words[n]) begin
-            // The link keeps running after its file ends, so that the FIFO
-            // status read after the window shows no underflow the scenario
-            // never had. Later words cannot reach a compared sample.
+            // Valid words continue after the file ends to avoid a false underflow
+            // in the FIFO status read after the window. They cannot reach a
+            // compared sample.
             ing_valid[n] = 1;
             ing_data[n] = '0;
           end else begin
@@ -287,7 +286,7 @@ module duc_tb;
     end
   end
 
-  // time base as the bench set it up
+  // time base as set up by the testbench
   bit time_valid = 0;
   int load_cycle = 0;
   logic [47:0] time_load = 0;
@@ -336,10 +335,9 @@ module duc_tb;
   bit          history_expect [HISTORY];
   bit          history_checked [HISTORY];
 
-  // 0: dac_ovr not checked, 1: dac_ovr must stay low, 2: dac_ovr checked
-  // against the bench's own detection on the observed samples
+  // dac_ovr check (0 off, 1 must stay low, 2 against the testbench detector)
   int ovr_mode = 0;
-  // outputs are judged only once the resets have acted, since gate-level runs start at random
+  // outputs are judged only after the resets because gate-level runs start at random
   bit powered_up = 0;
   int ovr_check_from = 0;
   int ovr_errors = 0;
@@ -677,7 +675,7 @@ module duc_tb;
     endcase
   endfunction
 
-  // an offset inside a core period that keeps clear of both core edges
+  // offset clear of both core edges
   function automatic real random_phase();
     real fraction;
     fraction = 0.08 + 0.34 * real'($urandom_range(1000, 0)) / 1000.0;
@@ -687,8 +685,7 @@ module duc_tb;
     return fraction * period_ns;
   endfunction
 
-  // Asserts a reset at once and holds it through exactly the given number of
-  // rising edges of its own clock, then releases it between that edge and the next.
+  // reset held for the given number of clock edges, released before the next
   task automatic pulse_reset(input int which, input int edges);
     set_reset(which, 0);
     repeat (edges) begin
@@ -719,8 +716,8 @@ module duc_tb;
     return ((earliest > cycle + 30 ? earliest : cycle + 30) / 12 + 1) * 12;
   endfunction
 
-  // SYSREF rises in cycle target - 3, so the sysref input register holds it
-  // in cycle target - 2 and the counter holds the load value in cycle target.
+  // SYSREF is raised in cycle target - 3. The input register holds it in
+  // cycle target - 2 and the counter holds the load value in cycle target.
   task automatic sysref_at(input int target, input logic [47:0] load_value);
     wait_until_cycle(target - 3);
     sysref = 1;
@@ -742,7 +739,7 @@ module duc_tb;
     check_time();
   endtask
 
-  // TIME_NOW read against the bench's counter, and the STATUS bits of a loaded time base
+  // TIME_NOW and STATUS of a loaded time base
   task automatic check_time();
     logic [31:0] low;
     logic [31:0] high;
@@ -769,7 +766,7 @@ module duc_tb;
     end
   endtask
 
-  // ramp profile steps that the runs use: rest, first step, and the top
+  // ramp profile steps in use (rest, first step, top)
   task automatic write_ramp_step(input int partition, input int step, input logic [63:0] word);
     write_register(ramp_address(partition, step, 0), word[31:0]);
     write_register(ramp_address(partition, step, 1), word[63:32]);
@@ -805,7 +802,7 @@ module duc_tb;
     fail($sformatf("%s: the DAC stayed at 0 for %0d cycles", label, timeout));
   endtask
 
-  // Waits for the output to settle at zero, then checks it stays there.
+  // output settles at zero and stays there
   task automatic expect_dac_quiet(input int settle, input int length, input string label);
     int start;
     start = cycle;
@@ -860,8 +857,7 @@ module duc_tb;
     end
   endtask
 
-  // Level seen by the read side of a running FIFO: one word arrives and one
-  // leaves every 12 cycles, so it stays near the priming level of four.
+  // read-side levels of running FIFOs, near the priming level of four
   task automatic check_fifo_levels(input logic [15:0] wanted, input string label);
     logic [31:0] status;
     logic [15:0] carriers;
@@ -1007,9 +1003,8 @@ module duc_tb;
       finish_run();
     end
 
-    // Link n's first word falls in the cycle LINK_START, so its clock is
-    // started on that residue of the cycle count, with the load on a
-    // multiple of 12.
+    // Each link clock starts on the residue of LINK_START modulo 12, with the
+    // load on a multiple of 12, to place the first word in cycle LINK_START.
     earliest = 0;
     for (int n = 0; n < 4; n++) begin
       logic [47:0] start_counter;
@@ -1046,7 +1041,7 @@ module duc_tb;
     end
     wait_cycles(16);
 
-    // load on a multiple of 12 with every link start still ahead
+    // load on a multiple of 12 with all link starts still ahead
     target = ((cycle + 40 + earliest) / 12 + 1) * 12;
     for (int n = 0; n < 4; n++) begin
       link_start[n] = target + link_offset[n];
@@ -1086,8 +1081,8 @@ module duc_tb;
     end
   endtask
 
-  // Partition 0 registers after the workload. The partition's own bench runs
-  // the workload alone, so its FIFO and reset controls are checked here too.
+  // Partition 0 FIFO and reset controls are checked here because the
+  // partition testbench runs only the workload.
   task automatic check_partition0_controls();
     logic [31:0] pattern [2][2];
 
@@ -1140,7 +1135,7 @@ module duc_tb;
     end
   endtask
 
-  // R2: AXI4-Lite on cfg_clk_out across a core reset
+  // AXI4-Lite on cfg_clk_out across a core reset (R2)
   task automatic run_r2_axi_core_reset();
     logic [15:0] kept_address [7];
     logic [31:0] kept_value [7];
@@ -1251,7 +1246,7 @@ module duc_tb;
     expect_register(REG_CONTROL, 32'(ramp_shift << 8), 32'h0000_0F00, "CONTROL.RAMP_SHIFT across core resets");
     expect_dac_quiet(100, 100, "after the core resets");
 
-    // the entries from before the resets must never play
+    // entries from before the resets must not play
     start_time(first_event - 600);
     add_carrier(4, first_event - 300);
     wait_until_counter(first_event - 300);
@@ -1272,8 +1267,7 @@ module duc_tb;
     end
   endtask
 
-  // Pushes an entry until it is taken, and checks that the refusals come
-  // before the first acceptance. Returns the number of refusals.
+  // push until taken, counting refusals
   task automatic push_until_taken(input logic [63:0] entry, input int limit, output int refused);
     logic [1:0] response;
     refused = 0;
@@ -1294,8 +1288,8 @@ module duc_tb;
     end
   endtask
 
-  // A core reset alone, then one push whose write handshake falls on the
-  // given cfg_clk_out edge after the release, edge 1 being the first.
+  // core reset, then a push that handshakes on the given cfg_clk_out edge
+  // after release (edge 1 is the first)
   task automatic push_after_core_reset(input int handshake_edge, input logic [1:0] expected);
     logic [63:0] entry;
     logic [1:0] response;
@@ -1330,7 +1324,7 @@ module duc_tb;
     end
   endtask
 
-  // R3: each reset alone in mid-traffic
+  // each reset alone in mid-traffic (R3)
   task automatic run_r3_resets();
     logic [47:0] stamp;
     logic [47:0] far;
@@ -1354,7 +1348,7 @@ module duc_tb;
     write_register(eq_address(1, 2), 32'h0000_1234);
     start_time(48'h0000_0020_0100);
 
-    // traffic: the carriers of partitions 0 and 1 up, every link flowing
+    // traffic with partitions 0 and 1 up and all links flowing
     stamp = counter_now() + 150;
     for (int carrier = 0; carrier < 8; carrier++) begin
       if (is_built(carrier)) begin
@@ -1370,7 +1364,7 @@ module duc_tb;
     wait_dac_active(300, "carriers of partitions 0 and 1", seen_at);
     wait_fifos_running(16'hFFFF, 400, "before the resets");
 
-    // queue: pending slots of partitions 2 and 3 and of the zone full, 12 entries waiting
+    // pending slots of partitions 2 and 3 and the zone filled, 12 entries queued
     far = counter_now() + 3000;
     for (int carrier = 8; carrier < 16; carrier++) begin
       if (is_built(carrier)) begin
@@ -1444,7 +1438,7 @@ module duc_tb;
     check_fifos(16'hFFFF, 32'h0000_0001, 32'h0000_0001, "FIFOs after cfg_rst_n");
     check_time();
 
-    // discarded entries never play, the new one does
+    // discarded entries do not play, the new one does
     wait_until_counter(far + 350);
     read_carrier_state(state);
     if (state != running) begin
@@ -1500,8 +1494,8 @@ module duc_tb;
     wait_fifos_running(16'hFFFF, 400, "after core_rst_n");
     check_fifo_levels(16'hFFFF, "after core_rst_n");
 
-    // The old entries of carrier 8 would be late under the new time base,
-    // so any that survived would play at once.
+    // Old carrier 8 entries would be late under the new time base and would
+    // play at once if any survived.
     start_time(48'h0000_0030_0000);
     add_carrier(12, 48'h0000_0030_0000 + 200);
     wait_until_counter(48'h0000_0030_0000 + 450);
@@ -1524,14 +1518,14 @@ module duc_tb;
   // reset lengths
   logic [47:0] next_base = 48'h0000_0100_0000;
 
-  // a fresh time base well above every stamp used so far
+  // fresh time base well above all stamps used so far
   task automatic restart_time();
     next_base += 48'h0000_0001_0000;
     start_time(next_base);
   endtask
 
-  // A push and an event play, and the carrier comes up. When every carrier
-  // is disabled beforehand, the DAC must be quiet first and active after.
+  // A pushed event brings the carrier up. With all carriers disabled
+  // beforehand, the DAC must be quiet first and active after.
   task automatic check_block_works(input int carrier, input bit all_disabled, input string label);
     logic [15:0] state;
     logic [15:0] initial_state;
@@ -1593,7 +1587,7 @@ module duc_tb;
         state[carrier] = 1;
       end
     end
-    // a zone event far ahead, so that the queue holds something the reset must clear
+    // zone event far ahead, for the reset to clear from the queue
     far_zone += 300;
     if (far_zone < counter_now() + 20000) begin
       far_zone = counter_now() + 20000;
@@ -1602,8 +1596,8 @@ module duc_tb;
     wait_cycles($urandom_range(60, 0));
   endtask
 
-  // Asserts the chosen resets together at a random phase, each held for
-  // exactly its minimum length, with an access in flight.
+  // chosen resets together at a random phase and minimum length, with an
+  // access in flight
   task automatic reset_at_minimum(input bit core, input bit cfg, input logic [3:0] links, input string label);
     logic [31:0] data;
     logic [1:0] response;
@@ -1701,10 +1695,10 @@ module duc_tb;
     sweep_word(RESET_CORE, 6);
   endtask
 
-  // The push's QUEUE_HI write starts on a cfg_clk drive point; the reset is
-  // asserted that many core cycles later. An entry acknowledged before the
-  // reset is never played. Across a core reset the slave answers after the
-  // release, and the entry plays exactly when that answer is OKAY.
+  // The reset is asserted the given number of core cycles after the QUEUE_HI
+  // write starts. An entry acknowledged before the reset must not play. Across
+  // a core reset the slave answers after release, and the entry plays if and
+  // only if that answer is OKAY.
   task automatic sweep_push(input int which, input int points);
     logic [1:0] response;
     logic [1:0] low_response;
@@ -1718,8 +1712,8 @@ module duc_tb;
     bit expect_played;
     int length;
 
-    // The sweep covers the QUEUE_HI write and the entry's way into its
-    // pending slot, about ten core cycles after the write's response.
+    // sweep over the QUEUE_HI write and the entry's path to its pending slot,
+    // about ten core cycles past the write response
     if (!time_valid) begin
       restart_time();
     end
@@ -1799,8 +1793,8 @@ module duc_tb;
     end
   endtask
 
-  // A word written on the ing_clk0 edge inside cycle u is counted from
-  // u + 3; the reset is asserted in cycles u - 1 to u + 4.
+  // A word written on the ing_clk0 edge in cycle u is counted from u + 3.
+  // The reset is asserted in each cycle from u - 1 to u + 4.
   task automatic sweep_word(input int which, input int points);
     int edge_cycle;
     int seen_at;
@@ -1856,7 +1850,7 @@ module duc_tb;
     end
   endtask
 
-  // writes ones, a pattern and zeros, and reads each back under the register's mask
+  // ones, a pattern and zeros, each read back under the register mask
   task automatic check_read_write(input logic [15:0] address, input logic [31:0] mask, input string label);
     logic [31:0] patterns [3];
     patterns = '{32'hFFFF_FFFF, 32'hA5C3_5A3C, 32'h0000_0000};
@@ -2053,7 +2047,7 @@ module duc_tb;
     read_during_write(nco_freq_address(5), 32'h0BAD_CAFE, 32'h0BAD_CAFE, 32'hFFFF_FFFF, "NCO_FREQ 5");
     read_during_write(ramp_address(2, 99, 1), 32'h7654_3210, 32'h7654_3210, 32'hFFFF_FFFF, "ramp high half");
 
-    // Ramp window halves while the player ramps partitions 0 and 1 every 8 cycles.
+    // ramp window halves while partitions 0 and 1 ramp every 8 cycles
     ramp_shift = 3;
     write_register(REG_CONTROL, 32'(ramp_shift << 8));
     for (int carrier = 4; carrier < 8; carrier++) begin
@@ -2063,7 +2057,7 @@ module duc_tb;
     end
     wait_cycles(60);
 
-    // one word of partition 0 read at every phase of its lanes' ramp reads
+    // one partition 0 word read at each phase of the lane ramp reads
     write_ramp_step(0, 250, {$urandom, $urandom});
     read_register(ramp_address(0, 250, 0), low_word);
     read_register(ramp_address(0, 250, 1), high_word);
@@ -2132,7 +2126,7 @@ module duc_tb;
     end
   endtask
 
-  // an entry that must set IGNORED alone and leave every carrier as it was
+  // entry that sets only IGNORED and leaves all carriers unchanged
   task automatic expect_ignored(input logic [63:0] entry, input string label);
     logic [15:0] previous;
     logic [15:0] state;
@@ -2237,7 +2231,7 @@ module duc_tb;
     end
     clear_status(32'h1 << STATUS_IGNORED);
 
-    // an add or a drop for a carrier that is not built is discarded, in every partition
+    // adds and drops for carriers not built are discarded in all partitions
     for (int carrier = 0; carrier < 16; carrier++) begin
       if (!is_built(carrier)) begin
         expect_ignored(queue_entry(OPCODE_ADD, carrier, 0, counter_now() + 40),
@@ -2247,7 +2241,7 @@ module duc_tb;
       end
     end
 
-    // both pending slots of every carrier that is not built, neither entry late
+    // both pending slots of each carrier not built, neither entry late
     read_carrier_state(state);
     base = counter_now() + 1500;
     for (int carrier = 0; carrier < 16; carrier++) begin
@@ -2288,7 +2282,7 @@ module duc_tb;
     end
     expect_register(REG_ZONE, 32'h3, 32'hFFFF_FFFF, "ZONE after a zone event");
 
-    // an add to a carrier on its way up is ignored in every partition
+    // add to a carrier on its way up is ignored in all partitions
     for (int carrier = 8; carrier < 16; carrier++) begin
       if (is_built(carrier)) begin
         expect_ignored(queue_entry(OPCODE_ADD, carrier, 0, counter_now() + 40),
@@ -2296,7 +2290,7 @@ module duc_tb;
       end
     end
 
-    // two events of one target on one timestamp: the second one cycle later, late
+    // two events of one target on one timestamp, the second a cycle later and late
     base = counter_now() + 300;
     add_carrier(5, base);
     drop_carrier(5, base);
@@ -2312,9 +2306,9 @@ module duc_tb;
     expect_register(REG_ZONE, 32'h1, 32'hFFFF_FFFF, "ZONE after two zone events on one timestamp");
     clear_status(32'h1 << STATUS_LATE);
 
-    // One carrier's drop and re-add sit in both its pending slots while the
-    // drops of every other carrier follow on the re-add's timestamp. None of
-    // them may wait behind the queue head.
+    // A drop and re-add of one carrier fill both its pending slots, and drops
+    // of all other carriers follow on the re-add timestamp. None of them may
+    // wait behind the queue head.
     add_carrier(0, counter_now() + 200);
     wait_cycles(240);
     read_carrier_state(state);
@@ -2334,7 +2328,7 @@ module duc_tb;
                      state, status));
     end
 
-    // full queue: two pending entries, two in the read stage and 64 queued, the next push refused
+    // full queue (two pending, two in the read stage, 64 queued) refuses a push
     far = counter_now() + 1000000;
     taken = 0;
     for (int k = 0; k < 69; k++) begin
@@ -2391,8 +2385,8 @@ module duc_tb;
     end
   end
 
-  // Writes the monitor's registers and gives the core side 12 cycles to take
-  // them before the bench judges dac_ovr again.
+  // dac_ovr checks pause for 12 cycles after the monitor registers are written,
+  // to let the core side take the new values.
   task automatic set_overrange(input bit peak, input bit power, input int exponent,
                                input logic [31:0] peak_level, input logic [31:0] power_level);
     ovr_check_from = 32'h7FFF_FFFF;
@@ -2431,7 +2425,7 @@ module duc_tb;
     return energy(history_i[at_cycle % HISTORY], history_q[at_cycle % HISTORY]);
   endfunction
 
-  // compares one capture ring entry with the sample the bench saw
+  // one capture ring entry against the observed sample
   task automatic check_ring(input int trigger_index, input int trigger_cycle, input int offset,
                             input string label);
     logic [31:0] data;
@@ -2520,7 +2514,7 @@ module duc_tb;
       fail("overrange: the DAC levels give no usable threshold");
     end
 
-    // detection against the bench's own on the same samples
+    // detection against the testbench detector on the same samples
     ovr_mode = 2;
     set_overrange(1, 0, 4, peak_level, power_level);
     overrange_phase("peak", 500);
@@ -2538,15 +2532,15 @@ module duc_tb;
     end
     clear_status(32'h1 << STATUS_OVR_PEAK | 32'h1 << STATUS_OVR_POWER);
 
-    // capture: armed, triggered by the first flag, frozen after 100 more samples
+    // capture armed, triggered by the first flag, frozen after 100 more samples
     set_overrange(0, 0, 4, peak_level, power_level);
     write_register(REG_CAPTURE_CONTROL, 32'(100 << 16) | 32'h1);
     wait_cycles(20);
     expect_register(REG_CAPTURE_STATUS, 32'h1, 32'h0000_0007, "CAPTURE_STATUS while armed");
     expect_slverr_read(CAPTURE_BASE + 16'h0014, "capture window while armed");
 
-    // The ring restarts at the arming, so it is left to fill before the
-    // trigger and every entry then holds a sample the bench saw.
+    // The ring restarts on arming. It is left to fill before the trigger to
+    // make all its entries hold observed samples.
     wait_cycles(1100);
     first_flag_cycle = -1;
     watch_first_flag = 1;
@@ -2572,7 +2566,7 @@ module duc_tb;
     check_ring(trigger_index, trigger_cycle, 0, "ring frozen after more flags");
     check_ring(trigger_index, trigger_cycle, 100, "ring frozen after more flags");
 
-    // re-armed with a long post-trigger count: reads are refused until frozen
+    // re-armed with a long post-trigger count, reads refused until frozen
     set_overrange(0, 0, 4, peak_level, power_level);
     write_register(REG_CAPTURE_CONTROL, 32'(1000 << 16) | 32'h1);
     wait_cycles(100);
@@ -2628,7 +2622,7 @@ module duc_tb;
     check_fifos(16'hFF0F, 32'h1, 32'h7, "other links while link 1 stopped");
     check_fifo_levels(16'hFFFF, "after the underflow");
 
-    // link 2's clock runs at twice its rate for twelve periods and overfills its FIFOs
+    // link 2 clock at twice its rate for twelve periods overfills its FIFOs
     ing_burst[2] = 12;
     wait_cycles(160);
     check_fifos(16'h0F00, 32'h3, 32'h3, "link 2 after a burst");
@@ -2671,8 +2665,8 @@ module duc_tb;
     wait_cfg_edges(8);
     check_fifos(16'hFFFF, 32'h5, 32'h7, "underflow after cfg_rst_n");
 
-    // In test mode cfg_clk_out and every ingest write clock are core_clk, so the
-    // links overfill their FIFOs. The mode is set while both clocks are low.
+    // Test mode runs cfg_clk_out and the ingest write clocks on core_clk, which
+    // overfills the FIFOs. The mode is set while both clocks are low.
     @(negedge core_clk iff cfg_clk_out == 0);
     test_mode = 1;
     edges = cfg_edges;

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// AXI4-Lite master on the forwarded cfg_clk, with a protocol monitor
 module duc_tb_axi (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,11 +31,10 @@ module duc_tb_axi (
   int cycle = 0;
   real skew_ns = 0.15;
 
-  // cfg_clk cycles that the master leaves bready or rready low after the
-  // response is offered, so that a test can hold a response pending
+  // cfg_clk cycles of bready or rready low after a response is offered
   int response_hold = 0;
 
-  // set when a transfer was given up because cfg_rst_n was asserted under it
+  // transfer given up under cfg_rst_n
   bit aborted = 0;
 
   bit align = 1;
@@ -48,7 +46,7 @@ module duc_tb_axi (
   int reads_answered = 0;
   int worst_read_latency = 0;
 
-  // when the slave last showed a write response, for the reset sweeps
+  // last bvalid rise, for the reset sweeps
   realtime bvalid_rise_time = 0.0;
   always @(posedge bvalid) begin
     bvalid_rise_time = $realtime;
@@ -75,9 +73,8 @@ module duc_tb_axi (
     $display("ERROR cycle %0d axi: %s", cycle, message);
   endfunction
 
-  // Inputs change a little after the rising edge and outputs are sampled a
-  // little after the falling edge, so a core_clk edge between the two cannot
-  // race with the master.
+  // Inputs are driven just after the rising edge and outputs are sampled just
+  // after the falling edge, to avoid a race with core_clk edges in between.
   task automatic drive_point();
     @(posedge clk);
     #(skew_ns);
@@ -89,9 +86,8 @@ module duc_tb_axi (
     #(skew_ns);
   endtask
 
-  // Transfers start on a drive point. With align cleared, the next transfer
-  // starts at once and takes its first sample at once, which is safe only
-  // while cfg_clk stands still or the slave holds its ready signals low.
+  // With align cleared, the next transfer starts and samples at once. This is
+  // safe only while cfg_clk is stopped or the slave holds its ready signals low.
   task automatic start_transfer();
     if (align) begin
       if ($realtime != last_drive_time) begin
@@ -268,7 +264,7 @@ module duc_tb_axi (
     end
   endtask
 
-  // a master on the same reset gives up its transfer
+  // give up a transfer on cfg_rst_n
   task automatic abort_transfer();
     aborted = 1;
     awvalid = 0;

@@ -1,4 +1,4 @@
-// behaviour of the kit cells that the RTL instantiates, for the project's own simulations
+// cell library models for RTL simulation
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,

@@ -2,22 +2,21 @@
 
 module reset_xcheck_tb;
 
-  // minimum reset lengths, each in cycles of its own clock
+  // minimum reset lengths in cycles of the reset's clock
   localparam int CORE_RESET_CYCLES = 64;
   localparam int CFG_RESET_CYCLES = 16;
   localparam int ING_RESET_CYCLES = 8;
 
-  // core_clk and the ingest clocks at core_clk / 12, each link at its own phase
+  // core_clk, and ingest clocks at core_clk / 12 with separate phases
   localparam int CORE_HALF_PERIOD = 339;
   localparam int ING_HALF_PERIOD = 6 * 2 * CORE_HALF_PERIOD;
   localparam int ING_PHASE [4] = '{1250, 3010, 4700, 7330};
 
-  // Link 0 starts its clock only after the core reset, so that nothing but its own reset
-  // clears its FIFOs' write side.
+  // The link 0 clock starts only after the core reset, to leave the write side of its
+  // FIFOs to be cleared by the link reset alone.
   localparam int LATE_LINK = 0;
 
-  // core cycles watched after the last reset release before carrier 0 is added, and the read of
-  // ID among them
+  // watch window before carrier 0 is added, with the ID read inside it
   localparam int WATCH_CYCLES = 400;
   localparam int READ_CYCLE = 300;
   localparam logic [31:0] ID_VALUE = 32'h5344_0001;
@@ -33,8 +32,8 @@ module reset_xcheck_tb;
   localparam logic [15:0] PARTITION_BASE = 16'h0800;
   localparam logic [15:0] RAMP_BASE = 16'h1000;
 
-  // Carrier 0 is added with link 0 running. RAMP_SHIFT is 15, so the ramp stays at step 1 for
-  // the whole run and never reads a profile word that was not written.
+  // RAMP_SHIFT is 15 to hold the ramp at step 1 for the whole run and keep it from
+  // reading profile words that were not written.
   localparam logic [15:0] FIRST_GAIN = 16'h8000;
   localparam logic [31:0] NCO_FREQUENCY = 32'h1555_5555;
   localparam logic [31:0] CONTROL_ARM = 32'h0000_0F01;
@@ -42,8 +41,8 @@ module reset_xcheck_tb;
   localparam int ENABLED_CYCLES = 1200;
   localparam int POLL_LIMIT = 32;
 
-  // The partition sums are zero while every carrier is disabled, and the DAC ports follow them
-  // through LT (11 cycles) and ten more samples of the equalizer's eleven taps.
+  // The partition sums are zero while all carriers are disabled. The DAC ports follow after
+  // LT (11 cycles) and ten more samples of the eleven-tap equalizer.
   localparam int DAC_DEPTH = 21;
 
   logic core_clk = 1'b0;
@@ -146,7 +145,7 @@ module reset_xcheck_tb;
       end
     end
 
-    // link 0 sends a valid word in every cycle of its clock, also during its reset
+    // link 0 sends a valid word in each cycle of its clock, also during its reset
     if (link == 0) begin : g_traffic
       initial begin
         int word;
@@ -171,8 +170,8 @@ module reset_xcheck_tb;
     end
   end
 
-  // Power-up order: core_rst_n first, then cfg_rst_n. cfg_clk stands still during the core
-  // reset, so the length of cfg_rst_n is counted in cfg_clk_out cycles after that release.
+  // core_rst_n is released first, then cfg_rst_n. cfg_clk is stopped during the core reset,
+  // and the cfg_rst_n length is counted in cfg_clk_out cycles after the core release.
   time core_release;
   time cfg_release;
   initial begin
@@ -186,7 +185,7 @@ module reset_xcheck_tb;
     cfg_release = $time;
   end
 
-  // watched outputs; dac_i and dac_q get DAC_DEPTH cycles after the last release
+  // watched outputs (dac_i and dac_q after DAC_DEPTH cycles)
   localparam int WATCHED = 13;
   localparam int FIRST_DAC = 11;
   localparam int RDATA = 7;
@@ -222,8 +221,8 @@ module reset_xcheck_tb;
     end
   end
 
-  // A clock divider or reset tree that never leaves X stops cfg_clk_out, and with it the
-  // cfg_rst_n release and every access, so the run is ended at 2.5 times its normal length.
+  // The run is ended at 2.5 times its normal length because a clock divider or reset tree
+  // stuck at X stops cfg_clk_out, the cfg_rst_n release and all accesses.
   localparam int LIMIT_CYCLES = 5000;
   initial begin
     repeat (LIMIT_CYCLES) @(posedge core_clk);
@@ -231,9 +230,9 @@ module reset_xcheck_tb;
            LIMIT_CYCLES, core_rst_n, cfg_rst_n, ing_rst_n, cfg_edges);
   end
 
-  // No port takes a transfer while the logic behind it is in reset. The slave's reset needs
-  // cfg_clk edges to pass its synchronizer and tree, so its ready and valid outputs are checked
-  // low from the fourth cfg_clk_out edge after the core release until cfg_rst_n ends.
+  // Ready and valid outputs are checked low from the fourth cfg_clk_out edge after the core
+  // release until cfg_rst_n ends, because the slave reset needs cfg_clk edges to pass its
+  // synchronizer and tree.
   localparam int CFG_RESET_SETTLE = 4;
   int held_low_misses = 0;
   always @(negedge cfg_clk_out) begin
@@ -248,8 +247,8 @@ module reset_xcheck_tb;
     end
   end
 
-  // AXI4-Lite accesses on cfg_clk_out. Inputs change 50 ps after a rising edge, and ready and
-  // valid are sampled at the falling edge before the handshake edge.
+  // AXI4-Lite accesses, driven 50 ps after a rising edge of cfg_clk_out and sampled at the
+  // falling edge before the handshake edge
   localparam int ACCESS_LIMIT = 32;
   bit access_failed = 1'b0;
 
@@ -335,17 +334,15 @@ module reset_xcheck_tb;
     end
   endtask
 
-  // core cycles sampled since the last release, and the one in which carrier 0 was seen enabled
+  // sampled core cycles, and the cycle in which carrier 0 was seen enabled
   int watched = 0;
   int enabled_cycle = -1;
 
-  // A ramp write loads s_axi_rdata with the word that it overwrites, which is X in a memory that
-  // was never written. From the first ramp write on, s_axi_rdata is judged only with s_axi_rvalid.
+  // A ramp write loads s_axi_rdata with the overwritten word, which is X in unwritten memory.
+  // From the first ramp write on, s_axi_rdata is judged only with s_axi_rvalid.
   bit ramp_written = 1'b0;
 
-  // Carrier 0 is brought up after a check that its FIFO runs: a ramp step, an NCO frequency, the
-  // time base started by a SYSREF pulse, and an add event a little ahead of the time counter. The
-  // sequence ends at the first access without a handshake.
+  // carrier 0 bring-up once its FIFO runs, stopped by an access without a handshake
   task automatic add_carrier_0();
     logic [31:0] data;
     logic [31:0] stamp;
@@ -404,7 +401,7 @@ module reset_xcheck_tb;
     end
   endtask
 
-  // when each output first becomes known after the core release, for the record
+  // first known time of each output after the core release
   initial begin
     time seen [WATCHED];
     seen = '{default: 0};

@@ -1,4 +1,4 @@
-// clock gates of the kit, which the Liberty models leave out
+// library clock gates, which the Liberty models leave out
 `define DUC_ICG_MODEL(name) \
 module name ( \
   input  logic CLK, \

@@ -1,6 +1,4 @@
-// The top's scan shift check runs with this module in place of each partition. Each of its
-// chains is a shift register of the length that the partition's own chain table_path gives, and
-// every stage inverts, as the kit's scan flop does.
+// stand-in for duc_partition in the top-level scan shift check
 module duc_partition
   import duc_pkg::*;
 (
@@ -43,7 +41,7 @@ module duc_partition
   int inversions [CHAINS];
   logic [MAX_LENGTH-1:0] chain [CHAINS];
 
-  // chain table_path of the partition level
+  // chain lengths from the partition level
   initial begin
     string table_path;
     int file;
@@ -62,6 +60,7 @@ module duc_partition
     $fclose(file);
   end
 
+  // each stage inverts, as the library scan flop does
   // functional capture is not modelled
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < CHAINS; j++) begin

@@ -21,8 +21,8 @@ module scan_shift_tb;
   int wrong [CHAINS];
   int failures = 0;
 
-  // A variable that is never written reads X only in a four-state simulator, where the
-  // chains also start at X and their first known bit must come out after exactly their length.
+  // never_written reads X only in a four-state simulator. There the chains also start at X,
+  // and the first known bit of chain j must come out at shift length[j].
   logic never_written;
   bit four_state;
 
