@@ -13,6 +13,8 @@ include tools/backend.mk
 include tools/checks.mk
 include tools/equiv.mk
 include mk/flat_timing.mk
+include mk/clock_slew.mk
+include mk/formal.mk
 
 .PHONY: all synth place counts check-floorplan pictures clean-flow views FORCE
 .SECONDEXPANSION:
@@ -162,7 +164,7 @@ $(BUILD)/%/cts.sum: $(BUILD)/%/place.odb flow/load.tcl flow/corners.tcl $$(CTS_S
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
 	$(call layout,$(CTS_SCRIPT_$*),cts,$(@D)/place.odb,$(VIEW_TIMING_$*))
 
-$(BUILD)/%/route.sum: $(BUILD)/%/cts.odb flow/load.tcl flow/corners.tcl $$(ROUTE_SCRIPT_$$*) $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) \
+$(BUILD)/%/route.sum: $(BUILD)/%/cts.odb flow/load.tcl flow/corners.tcl $$(ROUTE_SCRIPT_$$*) flow/decap.tcl $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) \
     $$(VIEW_LIBERTY_$$*) FORCE
 	$(call stamp,$(LIBERTY) $(LIBERTY_FAST) $(DONT_USE))
 $(BUILD)/%/route.odb: $(BUILD)/%/route.sum
@@ -279,8 +281,9 @@ signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 # the gating share counts a partition's core_clk flops; the top's own registers have no carrier gate
-OWN_CHECKS := $(foreach level,$(LEVELS),clock-report-$(level) slvt-share-$(level)) gating-share-duc_partition \
-  flat-timing equiv check-floorplan check-reset-xprop check-scan-shift handoff
+OWN_CHECKS := $(foreach level,$(LEVELS),clock-report-$(level) clock-slew-$(level) slvt-share-$(level)) \
+  gating-share-duc_partition \
+  flat-timing equiv check-floorplan check-reset-xprop check-scan-shift check-formal handoff
 signoff: FORCE
 	$(MAKE) gds-duc_partition views gds-sardana_duc
 	status=0; \

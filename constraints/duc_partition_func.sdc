@@ -18,6 +18,9 @@ set_clock_uncertainty -setup 244.141 [get_clocks ing_clk]
 
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock tree slew
+set_max_transition 60 -clock_path [all_clocks]
+
 # test controls are static in functional operation
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -9,6 +9,9 @@ create_generated_clock -name cfg_clk_out -source [get_ports core_clk] -divide_by
 set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock tree slew
+set_max_transition 60 -clock_path [all_clocks]
+
 # test mode, with every clock gate open for the shift
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]

@@ -9,12 +9,16 @@ buffer_ports -inputs
 set_wire_rc -clock -layer M5
 
 # One tree for core_clk with the carrier gates' branches balanced against the shared one, and
-# cfg_clk delayed by the builder to meet it. The ingest mux output is a sink of that pass.
-build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 40
+# cfg_clk delayed by the builder to meet it. The ingest mux output is a sink of that pass. The
+# builder is given 75 ps of slew, four fifths of which is the clock limit of 60 ps. Given 60 ps, it
+# built for 48 ps and the tree came 14 ps later, which the skew between any two registers of the
+# block could not afford.
+set tree_slew 75
+build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 40 {} $tree_slew
 
 # ing_clk reaches its registers through the test-mode mux, so its tree is built on the mux output
 set write_clock [[[$block findInst u_write_clock.u_mux] findITerm Y] getNet]
-build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 40 [$write_clock getName]
+build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 40 [$write_clock getName] $tree_slew
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again
 # once the tree stands.

@@ -15,18 +15,88 @@ proc clock_net {name} {
   return $net
 }
 
-# a clock buffer between two nets, fixed in the row at x y
-proc clock_buffer {name x y input output} {
+# A clock buffer between two nets, fixed on the free sites nearest to x y within four rows and
+# outside the macros' halos. The placed strip leaves few free sites, and the first free site east
+# of x could be 16 um off.
+proc clock_buffer {name x y input output {master ""}} {
   global block db trunk_master
-  set inst [odb::dbInst_create $block [$db findMaster $trunk_master] $name]
+  if {$master eq ""} {
+    set master $trunk_master
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  foreach step {0 4 -4 8 -8 16 -16 24 -24 32 -32 48 -48} {
-    if {![catch {fix_near $inst [expr {$x + $step}] $y}]} {
-      return $inst
+  set width [[$inst getMaster] getWidth]
+  set target_x [ord::microns_to_dbu $x]
+  set target_y [ord::microns_to_dbu $y]
+  set reach [ord::microns_to_dbu 1.08]
+
+  # sites taken in the rows within reach
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $target_y) <= $reach} {
+      lappend rows $row
     }
   }
-  error "no row near $x $y for $name"
+  set taken [dict create]
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] eq "NONE" || $other eq $inst} {
+      continue
+    }
+    # a macro keeps its halo of 1 um
+    set box [$other getBBox]
+    set halo [expr {[[$other getMaster] isBlock] ? [ord::microns_to_dbu 1.0] : 0}]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$y1 < $target_y - $reach - 300 || $y0 > $target_y + $reach + 300} {
+      continue
+    }
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin]} {
+        dict lappend taken [$row getName]:[$row_box yMin]:[$row_box xMin] [list $x0 $x1]
+      }
+    }
+  }
+
+  # the nearest gap, in x and y alike
+  set best {}
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set key [$row getName]:[$row_box yMin]:[$row_box xMin]
+    set site [[$row getSite] getWidth]
+    set spans [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}]
+    lappend spans [list [$row_box xMax] [$row_box xMax]]
+    set left [$row_box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span start end
+      if {$start - $left >= $width} {
+        set place [expr {min(max($target_x, $left), $start - $width)}]
+        set place [expr {[$row_box xMin] + (($place - [$row_box xMin] + $site - 1) / $site) * $site}]
+        if {$place + $width > $start} {
+          set place [expr {$place - $site}]
+        }
+        if {$place >= $left} {
+          set distance [expr {abs($place - $target_x) + abs([$row_box yMin] - $target_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $place $row]
+          }
+        }
+      }
+      set left [expr {max($left, $end)}]
+    }
+  }
+  if {$best eq ""} {
+    error "no free sites near $x $y for $name"
+  }
+  lassign $best distance place row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $place [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  return $inst
 }
 
 proc location {iterm} {
@@ -50,11 +120,11 @@ proc add_delay {buffer} {
   clock_buffer [$buffer getName]_delay$count [um [$box xMin]] [expr {[um [$box yMin]] + 0.1}] $input $net
 }
 
-# Trunk of one clock: beside the source, a root buffer that feeds the H-tree to the partitions' pins
-# and a common delay ahead of the net on which the top's own tree is built. Returns both buffers.
-proc build_trunk {clock source_net root_x root_y branch_y} {
+# Trunk of one clock: beside the source, a root buffer for each half that feeds its branch point,
+# and a common delay ahead of the net on which the top's own tree is built. Returns the root buffers
+# and the delay.
+proc build_trunk {clock source_net root_x root_y rise repeat offsets} {
   global block quarter
-  set feed [clock_net ${clock}_trunk]
   set top_net [clock_net ${clock}_top]
   set legs {}
   foreach iterm [$source_net getITerms] {
@@ -69,13 +139,19 @@ proc build_trunk {clock source_net root_x root_y branch_y} {
       $iterm connect $top_net
     }
   }
-  set root [clock_buffer ${clock}_root_buffer $root_x $root_y $source_net $feed]
-  assign_ndr -ndr clock_trunk -net [$feed getName]
   set delay [clock_buffer ${clock}_top_buffer [expr {$root_x + 2}] $root_y $source_net $top_net]
 
   # A branch point midway between the pins of each half, near a quarter and three quarters of the
   # width, and a leg buffer under each pin. Driven from the branch point, a pin saw a slew of 165 ps.
-  foreach side {west east} {
+  # One root buffer for both halves gave 110 ps at a branch point, over the clock limit of 60 ps.
+  # Each half now has its own root buffer, and the root and branch buffers are BUFx24. core_clk's
+  # root buffers stand 12 um each side of the port and its branch points halfway up to the pins.
+  # cfg_clk's legs are longer, and its branch points stand 60% of the way up behind a repeater
+  # halfway along each feed. A repeater on core_clk would make the partitions 17 ps later, which
+  # the skew between any two registers of the block (113 ps of 120) cannot afford.
+  set feed_master BUFx24_ASAP7_75t_L
+  set roots {}
+  foreach side {west east} offset $offsets {
     set pins_x {}
     dict for {partition iterm} $legs {
       set pin_x [lindex [location $iterm] 0]
@@ -84,8 +160,20 @@ proc build_trunk {clock source_net root_x root_y branch_y} {
       }
     }
     set x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+    set feed [clock_net ${clock}_${side}_trunk]
+    lappend roots [clock_buffer ${clock}_${side}_root_buffer [expr {$root_x + $offset}] $root_y $source_net $feed \
+      $feed_master]
+    assign_ndr -ndr clock_trunk -net [$feed getName]
+    set pin_y [lindex [location [lindex [dict values $legs] 0]] 1]
+    set branch_y [expr {$root_y + $rise * ($pin_y - $root_y)}]
+    if {$repeat} {
+      set half_net [clock_net ${clock}_${side}_half]
+      clock_buffer ${clock}_${side}_repeater [expr {($root_x + $x) / 2}] $branch_y $feed $half_net $feed_master
+      assign_ndr -ndr clock_trunk -net [$half_net getName]
+      set feed $half_net
+    }
     set branch_net [clock_net ${clock}_$side]
-    clock_buffer ${clock}_${side}_buffer $x $branch_y $feed $branch_net
+    clock_buffer ${clock}_${side}_buffer $x $branch_y $feed $branch_net $feed_master
     assign_ndr -ndr clock_trunk -net [$branch_net getName]
     dict for {partition iterm} $legs {
       lassign [location $iterm] pin_x pin_y
@@ -98,7 +186,7 @@ proc build_trunk {clock source_net root_x root_y branch_y} {
     }
   }
   puts "$clock trunk: [dict size $legs] partition pins, [llength [$top_net getITerms]] sinks of the top's tree"
-  return [list $root $delay]
+  return [list $roots $delay]
 }
 
 # the trunk from the root to the legs at double width and spacing; the legs end on the 24 nm pins
@@ -162,8 +250,9 @@ $cfg_port disconnect
 
 set port_x [lindex [port_location core_clk] 0]
 set mux_x [lindex [location [$mux findITerm Y]] 0]
-set core_trunk [build_trunk core_clk $core_source [expr {$port_x - 3}] 2 20]
-set cfg_trunk [build_trunk cfg_clk $cfg_source [expr {$mux_x + 3}] 3 26]
+set cfg_root_name [$cfg_source getName]
+set core_trunk [build_trunk core_clk $core_source [expr {$port_x - 3}] 2 0.5 0 {-9 15}]
+set cfg_trunk [build_trunk cfg_clk $cfg_source [expr {$mux_x + 3}] 3 0.6 1 {-2 4}]
 foreach iterm $held {
   $iterm connect $core_source
 }
@@ -182,7 +271,8 @@ foreach link {0 1 2 3} {
 
 # Clock wires are priced on M5, where the tree routes, not by the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
-build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 20 {core_clk_top cfg_clk_top}
+# given 75 ps of slew, the builder aims at the clock limit of 60 ps, as in the partition
+build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 20 {core_clk_top cfg_clk_top} 75
 
 # the top tree's net that a clock net hangs from, through buffers and inverters
 set root_cache [dict create]
@@ -244,7 +334,7 @@ proc nearest_leaf {root x y} {
 # The buffers are kept as placed: legalization once moved one toward its memory's pin, off the rows.
 foreach pair $srams {
   lassign $pair iterm source
-  set root [expr {$source eq [$cfg_source getName] ? "cfg_clk_top" : "core_clk_top"}]
+  set root [expr {$source eq $cfg_root_name ? "cfg_clk_top" : "core_clk_top"}]
   lassign [location $iterm] x y
   set leaf [nearest_leaf $root $x $y]
   set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
@@ -301,30 +391,36 @@ proc report_balance {label} {
 }
 report_balance "tree as built"
 
-# The partition's registers stand about 230 ps behind its core_clk pin at the slow corner. The trunks
+# The partition's registers stand about 242 ps behind its core_clk pin at the slow corner (a mean of
+# 237 ps in the routed partition's clock report, 12 ps more than before the clock slew limit). The trunks
 # are delayed alike, which keeps cfg_clk's lag at the pins, until those registers are within 10 ps of
 # 15 ps after the top's; or the top's tree is delayed where the partitions come late. Extracted, the
 # top's tree read 11 ps earlier and the pins 10 ps later than on placed wires, which leaves the plan's
 # 40 ps between them.
-set inside 230.0
+set inside 242.0
 set lead 15.0
 
 # The top's cfg_clk registers take a delay of the top's tree only while their mean stays within
-# 410 ps on placed wires, since they lag core_clk's by the divider and the mux (about 90 ps), and
-# routed, their latest with OCV came to 452.9 ps against a limit of 450.
-set cfg_aim 410.0
+# 400 ps on placed wires, since they lag core_clk's by the divider and the mux (about 90 ps). With
+# the trees built for the clock slew limit, a mean of 402 ps came to 448.6 ps with OCV, routed,
+# against a limit of 450.
+set cfg_aim 400.0
 
-# Likewise the top's core_clk registers stay within 345 ps on placed wires: a last delay that took
-# them to 353 ps left their latest with OCV at 383.8 ps, against a limit of 380.
-set core_aim 345.0
+# Likewise the top's core_clk registers stay within 350 ps on placed wires: a last delay that took
+# them to 353 ps left their latest with OCV at 383.8 ps, against a limit of 380. Built for the clock
+# slew limit, the top's trees are about 25 ps deeper, and with an aim of 345 the trunk balance ended
+# with cfg_clk's registers 80 ps after core_clk's, where hold buffers on the AXI4-Lite read paths
+# then cost 22 ps of setup.
+set core_aim 350.0
 lassign $core_trunk core_feed core_delay
 lassign $cfg_trunk cfg_feed cfg_delay
 for {set round 0} {$round < 12} {incr round} {
   set gap [expr {[partition_arrival core_clk slow] + $inside - [mean_register_arrival core_clk slow] - $lead}]
   puts [format "trunk balance: partition registers %+.1f ps against the plan" $gap]
   if {$gap < -10} {
-    add_delay $core_feed
-    add_delay $cfg_feed
+    foreach root [concat $core_feed $cfg_feed] {
+      add_delay $root
+    }
   } elseif {$gap > 10} {
     if {[mean_register_arrival core_clk slow] + 16 > $core_aim} {
       break

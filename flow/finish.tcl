@@ -3,7 +3,12 @@ source flow/corners.tcl
 set_propagated_clock [all_clocks]
 add_shift_mode
 
-# fill every gap in the rows; no decap, whose metal can break spacing to routed wires
+# decap is spacer again, as its LEF has it
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
+  [[ord::get_db] findMaster ${cell}_ASAP7_75t_R] setType CORE_SPACER
+}
+
+# fill every gap in the rows; decap went in before detailed routing, since its metal could break spacing to routed wires
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
@@ -17,7 +22,7 @@ puts "final checks: $opens wiring faults, $antennas antenna violations"
 report_stage final
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $out/final.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*} $out/final.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef

@@ -177,6 +177,74 @@ foreach register [get_cells -quiet [get_fanin -to [get_pins u_clocks.u_cfg_mux.u
   fix_near [$block findInst [get_full_name $register]] [expr {$center + 1}] 3.5
 }
 
+# Spare groups for metal-only changes, in two rows across the strip below the fenced top rows. In
+# each row the spaces between the macros, 2 um off them, take one group every 30 um or part of it,
+# evenly spread, so that the capture column and the player columns get theirs. The gates and tie
+# cells are kept from optimization, and the flop stays free, since a kept flop stops the tree
+# builder. The flop's clock is core_clk, so that the tree reaches it, and its QN is left open.
+set spare_cells {
+  TIELOx1 {} INVx2 {A} INVx2 {A} NAND2x1 {A B} NAND2x1 {A B} NOR2x1 {A B} NOR2x1 {A B}
+  AOI22x1 {A1 A2 B1 B2} AO22x1 {A1 A2 B1 B2} DFFHQNx1 {D} TIEHIx1 {}
+}
+set spare_pitch 30
+set spare_width 5
+set strip_low [expr {$margin + 2.16}]
+set strip_high [expr {$top_row - 2.16}]
+set macro_boxes [lmap inst [concat $ramps $captures $queue] {$inst getBBox}]
+set db [ord::get_db]
+set clock_net [$block findNet core_clk]
+set spare_groups 0
+foreach row_y [list [expr {$strip_low + ($strip_high - $strip_low) / 3}] [expr {$strip_low + 2 * ($strip_high - $strip_low) / 3}]] {
+  set row_y [expr {round($row_y / 0.27) * 0.27}]
+  set spans {}
+  foreach box $macro_boxes {
+    if {[um [$box yMin]] < $row_y + 0.27 && [um [$box yMax]] > $row_y} {
+      lappend spans [list [expr {[um [$box xMin]] - 2}] [expr {[um [$box xMax]] + 2}]]
+    }
+  }
+  lappend spans [list [expr {$width - $margin - 2}] $width]
+  set start [expr {$margin + 2}]
+  set points {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span left right
+    set space [expr {$left - $start}]
+    if {$space >= $spare_width + 1} {
+      set count [expr {max(1, int(round($space / $spare_pitch)))}]
+      for {set k 0} {$k < $count} {incr k} {
+        lappend points [expr {$start + ($k + 0.5) * $space / $count - $spare_width / 2.0}]
+      }
+    }
+    set start [expr {max($start, $right)}]
+  }
+
+  foreach x $points {
+    set low [odb::dbNet_create $block spare_${spare_groups}_low]
+    set next $x
+    set index 0
+    foreach {cell inputs} $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_L] spare_${spare_groups}_$index]
+      fix_near $inst $next $row_y
+      set next [um [[$inst getBBox] xMax]]
+      foreach pin $inputs {
+        [$inst findITerm $pin] connect $low
+      }
+      if {$cell eq "TIELOx1"} {
+        [$inst findITerm L] connect $low
+      }
+      if {$cell eq "DFFHQNx1"} {
+        [$inst findITerm CLK] connect $clock_net
+      } else {
+        $inst setDoNotTouch 1
+      }
+      incr index
+    }
+    $low setDoNotTouch 1
+    incr spare_groups
+  }
+}
+global_connect
+puts "spares: $spare_groups groups of [expr {[llength $spare_cells] / 2}] cells at a pitch of $spare_pitch um"
+
 # Block pins on the south edge in the order of the port list: link 0 under u_part0, link 1 under
 # u_part1, the centre group around core_clk at the middle of the edge, then link 2 under u_part2
 # and link 3 under u_part3. Links 0, 1 and 3 stand right below their partitions' ingest pins. The

@@ -28,6 +28,11 @@ puts "stage route global timing"
 report_worst_slack -max
 report_worst_slack -min
 
+# decap beside the carriers and the clock cells, in fF
+set decap_target 433000
+set decap_busy {g_lane*.u_carrier.*}
+source flow/decap.tcl
+
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # repair on extracted wires, each round routed again and undone if it loses

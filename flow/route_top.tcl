@@ -30,11 +30,18 @@ puts "stage route global timing"
 report_worst_slack -max
 report_worst_slack -min
 
+# decap beside the equalizer and the sum and the clock cells, in fF
+set decap_target 2284000
+set decap_busy {u_equalizer.* u_sum.*}
+source flow/decap.tcl
+
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # The leaf nets route mostly on M2 to M4, not on the M5 that the tree was built for, and the top's
-# registers spread by 44 ps where placement gave 9.
-even_routed_clock_trees 20 $::env(PLATFORM_DIR)/rcx_patterns.rules
+# registers spread by 44 ps where placement gave 9. Evened to 20 ps, the equalizer's worst paths
+# still ran from its latest registers (349 ps with OCV) to its earliest (303 ps), so the trees are
+# evened to 10 ps.
+even_routed_clock_trees 10 $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # repair on extracted wires, each round routed again and undone if it loses
 repair_on_extraction 3 10 $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -150,9 +150,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "chain $chain: [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
-# tie cells that drive nothing now
+# tie cells that drive nothing now, spares apart
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set used 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -6,7 +6,7 @@ set scan_enable [$block findNet scan_en]
 
 # Every rising-edge flop becomes the mux-D scan flop of its size, with the same name, place and nets.
 # Flops with an asynchronous reset have no scan twin and stay off the chains (reset synchronizers),
-# and a register whose output is a clock (the cfg_clk divider) is left as it is.
+# and a register whose output is a clock (the cfg_clk divider) is left as it is, as are spare flops.
 set clock_registers {}
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
@@ -22,6 +22,9 @@ set flops {}
 set kept 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx[123]_ASAP7_75t_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
     continue
   }
   if {[dict exists $clock_registers [string map {\\ {}} [$inst getName]]]} {

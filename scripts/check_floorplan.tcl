@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[$master getType] ne "CORE"} {
+  # decap, like fill, is no cell of the design
+  if {[$master getType] ne "CORE" || [string match DECAP* [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]

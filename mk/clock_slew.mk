@@ -1,0 +1,40 @@
+# Slew at every pin of each level's clock tree on the final layout, at the slow and the fast corner,
+# against the SDC's set_max_transition -clock_path. One session for each level and mode.
+
+CLOCK_SLEW_FLOW ?= $(BUILD)
+CLOCK_SLEW_THREADS ?= 4
+CLOCK_SLEW_SDC_duc_partition_func ?= $(SDC_duc_partition)
+CLOCK_SLEW_SDC_duc_partition_shift ?= $(SHIFT_SDC_duc_partition)
+CLOCK_SLEW_SDC_sardana_duc_func ?= $(SDC_sardana_duc)
+CLOCK_SLEW_SDC_sardana_duc_shift ?= $(SHIFT_SDC_sardana_duc)
+
+# the top times each partition copy by the partition's own views
+CLOCK_SLEW_VIEWS = $(CLOCK_SLEW_FLOW)/duc_partition/views
+CLOCK_SLEW_VIEWS_sardana_duc = $(CLOCK_SLEW_VIEWS)/duc_partition_ss.lib $(CLOCK_SLEW_VIEWS)/duc_partition_ff.lib
+CLOCK_SLEW_LIBERTY_sardana_duc = LIBERTY="$(LIBERTY) $(CLOCK_SLEW_VIEWS)/duc_partition_ss.lib" \
+  LIBERTY_FAST="$(LIBERTY_FAST) $(CLOCK_SLEW_VIEWS)/duc_partition_ff.lib"
+
+.PHONY: clock-slew $(foreach level,$(LEVELS),clock-slew-$(level))
+
+clock-slew: $(foreach level,$(LEVELS),clock-slew-$(level))
+
+$(foreach level,$(LEVELS),clock-slew-$(level)): clock-slew-%: $(CLOCK_SLEW_FLOW)/%/clock_slew_func.txt \
+    $(CLOCK_SLEW_FLOW)/%/clock_slew_shift.txt
+	@grep -h "^CLOCK SLEW" $^
+	@for report in $^; do grep -q "^CLOCK SLEW PASS" $$report || exit 1; done
+
+# the SDC and the partition views are named by level, so the prerequisites are expanded twice
+.SECONDEXPANSION:
+define clock_slew
+@rm -f $@
+LEVEL=$* OUT=$(@D) IN_DB=$< SDC=$(CLOCK_SLEW_SDC_$*_$(1)) MODE=$(1) REPORT=$@ $(CLOCK_SLEW_LIBERTY_$*) \
+  $(LAYOUT) scripts/clock_slew.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+endef
+$(CLOCK_SLEW_FLOW)/%/clock_slew_func.txt: THREADS = $(CLOCK_SLEW_THREADS)
+$(CLOCK_SLEW_FLOW)/%/clock_slew_func.txt: $(CLOCK_SLEW_FLOW)/%/final.odb $$(CLOCK_SLEW_SDC_$$*_func) \
+    $$(CLOCK_SLEW_VIEWS_$$*) scripts/clock_slew.tcl flow/corners.tcl flow/load.tcl $(LAYOUT_HOOKS)
+	$(call clock_slew,func)
+$(CLOCK_SLEW_FLOW)/%/clock_slew_shift.txt: THREADS = $(CLOCK_SLEW_THREADS)
+$(CLOCK_SLEW_FLOW)/%/clock_slew_shift.txt: $(CLOCK_SLEW_FLOW)/%/final.odb $$(CLOCK_SLEW_SDC_$$*_shift) \
+    $$(CLOCK_SLEW_VIEWS_$$*) scripts/clock_slew.tcl flow/corners.tcl flow/load.tcl $(LAYOUT_HOOKS)
+	$(call clock_slew,shift)
