@@ -1,7 +1,3 @@
-# Decap in the free sites of the busiest 10 um bins, before detailed routing. The caller sets
-# decap_target (fF) and decap_busy (instance name patterns). A gap keeps 30% of its sites, and
-# at least four, for the buffers and resized cells of the repair on extracted wires.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set site_width [ord::microns_to_dbu 0.054]
@@ -96,7 +92,8 @@ foreach row [$block getRows] {
   }
 }
 
-# the hottest bins first, each gap filled from its west end with its reserve left free
+# The hottest bins first, each gap from its west end. A gap keeps 30% of its sites, and at least
+# four, for the buffers and resized cells of the repair on extracted wires.
 set placed 0
 set cap 0.0
 set area 0.0
