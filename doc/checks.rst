@@ -4,7 +4,8 @@ Simulation checks
 Two short simulations of the project's own stand beside sign-off. The
 four-state reset check runs the RTL of ``sardana_duc``, and then the final
 netlists of both levels, through power-up and shows that no control output
-is unknown once the resets end. The scan shift
+is unknown once the resets end, also while a carrier comes up with live link
+data. The scan shift
 check runs the final netlist of each level in shift mode and shows that
 every chain carries a pattern from its ``scan_in`` to its ``scan_out`` port.
 Both run in the simulator on four threads. Each simulation takes a few
@@ -57,9 +58,12 @@ both, and each run has a target of its own.
      - ``final.log``
 
 The logs are written to ``build/checks/reset_xprop/``. Every register and
-memory word starts at X. All data and control inputs are
-held at known values (0, with ``s_axi_bready`` and ``s_axi_rready`` at 1),
-``test_mode`` and ``scan_en`` are 0, and the clocks run from time 0.
+memory word starts at X. Inputs that the stimulus below does not name are
+held at known values (0, with ``s_axi_bready`` and ``s_axi_rready`` at 1), and
+``test_mode`` and ``scan_en`` are 0. The run has two parts. The first watches
+the block idle after the resets. The second adds carrier 0 with link 0
+carrying words, so that the ingest FIFOs, a carrier and the sums must be
+known as well.
 
 .. list-table:: Stimulus
    :header-rows: 1
@@ -69,8 +73,14 @@ held at known values (0, with ``s_axi_bready`` and ``s_axi_rready`` at 1),
      - drive
    * - ``core_clk``
      - 678 ps period
-   * - ``ing_clk0`` to ``ing_clk3``
-     - 12 core periods, at phases of 1.25, 3.01, 4.70 and 7.33 ns
+   * - ``ing_clk0``
+     - 12 core periods, starting 1.25 ns after the ``core_rst_n`` release
+   * - ``ing_clk1`` to ``ing_clk3``
+     - 12 core periods from time 0, at phases of 3.01, 4.70 and 7.33 ns
+   * - ``ing0_valid``, ``ing0_data``
+     - a valid word at every ``ing_clk0`` edge, also during ``ing_rst_n0``;
+       word ``n`` holds ``n*1237 + 4099*c`` as I and
+       ``n*2741 + 613*c + 77`` as Q of carrier field ``c``, modulo 2^16
    * - ``core_rst_n``
      - low from time 0 through 64 rising edges of ``core_clk``
    * - ``cfg_rst_n``
@@ -79,13 +89,68 @@ held at known values (0, with ``s_axi_bready`` and ``s_axi_rready`` at 1),
    * - ``ing_rst_n0`` to ``ing_rst_n3``
      - low from time 0 through 8 rising edges of the link's own clock
    * - AXI4-Lite
-     - idle, then one read of ``ID`` 300 core cycles after the last release
+     - idle, then one read of ``ID`` 300 core cycles after the last release,
+       then the accesses of the second part
+   * - ``sysref``
+     - one pulse of four core cycles in the second part
 
 Each reset is released at the falling edge that follows the last of those
 rising edges, so it sees exactly the minimum length of the chapter
 *Interface*, and the resets end in the power-up order given there. ``cfg_clk`` has no edges
 while the core is in reset, so ``cfg_rst_n`` ends about 35 core cycles after
-``core_rst_n``. The ingest resets end last, about 68 ns after time 0.
+``core_rst_n``. ``ing_rst_n0`` ends last, about 106 ns after time 0.
+
+Link 0's clock starts only after the core reset. A running link clock lets
+the core reset clear the write side of the FIFOs as well, through the copy of
+the core reset that the write side takes, so with all links running from time
+0 the ingest reset synchronizer could be left out without a trace. With link
+0 late, only ``ing_rst_n0`` clears the write side of partition 0's FIFOs. The
+chapter *Integration* asks only that each reset is held for its minimum
+length on its running clock, which a link clock that starts after the core
+reset still meets.
+
+The second part starts 400 core cycles after the last release. Every access
+runs on ``cfg_clk_out``, and an access that gets no handshake within 32
+``cfg_clk_out`` cycles ends the part.
+
+.. list-table:: Second part
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - step
+     - access
+     - expected
+   * - 1
+     - read ``FIFO_STATUS`` of carrier 0 (``0x0808``)
+     - known, running bit set
+   * - 2
+     - write step 1 of partition 0's ramp profile (``0x1008``, ``0x100C``),
+       lane 0 gain ``0x8000``
+     - OKAY
+   * - 3
+     - write ``NCO_FREQ`` of carrier 0 (``0x0800``) with ``0x1555_5555``
+     - OKAY
+   * - 4
+     - write ``CONTROL`` with ``0x0000_0F01``: ``RAMP_SHIFT`` 15, ``ARM``
+     - OKAY
+   * - 5
+     - ``sysref`` pulse, then ``STATUS`` read until ``TIME_VALID``
+     - ``TIME_VALID`` within 32 reads
+   * - 6
+     - read ``TIME_NOW_LO``, push an add of carrier 0 stamped 120 cycles
+       later (``QUEUE_LO``, ``QUEUE_HI``)
+     - OKAY
+   * - 7
+     - read ``CARRIER_STATE`` until bit 0 is set
+     - bit 0 within 32 reads
+   * - 8
+     - 1,200 core cycles with carrier 0 enabled
+     - ``dac_i`` or ``dac_q`` not 0 in at least one cycle
+
+With ``RAMP_SHIFT`` at 15 the ramp ticks every 32,768 cycles, so carrier 0
+stays at step 1 for the rest of the run and no profile word is read that was
+not written. The gain must not be 0, because a gate-level multiplier gives 0
+for an X operand times 0 and would hide an X sample.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -94,11 +159,14 @@ while the core is in reset, so ``cfg_rst_n`` ends about 35 core cycles after
    * - outputs
      - rule
    * - ``dac_ovr``, ``cfg_clk_out``, every ``s_axi_*`` output, ``scan_out``
-     - not X or Z at any of 400 core cycles from the last release
+     - not X or Z in any core cycle from the last release to the end of the
+       run, except ``s_axi_rdata`` as below
+   * - ``s_axi_rdata``
+     - from the first ramp write on, judged only while ``s_axi_rvalid`` is 1
    * - ``dac_i``, ``dac_q``
      - not X or Z from 21 core cycles after the last release to the end
    * - ``cfg_clk_out``
-     - at least 199 rising edges in those 400 cycles
+     - at least one rising edge for every two core cycles watched, less one
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid``, ``s_axi_rvalid``
      - 0 while ``cfg_rst_n`` is held, from the fourth ``cfg_clk_out`` edge
@@ -106,18 +174,22 @@ while the core is in reset, so ``cfg_rst_n`` ends about 35 core cycles after
    * - read of ``ID``
      - ``s_axi_rvalid`` within 32 ``cfg_clk_out`` cycles, with
        ``0x5344_0001`` and OKAY
+   * - every other access
+     - as in the table of the second part, with known read data
 
 The 21 cycles are LT (11 cycles, chapter *Datapath*) and ten more samples
 for the equalizer's eleven-tap history, since every carrier is disabled and
-each partition sum is zero after the reset. Samples are taken at the falling
+each partition sum is zero after the reset. A ramp write loads
+``s_axi_rdata`` with the word that it overwrites, and a word that was never
+written is X in the SRAM model, hence the rule for ``s_axi_rdata``. Samples are taken at the falling
 edge of ``core_clk``. Every unknown output is named in an ``ERROR`` line with
 the number of samples at which it was unknown and the first of them, and the
 run ends with ``RESET XCHECK FAIL`` and exit code 1. The log also gives the
 core cycle after the ``core_rst_n`` release at which each output first became
-known. A run that has no result 1,000 core cycles after time 0, about twice
+known. A run that has no result 5,000 core cycles after time 0, 2.5 times
 its normal length, ends with ``RESET XCHECK FAIL: no result`` and the state of
 the resets. That happens when ``cfg_clk_out`` never toggles, because the
-release of ``cfg_rst_n`` and the read of ``ID`` both wait for its edges.
+release of ``cfg_rst_n`` and every access wait for its edges.
 
 Netlist run
 ~~~~~~~~~~~
@@ -134,7 +206,7 @@ input. ``XPROP_NETLIST_sardana_duc`` and
 ``XPROP_NETLIST_duc_partition`` put an edited copy of a netlist in place of
 the written one, and the log is then ``final_edited.log``.
 
-.. list-table:: Results, netlists of partition run F and top run M
+.. list-table:: Results, final netlists of release 1.0
    :header-rows: 1
    :widths: 14 22 20 44
 
@@ -145,25 +217,73 @@ the written one, and the log is then ``final_edited.log``.
    * - RTL
      - core cycle 17
      - core cycle 10
-     - pass, under 1 s
+     - pass, 0.2 s
    * - netlist
      - core cycle 1, already during the core reset
      - core cycle 8
-     - pass, 2 s
+     - fail at the first ramp write, 4.5 s with the netlists written
 
-The cycles count from the ``core_rst_n`` release, as the logs give them.
-Both runs end with the same line:
+The cycles count from the ``core_rst_n`` release, as the logs give them. The
+times are those of the make targets, on four threads. The RTL run ends with:
 
 ::
 
-    RESET XCHECK PASS: no control output unknown in 400 core cycles after the resets, dac_i and dac_q known within 21
+    carrier 0 enabled at core cycle 626 after the last release, dac_i or dac_q not 0 at 1094 of the 1201 samples after
+    RESET XCHECK PASS: no control output unknown in 1827 core cycles after the resets, dac_i and dac_q known within 21, carrier 0 live for 1201
 
-No output stayed unknown in the netlist run. Every output is known as early
-as in the RTL run or earlier, and the largest difference is at the DAC
-ports. The equalizer's taps stay X until the configuration reset loads the
-default coefficients. While the partition sums are zero, the RTL's product
-of an X tap and a zero sample is X, whereas the gate-level multiplier gives
-0.
+The first part passes in both runs, as it did before the second part was
+added. Every output is known as early as in the RTL run or earlier, and the
+largest difference is at the DAC ports. The equalizer's taps stay X until the
+configuration reset loads the default coefficients. While the partition sums
+are zero, the RTL's product of an X tap and a zero sample is X, whereas the
+gate-level multiplier gives 0. In the netlist run the read of ``FIFO_STATUS``
+passes, and the write response to the second ramp write never becomes known:
+
+::
+
+    ERROR: write of 00000000 to 100c: bvalid x, bresp x0 after 32 cfg_clk_out cycles, expected 1, 00
+    ERROR: s_axi_bvalid unknown at 192 of 634 samples, first 442 core cycles after the last release
+    ERROR: s_axi_rvalid unknown at 192 of 634 samples, first 442 core cycles after the last release
+    ERROR: carrier 0 was not brought up
+    FATAL: tb/reset_xcheck_tb.sv:502: RESET XCHECK FAIL: 10 checks failed
+
+The cause is described below under *Commands at power-up*. It is a finding
+of the design at power-up, not a fault of the netlist, and it stays listed
+until the design or the power-up sequence changes.
+
+Commands at power-up
+~~~~~~~~~~~~~~~~~~~~
+
+The slave passes ramp accesses, ``ARM`` and the capture commands to the core
+side through its ``command`` register on ``cfg_clk``, which the core side
+takes as a one-cycle request (``command_first``). That register is reset by
+the slave's ``cfg_rst_n`` tree, whose two stages are plain flops on
+``cfg_clk``. At power-up the core side leaves its reset first, and the
+first two ``cfg_clk`` edges after the release find the tree still unknown,
+so ``command`` is unknown for those edges while the core side is already
+running. The core side therefore takes a request of unknown kind. The queue's
+clear handshake after the core reset has the same exposure, because its
+``cfg_clk`` side is reset by the same tree.
+
+In the netlist run, internal probes in a scratch copy of the testbench showed
+``command`` at X for three ``cfg_clk`` edges after the core release, and
+then ``access_pending`` of partition 0's ramp player and ``armed`` of the
+capture block at X for the rest of the run. The ramp write then never
+finishes in simulation. With ``command`` forced to 0 until ``cfg_rst_n`` is
+released, the ramp writes passed and the ``QUEUE_HI`` push was answered with
+an unknown ``s_axi_bresp`` from the queue's clear handshake. The RTL run
+does not see any of this, because an ``if`` with an X condition takes its
+``else`` branch.
+
+In silicon the unknown values are random. A ramp request then completes and
+its ``access_pending`` clears, which the gate-level simulation cannot show.
+A random ``ARM`` is undone by ``cfg_rst_n``, which also clears the
+scheduler's ``armed``. Capture, which only the core reset clears, can stay
+armed without a write until software writes ``CAPTURE_CONTROL``. A ramp
+access at power-up can also write a random word into a ramp profile before
+software writes the profile. The RTL is frozen, so the
+netlist run of this check fails until an ECO or a power-up rule removes the
+exposure.
 
 What it shows and what it does not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,12 +299,12 @@ which are known in this run. It does not cover
 a reset of one domain alone, a reset in mid-traffic or any other release
 order, which belong to the block testbench. It watches the
 block's ports only, not the registers inside. A reset fault whose X does not
-reach a port is therefore not seen. A copy of the partition netlist whose
-ingest reset synchronizer (``u_ingest_reset.u_write_reset``) had its reset
-pins tied high passed, because every carrier is disabled and nothing from
-the ingest FIFOs reaches the ports. The netlist run uses zero-delay models,
-so it says nothing about recovery and removal timing at the synchronizers,
-which static timing covers.
+reach a port is therefore not seen. The second part brings the write and
+read sides of link 0's FIFOs, carrier 0's datapath, partition 0's sum and the
+equalizer with live data to the ports, which the first part left idle. It
+does not exercise carrier 1 or partitions 1 to 3, whose links carry no words.
+The netlist run uses zero-delay models, so it says nothing about recovery and
+removal timing at the synchronizers, which static timing covers.
 
 Power-up of the AXI4-Lite slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,13 +333,48 @@ make:
 
 ::
 
-    ERROR: s_axi_bvalid unknown at 397 of 400 samples, first 3 core cycles after the last release
-    FATAL: tb/reset_xcheck_tb.sv:301: RESET XCHECK FAIL: 1 checks failed
+    ERROR: s_axi_bvalid unknown at 428 of 1827 samples, first 0 core cycles after the last release
+    FATAL: tb/reset_xcheck_tb.sv:502: RESET XCHECK FAIL: 1 checks failed
 
 The output is gated by the synchronized ``cfg_rst_n``, so it stays 0 while
-that reset is held and turns X once it ends.
+that reset is held and turns X once it ends. The first write response of the
+second part makes it known again.
 
-The netlist run was given a copy of the top's final netlist in which the
+For the netlist run, a copy of the final partition netlist was made whose
+ingest reset synchronizer (``u_ingest_reset.u_write_reset``) has the RESETN
+pins of its three flops on the tie-high net that already drives their SETN
+pins (``_3800_`` in that netlist), with this command:
+
+::
+
+    sed -E '/u_write_reset\.stage/,/SETN/ s/\.RESETN\([^)]*\)/.RESETN(_3800_)/' \
+      build/checks/duc_partition/final/netlist.v > build/checks/duc_partition/tied.v
+
+Given through
+``XPROP_NETLIST_duc_partition=build/checks/duc_partition/tied.v``, the run
+failed in 2.4 s with exit code 2 from make. The write side of link 0's FIFOs is
+never cleared, because link 0's clock starts after the core reset, so the
+write pointers stay X and the read side's level with them. These lines are
+the ones that the untied netlist does not give:
+
+::
+
+    ERROR: read of 0808: rvalid 1, rdata 000000xX, rresp 00 after 9 cfg_clk_out cycles, expected 1, known, 00
+    ERROR: FIFO_STATUS of carrier 0 is 00000000, expected running with link 0 live
+    ERROR: s_axi_rdata unknown at 4 of 634 samples, first 414 core cycles after the last release
+    FATAL: tb/reset_xcheck_tb.sv:502: RESET XCHECK FAIL: 13 checks failed
+
+The rest of its 13 checks are those of the untied netlist. In a scratch copy
+of the testbench with link 0's clock running from time 0, the tied copy gave
+no error at ``FIFO_STATUS``, since the core reset then clears the write side. Because that run
+stops at the first ramp write, the X of the tied synchronizer was seen at
+``FIFO_STATUS`` and not yet at ``dac_i`` and ``dac_q``. The tied copy passed
+the earlier version of the check, which had no carrier and no link traffic.
+
+The two runs below were made with that earlier version, which ended 400 core
+cycles after the last release.
+
+A copy of the top's final netlist was given to the netlist run in which the
 three flops of the ``cfg_clk`` reset synchronizer (``u_clocks.u_cfg_sync``)
 have their RESETN pins on a tie-high net instead of the buffered
 ``cfg_rst_n``, through ``XPROP_NETLIST_sardana_duc``. The configuration
@@ -375,6 +530,58 @@ Settings
      - threads of the simulator and of the netlist writer
 
 Logs, netlists and chain tables are written under ``build/checks/``.
+
+Carrier gate proofs
+-------------------
+
+Three proofs in ``formal/`` show that the carrier clock gates change no
+output while the ramp player drives them. A lane whose gate were open in
+every cycle would give the same partition sums as the gated lane. Each runs in SymbiYosys from the project's root, for example
+``sby -f formal/partition_mask.sby -d build/formal/partition_mask``, and
+passes only with ``PASS`` in the status file of its folder. A failed proof,
+an error or a time-out fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - proof
+     - design and engine
+     - property
+   * - ``carrier_clear``
+     - two copies of ``duc_carrier``, every register made an output,
+       SMT solver over two steps
+     - from two independent start states, one edge with all 17 clear copies
+       high and ``reset`` or ``restart`` high leaves every register bit
+       (5,173) and both outputs equal
+   * - ``partition_mask``
+     - ``duc_partition`` with ``formal/carrier_stale.sv`` for each carrier,
+       ``core_clk`` and the gates modelled edge by edge, PDR
+     - after a core reset, a lane that missed a ``core_clk`` edge at its gate
+       since its last full clear is never added into ``sum_i`` or ``sum_q``
+   * - ``ramp_restart``
+     - ``duc_ramp_player`` with its SRAM cut out, PDR
+     - after a core reset, a carrier enable rises only in the cycle in which
+       its restart is sent, given ramp ticks at least 8 cycles apart
+
+In ``partition_mask`` each carrier is a model that sets a flag at a
+``core_clk`` edge that its gate holds back, clears it at a gated edge with a
+full clear, and drives 1 on both outputs while flagged and 0 otherwise. The
+link and configuration clocks are held low, since the model takes no data. The
+proof assumes of the partition's inputs only that a carrier enable rises
+together with its ``nco_sync``, which ``ramp_restart`` shows of the ramp
+player. The three results together give the argument in ``runs/mutants.rst``
+for the top's mutant 12.
+
+The proofs take 7 s, 3 s and under 1 s. Each was seen to fail on a bad
+input. ``carrier_clear`` failed at step 1 with the clear copies high but
+neither ``reset`` nor ``restart``, since the NCO's phase accumulator then
+keeps its own value. ``partition_mask`` failed at step 23 without the
+assumption on ``nco_sync``, and at step 21 on a copy of
+``rtl/duc_partition.sv`` whose sum masks each lane by ``enable_input``
+instead of ``enable_last``. ``ramp_restart`` failed when ramp ticks could
+come in any cycle, which a time base reload allows (see
+``runs/mutants.rst``).
 
 Flat timing
 -----------
@@ -552,3 +759,373 @@ inverters and the top's ``scan_en`` gates.
      - ``FAIL utilization: 69.69% of the core, wanted 67.5 to 68.5%``
    * - routed top of run L, whose ramp regions ran from 45 to 2,000 um
      - ``FAIL regions_inside: 10 regions, outside the core: ramp0 ramp3``
+
+Clock slew check
+----------------
+
+The constraints of both levels limit the slew on clock paths to 60 ps in
+both modes (``set_max_transition 60 -clock_path [all_clocks]``). The clock
+slew check measures every pin of each level's clock tree on its final layout
+at the slow and the fast corner, in each mode, and reports the worst slew of
+each clock region with the pin that gives it. It runs one session for each
+level and mode, with both corners in it, on four threads.
+``mk/clock_slew.mk`` holds the targets and ``scripts/clock_slew.tcl`` the
+session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - runs
+   * - ``make clock-slew``
+     - both levels, and fails unless all four runs pass
+   * - ``make clock-slew-LEVEL``
+     - both modes of ``duc_partition`` or ``sardana_duc``
+
+.. list-table:: Inputs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - input
+     - source
+   * - layout
+     - ``final.odb`` of the level, with its routed wires extracted by the
+       flow's extraction
+   * - cells
+     - ``LIBERTY`` at the slow corner and ``LIBERTY_FAST`` at the fast one,
+       and at the top the partition's views ``duc_partition_ss.lib`` and
+       ``duc_partition_ff.lib``
+   * - constraints
+     - ``constraints/LEVEL_func.sdc`` in ``func`` and
+       ``constraints/LEVEL_shift.sdc`` in ``shift``, with every clock
+       propagated
+
+Pins and regions
+~~~~~~~~~~~~~~~~
+
+The clock nets are the ones that the timer finds in the clock network of the
+mode. Every pin on them is checked: the clock ports, the inputs and outputs
+of clock buffers, inverters, gates and muxes, the clock pins of registers,
+latches and SRAMs, and at the top the clock pins of each partition copy. The
+``cfg_clk`` divider drives the ``cfg_clk`` mux as data, so the timer leaves
+its output out of the clock network. The check therefore follows each mux
+input that is not on a clock net back through buffers and inverters, and
+where that ends at a clocked cell it adds the leg to the mux's region. At
+the top that leg is the divider's clock pin and output, one inverter and the
+mux's ``A1`` input.
+
+Each pin belongs to one region. The regions follow those of the clock
+report, with the top's trunk and tree and the ingest clocks added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - level
+     - region
+     - pins
+   * - ``duc_partition``
+     - ``g_lane[N].u_gate.u_icg``
+     - each carrier gate and the tree below it
+   * -
+     - ``shared``
+     - ``core_clk`` from its port to the gates, and the registers behind no
+       gate
+   * -
+     - ``cfg_clk``
+     - ``cfg_clk`` from its port
+   * -
+     - ``ing_clk``
+     - ``ing_clk`` from its port, and the write clock mux
+       (``u_write_clock.u_mux``) with the tree below it
+   * - ``sardana_duc``
+     - ``trunk``
+     - ``core_clk`` from its port to the partitions' pins: root, branch and
+       leg buffers
+   * -
+     - ``top tree``
+     - the buffers of the top's own ``core_clk`` tree
+   * -
+     - ``top registers``
+     - the clock pins of the top's ``core_clk`` registers
+   * -
+     - ``u_part0`` to ``u_part3``
+     - the clock pins of each partition copy
+   * -
+     - ``SRAMs``
+     - the clock pins of the seven SRAMs
+   * -
+     - ``cfg_clk``
+     - the divider, the ``cfg_clk`` mux (``u_clocks.u_cfg_mux.u_mux``), its
+       trunk, tree and registers, and ``cfg_clk_out``
+   * -
+     - ``ing_clk``
+     - the ports ``ing_clk0`` to ``ing_clk3`` and their buffers
+
+Every region must hold pins in every mode, except the top's ``ing_clk``.
+The top's shift constraints hold the link clocks low, so that region is empty
+in shift and left out.
+
+The limit is read back from the timer once the constraints are read: the
+constraints are written out again and the ``set_max_transition -clock_path``
+line of each clock is read. A pin's limit is that of the tightest clock that
+reaches it, and the divider's leg takes the tightest of all. A rise or fall
+limit binds both edges. The slew at a pin is that of the late analysis, the
+worse of the rising and the falling edge, and at an input it includes the
+wire. Timing derates do not change slews.
+
+How it fails
+~~~~~~~~~~~~
+
+Each run writes ``clock_slew_MODE.txt`` and its log in the level's folder.
+The report gives the limits read, then for each corner and region the
+number of pins, the number over the limit, the worst slew, its edge and the
+pin, and then the worst 40 pins over the limit at each corner. Its last line
+is the verdict, for example::
+
+    CLOCK SLEW PASS: duc_partition func, 12124 pins in 5 regions, worst 57.0 ps rise at clkbuf_leaf_29__1251_/A, slow, limit 60 ps
+
+The run fails on a pin over its limit and on each of these: a clock of the
+mode without a ``set_max_transition -clock_path`` line, a limit line that
+can't be read, a region that must hold pins and holds none, a clock net that
+no clock port reaches, and a pin without a slew. A layout without routed
+wires, a time unit other than ps, a missing clock port or clock mux, and
+constraints that the timer can't read end the run with an error, and make
+fails. The target fails unless both reports of the level end with
+``CLOCK SLEW PASS``, so a missing report fails it too.
+
+Results on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check was run on copies of the final databases of release 1.0 (commit
+1e42b90), with the four constraint files of that commit and the 60 ps line
+added as above. Each run took 15 to 25 s on four threads and at most 2.1 GB.
+Both modes gave the same worst slew in every region. Only the pin counts
+differ. In shift the top's partition copies have no ``ing_clk`` pin, and the
+partition's ``ing_clk`` region loses its port, its first buffer and the mux
+input that they drive.
+
+.. list-table:: Worst slew in ps, release 1.0, limit 60 ps
+   :header-rows: 1
+   :widths: 16 22 10 9 9 34
+
+   * - level
+     - region
+     - pins
+     - slow
+     - fast
+     - worst pin
+   * - ``duc_partition``
+     - ``g_lane[0].u_gate.u_icg``
+     - 5,416
+     - 57.0
+     - 40.9
+     - ``clkbuf_leaf_29__1251_/A``
+   * -
+     - ``g_lane[1].u_gate.u_icg``
+     - 5,416
+     - 55.1
+     - 40.9
+     - ``clkbuf_leaf_84__1250_/A``
+   * -
+     - ``shared``
+     - 457
+     - 42.4
+     - 34.7
+     - ``clkbuf_0_core_clk/A``
+   * -
+     - ``cfg_clk``
+     - 234
+     - 28.2
+     - 17.9
+     - ``clkbuf_leaf_1_cfg_clk/A``
+   * -
+     - ``ing_clk``
+     - 601
+     - 44.1
+     - 30.6
+     - ``clkbuf_leaf_1__1249_/A``
+   * - ``sardana_duc``
+     - ``trunk``
+     - 16
+     - **88.5**
+     - **76.5**
+     - ``core_clk_east_buffer/A``
+   * -
+     - ``top tree``
+     - 605
+     - 57.6
+     - 42.8
+     - ``clkbuf_2_3_0_core_clk_top/A``
+   * -
+     - ``top registers``
+     - 8,892
+     - 41.4
+     - 28.4
+     - ``u_equalizer.row_q[0][7][19]$_DFF_P_/CLK``
+   * -
+     - ``u_part0`` to ``u_part3``
+     - 3 each
+     - 20.3
+     - 15.2
+     - ``u_part2/ing_clk``
+   * -
+     - ``SRAMs``
+     - 8
+     - 36.2
+     - 25.7
+     - ``u_queue.u_ram.u_ram/rclk``
+   * -
+     - ``cfg_clk``
+     - 1,562
+     - **110.6**
+     - **97.7**
+     - ``cfg_clk_east_buffer/A``
+   * -
+     - ``ing_clk``
+     - 12
+     - 18.8
+     - 10.5
+     - ``ing_clk0_buffer/A``
+
+The partition passes in both modes, with 3.0 ps to spare at the slow
+corner, and so does the top's own tree, with 2.4 ps. The top fails in both modes with 13 pins over the limit at the slow
+corner and 4 at the fast one, all on the two trunks::
+
+    CLOCK SLEW FAIL: sardana_duc func, 17 pin slews over the limit (13 at slow, 4 at fast); worst 110.6 ps rise at cfg_clk_east_buffer/A, slow, limit 60 ps
+
+.. list-table:: Pins over 60 ps at the top, release 1.0
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - pin
+     - slow, ps
+     - fast, ps
+   * - ``cfg_clk_east_buffer/A``
+     - 110.6
+     - 97.7
+   * - ``cfg_clk_west_buffer/A``
+     - 92.0
+     - 76.2
+   * - ``core_clk_east_buffer/A``
+     - 88.5
+     - 76.5
+   * - ``core_clk_west_buffer/A``
+     - 84.5
+     - 71.8
+   * - ``core_clk_u_part0_buffer/A`` to ``core_clk_u_part3_buffer/A``
+     - 65.5 to 68.3
+     - 55.2 to 57.0
+   * - ``cfg_clk_u_part0_buffer/A``, ``cfg_clk_u_part1_buffer/A``
+     - 61.9, 67.6
+     - 49.6, 56.5
+   * - ``u_clocks.u_cfg_mux.u_mux/Y``, ``cfg_clk_root_buffer/A``,
+       ``cfg_clk_top_buffer_delay0/A``
+     - 65.2 to 65.8
+     - 34.0 to 35.5
+
+Each trunk runs from its root buffer beside the port, at the centre of the
+south edge, to a branch buffer near a quarter and three quarters of the
+width, and from each branch buffer to a leg buffer under each partition pin.
+One BUFx12f drives each of these nets, on wires of double width and spacing:
+248 um of routed wire from the ``core_clk`` root to both branch buffers, 254
+um from the ``cfg_clk`` root, and 125 to 145 um from each branch buffer to
+its two legs. At the slow corner the branch buffers see 84 to 111 ps and
+the leg buffers 62 to 68 ps. The ``cfg_clk`` mux (AO22x2) drives 32 um to two BUFx12f and gives
+65 ps. The timer's own max-slew report of the top in ``func``, run on the
+same database and constraints, lists the same 13 pins with the same slews at
+the slow corner. The remedy belongs in the top's clock tree script: the
+feeds split at the root with a repeater on each, shorter branch wires, and a
+buffer at the mux output. That moves the trunk's delay, which the clock
+report must then confirm. Until then the top misses the limit.
+
+.. list-table:: Bad inputs, release 1.0 databases
+   :header-rows: 1
+   :widths: 44 56
+
+   * - input
+     - result
+   * - the four constraint files with a limit of 20 ps
+     - ``FAIL`` at both levels in both modes; partition ``func``: 12,100
+       pins over at the slow corner and 4,482 at the fast one; top
+       ``func``: 10,949 and 3,816
+   * - the partition's ``func`` constraints of commit 1e42b90, without the
+       line
+     - ``FAIL no set_max_transition -clock_path for core_clk``, and the same
+       for ``cfg_clk`` and ``ing_clk``
+   * - the partition's ``func`` constraints with
+       ``set_max_transition 50 -clock_path -rise [get_clocks core_clk]``
+       added
+     - ``core_clk`` read as 50 ps, the other clocks as 60 ps; ``FAIL``
+       with 209 pins over at the slow corner, all behind the carrier gates
+   * - the partition's ``shift`` constraints without the ``cfg_clk`` clock
+     - ``FAIL no clock pin in region cfg_clk``
+   * - the partition's ``func`` constraints with the limit written ``6O``
+     - the timer refuses the line, the run ends with an error and make
+       fails
+
+Results on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Partition run I and top run W pass in both modes. The trees are built for
+the limit, and the top's trunk has a BUFx24 root buffer for each half
+(``runs/release_1_1.rst``).
+
+.. list-table:: Worst slew at SS, both modes alike
+   :header-rows: 1
+   :widths: 22 24 12 42
+
+   * - level
+     - region
+     - slew
+     - pin
+   * - ``duc_partition``
+     - worst of all regions
+     - 52.5 ps
+     - a product register of carrier 1's polyphase filter
+   * - ``sardana_duc``
+     - top registers
+     - 57.0 ps
+     - ``u_equalizer.group_i[0][0][3]``
+   * - ``sardana_duc``
+     - trunk
+     - 55.7 ps
+     - ``core_clk_west_buffer/A``
+   * - ``sardana_duc``
+     - ``cfg_clk``
+     - 53.2 ps
+     - ``cfg_clk_u_part0_buffer/A``
+
+What it does not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+The typical corner is not run. The slews come from the flow's extraction,
+not sign-off's, and without crosstalk. Each level is measured alone: the
+partition's clock ports are driven by the constraints' driving cell
+(BUFx4), where in the block the top's leg buffers (BUFx12f) drive them, and
+the top measures up to the partition's pins, loaded as the partition's views
+give them. The SRAM clock pins load the tree as the typical-only SRAM
+models give them, so the SRAM figures are estimates. A pin without a slew
+was not seen on these databases, so that failure is untested. The regions
+rely on the two clock muxes' instance names and on the carrier gates being
+the partition's only integrated clock gates, and a renamed mux stops the run
+with an error.
+
+.. list-table:: Settings
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - variable
+     - default
+     - effect
+   * - ``CLOCK_SLEW_FLOW``
+     - ``build/flow``
+     - folder of ``LEVEL/final.odb`` and of the partition's views; the
+       reports are written beside the databases
+   * - ``CLOCK_SLEW_SDC_LEVEL_MODE``
+     - the level's SDC of the mode
+     - constraints of each level and mode
+   * - ``CLOCK_SLEW_THREADS``
+     - 4
+     - threads of each run

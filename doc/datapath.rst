@@ -3,18 +3,18 @@ Datapath
 
 Each carrier takes one 16-bit complex sample every 12 cycles, interpolates it
 by 12 in three FIR stages (half-band by 2, half-band by 2, polyphase by 3),
-shifts it to its own frequency with a complex mixer driven by a 32-bit NCO,
+shifts it to its carrier frequency with a complex mixer driven by a 32-bit NCO,
 and scales it by its ramp gain. The partition adds its carriers, the top adds
 the four partitions, and a complex equalizer corrects the DAC's sinc roll-off
 before the result is rounded to the 16-bit DAC samples. The arithmetic is
-integer throughout and is defined exactly here. The Python model
-(``model/datapath.py``) computes it bit for bit, and ``rtl/duc_coef_pkg.sv``,
-written by ``model/write_coef_pkg.py``, holds every coefficient and constant.
+integer throughout. The Python model (``model/datapath.py``) computes it bit
+for bit, and ``rtl/duc_coef_pkg.sv``, written by ``model/write_coef_pkg.py``,
+holds all coefficients and constants.
 
 Sample formats
 --------------
 
-I and Q are processed alike and are never mixed before the mixer. All values
+I and Q are processed alike and are not combined before the mixer. All values
 are two's complement unless marked unsigned. A format ``Qa.b`` has ``a`` integer
 bits, the sign included, and ``b`` fraction bits.
 
@@ -53,11 +53,11 @@ bits, the sign included, and ``b`` fraction bits.
    * - partition sum
      - 20
      - Q3.17
-     - up to four carriers, never overflows
+     - up to four carriers, cannot overflow
    * - top sum
      - 22
      - Q5.17
-     - up to sixteen carriers, never overflows
+     - up to sixteen carriers, cannot overflow
    * - equalizer taps
      - 16
      - Q2.14
@@ -67,7 +67,7 @@ bits, the sign included, and ``b`` fraction bits.
      - Q1.15
      - full scale is four times a carrier's full scale
 
-The sums keep the carrier's LSB, so they are exact. The DAC full scale equals
+The sums keep the carrier's LSB and are exact. The DAC full scale equals
 the sum of four carriers at full scale, and a single carrier at full input
 scale reaches -12 dBFS. With ``CARRIERS`` = 2 the eight carriers of the block
 reach full scale together at about 6 dB of back-off each.
@@ -81,7 +81,7 @@ Two operators are used:
   arithmetic shift right (floor).
 * ``SAT_w(v)`` limits ``v`` to ``-2**(w-1)`` .. ``2**(w-1) - 1``.
 
-Every product and sum inside a stage is kept at full width. Rounding and
+All products and sums inside a stage are kept at full width. Rounding and
 saturation happen only where the equations below show them.
 
 Interpolation cascade
@@ -89,7 +89,7 @@ Interpolation cascade
 
 The three stages are causal FIR filters on zero-stuffed sequences with zero
 initial state. Let ``x[n]``, ``n >= 0``, be the carrier's input samples since
-its restart, and let every sequence be zero at negative indices.
+its restart, and let all sequences be zero at negative indices.
 
 .. code-block:: text
 
@@ -121,8 +121,8 @@ therefore plain delays, and only the even outputs need multipliers:
 
    y3[3n+j] = SAT_18( R_17( sum(i = 0..7) h3[3i+j] * y2[n-i] ) ),  j = 0, 1, 2
 
-Each half-band branch sums to exactly ``2**16`` and each polyphase branch to
-exactly ``2**17``, so a constant input gives no image.
+Each half-band branch sums to ``2**16`` and each polyphase branch to
+``2**17``. A constant input therefore gives no image.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ exactly ``2**17``, so a constant input gives no image.
      - nonzero taps
      - output rate (MSPS)
      - shift
-     - own stopband (dB)
+     - stopband of the stage alone (dB)
    * - HB1
      - 51
      - 27
@@ -192,7 +192,7 @@ Iterations, for ``i = 0..17``:
 ``a_0 = 2**20``). The start value holds the gain compensation:
 ``x0 = round(K * 32767 * 16)`` with ``K = prod(i = 0..17) 1/sqrt(1 + 2**(-2i))
 = 0.607253``. ``x`` and ``y`` fit in 20-bit signed and ``z`` in 21-bit signed
-for every phase, so no stage needs saturation.
+for all phases, and no stage needs saturation.
 
 Output, with ``c = min(max(R_4(x_18), -32767), 32767)`` and ``s`` the same of
 ``y_18``:
@@ -219,8 +219,8 @@ Output, with ``c = min(max(R_4(x_18), -32767), 32767)`` and ``s`` the same of
 Mixer, gain and sums
 --------------------
 
-The mixer multiplies the sample by ``cos + j*sin``, so a positive
-``NCO_FREQ`` moves the carrier up by ``NCO_FREQ * 1474.56 MHz / 2**32``:
+The mixer multiplies the sample by ``cos + j*sin``. A positive ``NCO_FREQ``
+moves the carrier up by ``NCO_FREQ * 1474.56 MHz / 2**32``:
 
 .. code-block:: text
 
@@ -228,7 +228,8 @@ The mixer multiplies the sample by ``cos + j*sin``, so a positive
    Q' = SAT_18( R_15( I*sin + Q*cos ) )
 
 The ramp gain scales I' and Q' by the carrier's unsigned 16-bit gain
-register ``g``. The result can't exceed its input, so it is not saturated:
+register ``g``. The result is not saturated, because it cannot exceed its
+input:
 
 .. code-block:: text
 
@@ -242,9 +243,9 @@ Equalizer
 ---------
 
 The equalizer is an 11-tap complex FIR whose taps are conjugate-symmetric
-about the center, so its frequency response is real but need not be even in
-frequency. That lets it correct the sinc slope across a complex band, which a
-symmetric real FIR can't do. Each set has six real taps ``hr[0..5]``
+about the center. Its frequency response is therefore real but need not be
+even in frequency. This lets it correct the sinc slope across a complex band,
+which a symmetric real FIR cannot do. Each set has six real taps ``hr[0..5]``
 (``hr[5]`` the center) and five imaginary taps ``hi[0..4]``, 16-bit signed in
 Q2.14. Complex tap ``n`` (delay ``n``) is:
 
@@ -276,9 +277,9 @@ With ``S_i[t]`` and ``S_q[t]`` the top sums and sums over ``k = 0..4``:
 
 ``A_i`` and ``A_q`` fit in 42 bits. The shift of 18 takes away the 14 tap
 fraction bits and 4 more bits of the 22-bit sum. All 22 products of one
-output sample use taps of one set: the set in use switches between two output
-samples, never inside one, so the delay line must sit on the input side
-(direct form).
+output sample use taps of one set. The set in use switches between two output
+samples and not inside one, and the delay line must therefore sit on the input
+side (direct form).
 
 The response at frequency ``f`` (core rate ``fs = 1474.56`` MHz) is
 
@@ -294,11 +295,11 @@ band centered in Nyquist zone ``z + 1`` of the DAC clock
 (``fd = 8 * 1474.56 = 11796.48`` MHz), at ``fc = (2z + 1) * fd / 4``. The
 DAC is taken to place baseband frequency ``f`` at ``fc + f``. The target is
 ``sinc(fc/fd) / sinc((fc + f)/fd)``, so the gain at the band center stays 1.
-If the DAC's mode inverts the spectrum, software loads the set with every
+If the DAC's mode inverts the spectrum, software loads the set with all
 ``hi`` negated. Each set is an equiripple fit of relative error over plus and
 minus 565.248 MHz, the widest band for which all four quantized sets keep
 the corrected response within 0.05 dB peak to peak. Beyond it the 11 taps
-can't follow the slope near half the core rate, and the error of set 1
+cannot follow the slope near half the core rate, and the error of set 1
 grows to 0.1 dB at 596 MHz and to 1.5 dB at 700 MHz.
 
 Quality
@@ -359,11 +360,11 @@ fails when any of them misses its limit.
 Timing
 ------
 
-The relations below give every datapath register in cycles of ``core_clk``,
-with the pipeline constants of the table that follows.
+The relations below give each datapath register in cycles of ``core_clk``,
+with the pipeline constants of the next table.
 
 * A carrier restarts when an add enables it from rest. From the cycle
-  ``C + 4`` after the commit ``C``, every register of its datapath holds zero,
+  ``C + 4`` after the commit ``C``, all registers of its datapath hold zero,
   its phase accumulator holds ``NCO_PHASE`` and its gain register the new
   gain. ``x[0]`` is the sample taken at its first ``sample_tick`` from
   ``C + 4`` on, and ``x[n]`` the one taken 12n cycles later. A tick whose
@@ -444,9 +445,9 @@ above. Where the table has no value the model uses a placeholder, and the
 scenario generator prints which it used.
 
 The model reads ``CARRIERS`` from ``rtl/duc_pkg.sv`` and numbers the carriers
-``k = 4p + l`` as the interface chapter does, so events, link word fields,
-ramp word fields and the ``NCO_FREQ`` and ``NCO_PHASE`` addresses keep four
-lanes a partition whatever ``CARRIERS`` is. With ``CARRIERS`` = 2 the
+``k = 4p + l`` as the interface chapter does. Events, link word fields, ramp
+word fields and the ``NCO_FREQ`` and ``NCO_PHASE`` addresses keep four lanes
+a partition whatever ``CARRIERS`` is. With ``CARRIERS`` = 2 the
 carriers 0, 1, 4, 5, 8, 9, 12 and 13 are built.
 
 .. list-table::
@@ -468,14 +469,14 @@ The model settles these points, which the interface chapter leaves open:
 
 * A commit on a lane in the cycles ``r - 1`` to ``r + 2`` around the lane's
   ramp read in cycle ``r = R + 2l`` cancels that read, and the lane skips that
-  tick's step, so its step and its gain never part. The scenarios keep every
-  commit on a ramping lane out of the cycles ``R`` to ``r + 4`` and ``r - 1``,
-  and every add from rest out of the cycle ``r - 1``, so they don't depend on
-  this choice.
+  tick's step. Its step and its gain therefore stay together. The scenarios
+  keep all commits on a ramping lane out of the cycles ``R`` to ``r + 4`` and
+  ``r - 1``, and all adds from rest out of the cycle ``r - 1``, and do not
+  depend on this choice.
 * An event for a carrier that is not built takes its target's pending slots
   like any other and is discarded when it commits, setting ``IGNORED``.
 * ``sample_tick`` counts cycles since the load modulo 12, also across the wrap
-  of the time counter. Every scenario loads a multiple of 12, so the link
+  of the time counter. All scenarios load a multiple of 12, and the link
   phases in ``scenario.hex`` read the same as counter values modulo 12 until
   the wrap.
 * A power window is compared only if its first sample came at or after the
@@ -489,13 +490,13 @@ The model settles these points, which the interface chapter leaves open:
 Scenarios
 ~~~~~~~~~
 
-Every scenario uses raised-cosine ramp profiles (top gains 65535, 61000,
+All scenarios use raised-cosine ramp profiles (top gains 65535, 61000,
 54000 and 47000 for lanes 0 to 3), a distinct NCO frequency for each built
 carrier between about -580 and 580 MHz, and links at full rate carrying seven
 tones of random frequency and phase within plus and minus 44 MHz in each of
 the four fields of a link word, at 0.45 of full scale. The fields of lanes
 that are not built carry data too. ``r1_same_timestamp`` raises the carriers
-to 0.95 of full scale and every top gain to 65535.
+to 0.95 of full scale and all top gains to 65535.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +519,7 @@ to 0.95 of full scale and every top gain to 65535.
      - 290
      - adds of all 16 carrier numbers and a zone event on one timestamp, a
        second zone event, then from the top a drop of carrier 0, its add
-       16 cycles later during its ramp-down, and drops of every other carrier
+       16 cycles later during its ramp-down, and drops of all other carriers
        on the timestamp of that add
    * - ``r8_reversal``
      - 8363
@@ -533,10 +534,10 @@ to 0.95 of full scale and every top gain to 65535.
        and on counter values 2**48 - 1, 0 and 4, a zone event at 1024, power
        windows of 1024 samples across the wrap, one missing word on link 3
 
-Every scenario keeps the spacing rules of the interface chapter, and the
+All scenarios keep the spacing rules of the interface chapter, and the
 generator fails when one does not. The drop at step 1 in ``r8_reversal``
-comes 16 cycles after its add, so that scenario uses ``RAMP_SHIFT`` = 5, where
-step 1 lasts 32 cycles. Its ramp to step 254 then takes about 8,100 cycles,
+comes 16 cycles after its add. That scenario therefore uses
+``RAMP_SHIFT`` = 5, where step 1 lasts 32 cycles. Its ramp to step 254 then takes about 8,100 cycles,
 which sets its length. In ``r1_same_timestamp`` the drop and the add of
 carrier 0 are 16 cycles apart rather than the 8 of the failing case of S2 in
 the design review, because 8 would break the spacing rule. All of its events

@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the
+The specification was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
-shown with a failing case, and the plan was changed before the RTL was
-written. Findings S1 to S5 come from a second reading of the plan and are
-handled the same way. Findings C1 to C7 come from the closure at 68%
-partition utilization and name the run that shows the fix. The last column
+shown with a failing case, and the specification was changed before the RTL
+was written. Findings S1 to S5 come from a second reading of the
+specification and were handled the same way. Findings C1 to C7 come from the closure at 68%
+partition utilization and name the run that shows the fix. Findings D1 to D10 come from release 1.1
+(decap, spares and the clock slew limit) and name the run or check that
+covers each. The last column
 names the testbench run (``+test=``) or the script that covers the case.
 
 .. list-table::
@@ -23,68 +25,69 @@ names the testbench run (``+test=``) or the script that covers the case.
        multiplier at cycle ``5 + k``, beyond the limit of 8 from event 4 on,
        on different cycles in different partitions, and flagged late.
      - high
-     - Pending slots for every carrier and the zone, the first ramp word
-       fetched ahead, every due slot committed on the match cycle; four
+     - Pending slots for each carrier and the zone, the first ramp word
+       fetched ahead, all due slots committed on the match cycle, and four
        cycles from commit to the carrier's gain register.
      - ``r1_same_timestamp`` (16 carriers and a zone event on one timestamp,
-       every DAC sample against the model, ``LATE`` clear)
+       all DAC samples against the model, ``LATE`` clear)
    * - R2
-     - ``cfg_clk`` did not leave the block, so a master dividing ``core_clk``
+     - ``cfg_clk`` did not leave the block, and a master dividing ``core_clk``
        itself lands on the other phase after about half the resets and
        loses a whole core period.
      - high
-     - ``cfg_clk`` forwarded on ``cfg_clk_out``; the AXI4-Lite master runs on
-       it; budgets stay against ``cfg_clk`` at the block's registers.
-     - ``r2_axi_core_reset``; sign-off timing of ``s_axi_*`` in ``func``
+     - ``cfg_clk`` forwarded on ``cfg_clk_out`` for the AXI4-Lite master,
+       with budgets against ``cfg_clk`` at the block's registers.
+     - ``r2_axi_core_reset``, sign-off timing of ``s_axi_*`` in ``func``
    * - R3
-     - A reset of one side of a two-clock FIFO left the other side's pointer:
+     - A reset of one side of a two-clock FIFO left the other side's pointer.
        ``cfg_rst_n`` alone at write pointer 40 and read pointer 30 made the
-       reader see 98 entries; ``ing_rst_n0`` alone left a false fill of 11.
+       reader see 98 entries, and ``ing_rst_n0`` alone left a false fill of
+       11.
      - high
-     - Each side's reset is synchronized into the other; both pointers stay
-       at zero until both sides are out of reset; writes meanwhile are
-       refused (SLVERR) or discarded.
+     - Each side's reset is synchronized into the other. Both pointers stay
+       at zero until both sides are out of reset, and writes in the meantime
+       are refused (SLVERR) or discarded.
      - ``r3_resets``, ``reset_lengths``
    * - R4
      - The partition had no ``core_rst_n``, ``test_mode`` or ``scan_en``
-       port, so its FIFO read pointers and NCOs had no reset and its gates'
-       test enable no driver.
+       port. Its FIFO read pointers and NCOs had no reset, and its gates'
+       test enable had no driver.
      - high
-     - Ports added; the reset is registered at the boundary and pipelined
+     - Ports added. The reset is registered at the boundary and pipelined
        inside.
-     - four-state reset simulation of the top with the partitions; scan
+     - four-state reset simulation of the top with the partitions, and scan
        shift simulation through the partition chains
    * - R5
      - The center of the top strip (x = 190 to 250 um) held 2,700 um2, of
        which three SRAMs took 1,639, for about 4,500 um2 of cells.
      - high
-     - Center widened to about x = 145 to 295 um; capture SRAMs moved beside
-       the ramp SRAMs of ``u_part1`` and ``u_part2``; each strip region sized
-       from its cells at a stated density.
+     - Center widened to about x = 145 to 295 um, capture SRAMs moved beside
+       the ramp SRAMs of ``u_part1`` and ``u_part2``, and each strip region
+       sized from its cells at a stated density.
      - placed top at full size, with the floorplan script's region densities
    * - R6
-     - Skew was planned without the 5% OCV: flops at 370 and 320 ps with
+     - Skew was planned without the 5% OCV. Flops at 370 and 320 ps with
        130 ps shared gave 71.5 ps of derated skew against 60.
      - high
-     - Targets judged with OCV: top 345 ps with 120 ps common and 30 ps
-       spread, partitions 385 ps with 30 ps spread.
+     - Targets judged with OCV, with the top at 345 ps (120 ps common,
+       30 ps spread) and the partitions at 385 ps (30 ps spread).
      - region insertion and skew report from the routed database, both
-       corners and modes (``make clock-report-LEVEL``; run G in
+       corners and modes (``make clock-report-LEVEL``, run G in
        ``runs/top_backend.rst``)
    * - R7
      - ``cfg_clk`` reached each partition about 230 ps after ``core_clk``,
        and the partitions' ``cfg_clk`` pins were unbalanced.
      - medium
-     - ``cfg_clk`` on its own balanced H-tree, pins within 5 ps, partition
+     - ``cfg_clk`` on a separate balanced H-tree, pins within 5 ps, partition
        ``cfg_clk`` registers within 60 ps of its ``core_clk`` registers,
        configuration registered into ``core_clk`` before use.
-     - region report for ``cfg_clk``; hold-buffer count in the run record;
+     - region report for ``cfg_clk``, hold-buffer count in the run record,
        flat timing of the routed levels (``runs/flat_timing.rst``)
    * - R8
-     - A reversed ramp restarted from its end: a drop at step 50 of a
+     - A reversed ramp restarted from its end. A drop at step 50 of a
        raised-cosine ramp-up jumped from -20.7 dB to full gain.
      - medium
-     - A ramp reverses from its current step; an add to an active carrier or
+     - A ramp reverses from its current step. An add to an active carrier or
        a drop to a dropped one is ignored and flagged.
      - ``r8_reversal`` (drops at steps 1, 128 and 254 of a ramp-up, an add
        during a ramp-down)
@@ -92,15 +95,15 @@ names the testbench run (``+test=``) or the script that covers the case.
      - Near the 48-bit counter's wrap a drop two hours ahead compared below
        the counter and played at once.
      - medium
-     - Timestamps compared as a difference modulo 2^48, bit 47 meaning late;
-       ``sample_tick`` from its own modulo-12 counter.
+     - Timestamps compared as a difference modulo 2^48, with bit 47 meaning
+       late, and ``sample_tick`` from a separate modulo-12 counter.
      - ``r9_wrap`` (counter loaded near 2^48, events across the wrap)
    * - R10
      - A partition sized at 68% of its synthesized area ends at 73 to 84%
        after scan, tree and repair.
      - medium
-     - Partition core sized at synthesized area times 1.16 over 0.68; 68%
-       held on the routed partition.
+     - Partition core sized at synthesized area times 1.16 over 0.68, and
+       68% held on the routed partition.
      - utilization in the floorplan check script, on the routed partition
        (``make check-floorplan-duc_partition``)
    * - R11
@@ -114,32 +117,32 @@ names the testbench run (``+test=``) or the script that covers the case.
      - A drop prefetched at step 10 of a ramp-up and committed at step 100
        loaded the gain of step 9, a jump of 90 steps.
      - high
-     - Each lane keeps its previous gain beside the current one; a reversal
+     - Each lane keeps its previous gain beside the current one. A reversal
        starts from it, and the prefetched word is used only for a lane at
        rest.
-     - ``r8_reversal`` (every drop there is prefetched long before it
-       commits)
+     - ``r8_reversal`` (all drops there are prefetched long before they
+       commit)
    * - S2
      - With one pending slot a target, drop carrier 0 at 1000 and add
        carrier 0 at 1008 held drops of carriers 1 to 15 at 1008 behind the
-       queue head until after 1000; the last gain changed 14 cycles after its
+       queue head until after 1000. The last gain changed 14 cycles after its
        match.
      - high
-     - Two pending slots for each target; timestamp order in the queue; a
-       target's events ``n`` and ``n+2`` at least 256 cycles apart.
+     - Two pending slots for each target, timestamp order in the queue, and
+       a target's events ``n`` and ``n+2`` at least 256 cycles apart.
      - ``queue_events`` (this sequence), ``r1_same_timestamp``
    * - S3
      - Real taps applied alike to I and Q give the same gain at ``-f`` and
-       ``+f``, so a 2.5 dB sinc slope across a complex band in the second
+       ``+f``, and a 2.5 dB sinc slope across a complex band in the second
        zone stayed uncorrected.
      - high
      - Complex taps with conjugate symmetry (real taps even, imaginary taps
-       odd); the equalizer, its registers and the center region sized for
-       22 multipliers.
-     - the model's quality report of each zone's set; ``workload`` with a
-       zone change
+       odd), with the equalizer, its registers and the center region sized
+       for 22 multipliers.
+     - the model's quality report of each zone's set, and ``workload`` with
+       a zone change
    * - S4
-     - A core reset alone stops ``cfg_clk``, so the queue's write pointer
+     - A core reset alone stops ``cfg_clk``. The queue's write pointer
        stays at 5 while the read pointer clears, and old entries play after
        the release.
      - high
@@ -149,40 +152,40 @@ names the testbench run (``+test=``) or the script that covers the case.
      - ``r2_axi_core_reset`` (five entries queued, none played after the
        reset)
    * - S5
-     - The top's IR analysis loaded its M7 straps with the top's own cells
+     - The top's IR analysis loaded its M7 straps with the top's cells
        and SRAMs only, not the four partitions below them.
      - medium
-     - Each partition instance is loaded with its own sign-off run's
-       workload power, which the top's run requires before its IR check.
+     - Each partition instance is loaded with the workload power of its
+       sign-off run, which the top's run requires before its IR check.
      - the top's sign-off ``ir`` item
    * - C1
-     - The floorplan check accepted any partition utilization up to 68%, so
-       the partition of run D, at 67.0%, passed while sized too large.
+     - The floorplan check accepted any partition utilization up to 68%. The
+       partition of run D, at 67.0%, passed while sized too large.
      - medium
      - The check holds the routed partition to 67.5 to 68.5%, and the outline
        follows the routed growth of the cells, rounded to the nearest pitch
        and row pair.
-     - ``make check-floorplan-duc_partition``: fails on run E (67.41%) and on a
-       core cut by 3.24 um (69.69%), passes run F (68.31%)
+     - ``make check-floorplan-duc_partition``, which fails on run E (67.41%)
+       and on a core cut by 3.24 um (69.69%) and passes run F (68.31%)
    * - C2
      - Each level was given half of the 3% IR limit, although the top's grid
        feeds the partitions and holds the seven SRAMs, and the routed
-       partition drops about 0.15%; the top's queue SRAM node read 1.70%.
+       partition drops about 0.15%. The top's queue SRAM node read 1.70%.
      - medium
      - The limit is shared out as 1.0% for the partition and 2.0% for the top.
      - sign-off ``ir`` of partition run F (0.14%) and top run M (1.80%)
    * - C3
      - The routed top picture showed two grey columns from the strip to the
-       north edge: the ramp fences ran from 45 to 2,000 um, because the grid
+       north edge. The ramp fences ran from 45 to 2,000 um, because the grid
        script reused the floorplan's ``margin`` variable.
      - medium
-     - The grid script has a name of its own for the gap; the floorplan check
-       fails on a region outside the core.
-     - ``make check-floorplan-sardana_duc`` (fails on run L, passes run M);
-       ``runs/pictures/sardana_duc_routed.png`` of run M
+     - The grid script uses a separate name for the gap, and the floorplan
+       check fails on a region outside the core.
+     - ``make check-floorplan-sardana_duc`` (fails on run L, passes run M),
+       and ``runs/pictures/sardana_duc_routed.png`` of run M
    * - C4
      - The scan shift check last ran on a stitched netlist, not on the layout
-       that is handed off; on the final top netlist its tracer stopped at a
+       that is handed off. On the final top netlist its tracer stopped at a
        ``CKINVDCx20`` that repair put on a chain.
      - medium
      - The check reads the final netlist of each level, and the tracer
@@ -195,17 +198,86 @@ names the testbench run (``+test=``) or the script that covers the case.
      - low
      - The interface states the first accepted ``cfg_clk_out`` edge, and the
        bench pushes at the edge before it and at it.
-     - ``r3_resets``; top mutants 28 of 30 and 17 of 20
+     - ``r3_resets``, and top mutants 28 of 30 and 17 of 20
        (``runs/mutants.rst``)
    * - C6
      - The partitions' ``core_clk`` pins spread 13.1 ps and ``u_part3``'s
-       ``cfg_clk`` lagged 61.8 ps, against the plan's 5 and 60 ps.
+       ``cfg_clk`` lagged 61.8 ps, against the clocking plan's 5 and 60 ps.
      - low
      - The trunk rebuilt on the new outline with the fences in the strip.
      - ``make clock-report-sardana_duc`` of run M (1.4 ps and 57.4 ps)
    * - C7
-     - ``make signoff`` ran the gating share on the top level too, whose own
-       registers have no carrier gate (0 of 8,904), so it could never pass.
+     - ``make signoff`` ran the gating share on the top level too, whose
+       registers have no carrier gate (0 of 8,904), and the check could not
+       pass there.
      - low
      - It runs the partition's share alone, as the specification counts it.
      - ``make gating-share-duc_partition`` (96.1%)
+   * - D1
+     - Decap, spares or a new tree could move a pin or the outline that the
+       chip floorplan stands on.
+     - high
+     - The outline script gives the same partition from the same netlist, and
+       the top's spares and decap stay inside the strip.
+     - ``runs/release_1_1.rst``: the partition LEF of run I equals release
+       1.0's, and the top's die, rows, 712 pins and 11 macro places in run W
+       equal release 1.0's
+   * - D2
+     - No decap was placed, and none was sized.
+     - medium
+     - Sized per level from the sign-off power in the specification, placed
+       before detailed routing beside the busiest cells.
+     - route stage report of partition run I (43.5 pF of 433 pF) and top run
+       W (47.2 pF of 2,284 pF)
+   * - D3
+     - Decap placed as spacer cells stopped the repair after routing
+       (DPL-0002), and the top ended at -22.3 ps (run N).
+     - high
+     - Decap is a core cell until the final stage.
+     - partition run H and top runs O to W keep their repair rounds
+   * - D4
+     - A metal-only change had no spare cells.
+     - medium
+     - 24 groups of eleven cells across the top's strip, drawn by query.
+     - ``make equiv``, ``make check-scan-shift`` and ``make
+       check-floorplan`` on run W; gating share of run I
+   * - D5
+     - No clock-path slew limit stood in the SDCs, and release 1.0's top
+       trunk read 110.6 ps.
+     - high
+     - 60 ps on every clock, trees built for it, the trunk rebuilt.
+     - ``make clock-slew-LEVEL`` (run I 52.5 ps, run W 57.0 ps at SS),
+       seen to fail with a limit of 20 ps
+   * - D6
+     - The equalizer's worst setup paths run from its latest registers to its
+       earliest (46 ps apart with OCV).
+     - low
+     - Routed trees evened to 10 ps and useful skew tried. Not brought
+       together, open.
+     - ``runs/release_1_1.rst`` (paths of runs M and U)
+   * - D7
+     - No excerpt of the per-region insertion and skew report stood in
+       ``runs/``.
+     - low
+     - Excerpts of both levels' final reports, both modes and corners.
+     - ``runs/release_1_1.rst``
+   * - D8
+     - Mutant 12 of the top (a dropped lane's gate held open) survived.
+     - low
+     - Three proofs show that no port changes in normal operation.
+     - ``make check-formal``; the mutant stays a survivor
+   * - D9
+     - The four-state reset check passed a partition with its ingest reset
+       synchronizer tied off.
+     - medium
+     - The check brings up carrier 0 over live ingest traffic. The tied copy
+       now fails, and so do the final netlists, on a power-up fault of the
+       AXI4-Lite slave (open).
+     - ``make check-reset-xprop`` (``doc/checks.rst``)
+   * - D10
+     - A time base reload can make the ramp tick in two consecutive cycles,
+       and a carrier ramping down at step 1 is then enabled again without a
+       restart.
+     - medium
+     - None in this release, since the RTL is frozen. Open.
+     - scratch RTL simulation (``runs/mutants.rst``)

@@ -7,16 +7,16 @@ hardened ``duc_partition`` instances (``u_part0`` to ``u_part3``, all R0). The b
 design*. It uses metal up to M7. Its supply pins are its M7 straps, and all 710 signal pins are on
 M5 at the south edge, where the transport layer and the DAC's datapath sit.
 
-Layout figures in this chapter come from top run M and partition run F (``runs/``), built on this
-outline. Each figure names its run.
+The layout figures come from top run M and partition run F (``runs/``), built on this outline, and
+each figure names its run.
 
 Pins
 ----
 
 The pins follow the port list of ``rtl/sardana_duc.sv`` from west to east, and a bus runs from its
 highest bit in the west. ``flow/floorplan_top.tcl`` reads that port list and places each group with
-``flow/pins.tcl``, evenly over the M5 tracks that the supply straps leave free, so a change of the
-port list moves the pins. Each pin is 0.024 by 0.4 um. ``u_partK`` stands at
+``flow/pins.tcl``, evenly over the M5 tracks that the supply straps leave free. A change of the
+port list therefore moves the pins. Each pin is 0.024 by 0.4 um. ``u_partK`` stands at
 x = 5 + K (Wp + 10) um, taken to the M5 pitch of 0.048 um, and y = 55.08 um.
 
 .. list-table::
@@ -66,7 +66,7 @@ x = 5 + K (Wp + 10) um, taken to the M5 pitch of 0.048 um, and y = 55.08 um.
      - 344.51 to 376.62
 
 Links 0, 1 and 3 stand right below their partitions' ingest pins. Link 2 must follow the centre
-group, so its pins stand about 5 um east of those of ``u_part2`` (run M).
+group, and its pins stand about 5 um east of those of ``u_part2`` (run M).
 
 The pins take each neighbour's signals in that neighbour's pin order, west to east, so that the
 wires between them do not cross.
@@ -106,7 +106,7 @@ Clocks
 ------
 
 ``core_clk`` comes from the converter, where it is the DAC clock divided by 8, and enters at the
-centre of the south edge (225.42 um in run M). The DAC's datapath must balance its own tree against
+centre of the south edge (225.42 um in run M). The DAC's datapath must balance its tree against
 the block's arrivals at the top's ``core_clk`` registers, and in particular at the registers that
 drive ``dac_i``, ``dac_q`` and ``dac_ovr``. The figures below are nominal arrivals from the
 ``core_clk`` port on the extracted wires of run M, without derating, as the clock report gives
@@ -142,7 +142,7 @@ Each ``ing_clkN`` comes with its link from the transport layer, frequency-locked
 AXI4-Lite and ``cfg_clk_out``
 -----------------------------
 
-The block divides ``core_clk`` by two in a register that ``core_rst_n`` holds, so the phase of
+The block divides ``core_clk`` by two in a register that ``core_rst_n`` holds, and the phase of
 ``cfg_clk`` against ``core_clk`` is set anew at each release of the core reset. The AXI4-Lite master
 must therefore be clocked from ``cfg_clk_out`` and not from a divider in the chip. A master that
 divides ``core_clk`` itself lands on the other phase after about half the resets, and a transfer
@@ -150,7 +150,7 @@ launched at 678 ps is then captured at 1356 ps, a full core period short. ``cfg_
 edges while ``core_rst_n`` is low, and in shift it carries ``core_clk``.
 
 AXI4-Lite gets 680 ps each way outside the block, and the SDC uses 680 ps. The delays count from
-the mean arrival of ``cfg_clk`` at the block's own ``cfg_clk`` registers (384.3 ps at SS and
+the mean arrival of ``cfg_clk`` at the block's ``cfg_clk`` registers (384.3 ps at SS and
 221.8 ps at FF from the ``core_clk`` port, nominal, run M). The clock tree stage builds
 ``cfg_clk_out`` so that it leaves the block at that time. The master must meet the following, with
 its times counted from that edge at the ``cfg_clk_out`` pin.
@@ -179,7 +179,7 @@ of the master's clock needs hold margin on the chip's side, because the block's 
 Port budgets
 ------------
 
-Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. The inside share is
+Each input is driven by a ``BUFx4_ASAP7_75t_L``, and each output loads 5 fF. The inside share is
 the period less the outside delay, and the clock uncertainty comes out of it.
 
 .. list-table::
@@ -214,7 +214,7 @@ the period less the outside delay, and the clock uncertainty comes out of it.
 
 The resets are asynchronous, and each wire from a reset pin to its synchronizer is held to one core
 cycle. In functional operation the chip must hold ``test_mode``, ``scan_en`` and ``scan_in[15:0]``
-low. In shift every data port gets 1000 ps outside the block each way, a fifth of the shift period.
+low. In shift all data ports get 1000 ps outside the block each way, a fifth of the shift period.
 
 Power
 -----
@@ -224,14 +224,13 @@ The block has one supply, ``VDD`` and ``VSS``. Its pins are M7 straps over the w
 them from its grid above.
 
 For the IR analysis the chip grid is modelled by feed points where the chip's M8 straps cross the
-block's M7 straps, every 40 um from y = 20 um, so each M7 strap is fed at y = 20, 60, 100, 140, 180
-and 220 um. ``scripts/feed_points.py`` writes these points from the routed top's DEF into
+block's M7 straps, every 40 um from y = 20 um. Each M7 strap is thus fed at y = 20, 60, 100, 140,
+180 and 220 um. ``scripts/feed_points.py`` writes these points from the routed top's DEF into
 ``signoff/sardana_duc_feeds.toml``, which sign-off reads. The drop in the chip grid up to the feed
 points is the chip's.
 
-The block's static drop of 3% per rail is shared out between the levels, since their drops add.
-Each partition takes 1.0% and the top 2.0%, because the top's grid feeds the partitions' M6 straps
-and holds the seven SRAMs.
+The limit of 3% per rail is shared out between the levels as the specification gives under *Power
+and cells*.
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +247,13 @@ and holds the seven SRAMs.
      - 1.80% on VDD, 1.73% on VSS (run M, sign-off)
 
 Power is taken at TT with the activity of the testbench's sustained workload. The block draws
-147.26 mW (run M) and each partition 15.86 mW (partition run F). Each SRAM counts as 3 mW in power
-and IR drop, so these figures are estimates.
+147.26 mW (run M) and each partition 15.86 mW (partition run F). These figures are estimates,
+because each SRAM counts as 3 mW in power and IR drop.
 
 Resets
 ------
 
-Every reset is asserted asynchronously and released through a synchronizer on its own clock. No
+Each reset is asserted asynchronously and released through a synchronizer on its clock. No
 port takes a transfer while the logic behind it is in reset.
 
 .. list-table::
@@ -275,7 +274,7 @@ port takes a transfer while the logic behind it is in reset.
      - any time after the minimum, in any order
 
 At power-up the chip asserts all resets in any order and starts ``core_clk`` and the link clocks. It
-then releases the resets in the order of the table, each after its minimum length of its running
+then releases the resets in the order of the table, each after its minimum length on its running
 clock. The slave's ready outputs stay low until ``cfg_rst_n`` is released, and the master starts
 after that release. A later ``core_rst_n`` alone stops ``cfg_clk_out`` and empties the event queue,
 and the master must wait for ``cfg_clk_out`` to run again. The chapter *Interface* gives what each
@@ -305,15 +304,15 @@ carrier gates are open and the scan flip-flops shift.
    * - shift clock
      - ``core_clk``, at most 200 MHz
    * - flip-flops
-     - mux-D with only an inverted output, so the data inverts at each flip-flop. A chain's
+     - mux-D with only an inverted output, and the data inverts at each flip-flop. A chain's
        polarity follows from the number of its flip-flops and of the inverters that repair added.
    * - outside the chains
      - the reset synchronizers and the ``cfg_clk`` divider register
 
 The chains are inserted by the layout flow, and the partitions' RTL ties their ``scan_out`` to 0. At
 the top each chain passes an AND gate with ``scan_en`` on its way into a partition and on its way
-out to ``scan_out[j]``, so with ``scan_en`` = 0 the partitions' scan inputs and the block's scan
-outputs are 0.
+out to ``scan_out[j]``. With ``scan_en`` = 0 the partitions' scan inputs and the block's scan
+outputs are therefore 0.
 
 Views
 -----
@@ -331,39 +330,86 @@ Views
      - written by
    * - GDS
      - ``LEVEL.gds``
-     - ``make gds-LEVEL``, whose ``flow/gds.py`` merges the final DEF with the kit's cell GDS, and
-       for the top with the partition's GDS. The SRAMs have no layout in the kit and stay empty
+     - ``make gds-LEVEL``, whose ``flow/gds.py`` merges the final DEF with the PDK's cell GDS, and
+       for the top with the partition's GDS. The SRAMs have no layout in the PDK and stay empty
        cells.
    * - abstract LEF
      - ``LEVEL.lef``
-     - ``flow/views.tcl`` in its SS session, from the final database: pins, supply straps, and every
-       used layer closed
+     - ``flow/views.tcl`` in its SS run, from the final database, with pins, supply straps and all
+       used layers closed
    * - Liberty at SS, TT and FF
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - ``flow/views.tcl``, one session for each corner, from the final database and SPEF and the
-       ``func`` SDC without ``set_driving_cell``, which would count into every arc. The top counts
+     - ``flow/views.tcl``, one run for each corner, from the final database and SPEF and the
+       ``func`` SDC without ``set_driving_cell``, which would count into each arc. The top counts
        the partitions by their views of the same corner.
    * - netlist without supply pins
      - ``LEVEL.v``
      - the final stage (``flow/finish.tcl``), fillers left out
    * - netlist with supply pins
-     -
-     - not written by the present flow
+     - ``LEVEL_power.v``
+     - ``flow/power_netlist.tcl``, from the final database, with decap, fill and spare cells
    * - SPEF
      - ``LEVEL.spef``
-     - the final stage, with the kit's single set of RC rules, so one SPEF serves SS, TT and FF
+     - the final stage, with the PDK's single set of RC rules. One SPEF therefore serves SS, TT
+       and FF.
    * - SDC of each mode
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - copies of ``constraints/``
 
 The SDCs take their port references from a procedure of the sign-off installation
-(``at_mean_arrival``), so the chip's tools need the delays written out with those references
-resolved. The views are not compared with their own layout.
+(``at_mean_arrival``). The chip's tools therefore need the delays written out with those
+references resolved. The views are not compared with the layout.
 
-The top is built on the views that the partition's own flow wrote: its LEF for the floorplan and
+The top is built on the views that the partition's flow wrote: its LEF for the floorplan and
 routing, its SS and FF Liberty for timing from the clock tree stage on, and its GDS in the merge.
 
 The SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical timing model only, which
-the SDCs derate by 10% each way. Every figure of the top that times a path through an SRAM is
-therefore an estimate, at every corner and in the top's Liberty views too, and so are the power
-and IR figures that take each SRAM as 3 mW. The partition holds no SRAM.
+the SDCs derate by 10% each way. All figures of the top that time a path through an SRAM are
+therefore estimates, at each corner and in the top's Liberty views too. The partition holds no
+SRAM.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 (runs I and W) keeps the footprint of release 1.0 (runs F and M). The die, the core,
+every pin with its layer, shape and place, and the places of the partitions and SRAMs are
+unchanged, and the partition's abstract LEF is the same file. A chip floorplan built on the 1.0
+views therefore stands as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - abstract LEF
+     - partition and top
+     - partition identical, top with the same outline and pins
+   * - Liberty views
+     - partition run F, top run M
+     - rebuilt from runs I and W; the clock arrivals at the ports moved (see below)
+   * - GDS, netlists, SPEF
+     - no decap, no spares
+     - decap in both levels, 24 spare groups in the top's strip (``LEVEL_power.v`` lists them,
+       ``LEVEL.v`` leaves decap and fill out and keeps the spares)
+   * - constraints
+     - no clock slew limit
+     - ``set_max_transition 60 -clock_path`` on every clock, both modes
+   * - top clock tree
+     - one root buffer for both halves of each trunk
+     - a BUFx24 root buffer for each half; trunk slew at most 55.7 ps at SS
+   * - top setup and hold (sign-off)
+     - +8.3 ps, +12.7 ps
+     - +7.6 ps, +12.7 ps
+   * - partition setup and hold (sign-off)
+     - +17.3 ps, +10.9 ps
+     - +10.6 ps, +8.6 ps
+   * - power (workload, TT, estimate)
+     - 147.26 mW, partition 15.86 mW
+     - 145.69 mW, partition 15.66 mW
+   * - static IR drop, top worst node
+     - 1.80% VDD, 1.73% VSS
+     - 1.80% VDD, 1.72% VSS (run W, sign-off)
+
+The figures of the other sections are release 1.0's where this table gives others.

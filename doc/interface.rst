@@ -2,10 +2,9 @@ Interface
 =========
 
 Sardana-DUC is seen through its block ports, its AXI4-Lite registers and the
-event queue. This chapter gives every port, register and rule that a testbench
-or a driver needs. Times are in ``core_clk`` cycles unless a unit is given.
-The datapath arithmetic (filters, NCO, mixer, gain, sums, equalizer) is given
-in the specification, chapter *Datapath*.
+event queue. Times are in ``core_clk`` cycles unless a unit is given. The
+datapath arithmetic (filters, NCO, mixer, gain, sums, equalizer) is given in
+the chapter *Datapath*.
 
 Block ports
 -----------
@@ -24,8 +23,8 @@ east.
    * - ``ing0_data[127:0]``
      - in
      - ``ing_clk0``
-     - link 0 transport word; carrier ``c`` of partition 0 in bits
-       ``32c+31:32c``, I in the lower half, both signed
+     - link 0 transport word, with carrier ``c`` of partition 0 in bits
+       ``32c+31:32c`` (I in the lower half, both signed)
    * - ``ing0_valid``
      - in
      - ``ing_clk0``
@@ -67,7 +66,7 @@ east.
    * - ``cfg_clk_out``
      - out
      -
-     - ``cfg_clk`` forwarded, 737.28 MHz; the AXI4-Lite master runs on it
+     - ``cfg_clk`` forwarded (737.28 MHz) for the AXI4-Lite master
    * - ``cfg_rst_n``
      - in
      - async
@@ -83,7 +82,8 @@ east.
    * - ``sysref``
      - in
      - ``core_clk``
-     - SYSREF, sampled on ``core_clk``; its rising edges align the time base
+     - SYSREF, sampled on ``core_clk``. Its rising edges align the time
+       base.
    * - ``dac_i[15:0]``, ``dac_q[15:0]``
      - out
      - ``core_clk``
@@ -99,7 +99,8 @@ east.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in/out
      - ``core_clk``
-     - scan chains, shift mode only; ``scan_out`` is 0 while ``scan_en`` is 0
+     - scan chains, shift mode only. ``scan_out`` is 0 while ``scan_en`` is
+       0.
    * - ``ing2_*``, ``ing_clk2``, ``ing_rst_n2``, then link 3
      - in
      -
@@ -128,22 +129,23 @@ Clocks
      - port
    * - ``cfg_clk``
      - 737.28 MHz
-     - ``core_clk`` divided by two inside the block; forwarded on ``cfg_clk_out``
+     - ``core_clk`` divided by two inside the block, forwarded on
+       ``cfg_clk_out``
    * - ``ing_clk0`` to ``ing_clk3``
      - 122.88 MHz
-     - ports; frequency-locked to ``core_clk`` / 12, phase unknown
+     - ports, frequency-locked to ``core_clk`` / 12 with unknown phase
 
-The divider is held while ``core_rst_n`` is low, so ``cfg_clk_out`` has no
-edges during a core reset. Its phase against ``core_clk`` is fixed at each
+``cfg_clk_out`` has no edges during a core reset, because the divider is
+held while ``core_rst_n`` is low. Its phase against ``core_clk`` is fixed at each
 release of ``core_rst_n`` and can differ between releases. The AXI4-Lite
 master must run on ``cfg_clk_out``. With ``test_mode`` = 1, ``cfg_clk`` and
-every ingest write clock are ``core_clk`` itself.
+all ingest write clocks are ``core_clk``.
 
 Resets
 ------
 
-Every reset is asserted asynchronously and released through a synchronizer on
-its own clock. A reset must be held low for at least its minimum length.
+Each reset is asserted asynchronously and released through a synchronizer on
+its clock. A reset must be held low for at least its minimum length.
 
 .. list-table::
    :header-rows: 1
@@ -153,12 +155,12 @@ its own clock. A reset must be held low for at least its minimum length.
      - clears
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
-     - every ``core_clk`` register (time base, scheduler, pending events, ramp
+     - all ``core_clk`` registers (time base, scheduler, pending events, ramp
        state, carriers, sums, equalizer state, overrange, capture control), the
        ``cfg_clk`` divider, the read sides of the queue and of all ingest FIFOs
    * - ``cfg_rst_n``
      - 16 ``cfg_clk`` cycles
-     - the AXI4-Lite slave, every register of the register map, the write side
+     - the AXI4-Lite slave, all registers of the register map, the write side
        of the queue, each partition's carrier configuration
    * - ``ing_rst_nN``
      - 8 ``ing_clkN`` cycles
@@ -175,9 +177,9 @@ What a reset of one domain alone does to the others:
    * - reset alone
      - effect elsewhere
    * - ``core_rst_n``
-     - ``cfg_clk`` stops, so the AXI4-Lite slave and the master hold their
-       state; an access in flight completes after the release. The queue is
-       emptied: its write side is cleared at the first ``cfg_clk`` edges after
+     - ``cfg_clk`` stops, and the AXI4-Lite slave and the master hold their
+       state. An access in flight completes after the release. The queue is
+       emptied. Its write side is cleared at the first ``cfg_clk`` edges after
        the release, and the read side stays empty until that clear is
        acknowledged. Counting the rising edges of ``cfg_clk_out`` from the
        first one after the release as edge 1, a ``QUEUE_HI`` write accepted
@@ -185,8 +187,8 @@ What a reset of one domain alone does to the others:
        SLVERR. So is a push in flight whose response was not yet shown when
        the reset came. A push already answered OKAY is emptied with the rest.
        A core reset asserted before the previous clear was acknowledged can
-       end the refusal earlier. The register map keeps its values. Every
-       ingest FIFO is emptied and discards link words until the core side is
+       end the refusal earlier. The register map keeps its values. All
+       ingest FIFOs are emptied and discard link words until the core side is
        out of reset.
    * - ``cfg_rst_n``
      - The queue is emptied, and the scheduler's pending events are discarded.
@@ -197,11 +199,11 @@ What a reset of one domain alone does to the others:
        feed zero samples to their carriers and prime again once the write side
        is out of reset.
 
-No port takes a transfer while the logic behind it is in reset: from the
+No port takes a transfer while the logic behind it is in reset. From the
 assertion of ``cfg_rst_n`` until its synchronizer releases, the slave holds
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` low, also at power-up before ``cfg_clk`` runs; during an
-ingest reset link words are discarded.
+``s_axi_rvalid`` low, also at power-up before ``cfg_clk`` runs. During an
+ingest reset, link words are discarded.
 
 The release order at power-up is ``core_rst_n`` first, then ``cfg_rst_n``,
 which needs ``cfg_clk`` edges. Ingest resets may be released in any order.
@@ -213,8 +215,7 @@ The slave takes one access at a time. A write is accepted when both the
 address and the data are valid, and answered on ``s_axi_bresp`` one or more
 cycles later. A read is answered on ``s_axi_rdata`` after at most 12
 ``cfg_clk`` cycles. When a read and a write are both pending in one cycle, the
-read is served first, so a read of the register being written returns the old
-value.
+read is served first and returns the old value of the register being written.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +236,7 @@ value.
 Register map
 ------------
 
-Addresses are byte addresses. Every register is 32 bits wide and reads 0 in
+Addresses are byte addresses. All registers are 32 bits wide and read 0 in
 unused bits.
 
 .. list-table::
@@ -253,9 +254,9 @@ unused bits.
    * - ``0x0004``
      - ``CONTROL``
      - RW
-     - bit 0 ``ARM``: arms the time base; cleared by the block when the next
-       SYSREF edge loads it. Bits 3:0 of byte 1 (``RAMP_SHIFT``, bits 11:8):
-       ramp interval is ``2**RAMP_SHIFT`` cycles, values below 3 act as 3.
+     - Bit 0 (``ARM``) arms the time base and is cleared by the block when
+       the next SYSREF edge loads it. Bits 11:8 (``RAMP_SHIFT``) set the ramp
+       interval to ``2**RAMP_SHIFT`` cycles, and values below 3 act as 3.
        Reset value ``0x0000_0300``.
    * - ``0x0008``
      - ``TIME_LOAD_LO``
@@ -268,8 +269,8 @@ unused bits.
    * - ``0x0010``
      - ``TIME_NOW_LO``
      - RO
-     - bits 31:0 of the time counter; a read also holds bits 47:32 for
-       ``TIME_NOW_HI``
+     - bits 31:0 of the time counter. A read also holds bits 47:32 for
+       ``TIME_NOW_HI``.
    * - ``0x0014``
      - ``TIME_NOW_HI``
      - RO
@@ -280,13 +281,13 @@ unused bits.
      - bit 0 ``TIME_VALID`` (RO), bit 1 ``ARMED`` (RO), bit 4 ``LATE``,
        bit 5 ``IGNORED`` (an add to an active carrier or a drop to a dropped
        one), bit 6 ``BAD_OPCODE``, bit 7 ``PUSH_ERROR``, bit 8 ``OVR_PEAK``,
-       bit 9 ``OVR_POWER``; the sticky bits 4 to 9 are cleared by writing 1
+       bit 9 ``OVR_POWER``. The sticky bits 4 to 9 are cleared by writing 1.
    * - ``0x001C``
      - ``QUEUE_LEVEL``
      - RO
-     - entries in the queue memory, 0 to 64; entries already read by the
+     - entries in the queue memory, 0 to 64. Entries already read by the
        scheduler, whether in a pending slot or in the two-entry read stage
-       that waits for a free slot, are not counted
+       that waits for a free slot, are not counted.
    * - ``0x0020``
      - ``QUEUE_LO``
      - WO
@@ -294,20 +295,20 @@ unused bits.
    * - ``0x0024``
      - ``QUEUE_HI``
      - WO
-     - bits 63:32 of an entry; the write pushes the entry
+     - bits 63:32 of an entry. The write pushes the entry.
    * - ``0x0028``
      - ``ZONE``
      - RO
-     - bits 1:0: the Nyquist zone set in use
+     - Nyquist zone set in use, in bits 1:0
    * - ``0x002C``
      - ``CARRIER_STATE``
      - RO
-     - bit ``k``: carrier ``k`` is enabled (its gate open)
+     - bit ``k`` set while carrier ``k`` is enabled (its gate open)
    * - ``0x0040``
      - ``OVR_CONTROL``
      - RW
      - bit 0 peak enable, bit 1 power enable, bits 11:8 window exponent ``k``
-       (4 to 10; other values act as the nearer bound)
+       (4 to 10, other values act as the nearer bound)
    * - ``0x0044``
      - ``OVR_PEAK_THRESHOLD``
      - RW
@@ -329,24 +330,26 @@ unused bits.
    * - ``0x0400`` to ``0x04FC``
      - ``EQ_COEF``
      - RW
-     - equalizer set ``s`` at ``0x0400 + 0x40*s``: words 0 to 5 are the real
-       taps ``hr[0]`` to ``hr[5]`` (``hr[5]`` the center), words 8 to 12 the
-       imaginary taps ``hi[0]`` to ``hi[4]``; 16-bit signed in bits 15:0
+     - equalizer set ``s`` at ``0x0400 + 0x40*s``. Words 0 to 5 are the real
+       taps ``hr[0]`` to ``hr[5]`` (``hr[5]`` the center) and words 8 to 12
+       the imaginary taps ``hi[0]`` to ``hi[4]``, each 16-bit signed in bits
+       15:0.
    * - ``0x0800`` to ``0x0BFC``
      - ``PARTITION``
      - RW
-     - partition ``p`` at ``0x0800 + 0x100*p``; its words are listed below
+     - partition ``p`` at ``0x0800 + 0x100*p``, with the words listed below
    * - ``0x1000`` to ``0x2FFF``
      - ``RAMP``
      - RW
-     - ramp profile of partition ``p`` at ``0x1000 + 0x800*p``; step ``s`` at
-       ``+8*s`` (lanes 0 and 1) and ``+8*s+4`` (lanes 2 and 3); lane ``l``'s
-       16-bit unsigned gain in bits ``16*(l mod 2)+15 : 16*(l mod 2)``
+     - ramp profile of partition ``p`` at ``0x1000 + 0x800*p``. Step ``s`` is
+       at ``+8*s`` (lanes 0 and 1) and ``+8*s+4`` (lanes 2 and 3), with the
+       16-bit unsigned gain of lane ``l`` in bits
+       ``16*(l mod 2)+15 : 16*(l mod 2)``.
    * - ``0x4000`` to ``0x4FFF``
      - ``CAPTURE``
      - RO
-     - capture ring, sample ``i`` at ``0x4000 + 4*i``: I in bits 15:0, Q in
-       bits 31:16
+     - capture ring, sample ``i`` at ``0x4000 + 4*i`` with I in bits 15:0
+       and Q in bits 31:16
 
 A ramp word is written in two halves. The write of the low half (``+8*s``) is
 held, and the write of the high half stores the whole 64-bit word. A read
@@ -364,11 +367,12 @@ Partition words, at ``0x0800 + 0x100*p + 4*w``:
    * - ``4*l + 0``
      - ``NCO_FREQ``
      - RW
-     - lane ``l``'s phase increment a cycle, unsigned, 2^32 for a full turn
+     - phase increment of lane ``l`` per cycle, unsigned, 2^32 for a full
+       turn
    * - ``4*l + 1``
      - ``NCO_PHASE``
      - RW
-     - lane ``l``'s phase loaded when the carrier is added from rest
+     - phase of lane ``l``, loaded when the carrier is added from rest
    * - ``4*l + 2``
      - ``FIFO_STATUS``
      - RO, W1C
@@ -390,27 +394,27 @@ An entry is 64 bits:
    * - 47:0
      - timestamp, in cycles of the time counter
    * - 51:48
-     - argument: the zone (0 to 3) of a zone event
+     - argument, the zone (0 to 3) of a zone event
    * - 55:52
      - target carrier ``k``, 0 to 15
    * - 59:56
      - reserved, 0
    * - 63:60
-     - opcode: 1 add, 2 drop, 3 zone; any other is discarded and sets
-       ``BAD_OPCODE``
+     - opcode (1 add, 2 drop, 3 zone). Any other opcode is discarded and
+       sets ``BAD_OPCODE``.
 
 Software writes entries in timestamp order. Each carrier, and the zone, has
 two pending slots, which the scheduler fills from the queue head as soon as
 the head's target has a free slot. A target's consecutive events must be at
 least 16 cycles apart, and its events ``n`` and ``n+2`` at least 256 cycles
-apart, so that the queue head never waits for a slot past another target's
+apart, so that the queue head does not wait for a slot past another target's
 timestamp.
 
 An event commits in the cycle in which the time counter equals its timestamp.
-Timestamps are compared as ``(timestamp - counter) mod 2**48``: zero is due,
-and a difference with bit 47 set is late. A late event commits at once and
-sets ``LATE``. Every event that is due commits in that same cycle, for all 16
-carriers and the zone together. Events arrive only while ``TIME_VALID`` is
+Timestamps are compared as ``(timestamp - counter) mod 2**48``. A difference
+of zero is due, and a difference with bit 47 set is late. A late event commits
+at once and sets ``LATE``. All events that are due commit in the same cycle,
+for all 16 carriers and the zone together. Events arrive only while ``TIME_VALID`` is
 set.
 
 Time base
@@ -420,8 +424,8 @@ Writing ``ARM`` sets ``ARMED``. The first rising edge of ``sysref`` after that,
 captured in the ``sysref`` input register in cycle ``S``, loads the time
 counter with ``TIME_LOAD`` so that the counter holds ``TIME_LOAD`` in cycle
 ``S + 2`` and counts up by one every cycle after. ``TIME_VALID`` is then set
-and ``ARMED`` cleared. The modulo-12 frame counter is aligned at the same load:
-``sample_tick`` is issued to every partition for the cycles in which
+and ``ARMED`` cleared. The modulo-12 frame counter is aligned at the same load, and
+``sample_tick`` is issued to all partitions in the cycles in which
 ``(counter - TIME_LOAD) mod 12 = 0``. Before the first load the frame counter
 runs freely from the core reset release.
 
@@ -430,7 +434,7 @@ Carrier events and ramps
 
 Each carrier has a ramp state (``low``, ``up``, ``high``, ``down``), a step
 from 0 to 255, a current gain and the gain of its previous step. After a core
-reset every carrier is ``low`` at step 0 with gain 0, and disabled.
+reset all carriers are ``low`` at step 0 with gain 0, and disabled.
 
 .. list-table::
    :header-rows: 1
@@ -456,16 +460,16 @@ reset every carrier is ``low`` at step 0 with gain 0, and disabled.
 A committed event is applied to the lane gain register at the first edge
 after the commit cycle ``C``. The carrier's gain register at its multiplier
 holds the new gain from the edge that ends cycle ``C + 3``, which is four
-edges after the commit, on the same cycle in every partition. An add that
-enables a carrier opens its gate from cycle ``C + 3`` on, and restarts it: the
-carrier's filters are cleared, and its NCO phase is loaded with ``NCO_PHASE``
-at that same edge.
+edges after the commit, on the same cycle in all partitions. An add that
+enables a carrier opens its gate from cycle ``C + 3`` on and restarts the
+carrier. Its filters are cleared, and its NCO phase is loaded with
+``NCO_PHASE`` at that edge.
 
 Ramps step on the ramp tick, the cycles in which the low ``RAMP_SHIFT`` bits of
-the time counter are zero. At a tick in cycle ``R`` every carrier in state
+the time counter are zero. At a tick in cycle ``R`` each carrier in state
 ``up`` or ``down`` moves one step, and lane ``l`` of each partition reads its
 new step's gain at cycle ``R + 2l``. The lane gain register takes it at the
-edge that ends cycle ``R + 2l + 2``, so the carrier's gain register holds it
+edge that ends cycle ``R + 2l + 2``, and the carrier's gain register holds it
 three edges later. A ramp that reaches step 255 ends in ``high``. A ramp that
 reaches step 0 ends in ``low``, and the carrier is disabled with that step's
 gain. A commit on a lane discards that lane's ramp read issued in the four
@@ -477,11 +481,11 @@ Ingest
 ------
 
 Each carrier's FIFO holds eight words. Its write side stores the carrier's 32
-bits of every link word with ``ingN_valid`` set, and discards a word when the
+bits of each link word with ``ingN_valid`` set, and discards a word when the
 FIFO is full (the overflow bit of ``FIFO_STATUS``). The read side counts a written
 word from the third ``core_clk`` edge after the ``ing_clk`` edge that wrote it.
-From reset or after an underflow it waits until it counts at least four words;
-from the next ``sample_tick`` on it takes one word at every ``sample_tick``.
+From reset or after an underflow it waits until it counts at least four words.
+From the next ``sample_tick`` on, it takes one word at each ``sample_tick``.
 A ``sample_tick`` that finds the FIFO empty sets the underflow bit, gives the
 carrier a zero sample and makes the read side wait for four words again. The
 read side runs whether or not its carrier is enabled, and a disabled carrier
@@ -492,14 +496,14 @@ Outputs
 
 ``dac_i`` and ``dac_q`` carry one equalized sample every cycle. ``dac_ovr``
 rises five cycles after the sample that caused it is on ``dac_i`` and
-``dac_q``, for one cycle per detection: a sample whose ``I*I + Q*Q`` reaches
-``OVR_PEAK_THRESHOLD``, or the last sample of a window of ``2**k`` samples
-whose mean ``I*I + Q*Q`` reaches ``OVR_POWER_THRESHOLD``. Windows are aligned
+``dac_q``, for one cycle per detection. A detection is a sample whose
+``I*I + Q*Q`` reaches ``OVR_PEAK_THRESHOLD``, or the last sample of a window
+of ``2**k`` samples whose mean ``I*I + Q*Q`` reaches ``OVR_POWER_THRESHOLD``. Windows are aligned
 to the time counter's low ``k`` bits.
 
-Capture writes every sample on ``dac_i`` and ``dac_q`` into a ring of 1,024
-while ``ARM`` is set. The first ``dac_ovr`` while armed is the trigger: its
-sample's ring index is recorded, ``ARM`` clears, and after the post-trigger
+Capture writes each sample on ``dac_i`` and ``dac_q`` into a ring of 1,024
+while ``ARM`` is set. The first ``dac_ovr`` while armed is the trigger. The
+ring index of its sample is recorded, ``ARM`` clears, and after the post-trigger
 count of further samples the ring is frozen until ``ARM`` is written again.
 
 Where requests meet
@@ -511,13 +515,14 @@ Where requests meet
    * - requests
      - outcome
    * - AXI4-Lite and the ramp player on one ramp SRAM
-     - the player goes first; the AXI4-Lite access waits at most 8 cycles
+     - the player goes first, and the AXI4-Lite access waits at most 8
+       cycles
    * - AXI4-Lite read of the capture ring while capture writes it
      - SLVERR, read data 0
    * - push to a full queue
      - SLVERR, entry dropped, ``PUSH_ERROR`` set
    * - scheduler read of an empty queue
-     - nothing is read; the scheduler reads when an entry arrives
+     - nothing is read until an entry arrives
    * - read and write of one register in one cycle
      - read first, returning the old value
    * - events of several targets on one timestamp
@@ -526,7 +531,7 @@ Where requests meet
      - the first commits, the second commits one cycle later and sets
        ``LATE``
    * - add or drop during a ramp
-     - by the table above: a reversal from the current step, or ignored
+     - a reversal from the current step, or ignored, as in the ramp table
    * - zone event
-     - every equalizer tap switches to the new set at the same edge, two
-       cycles after the commit
+     - all equalizer taps switch to the new set at the same edge, two cycles
+       after the commit

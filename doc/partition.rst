@@ -3,11 +3,10 @@ Partition
 
 A partition (``duc_partition``) takes one transport link, moves each of its
 ``CARRIERS`` carriers (two in this build) into the ``core_clk`` domain through
-its own ingest FIFO, interpolates each carrier by 12, mixes it with its NCO,
+an ingest FIFO, interpolates each carrier by 12, mixes it with its NCO,
 scales it by its ramp gain and adds the enabled carriers into the 20-bit
 partial sum. A partition's carriers are its lanes, ``l`` = 0 to
-``CARRIERS - 1``. Each carrier's datapath sits behind its own regional clock
-gate. The shared logic outside the gates holds the partition's input
+``CARRIERS - 1``. Each carrier's datapath sits behind a regional clock gate. The shared logic outside the gates holds the partition's input
 registers, the core reset pipeline, the FIFO read sides, the configuration
 registers and the partial sum. The arithmetic is that of the datapath chapter,
 and the port rules are those of the interface chapter and the specification.
@@ -75,24 +74,24 @@ Four clocks reach the partition's registers.
      - input registers, reset pipeline, clear copies, FIFO read sides,
        ``core_clk`` copies of the configuration, partial sum
    * - gated ``core_clk``
-     - every register of carrier ``l``, behind gate ``g_lane[l].u_gate``
+     - all registers of carrier ``l``, behind gate ``g_lane[l].u_gate``
    * - ``cfg_clk``
      - configuration input registers, lane registers, ``cfg_rdata``
    * - write clock
-     - FIFO storage and write pointers, ingest reset synchronizer; it is
-       ``ing_clk`` in functional mode and ``core_clk`` with ``test_mode`` = 1
-       (``duc_clock_mux``)
+     - FIFO storage and write pointers, ingest reset synchronizer. The write
+       clock is ``ing_clk`` in functional mode and ``core_clk`` with
+       ``test_mode`` = 1 (``duc_clock_mux``).
 
-The enable of gate ``l`` is an input register of its own, ``gate_enable[l]``,
+The enable of gate ``l`` is a dedicated input register, ``gate_enable[l]``,
 which takes ``carrier_en[l]`` ORed with the reset stage, with no logic between
-the register and the gate. Every gate is therefore open while the partition's
+the register and the gate. All gates are therefore open while the partition's
 core reset is active, and the synchronous clears of the carrier registers take
-effect. The test enable of every gate is ``scan_en``. Paths between
+effect. ``scan_en`` drives the test enable of all gates. Paths between
 ``core_clk`` and ``cfg_clk`` are synchronous. Only the FIFO pointers,
 the ingest reset holds and the overflow flag cross between the write clock and
 ``core_clk``, each through a three-stage ``duc_sync``. The FIFO storage is read
 on ``core_clk`` only for words that the synchronized write pointer already
-counts, so that path needs no synchronizer.
+counts, and that path needs no synchronizer.
 
 Resets
 ------
@@ -109,8 +108,8 @@ All registers use synchronous resets. The only asynchronous reset is inside
      - function
    * - ``reset_input``
      - 1
-     - ``core_rst_n`` input register; resets the ``tick``, ``carrier_en`` and
-       ``nco_sync`` input registers and ``enable_last``
+     - ``core_rst_n`` input register, which resets the ``tick``,
+       ``carrier_en`` and ``nco_sync`` input registers and ``enable_last``
    * - ``reset_stage``
      - 2
      - pipeline stage
@@ -122,7 +121,7 @@ All registers use synchronous resets. The only asynchronous reset is inside
      - resets the phase accumulator and the gain register of carrier ``l``
    * - ``clear_lane[l][g]``
      - 3
-     - clear of register group ``g`` of carrier ``l``; the OR of the reset
+     - clear of register group ``g`` of carrier ``l``, the OR of the reset
        stage and ``nco_sync[l]``
    * - ``reset_shared``
      - 3
@@ -132,43 +131,43 @@ A core reset of one cycle at ``core_rst_n`` therefore clears the carriers at
 the third edge after the port register takes it. ``cfg_rst_n`` is registered
 on ``cfg_clk`` at the boundary and clears the configuration input and lane
 registers and ``cfg_rdata`` one edge later. The ``core_clk`` copies of the
-configuration follow the lane registers within one cycle, so they need no
-reset of their own.
+configuration follow the lane registers within one cycle and need no reset.
 
 Ingest FIFO
 -----------
 
 Each FIFO holds eight 32-bit words in flip-flops, with I in the lower half.
 The write and read pointers are four bits wide, binary for addressing and Gray
-coded for the other side, and each Gray pointer is a register of its own side.
+coded for the other side, and each Gray pointer is a register on the side
+that advances it.
 
 Write side
 ~~~~~~~~~~
 
-At every write clock edge with ``ing_valid`` set the word is stored if the FIFO
+At each write clock edge with ``ing_valid`` set the word is stored if the FIFO
 is not full and the write side is not held. A word that arrives while the FIFO
 is full is discarded and sets the overflow flag. The FIFO is full when the
-write pointer leads the synchronized read pointer by eight. The write side
-stores the word on the edge that samples ``ing_valid``, so a link word has no
-input register before the FIFO.
+write pointer leads the synchronized read pointer by eight. A link word has
+no input register before the FIFO, because the write side stores the word on
+the edge that samples ``ing_valid``.
 
 Read side
 ~~~~~~~~~
 
 The read side counts the unread words from the synchronized write pointer and
-its own read pointer, without a further register, so a word written at a write
-clock edge inside core cycle ``u`` is counted from cycle ``u + 3``. In every
-cycle in which the ``sample_tick`` input register is high:
+its read pointer, without a further register. A word written at a write clock
+edge inside core cycle ``u`` is therefore counted from cycle ``u + 3``. In
+each cycle in which the ``sample_tick`` input register is high:
 
-* a read side that is not running starts if it counts at least four words,
-  takes the oldest word and is running from the next cycle;
-* a running read side takes the oldest word if it counts at least one;
-* a running read side that counts none sets the underflow flag and stops
+* A read side that is not running starts if it counts at least four words,
+  takes the oldest word and is running from the next cycle.
+* A running read side takes the oldest word if it counts at least one.
+* A running read side that counts none sets the underflow flag and stops
   running, so that it waits for four words again.
 
 The output register holds the taken word in the cycle after the tick and zero
-in every other cycle, also after a tick that takes no word. Its valid flag is
-high in every cycle after a tick, except after a tick in the cycle in which
+in all other cycles, also after a tick that takes no word. Its valid flag is
+high in each cycle after a tick, except after a tick in the cycle in which the
 ``nco_sync[l]`` input register is high. That tick is not passed to the
 restarted carrier, and its word is discarded. The read side runs whether its
 carrier is enabled or not.
@@ -202,8 +201,8 @@ Status
      - overflow, set on the write clock, cleared while the write side is held
        (link reset or core reset), seen through three ``core_clk`` stages
    * - 2
-     - underflow, sticky, cleared by a core reset or by writing 1 to bit 2; a
-       set in the same cycle as a clear wins
+     - underflow, sticky, cleared by a core reset or by writing 1 to bit 2.
+       A set in the same cycle as a clear wins.
    * - 7:4
      - level, the read side's count of unread words, 0 to 8, and 0 while the
        read side is held
@@ -214,10 +213,10 @@ Carrier
 Frame phase
 ~~~~~~~~~~~
 
-Every schedule inside a carrier follows a one-hot frame phase of 12 values.
+All schedules inside a carrier follow a one-hot frame phase of 12 values.
 Phase 1 is the cycle after the FIFO output register offers a sample, and the
 phase then advances by one each cycle up to 11 and returns to 0. Phase 0 holds
-from a restart until the first sample, so the cleared stages repeat a single
+from a restart until the first sample, and the cleared stages repeat a single
 slot with zero data and stay at zero. A sample arrives every 12 cycles, at the
 end of phase 0. A sample interval other than 12 cycles disturbs the samples
 in flight.
@@ -225,21 +224,21 @@ in flight.
 Restart and clear
 ~~~~~~~~~~~~~~~~~
 
-The registers of a carrier are cleared at every edge that ends a cycle with a
+The registers of a carrier are cleared at each edge that ends a cycle with a
 core reset copy or the ``nco_sync`` input register high. The clear reaches the
 registers through 17 copies, one for each group of registers: the frame phase,
 the datapath registers of each stage, and the product registers of each
 channel of each stage. No copy drives more than about 1,100 registers. After a
-restart in cycle ``C + 3`` every register of the carrier holds zero in cycle
+restart in cycle ``C + 3`` all registers of the carrier hold zero in cycle
 ``C + 4``, except the phase accumulator, which holds ``NCO_PHASE``, and the gain
 register, which holds the gain input register of cycle ``C + 3``. The gain
-register takes the gain input register at every edge that the gate passes, and
+register takes the gain input register at each edge that the gate passes, and
 the reset clears it.
 
 Multipliers
 ~~~~~~~~~~~
 
-Every multiplier cuts its second operand into slices of at most six bits,
+Each multiplier cuts its second operand into slices of at most six bits,
 registers the product of the first operand and each slice, and registers the
 sum of these products. A product is ready two cycles after its operands.
 
@@ -247,10 +246,10 @@ Half-band 1
 ~~~~~~~~~~~
 
 The line holds ``x[n]`` to ``x[n-25]`` and shifts when a sample arrives. The
-even output sums 13 symmetric pairs. Pair 0 has a fixed coefficient, so its
-product needs no multiplier. Pairs 1 to 12 share one multiplier for each
+even output sums 13 symmetric pairs. Pair 0 has a fixed coefficient and needs
+no multiplier. Pairs 1 to 12 share one multiplier for each
 channel over the 12 cycles of the frame, pair ``i`` being selected in phase
-``i mod 12``. The odd output is ``4 * x[n-12]``, read from the line, so the
+``i mod 12``. The odd output is ``4 * x[n-12]``, read from the line, and the
 time-shared multipliers serve the even output over the whole frame.
 
 .. list-table::
@@ -265,8 +264,8 @@ time-shared multipliers serve the even output over the whole frame.
      - accumulator starts with the pair 0 term, the rounding constant and the
        product of pair 1
    * - 4 of the next frame
-     - accumulator complete: ``y1[2n]``, rounded and saturated, enters the
-       half-band 2 line
+     - accumulator complete, and ``y1[2n]``, rounded and saturated, enters
+       the half-band 2 line
    * - 10 of the next frame
      - ``y1[2n+1]`` enters the half-band 2 line
 
@@ -297,8 +296,8 @@ three outputs of one input follow from three sums of four products:
    y3[3n+1] = SAT_18( R_17(A1) )
    y3[3n+2] = SAT_18( R_18(S - D) )
 
-``S + D`` and ``S - D`` are twice the sums of the outer phases, so the results
-equal those of the datapath chapter exactly. The four multipliers of each
+``S + D`` and ``S - D`` are twice the sums of the outer phases. The results
+therefore equal those of the datapath chapter bit for bit. The four multipliers of each
 channel compute ``S``, ``D`` and ``A1`` in the three cycles after a shift, and
 the output register holds the three outputs in the three cycles that follow
 ``A1``. A coefficient bit that is the same in all three slots is a constant,
@@ -307,13 +306,13 @@ and the others come from six slot registers.
 NCO
 ~~~
 
-The phase accumulator adds the ``core_clk`` copy of ``NCO_FREQ`` at every edge
+The phase accumulator adds the ``core_clk`` copy of ``NCO_FREQ`` at each edge
 that the gate passes. The CORDIC takes one iteration in each of 18 stages. The
 first two stages keep only the direction of their iteration and the residual
 angle, because ``x`` and ``y`` still follow from the fixed start vector. The
 angle register of each stage is as wide as the angle of the iteration before
 it needs. Two more stages round and clamp the octant values and map them to
-the quadrant, so the cosine and sine registers hold the values for the
+the quadrant. The cosine and sine registers therefore hold the values for the
 accumulator of 20 cycles before.
 
 Mixer and gain
@@ -357,15 +356,15 @@ Pipeline constants
 Partial sum
 -----------
 
-A carrier's output register changes only at an edge that its gate passes, so
+A carrier's output register changes only at an edge that its gate passes, and
 it is new in a cycle only if the gate was open in the cycle before. Each
 carrier output is therefore masked by ``enable_last[l]``, which holds the
 ``carrier_en`` input register of the cycle before. The frozen output that a
 carrier added again still holds is left out, and the last output of a carrier
 whose gate closes is counted. One register for each pair of lanes holds the
 pair's masked sum (one register in this build), and the ``sum_i`` and
-``sum_q`` output registers hold the sum of the pairs. Up to four 18-bit
-carriers fit in 20 bits, so the sum is exact.
+``sum_q`` output registers hold the sum of the pairs. The sum is exact,
+because up to four 18-bit carriers fit in 20 bits.
 
 Configuration
 -------------
@@ -375,12 +374,11 @@ The configuration input registers take ``cfg_sel``, ``cfg_write``,
 lane register at the next edge. A read loads ``cfg_rdata`` at the same edge,
 the second after the edge that set the top's ``cfg_sel`` send register, and
 ``cfg_rdata`` holds that word until the next read. A write leaves it
-unchanged. Words ``4l + 3`` and every word from ``4 * CARRIERS`` on (8 in this
+unchanged. Words ``4l + 3`` and all words from ``4 * CARRIERS`` on (8 in this
 build) read 0, and writes to them are ignored. A write to ``FIFO_STATUS`` with
-bit 2 set clears lane ``l``'s underflow flag at the second ``core_clk`` edge
-after the write edge. The
-``core_clk`` copies of ``NCO_FREQ`` and ``NCO_PHASE`` take the lane registers
-at every ``core_clk`` edge.
+bit 2 set clears the underflow flag of lane ``l`` at the second ``core_clk``
+edge after the write edge. The ``core_clk`` copies of ``NCO_FREQ`` and
+``NCO_PHASE`` take the lane registers at each ``core_clk`` edge.
 
 Test
 ----

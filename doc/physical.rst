@@ -2,11 +2,9 @@ Physical design
 ===============
 
 Sardana-DUC is laid out as two hardened levels on ASAP7. Four copies of ``duc_partition``
-(``u_part0`` to ``u_part3``, all R0) stand in a row above a strip that holds the top's own logic,
-``sardana_duc``. Every block pin is on the south edge. This chapter gives the floorplan, the supply
-grid, the scan structure and the clocking plan of both levels, and the derivation of every port
-budget and timing exception. The scripts find every object by query (``flow/``), and
-``scripts/check_floorplan.tcl`` holds the routed design to the rules given here.
+(``u_part0`` to ``u_part3``, all R0) stand in a row above a strip that holds the top's logic,
+``sardana_duc``. All block pins are on the south edge. The scripts in ``flow/`` find all objects by
+query, and ``scripts/check_floorplan.tcl`` holds the routed design to the rules given here.
 
 Partition floorplan
 -------------------
@@ -17,12 +15,12 @@ Outline
 The core is sized at the synthesized cell area times the growth that clock tree, repair and scan
 bring, over the routed utilization of 68%. The growth is 14.2%, measured in partition run E
 (9,793 um2 of synthesized cells, 11,186 um2 routed). The core is 1.08 um (four rows) inside the die
-on every side. The partition's height follows from the block's shape, Hp = 2 Wp - 40 by the
+on all sides. The partition's height follows from the block's shape, Hp = 2 Wp - 40 by the
 specification's floorplan. With a core of area A, the core width c solves c (2 c + 2 m - 40) = A
 for the margin m = 1.08 um. Wp is then taken to the nearest multiple of 0.432 um, a whole number of
 M5 pitches and placement sites, and Hp to the nearest 0.54 um, two rows. Run E had Wp rounded up
 (103.248 by 166.320 um), and its routed partition stood at 67.41%, below the band of 67.5 to 68.5%
-that the floorplan check holds, so both now go to the nearest step.
+that the floorplan check holds. Both are therefore taken to the nearest step.
 
 .. list-table::
    :header-rows: 1
@@ -58,22 +56,23 @@ The specification limits the block's die to 102,950 um2. The outline of the last
 Regions
 ~~~~~~~
 
-A shared strip of 16 um runs along the south edge above the pins. It holds the logic that every
-carrier feeds or reads: the ingest FIFOs with their read sides, the partition input registers, the
+A shared strip of 16 um runs along the south edge above the pins. It holds the logic that all
+carriers feed or read: the ingest FIFOs with their read sides, the partition input registers, the
 partial sum and the configuration interface. The carrier regions stand above it, two abreast,
 carrier 0 at the southwest, carrier 1 at the southeast, carrier 2 at the northwest and carrier 3
 at the northeast. With two carriers each region takes the full height above the strip.
 
-While the cells are placed, a region is closed to every cell outside its carrier, so the strip must
+While the cells are placed, a region is closed to all cells outside its carrier, and the strip must
 hold the shared logic. It is 16 um high unless the shared cells need more at 55% before the scan
 swap, which is about 62% after it. Once the global placement has run, the regions are released, so
 that repair buffers and the clock tree can stand beside the logic that they serve.
 
 Each carrier's clock gate (``g_lane[l].u_gate.u_icg``) is fixed at the centre of its region. Its
-enable comes from the partition input register ``enable_input[l]``, which also masks the carrier in
-the partial sum, so the placer puts it where both paths meet timing. Fixed beside the gate, the sum's
-path missed by 47 ps at placement; placed freely, the register stands in the strip and the gate's
-enable keeps about 270 ps of slack with ideal clocks, well above the 150 ps by which the gate sees
+enable comes from the partition register ``gate_enable[l]``, loaded from ``carrier_en[l]`` at the
+same edge as ``enable_input[l]``, whose next stage (``enable_last[l]``) masks the carrier in the
+partial sum. The placer puts it where both paths meet timing. With the register fixed beside the
+gate, the path to the sum missed by 47 ps at placement. Placed freely, the register stands in the
+strip, and the gate's enable keeps about 270 ps of slack with ideal clocks, well above the 150 ps by which the gate sees
 the clock earlier than the leaves below it (``runs/partition_placement.rst``).
 
 Pins
@@ -107,8 +106,8 @@ Outline and partitions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The die is W = 4 Wp + 40 by H = Hp + 60, long side south. Partition k stands at
-x = 5 + k (Wp + 10) and y = 55, R0, so channels between partitions and between the strip and the
-partitions are 10 um wide, and the margins at the die edges 5 um. Each x is taken to the nearest
+x = 5 + k (Wp + 10) and y = 55, R0. Channels between partitions and between the strip and the
+partitions are then 10 um wide, and the margins at the die edges 5 um. Each x is taken to the nearest
 multiple of the M5 pitch (0.048 um), so that the partition's pins fall on the top's M5 tracks, and
 y to the next row boundary (55.08 um). No channel is wider than 12 um.
 
@@ -120,7 +119,7 @@ Strip
 ~~~~~
 
 The strip is the top's placement region. An SRAM closes M2 to M4 over 42 of the strip's 44 um,
-so that wires along the strip pass it only on M6 or in the channel above. The SRAMs therefore stand
+and wires along the strip pass it only on M6 or in the channel above. The SRAMs therefore stand
 at the two ends of the strip, where few wires cross them, and the middle, from about x = 117 to
 391 um, holds the scheduler, queue SRAM, AXI4-Lite slave, clock root and divider, adder, equalizer
 with its coefficient registers, overrange monitor and output registers. Under each partition, in
@@ -217,7 +216,7 @@ Block pins are on M5 at the south edge, in the order of the port list of ``sarda
 
 The middle of the edge lies only 5 um west of ``u_part2``, and link 2 must follow the centre group.
 Its pins therefore stand about 5 um east of its partition's ingest pins, which it reaches by a short
-jog in the channel; a jog of a third of Wp had overflowed the channel below ``u_part2``.
+jog in the channel. A jog of a third of Wp had overflowed the channel below ``u_part2``.
 
 Supply grid
 -----------
@@ -242,20 +241,20 @@ Supply grid
      - 0.544 um, pitch 10.8 um, over the whole block, the block's supply pins
 
 The SRAMs' M4 supply pins join the M5 straps, and the partitions' M6 straps join the M7 straps. V6
-cuts are 32 nm wide and need 45 nm between them, so the M6 to M7 vias stand at a pitch of
-0.08 um. Routing is M2 to M6 in a partition and M2 to M7 at the top; M1 holds the cells' pins.
+cuts are 32 nm wide and need 45 nm between them, and the M6 to M7 vias therefore stand at a pitch
+of 0.08 um. Routing is M2 to M6 in a partition and M2 to M7 at the top. M1 holds the cells' pins.
 
 At the top the M5 and M6 straps, with their vias, end 2 um below each partition. Ended at its edge,
 they stood within 0.13 um of the partitions' pins, and wires into the pins broke M5 spacing and
 end-of-line rules. Each cut M5 strap goes on through that band as an M3 strap, 0.1 um wide, from
-the last via stack below the band to 0.1 um below the partition, with an M2 to M3 via on every
+the last via stack below the band to 0.1 um below the partition, with an M2 to M3 via on each
 rail of its net. Fed along their rails alone, the band's rows dropped 16% of the supply.
 
 Scan
 ----
 
-Scan flops are mux-D. After the floorplan every rising-edge flop becomes the SDFH of its size, with
-its name, place and nets; ``scan_en`` drives its SE pin. Flops with an asynchronous reset have no
+Scan flops are mux-D. After the floorplan each rising-edge flop is replaced by the SDFH of its size,
+which keeps its name, place and nets, and ``scan_en`` drives its SE pin. Flops with an asynchronous reset have no
 scan twin and are the reset synchronizers only, which stay off the chains. A register whose output
 is a clock, the ``cfg_clk`` divider (found in the fan-in of the generated clock's source), is not
 swapped.
@@ -266,25 +265,95 @@ the ``scan_en`` gate ahead of chain j mod 4 of partition j div 4 and that chain,
 through the ``scan_en`` gate behind it. Each chain or segment takes a vertical strip
 of the die with an equal share of the flops, climbs the strip's west half and comes down its east
 half in bands of 2.16 um, so that it starts and ends near the south edge. It starts and ends on
-``core_clk`` registers, the scan ports' own clock in func, and never ends on the first stage of a
-synchronizer. SDFH has only QN, so data inverts at every flop. The placement's electrical
+``core_clk`` registers, the clock of the scan ports in func, and does not end on the first stage of a
+synchronizer. SDFH has only QN, and data inverts at each flop. The placement's electrical
 repair gives ``scan_en`` its buffer tree.
+
+Decap
+-----
+
+Decap goes in before detailed routing, once the tree stands and global route's repair is done
+(``flow/decap.tcl``, called from the route stage). The specification (*Decoupling capacitance*)
+derives what each level wants, which is more than its free rows hold. The core is cut into bins of
+10 um, and each bin is weighted by the cells in it that switch most: clock cells (buffers,
+inverters and gates on clock nets) four times, and the cells of the carriers in a partition, or of
+the equalizer and the partial sum at the top, once. The free gaps of the rows are filled from the
+heaviest bin down with DECAPx10 to DECAPx1 (RVT, which leaks least). Each gap keeps 30% of its
+sites, and at least four, free for the buffers and resized cells of the repair on extracted wires.
+The legalizer takes spacer cells for fill, and the repair's rounds then fail, so the decap is a
+plain core cell until the final stage, where it becomes a spacer again and the rest of each gap is
+filled with plain filler. Decap and fill are not cells of the design, and the utilization and SLVT
+counts leave them out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - area
+     - capacitance
+     - wanted
+   * - ``duc_partition`` (run I)
+     - 17,879
+     - 2,569 um2
+     - 43.5 pF
+     - 433 pF
+   * - ``sardana_duc`` (run W)
+     - 16,292
+     - 2,693 um2
+     - 47.2 pF
+     - 2,284 pF
+
+Spare cells
+-----------
+
+The top holds groups of spare cells, so that a small change near the scheduler, the AXI4-Lite
+registers, the overrange monitor or the capture control can be made in metal only. A group is a
+TIELO cell, two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an AO22x1 (with an inverter of the
+group, the mux that the library lacks), a DFFHQNx1 and a TIEHI cell, about 5 um of one row. The
+TIELO cell ties every input of the group, the flop's D included. The floorplan script places the
+groups in two rows across the strip, at a third and two thirds of its height below the fenced top
+rows. In each row it finds the spaces between the SRAMs, 2 um off them, and puts one group in every
+30 um of a space or part of it, evenly spread. The capture column and the ramp players' columns
+thus get a group each, and the logic between the SRAM groups one every 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - groups
+     - 24, fixed at the floorplan
+   * - flops
+     - 24 DFFHQNx1
+   * - gates
+     - 48 INVx2, 48 NAND2x1, 48 NOR2x1, 24 AOI22x1, 24 AO22x1
+   * - tie cells
+     - 24 TIELO, 24 TIEHI
+   * - pitch
+     - 30 um along a row, two rows 16 um apart
+
+A change of a few registers and a few dozen gates near one of those units finds four to eight
+groups within 30 um. The gates, the tie cells and their nets are kept from optimization. The flop
+is not, because a kept flop stops the tree builder. Its clock pin is on ``core_clk``, so the tree
+reaches it and a used spare flop needs no new clock wiring, and its QN is left open. Spare flops
+are not swapped for scan flops and stay off the chains, and the chain stitching keeps the spare
+tie cells. Spares drive nothing, so the routed netlist stays equivalent to the RTL, and the
+chains and the partitions' gating share are unchanged. The partitions hold no spares. The units that the spares serve
+are at the top, and a change inside a partition changes all four copies and its hand-off views,
+which is a new partition release in any case.
 
 Clocking plan
 -------------
 
-``core_clk`` enters at the middle of the south edge. A root buffer there drives the divider, a
-common delay for the top's own tree, and a balanced H-tree in the strip, with branch points at a
-quarter and three quarters of W and one leg to each partition's ``core_clk`` pin at the centre of its
-south edge. ``cfg_clk`` leaves the test-mode mux beside the root on a second H-tree of the same shape
-to the partitions' ``cfg_clk`` pins. The targets and the nominal plan are those of the
-specification's clocking section; the trunk and the tree are built in the clock tree stage.
+The trunks of ``core_clk`` and ``cfg_clk``, the targets and the nominal plan are given in the
+specification (*Clocking plan*). The trunk and the tree are built in the clock tree stage.
 
-The divider and the mux stand beside the root, and the two trunks have the same shape, so at a
-partition's pins ``cfg_clk`` follows ``core_clk`` by the divider's clock-to-output (about 50 ps) and
-the mux (about 25 ps). The routed top brings ``cfg_clk`` to the pins 46 to 54 ps after ``core_clk``
-at FF and about 100 ps after at SS, so the partition's constraints give its source latency as a
-range, 40 ps for early edges and 110 ps for late ones. In shift the mux passes ``core_clk`` itself,
+The divider and the mux stand beside the root, and the two trunks have the same shape. At a
+partition's pins ``cfg_clk`` therefore follows ``core_clk`` by the divider's clock-to-output (about
+50 ps) and the mux (about 25 ps). The routed top brings ``cfg_clk`` to the pins 46 to 54 ps after
+``core_clk`` at FF and about 100 ps after at SS. The partition's constraints therefore give its
+source latency as a range, 40 ps for early edges and 110 ps for late ones. In shift the mux passes ``core_clk`` itself,
 and the difference falls to 13 to 22 ps at FF and up to about 40 ps at SS, given as 0 and 45 ps.
 With a single figure (80 ps, 30 ps in shift) the partition's hold repair could not see the smaller
 lag at FF, and flat timing found a ``cfg_clk`` to ``core_clk`` path inside a partition 2.3 ps short
@@ -320,7 +389,7 @@ Clocks
    * - ``cfg_clk``
      - partition, func
      - 1356.337, rising at 0
-     - ``cfg_clk`` port, source latency 80
+     - ``cfg_clk`` port, source latency 40 (early) and 110 (late)
      - 40.690
    * - ``cfg_clk_out``
      - top, both modes
@@ -335,11 +404,11 @@ Clocks
    * - ``core_clk``
      - both, shift
      - 5000
-     - ``core_clk`` port; in a partition also ``cfg_clk``, source latency 30
+     - ``core_clk`` port, and in a partition also ``cfg_clk``, source latency 0 (early) and 45 (late)
      - 150
 
-Hold uncertainty is 8 ps on every clock. Derates are 5% early and late on cells and nets, and 10% on
-the SRAMs, which have a typical view only. Every input is driven by a BUFx4_ASAP7_75t_L and every
+Hold uncertainty is 8 ps on all clocks. Derates are 5% early and late on cells and nets, and 10% on
+the SRAMs, which have a typical view only. Each input is driven by a BUFx4_ASAP7_75t_L, and each
 output loads 5 fF. In func ``test_mode`` and ``scan_en`` are held at 0, in shift at 1.
 
 Block ports
@@ -378,23 +447,24 @@ Block ports
      - ``core_clk``
      - 408.17 / 0
      - 408.17 / 0
-   * - every data port
+   * - all data ports
      - shift
      - ``core_clk``
      - 1000 / 0
      - 1000 / 0
 
 The scan ports carry no data in func. ``scan_out`` and the partitions' ``scan_in`` pins pass an AND
-gate with ``scan_en``, which case analysis holds at 0, so no func path reaches them; the budgets,
-those of the DAC's neighbour, stand for the constraints' completeness. In shift the tester gets a fifth of the
-5000 ps period each way. ``cfg_clk_out`` is a forwarded clock and carries no data budget: the AXI4-Lite
-budgets count from the block's own ``cfg_clk`` registers, so the forwarded clock must leave the
-block at their mean arrival, which the clock tree stage balances and measures.
+gate with ``scan_en``, which case analysis holds at 0, and no func path reaches them. Their func
+budgets are those of the DAC's neighbour and keep the constraints complete. In shift the tester gets
+a fifth of the 5000 ps period each way. ``cfg_clk_out`` is a forwarded clock and carries no data
+budget. The AXI4-Lite budgets count from the block's ``cfg_clk`` registers, and the forwarded clock
+must therefore leave the block at their mean arrival, which the clock tree stage balances and
+measures.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Every signal between the levels is registered at both ends. The top's send registers stand in the
+Each signal between the levels is registered at both ends. The top's send registers stand in the
 strip under the partition, within about 30 um of wire and one buffer of its pins, and its first
 sum stage and configuration read registers as near. The budgets follow from the plan's nominal
 arrivals, the top's registers at 345 ps (spread 30 ps) and the partition's at 385 ps, both counted
@@ -485,9 +555,9 @@ from the block's ``core_clk`` port, with the derates applied.
 
 The link words pass straight through the top, and so does the link's clock. The block budget of
 3.7 ns holds at the partition pin with up to 100 ps more for the data's feed-through than for the
-clock's, hence 3800 ps; the minimum stays 0, since the data's feed-through only adds delay.
-``scan_out`` drives a block port through the top, so it takes the block budget plus 100 ps of
-feed-through in each mode, and the link inputs in shift likewise. The cfg bus is timed on
+clock's, hence 3800 ps. The minimum stays 0, since the data's feed-through only adds delay.
+``scan_out`` drives a block port through the top and takes the block budget plus 100 ps of
+feed-through in each mode, as do the link inputs in shift. The cfg bus is timed on
 ``cfg_clk`` with the same budgets as the core side, since its registers stand alike.
 
 Exceptions
@@ -502,16 +572,16 @@ Exceptions
    * - ``set_max_delay -ignore_clock_latency 678.168`` and ``set_false_path -hold`` from
        ``core_rst_n``, ``cfg_rst_n``, ``ing_rst_n*``
      - top
-     - asynchronous resets, each into a reset synchronizer here or in a partition; the wire is
-       bounded to one core cycle, the release is timed by the synchronizer
+     - asynchronous resets, each into a reset synchronizer here or in a partition. The wire is
+       bounded to one core cycle, and the release is timed by the synchronizer.
    * - the same from ``ing_rst_n``
      - partition
      - the link reset into the write side's reset synchronizer
    * - ``set_max_delay -ignore_clock_latency 678.168`` and ``set_false_path -hold`` between
        ``ing_clk`` and ``core_clk``, both ways
      - partition
-     - only Gray pointers and resets through three-stage synchronizers, and FIFO words read after
-       their pointer has passed, cross; each path is bounded to one core cycle
+     - Only Gray pointers and resets through three-stage synchronizers, and FIFO words read after
+       their pointer has passed, cross. Each path is bounded to one core cycle.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - both
      - static test controls, 0 in func and 1 in shift
@@ -524,8 +594,8 @@ Flow
 
 The Makefile builds each level in stages, each saving a database and a DEF under
 ``build/flow/LEVEL/``. A stage's stamp (``STAGE.sum``) holds the checksums of its inputs and is
-rewritten only when they change, so a stage is redone when the content of its inputs changes, and
-the stages after it only if its outputs change.
+rewritten only when they change. A stage is therefore redone when the content of its inputs
+changes, and the stages after it only if its outputs change.
 
 .. list-table::
    :header-rows: 1
@@ -557,5 +627,5 @@ the stages after it only if its outputs change.
 
 The top's floorplan reads the partition's abstract, ``build/flow/duc_partition/duc_partition.lef``,
 which the placed partition gives. Until the routed partition's Liberty view exists, the top is
-timed with the partitions as boxes without timing, so paths into and out of them are not judged at
-the top.
+timed with the partitions as boxes without timing, and paths into and out of them are not judged
+at the top.

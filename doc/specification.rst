@@ -4,7 +4,7 @@ Sardana-DUC specification
 Sardana-DUC is the digital upconverter in front of one transmit DAC of the
 RF-sampling transceiver, and the chip holds four of them. It takes carriers
 from four JESD204C transport links at 122.88 MSPS, interpolates each by 12 to
-1474.56 MSPS, mixes it with its own 32-bit NCO, scales it by a ramp gain and
+1474.56 MSPS, mixes it with a dedicated 32-bit NCO, scales it by a ramp gain and
 sums the carriers. An inverse-sinc equalizer, whose coefficient set follows
 the selected Nyquist zone, sends one 16-bit complex sample every core cycle
 to the DAC's main datapath. An overrange monitor flags peaks and windowed
@@ -39,7 +39,7 @@ Sizing
 ------
 
 The package parameter ``CARRIERS`` (``rtl/duc_pkg.sv``) is the number of
-carriers that each partition builds, and the requirements accept two to four.
+carriers that each partition builds, from two to four.
 It is set in the package and not at an instance, because a hardened partition
 is instantiated without parameters. The value chosen is the one whose block
 total (four partitions and the top) comes nearest the planned 315,000 cells,
@@ -132,10 +132,10 @@ Clocks and modes
 ``cfg_clk`` is synchronous to ``core_clk`` and timed against it in both
 directions. The divider register in ``duc_clocks`` drives the clock mux and
 nothing else, and its next state comes from a twin register (``phase``). Both
-are held by the core reset synchronizer, so ``cfg_clk`` stops low at the first
+are held by the core reset synchronizer, and ``cfg_clk`` stops low at the first
 ``core_clk`` edge after ``core_rst_n`` falls and rises again at the fourth
 edge after ``core_rst_n`` rises. The phase of ``cfg_clk`` against
-``core_clk`` is therefore set at each release of the core reset and can differ
+``core_clk`` is set at each release of the core reset and can differ
 from one release to the next. For this reason the block forwards ``cfg_clk``
 on ``cfg_clk_out``, and the AXI4-Lite master runs on that clock. The
 generated clock is defined on the output of the mux (``u_clocks.u_cfg_mux``),
@@ -146,10 +146,10 @@ the top's tree.
 
 Each ingest clock clocks the write sides of its link's FIFOs and nothing
 else. Only Gray pointers, reset holds and the overflow flag cross between it
-and ``core_clk``, each through a three-stage synchronizer. A FIFO word is read
-on ``core_clk`` only after its write pointer has crossed, so the storage needs
-no synchronizer. Because the ingest clocks are frequency-locked, the FIFOs
-absorb phase and never need to adapt a rate.
+and ``core_clk``, each through a three-stage synchronizer. The storage needs
+no synchronizer, because a FIFO word is read on ``core_clk`` only after its
+write pointer has crossed. The ingest clocks are frequency-locked, and the
+FIFOs absorb phase only.
 
 In a zero-delay simulation the divider changes in the time step of the
 ``core_clk`` edge, so a ``cfg_clk`` register triggers one delta later and
@@ -171,7 +171,7 @@ between RTL and netlist simulation.
    * - ``func``
      - 0
      - 0
-     - as the first table, each carrier gate driven by its enable
+     - as in the clock table, each carrier gate driven by its enable
    * - ``shift``
      - 1
      - 1
@@ -211,18 +211,18 @@ Resets
      - the write side of the link's ingest FIFOs
 
 Each reset is asserted asynchronously at its synchronizer and released on its
-clock. The kit has no scan flip-flop with an asynchronous reset, so only the
-reset synchronizers use one, and they stay off the scan chains. Every other
-register that needs a reset has a synchronous one. A synchronous reset needs
-a running clock, so each carrier's gate is held open while its partition's
-core reset is active.
+clock. The ASAP7 library has no scan flip-flop with an asynchronous reset.
+Only the reset synchronizers use an asynchronous reset, and they stay off the
+scan chains. All other registers that need a reset have a synchronous one.
+Each carrier's gate is held open while the partition's core reset is active,
+because a synchronous reset needs a running clock.
 
 A reset that clears one side of a two-clock FIFO (the event queue and each
 ingest FIFO) is brought into the other side too, and both pointers stay at
 zero until both sides are out of reset. A reset of either side therefore
 empties the FIFO, and writes in the meantime are refused (SLVERR on
-AXI4-Lite) or discarded (ingest). A core reset alone stops ``cfg_clk``, so
-the queue's write side can't see it. The read side leaves the core reset
+AXI4-Lite) or discarded (ingest). A core reset alone stops ``cfg_clk``, and
+the queue's write side cannot see it. The read side leaves the core reset
 asking for a clear, treats the queue as empty, and waits until the write side,
 on the restarted ``cfg_clk``, has held its pointer at zero for three cycles
 and acknowledged. A configuration reset alone leaves the carriers, their ramp
@@ -264,7 +264,7 @@ complete.
        the read side sees the hold, has crossed back through the write side's
        three-stage synchronizer, which is four write clock edges after the
        assertion. The write side's reset synchronizer already holds it for
-       three edges after the release, so 8 cycles leave margin.
+       three edges after the release, and 8 cycles leave margin.
 
 At power-up ``core_rst_n`` is released first, because ``cfg_rst_n`` needs
 ``cfg_clk`` edges, and ``cfg_clk`` starts only at the fourth ``core_clk``
@@ -307,7 +307,7 @@ Signal path
      - peak and windowed power of the sample on ``dac_i`` and ``dac_q``,
        raising ``dac_ovr``
 
-The top derives ``sample_tick`` from its own modulo-12 counter, aligned at
+The top derives ``sample_tick`` from a modulo-12 counter, aligned at
 the SYSREF load, and sends it to the four partitions with the same delay, so
 that all carriers take their samples on the same cycle. The arithmetic is
 that of the chapter *Datapath*, and the chapters *Partition* and *Top
@@ -320,7 +320,7 @@ An event commits in the cycle in which the time counter equals its timestamp.
 The scheduler keeps two pending slots for each carrier and for the zone,
 filled ahead of time from the queue head. The ramp player reads the first
 ramp word of a pending add (step 1) or drop (step 254) before the event is
-due, so no SRAM read lies between the commit and the new gain. All slots
+due, and no SRAM read lies between the commit and the new gain. All slots
 that are due commit in the same cycle, and the path from the commit to each
 carrier has the same registers in all partitions.
 
@@ -353,7 +353,7 @@ The new gain is at each affected multiplier four cycles after the match,
 against the limit of eight, on the same cycle in all partitions. The four
 spare cycles are kept for stages that placed timing may need, added to all
 lanes alike. Later ramp steps are read from each ramp SRAM in turn. A read
-takes two cycles from the address register, so each lane has a read slot
+takes two cycles from the address register, and each lane has a read slot
 two cycles after the one before. Four lanes fill eight cycles, and the
 ramp interval is at least eight cycles (``RAMP_SHIFT`` of at least 3).
 
@@ -366,19 +366,19 @@ gives the cycle table.
 Clock gating
 ------------
 
-Each carrier's registers, other than its FIFO read side, sit behind its own
-gate (``duc_clock_gate`` on an LVT ICG). The gate's enable is
-``gate_enable[l]``, a partition input register of its own that takes
+The registers of each carrier, other than its FIFO read side, are placed
+behind the carrier's gate (``duc_clock_gate`` on an LVT ICG). The gate's
+enable is ``gate_enable[l]``, a dedicated partition input register that takes
 ``carrier_en[l]`` ORed with the partition's reset stage, with no logic
 between the register and the gate. The gate's clock pin sees the clock about
-150 ps before the registers below it, and the enable path loses that time, so
-the wire from ``gate_enable`` to its gate is kept short. ``scan_en`` drives the
+150 ps before the registers below it, and the enable path loses that time.
+The wire from ``gate_enable`` to its gate is therefore kept short. ``scan_en`` drives the
 test enable of all gates.
 
 A carrier's output register is new only after a cycle in which its gate was
 open. The partial sum therefore masks each carrier by ``enable_last[l]``, the
 carrier's enable input register delayed by one cycle. A carrier that is added
-again never puts its frozen output into the sum, and the last output of a
+again does not put its frozen output into the sum, and the last output of a
 carrier whose gate closes is counted. The shared logic (FIFO read sides,
 input registers, partial sum and configuration) takes ``core_clk`` without a
 gate, and its branches are balanced against the gated branches within the
@@ -453,9 +453,9 @@ Floorplan
 
 The block is a 2:1 rectangle with its long side south, where all its pins
 are. The four partitions stand in a row, all R0, above a strip that holds the
-top's logic and SRAMs. Clock tree, repair and scan grow a partition's cell
-area after synthesis, and the partition core is sized for that growth, so
-that the routed partition stands at 68% utilization. The outline follows from
+top's logic and SRAMs. The partition core is sized for the cell area that
+clock tree, repair and scan add after synthesis, and the routed partition
+stands at 68% utilization. The outline follows from
 three relations:
 
 * W = 4 Wp + 40, for three channels of 10 um between the partitions and
@@ -483,15 +483,18 @@ gives the full floorplan, the pin placement and the supply grid.
 Clocking plan
 -------------
 
-``core_clk`` enters at the middle of the south edge. A root buffer there
-drives the ``cfg_clk`` divider, a common delay for the top's tree, and a
-balanced H-tree in the strip with branch points at a quarter and three
-quarters of W and one leg to each partition's ``core_clk`` pin, at the middle
-of its south edge. ``cfg_clk`` leaves the test-mode mux beside the root on a
-second H-tree of the same shape to the partitions' ``cfg_clk`` pins. Trunk
-buffers are placed by script, and the trunk is routed on M6 and M7 with
-double width and spacing. Configuration values are registered in the
-``core_clk`` domain before use.
+``core_clk`` enters at the middle of the south edge. The port drives the
+``cfg_clk`` divider, a common delay for the top's tree, and a balanced H-tree
+in the strip, with a root buffer for each half, branch points at a quarter and
+three quarters of W, halfway up to the partitions, and one leg to each
+partition's ``core_clk`` pin, at the middle of its south edge. ``cfg_clk``
+leaves the test-mode mux beside the root on a second H-tree of the same shape
+to the partitions' ``cfg_clk`` pins. Its legs are longer, and its branch
+points stand 60% of the way up, behind a repeater on each feed. Trunk buffers
+are placed by script, and the trunk is routed on M6 and M7. The trunk nets
+carry a rule of double width and spacing, but the router tapers them to the
+default width over their whole length (DEFs of releases 1.0 and 1.1).
+Configuration values are registered in the ``core_clk`` domain before use.
 
 Insertion is the late arrival from the ``core_clk`` port with the 5% OCV
 applied. Skew is the latest late arrival minus the earliest early arrival,
@@ -527,17 +530,27 @@ limits of the table under *Targets*.
      - at most about 485 ps
 
 With only the path to its pin shared, the partition skew leaves 1 ps. Within
-a carrier region the gate is shared too (about 235 ps), which gives 45 ps, so
-the partition's tree shares as much of its path below the pin as it can.
+a carrier region the gate is shared too (about 235 ps), which gives 45 ps.
+The partition's tree therefore shares as much of its path below the pin as
+it can.
 Insertion and skew are reported for each region (the top, each partition and
 each carrier gate), nominal and with OCV, from the routed database at both
 corners and in both modes. Skew with OCV takes off the spread of the path that
 a region's registers share: the way to a partition's pin, or the deepest clock
 buffer above all of a region's registers. In shift the registers below the
 test-mode mux keep their ``cfg_clk`` region, and the ``cfg_clk`` divider is
-never a sink. The spread of the partitions' pins and the lag of a partition's ``cfg_clk``
-registers behind its ``core_clk`` registers are reported against the plan's
+not a sink. The spread of the partitions' pins and the lag of a partition's
+``cfg_clk`` registers behind its ``core_clk`` registers are reported against the plan's
 5 ps and 60 ps, which no target bounds.
+
+The clock tree's slew is held to 60 ps at every pin of the tree (buffers,
+inverters, gates, muxes, the divider and every register, SRAM and partition
+clock pin) at both levels and in both modes, by ``set_max_transition
+-clock_path`` in each SDC. That is 9% of the core period (10% would be
+68 ps), and it keeps the clock pins in the lower half of the cells' slew
+tables, which are characterized from 5 to 320 ps. The first routed top (run E)
+read 28.8 ps at its worst register. The trees are built to meet the limit at
+SS, and the project's clock slew check measures it on the final layout.
 
 Power and cells
 ---------------
@@ -560,13 +573,66 @@ Power and cells
 
 The limit of 3% per rail is shared out between the levels, because their
 drops add. A partition's cells draw their current through the top's grid
-before their own. The top takes 2.0%, since its grid feeds the partitions'
-M6 straps and holds the seven SRAMs, and each partition 1.0%, of which the
-routed partition uses 0.14% (partition run F). Each SRAM counts as
+before the partition's grid. The top takes 2.0%, since its grid feeds the
+partitions' M6 straps and holds the seven SRAMs, and each partition 1.0%, of
+which the routed partition uses 0.14% (partition run F). Each SRAM counts as
 3 mW, and each partition at the top as the workload power of its sign-off
 run. The chapter *Integration* gives the feed points.
+
 Flip-flops and clock cells are LVT, and SLVT cells are held to at most 35% of
 the cells at each level, which the first synthesis met at 18 to 25%.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The supply is 0.7 V, and the slow corner is characterized at 0.63 V, 10%
+lower. Of those 70 mV the static drop takes 3% and the chip's regulation 2%,
+which leaves 5% (35 mV) for the dynamic droop between the chip grid's feed
+points and the cells. The decap that a level wants holds its cells' charge for
+one core cycle within that droop, C = P / (V f dV), with P the dynamic power
+of the level's own cells from its sign-off run (typical corner, the workload's
+activity) and f = 1474.56 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - quantity
+     - ``duc_partition``
+     - ``sardana_duc``
+   * - dynamic power P
+     - 15.64 mW (15.86 mW less 0.22 mW of leakage)
+     - 82.5 mW: 30.8 mW of the top's cells and 51.7 mW of the SRAMs
+       (estimate, typical-only SRAM model)
+   * - charge in one cycle, P / (V f)
+     - 15.2 pC
+     - 79.9 pC
+   * - capacitance wanted at 35 mV
+     - 433 pF
+     - 2,284 pF
+   * - area at 19.3 fF/um2 (DECAPx10)
+     - 22,400 um2
+     - 118,300 um2
+   * - free area of the routed rows
+     - 5,290 um2
+     - 6,410 um2
+   * - share of the free area wanted
+     - 420%
+     - 1,850%
+
+The power figures are those of release 1.0 (partition run F, top run M), and the free
+areas those of partition run I and top run W.
+A decap cell's capacitance is taken as that of its gates, 0.103 fF a fin
+(INVx1's input, 0.62 fF on six fins): DECAPx1 has 6 fins (0.62 fF) and
+DECAPx10 has 60 (6.2 fF). Neither level has the room for the decap wanted.
+Decap therefore fills the free sites beside the cells that switch most (the
+carriers in a partition, the equalizer and the partial sum at the top, and the
+clock cells at both), and each gap keeps 30% of its sites, and at least four,
+for the repair after routing. The placed decap holds 10% of a partition's
+cycle charge (43.5 pF, run I) and 2% of the top's (47.2 pF, run W). The rest must come from the chip's grid and
+package, and from the capacitance of the cells that do not switch in a cycle,
+which is not counted here. Sign-off's IR figure is static, and dynamic drop is
+not analysed.
 
 Targets
 -------
@@ -597,6 +663,9 @@ Targets
      - 60 ps within a partition or the top, 120 ps between any two
        ``core_clk`` registers
      - region report
+   * - clock slew
+     - at most 60 ps at every pin of the clock tree, SS and FF, both modes
+     - clock slew check
    * - partition ``core_clk`` registers behind a carrier gate
      - at least 90%, all enable paths met at SS and FF
      - region report, sign-off timing

@@ -9,8 +9,7 @@ turn the commits and the ramp ticks into the lane gain, ``carrier_en`` and
 ``nco_sync`` registers that are sent to the partitions. Everything here runs
 on ``core_clk`` except the slave, the register file and the write side of the
 queue, which run on ``cfg_clk``. The register map and the event rules are
-those of the chapter *Interface*. This chapter gives the cycles as built and
-the rules that the interface leaves to the implementation.
+those of the chapter *Interface*.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +21,7 @@ the rules that the interface leaves to the implementation.
    * - ``duc_clocks``
      - ``core_clk``, ``cfg_clk``
      - ``cfg_clk`` divider, test-mode clock mux, reset synchronizers and the
-       registered reset copies for every unit and partition
+       registered reset copies for each unit and partition
    * - ``duc_axi_regs``
      - ``cfg_clk``, ``core_clk``
      - AXI4-Lite slave, register map, partition configuration buses, ramp and
@@ -98,8 +97,8 @@ register that holds each step of the time base, a commit and a ramp step.
      - send registers
      - ``R + 2l + 4``
 
-The partition input registers follow the send registers one cycle later, so
-a commit reaches them in ``C + 3`` and a ramp step in ``R + 2l + 5``.
+The partition input registers follow the send registers one cycle later. A
+commit therefore reaches them in ``C + 3`` and a ramp step in ``R + 2l + 5``.
 
 Clocks and resets
 -----------------
@@ -108,13 +107,13 @@ Clocks and resets
 the test-mode mux ``u_cfg_mux`` selects ``core_clk`` instead when
 ``test_mode`` is 1. The divider's output drives the mux and nothing else. Its
 next state comes from a twin register, ``phase``, which toggles beside it.
-Both are held at 0 by the output of the core reset synchronizer, so
-``cfg_clk`` stops low at the first ``core_clk`` edge after ``core_rst_n``
-falls, and rises again at the first edge after the synchronizer releases.
+Both are held at 0 by the output of the core reset synchronizer.
+``cfg_clk`` therefore stops low at the first ``core_clk`` edge after
+``core_rst_n`` falls, and rises again at the first edge after the synchronizer releases.
 
-Each reset passes a three-stage ``duc_reset_sync`` on its own clock, which
+Each reset passes a three-stage ``duc_reset_sync`` on its clock, which
 asserts at once and releases on the clock. A common register then feeds one
-registered copy for each unit and for each partition port, so every copy is
+registered copy for each unit and for each partition port, and each copy is
 two edges behind the synchronizer. The units use their copy as a synchronous
 reset.
 
@@ -141,24 +140,21 @@ edges after the core reset ends.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-The control units need far less than the interface's table, which the
-ingest FIFOs of the partitions set.
+The control units need far less than the minimum lengths of the interface,
+which the ingest FIFOs of the partitions set.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 20 80
 
    * - reset
      - what the control units need
-     - interface minimum
    * - ``core_rst_n``
-     - one ``core_clk`` cycle: every copy is then low for at least four edges,
-       and the queue's clear runs after the release
-     - 64 ``core_clk`` cycles
+     - one ``core_clk`` cycle, after which each copy is low for at least four
+       edges and the queue's clear runs after the release
    * - ``cfg_rst_n``
-     - one ``cfg_clk`` cycle: the queue copy is then low for four ``cfg_clk``
-       edges, which flushes the read pointer's synchronizer to zero
-     - 16 ``cfg_clk`` cycles
+     - one ``cfg_clk`` cycle, which keeps the queue copy low for four
+       ``cfg_clk`` edges and flushes the read pointer's synchronizer to zero
 
 No minimum in the interface's table has to change.
 
@@ -168,10 +164,10 @@ Register file
 The slave takes one access at a time. In its idle state it raises
 ``s_axi_arready`` for one cycle when ``s_axi_arvalid`` is high, or else
 ``s_axi_awready`` and ``s_axi_wready`` together when both write valids are
-high, so a read pending in the same cycle as a write goes first. The access
+high. A read pending in the same cycle as a write therefore goes first. The access
 is decoded and executed in the next cycle, and the response stays valid until
 the master takes it. All ready and valid outputs are registers that a
-configuration reset clears, so no transfer is taken during ``cfg_rst_n``.
+configuration reset clears, and no transfer is taken during ``cfg_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -194,21 +190,21 @@ and a push to the queue waits two cycles for the queue's answer.
 The rules that the interface leaves open are settled as follows.
 
 * Address bits 1:0 are ignored.
-* Writing ``CONTROL`` always writes ``ARM``: 1 arms the time base and 0
+* Writing ``CONTROL`` always writes ``ARM``. A 1 arms the time base and a 0
   disarms it. ``CONTROL.ARM`` and ``STATUS.ARMED`` read the scheduler's
-  armed state. A ``CONTROL`` write in the cycle of a load wins, so an
+  armed state. A ``CONTROL`` write in the cycle of a load wins, and an
   ``ARM`` = 1 written then arms again for the next SYSREF edge.
 * ``RAMP_SHIFT`` and the window exponent read back as written. The scheduler
   and the overrange monitor apply the bounds.
 * ``QUEUE_LO`` and ``QUEUE_HI`` read 0 with OKAY.
 * The held low half of a ramp word is one register for all partitions and
-  steps. A write of a high half stores it, with the held low half, at the high
-  half's own partition and step.
+  steps. A write of a high half stores it, with the held low half, at the
+  partition and step of the high half.
 * Writing ``CAPTURE_CONTROL`` with bit 0 set arms the capture, and writing it
   with bit 0 clear has no effect on the capture state. Bit 0 reads the
   capture's armed state.
 * A sticky status bit whose event comes in the same cycle as its
-  write-1-to-clear stays set. The sticky bits and every register of the map
+  write-1-to-clear stays set. The sticky bits and all registers of the map
   are cleared by ``cfg_rst_n`` and kept over a core reset alone.
 * A partition word ``w`` is in the map when ``w`` is below 16 and
   ``w mod 4`` is not 3, whatever the number of built lanes. The partition
@@ -220,11 +216,11 @@ that is high for one ``cfg_clk`` cycle, which is two ``core_clk`` cycles. A
 ``core_clk`` copy of it marks the first of the two, and the register file
 turns that into one-cycle request registers for the scheduler, the capture
 unit and the ramp players. The operands (arm value, step, write data, ring
-index) are the slave's own address and data registers, which hold still
+index) are the address and data registers of the slave, which hold still
 until the access is answered. The answers come back as ``core_clk`` pulses,
 which set ``core_clk`` flags in the register file. A flag is cleared by its
-request and read by the slave on ``cfg_clk``. A core reset sets the flags,
-so an access cut by a core reset completes after the release with
+request and read by the slave on ``cfg_clk``. A core reset sets the flags.
+An access cut by a core reset therefore completes after the release with
 undefined read data. The sticky bits ``LATE``, ``IGNORED``, ``BAD_OPCODE``,
 ``OVR_PEAK`` and ``OVR_POWER`` are ``core_clk`` registers that their event
 pulses set.
@@ -232,7 +228,7 @@ pulses set.
 Partition configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition has its own send registers ``part_cfg_sel``,
+Each partition has a set of send registers ``part_cfg_sel``,
 ``part_cfg_write``, ``part_cfg_addr`` and ``part_cfg_wdata``. An access to
 partition ``p`` raises ``part_cfg_sel[p]`` for one ``cfg_clk`` cycle. A write
 is answered at once. For a read, the top's input register takes
@@ -247,15 +243,15 @@ The queue is a 64-entry FIFO on ``duc_queue_64x64``. The write side runs on
 binary counters, and each crosses to the other side as a Gray code through a
 three-stage ``duc_sync``. ``QUEUE_LEVEL`` is the write pointer minus the
 synchronized read pointer, registered on ``cfg_clk``. A push is stored when
-that level is below 64 and no clear is under way. The queue answers every
+that level is below 64 and no clear is under way. The queue answers each
 push in the next ``cfg_clk`` cycle with ``push_accepted``, and the register
 file answers SLVERR and sets ``PUSH_ERROR`` when it is low.
 
 The read side keeps the head of the queue in a register. It reads the macro
 when the head register is free or being taken and no read is in flight. The
 read pointer itself is the macro's address register, and the macro's output
-goes straight into the head register, so an entry reaches the head two
-cycles after the read starts. An entry stored at a ``cfg_clk`` edge is in
+goes straight into the head register. An entry reaches the head two cycles
+after the read starts. An entry stored at a ``cfg_clk`` edge is in
 the head register five ``core_clk`` cycles later and in its slot three
 cycles after that, and the queue can deliver an entry every three cycles.
 
@@ -264,10 +260,10 @@ Resets
 
 A configuration reset holds the write pointer at zero, and its copy also
 holds the read pointer at zero and empties the head register. Both
-synchronizers flush during the reset, so both pointers leave it at zero and
-the queue is empty.
+synchronizers flush during the reset, and both pointers leave it at zero with
+the queue empty.
 
-A core reset stops ``cfg_clk``, so the write side can't see it. The read
+A core reset stops ``cfg_clk``, and the write side cannot see it. The read
 side therefore leaves its reset with ``clear_request`` set and treats the
 queue as empty. At the first ``cfg_clk`` edges after the release, the write
 side sees the request, holds its write pointer at zero and refuses pushes.
@@ -286,7 +282,7 @@ Time base
 
 The counter is kept in three forms. ``time_count`` runs two cycles ahead of
 the counter and is the only incrementer. ``time_ahead_next`` is ``TIME_LOAD``
-in the cycle of a load and ``time_count`` in any other, so it always holds the
+in the cycle of a load and ``time_count`` in any other. It therefore holds the
 counter of the cycle after next, and the equality compares of the slots take
 it. Five copies of ``time_ahead`` take it and run one cycle ahead, one for the
 subtractions of each partition's carriers and one for the zone. ``time_now``
@@ -300,7 +296,7 @@ release.
 The frame counter runs one cycle ahead modulo 12 and restarts at a load.
 The four ``sample_tick`` send registers, one under each partition, take the
 same value. ``ramp_tick`` is high in the cycle before each ramp tick and is
-computed from the next value of ``time_ahead``, so ramp ticks follow a load
+computed from the next value of ``time_ahead``, and ramp ticks follow a load
 without a gap.
 
 Pending slots
@@ -314,17 +310,16 @@ front and the back. A commit moves the back slot to the front. Entries are
 taken from the queue before ``TIME_VALID`` is set, so that their step words
 are read ahead, and commits start with ``TIME_VALID``.
 
-Every target's front commits in the cycle in which its timestamp equals the
+The front of each target commits in the cycle in which its timestamp equals the
 counter, or at once when the difference ``(timestamp - counter) mod 2**48``
 has bit 47 set. The commit register must hold in cycle ``C`` itself. Each
 slot is therefore compared in cycle ``C - 2`` with ``time_ahead_next``, the
 counter of cycle ``C``, and the result is held in the slot's due flag. The
 front of cycle ``C - 1`` can still come from the back slot or the staging
-register, so all three are compared, and each flag moves with its entry. The
-subtraction for lateness is split at bit 24 across a
-register: the low half gives its borrow, and the high half gives its sign
-for either borrow, so the cycle that uses it only selects between the two
-signs.
+register. All three are therefore compared, and each flag moves with its
+entry. The subtraction for lateness is split at bit 24 across a register. The
+low half gives its borrow, and the high half gives its sign for either
+borrow. The cycle that uses the result only selects between the two signs.
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +338,14 @@ signs.
        both registered while the entry waits its cycle in staging
 
 These flags and the selection of the next front are the only logic before
-the commit registers, so the 48-bit compares and subtractions stay off the
+the commit registers, and the 48-bit compares and subtractions stay off the
 commit path.
 
-Every due front commits in the cycle of its timestamp, all in the same cycle,
-for all 16 carriers and the zone, also in the first cycles after a load and
-across the wrap of the counter at ``2**48``. A load of the counter while
-events are pending leaves them in their slots, and a late event commits as
-the table below gives. Two events of one target on one timestamp commit in consecutive
+All due fronts commit in the cycle of their timestamp, for all 16 carriers
+and the zone, also in the first cycles after a load and across the wrap of
+the counter at ``2**48``. A load of the counter while events are pending
+leaves them in their slots, and a late event commits as the table below
+gives. Two events of one target on one timestamp commit in consecutive
 cycles, the second as late. A commit that is late pulses ``late_event`` one
 cycle later.
 
@@ -369,7 +364,7 @@ cycle later.
    * - back slot that was due while the front was pending
      - the cycle after the front's commit
 
-A configuration reset empties the staging register and every slot and clears
+A configuration reset empties the staging register and all slots and clears
 the armed state. The time counter, ``TIME_VALID`` and the zone keep their
 values.
 
@@ -381,7 +376,7 @@ Each partition's player holds, for each built lane, a mode (``low``, ``up``,
 gain of the previous step. The scheduler's ``commit_add`` and ``commit_drop``
 registers of the lane are applied by the table of the interface chapter at
 the edge that ends the commit cycle. A reversal swaps the current and
-previous gains, so it needs no SRAM read. An event for a lane that the
+previous gains and needs no SRAM read. An event for a lane that the
 partition does not build sets ``IGNORED`` and does nothing else.
 
 Ramp steps
@@ -401,11 +396,11 @@ Prefetch
 An add from ``low`` needs the step 1 word and a drop from ``high`` the step
 254 word at the commit itself. The player reads these words ahead. When a
 lane's next event (the front slot of its target) is an add or a drop, the
-lane wants the word of step 1 or 254. One read of a word serves every lane
-that wants it when the data arrives, and a word already in flight is not read
+lane wants the word of step 1 or 254. One read of a word serves all lanes
+that want it when the data arrives, and a word already in flight is not read
 again. Each lane keeps its 16-bit field of the word and which word it holds.
 A ramp-window store to step 1 or 254 clears the held copies of that word and
-cancels its reads in flight, so the word is read again after the store.
+cancels its reads in flight, and the word is read again after the store.
 
 A lane takes the prefetched gain only when the event has been its next event
 for at least ``PREFETCH_CYCLES`` = 10 cycles and the held word is the right
@@ -414,8 +409,8 @@ from step 1 or 254 at the next tick. An event that obeys the interface's
 spacing rule (16 cycles) and is in its slot 10 cycles before its timestamp
 always takes its word. A late event, or the second of two events on one
 timestamp, does not. The fixed age makes the result independent of the
-SRAM's arbitration. Ten cycles covers the longest prefetch: the read can
-wait behind three ramp reads, one urgent window access and the other word's
+SRAM's arbitration. Ten cycles cover the longest prefetch, in which the read
+waits behind three ramp reads, one urgent window access and the other word's
 prefetch, and then takes three more cycles to reach the lane.
 
 SRAM arbitration
@@ -439,8 +434,8 @@ address register.
    * - 4
      - a window access
 
-Ramp reads never come in two consecutive cycles, so a window access waits at
-most five cycles for the SRAM. Its answer reaches the register file three
+Ramp reads do not come in two consecutive cycles, and a window access
+therefore waits at most five cycles for the SRAM. Its answer reaches the register file three
 cycles after its address register.
 
 Send registers
@@ -456,7 +451,7 @@ Timing
 ------
 
 The control units are built for a 678.168 ps ``core_clk`` at the slow
-corner, about 20 gate levels a stage. Every output that goes to another unit
+corner, about 20 gate levels a stage. Each output that goes to another unit
 or to a partition is a register. The paths that need care are these.
 
 * The commit path is a selection among registered due and late flags,
@@ -473,10 +468,7 @@ or to a partition is a register. The paths that need care are these.
   one ``core_clk`` period. The requests, the flags and the status bits that
   cross are single registers on each side.
 
-In a zero-delay simulation the ``cfg_clk`` edge comes a delta after the
-``core_clk`` edge that the divider follows, so a ``cfg_clk`` register that
-reads a ``core_clk`` register takes the value of that same edge, where the
-cells take the value before it. The control units pass only levels and flags
-from ``core_clk`` to ``cfg_clk``, and no result depends on that cycle. A read
-of ``TIME_NOW_LO`` can differ by two cycles, and a status bit or a queue level
-can show one ``cfg_clk`` cycle apart, between RTL and netlist simulation.
+The specification (*Clocks and modes*) describes how a ``cfg_clk`` register
+samples a ``core_clk`` register in a zero-delay simulation. Between RTL and
+netlist simulation, a read of ``TIME_NOW_LO`` can differ by two cycles, and a
+status bit or a queue level can show one ``cfg_clk`` cycle apart.
