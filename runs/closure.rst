@@ -1,10 +1,10 @@
 Closure at 68% partition utilization
 ====================================
 
-The locked limits changed the static IR drop to a share of 1.0% for the partition and 2.0% for the
+The updated sign-off limits changed the static IR drop to a share of 1.0% for the partition and 2.0% for the
 top, made the periods and uncertainties exact, and added a goal of at most 102,950 um2 for the
-block's die. The partition of run D stood at 67.0% utilization, and the floorplan check accepted
-any figure up to 68%, so it could not catch a partition sized too large. The check now holds the
+block's die. The partition of run D stood at 67.0% utilization. The floorplan check accepted any
+figure up to 68% and could not catch a partition sized too large. The check now holds the
 routed partition to a band of 67.5 to 68.5%, and the outline follows the routed growth of the
 partition's cells.
 
@@ -23,7 +23,7 @@ Run F takes run E's growth (11,186 um2, 14.2%) and rounds both sides to the near
     outline: synthesized area 9792.8 um2, core 16446.2 um2, die 102.816 x 165.780 um
     PASS utilization: 68.31% of the core, wanted 67.5 to 68.5%
 
-Run F's whole sign-off passed every check but ``record``, since its figures differ from those
+Run F's whole sign-off passed all checks but ``record``, because its figures differ from those
 recorded for run D (312 excepted endpoints against 300)::
 
     SIGNOFF FAIL duc_partition (not signed off): 26 passed; failed: record
@@ -34,13 +34,14 @@ Top runs L and M
 Run L was the first top on the new outline (451.264 x 225.780 um, 101,886 um2). Its picture still
 showed the two grey columns across ``u_part0`` and ``u_part3`` of run K. They were the fences of
 the ramp players of ``u_ramp0`` and ``u_ramp3``, and not a drawing artifact. The grid script, which
-the floorplan sources, set its own ``margin`` variable to 2,000 database units, so the fences that
-the floorplan drew after it ran from y = 45 to 2,000 um instead of from the core's edge to 45 um::
+the floorplan sources, set the ``margin`` variable to 2,000 database units. The fences that the
+floorplan drew after it therefore ran from y = 45 to 2,000 um instead of from the core's edge to
+45 um::
 
     region ramp0: 71.24 2000.00 93.24 45.00, 1178 cells
 
 During global placement those players were therefore held in the channel rows above the strip,
-away from their SRAMs, and were released there. The grid script now has a name of its own for the
+away from their SRAMs, and were released there. The grid script now uses a separate name for the
 gap, and the floorplan check fails on any region outside the core (it fails on run L). Run M is
 the top with the fences in the strip::
 
@@ -75,10 +76,10 @@ the top with the fences in the strip::
      - 30.0%
 
 With the trunk rebuilt on the new outline, the spread of the partition pins and ``u_part3``'s
-``cfg_clk`` lag both fall within the plan's 5 ps and 60 ps. The SLVT share of the top rose with
+``cfg_clk`` lag both fall within the clocking plan's 5 ps and 60 ps. The SLVT share of the top rose with
 the ramp players beside their SRAMs, within the limit of 35%.
 
-Run M's whole sign-off passed every check of the top, the IR drop among them, and failed only
+Run M's whole sign-off passed all checks of the top, the IR drop among them, and failed only
 ``levels`` (the partition's report of run F said FAIL, on its record) and ``record``::
 
     PASS  ir           2 of 2 items passed, 1130 s
@@ -102,30 +103,30 @@ Checks on the layouts of runs F and M
    * - check
      - result
    * - ``make flat-timing``
-     - +5.9 ps setup and +10.8 ps hold between registers, ports +17.3 / +9.9 ps, every corner and mode
+     - +5.9 ps setup and +10.8 ps hold between registers, ports +17.3 / +9.9 ps, in each corner and mode
    * - ``make clock-report-LEVEL``
      - top insertion 354.6 ps, top skew 38.5 ps, cfg_clk 419.0 ps, partitions 395.7 to 402.5 ps
        with skew 43.0 ps, partition cfg_clk up to 451.7 ps, any two registers 107.8 ps
    * - ``make check-floorplan``
-     - pass; partition 68.31%, channels 4.92 to 10.08 um
+     - pass, partition 68.31%, channels 4.92 to 10.08 um
    * - ``make check-scan-shift``
-     - pass on the final netlists: 4 chains of 2,849 and 2,850 flops in the partition, 16 of 3,490
-       and 3,491 at the top
+     - pass on the final netlists, with 4 chains of 2,849 and 2,850 flops in the partition and 16 of
+       3,490 and 3,491 at the top
    * - ``make gating-share-duc_partition``
      - 96.1%
    * - ``make slvt-share-LEVEL``
      - 18.0% partition, 30.0% top
    * - ``make handoff``
-     - every view built; the partition views that the top's stages recorded match those handed off
+     - all views built, and the partition views that the top's stages recorded match those handed off
 
-The first scan shift run on the final top netlist failed: the chain tracer knew inverters by the
+The first scan shift run on the final top netlist failed. The chain tracer knew inverters by the
 prefix ``INV`` only, and repair had put a ``CKINVDCx20`` on one chain::
 
     scan chains: chain 0: after 15 flops (\u_capture.sample_delay[4][31]$_DFF_P_) the chain reaches nothing
 
 The tracer now also follows ``CKINVDC`` cells. The gating share of the top level was also part of
-``make signoff`` and failed (0 of 8,904 top registers behind a carrier gate). The specification
-counts only the partitions' flops, so ``make signoff`` now runs the partition's share alone.
+``make signoff`` and failed (0 of 8,904 top registers behind a carrier gate). ``make signoff`` now
+runs the partition's share alone, because the specification counts only the partitions' flops.
 
 ``make equiv`` was not run on the layouts of runs F and M outside their sign-off runs, whose
 ``equiv`` and ``rtl`` checks passed.

@@ -3,9 +3,9 @@ Equivalence of the routed netlists
 
 ``make equiv`` proves each level's last netlist, ``build/flow/LEVEL/final.v``, equal to its RTL, with
 ``scan_en`` and ``test_mode`` held at 0 and the scan outputs taken off both sides (``tools/equiv.mk``,
-``tools/README.rst``). Registers are left free rather than paired one to one, so the proof covers
-every output and every pin of the partitions and SRAMs that the registers feed. With several clocks
-the proof looks for no glitch on a clock or reset.
+``tools/README.rst``). Registers are left free rather than paired one to one. The proof therefore
+covers all outputs and all pins of the partitions and SRAMs that the registers feed. With several
+clocks the proof looks for no glitch on a clock or reset.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ the RTL of that commit has them, in a scratch copy, the same netlist was proved 
 equalizer's product rows, which sign-off's register check leaves to random cycles (2,008 points in
 run F), lie inside the proved top.
 
-The check was seen to fail on a bad input: a copy of the partition's routed netlist with one gate
-(``_4663_``) changed from XOR2 to XNOR2 gave ``Found difference for PO: sum_i[0]``,
-``Verdict: NOT-EQUIVALENT (exit 1)`` and ``EQUIV FAIL duc_partition: exit 1`` after 100 s. Without
+The check was seen to fail on a bad input. A copy of the partition's routed netlist with one gate
+(``_4663_``) changed from XOR2 to XNOR2 was found to differ at the output ``sum_i[0]`` and judged not
+equivalent (exit 1), and the target printed ``EQUIV FAIL duc_partition: exit 1`` after 100 s. Without
 the synthesis stages the target stops with ``no synthesis stages``.

@@ -2,10 +2,10 @@ First synthesis: carriers per partition
 =======================================
 
 The partition was synthesized at 4, 3 and 2 carriers with ``make counts``, which edits a copy of the
-package in ``build/flow/carriersN/`` and runs the level's own settings (slow corner, LVT, RVT and SLVT
+package in ``build/flow/carriersN/`` and runs the level's settings (slow corner, LVT, RVT and SLVT
 cells, flops LVT, registers kept, ``duc_carrier`` kept as a unit). The top was synthesized alike at
-each value, with the partition as a black box. The partition's RTL was complete; the top's units
-were still being written, so the top's counts in the table are preliminary.
+each value, with the partition as a black box. The partition's RTL was complete. The top's units
+were still being written, and the top's counts in the table are therefore preliminary.
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +39,18 @@ were still being written, so the top's counts in the table are preliminary.
      - 43,914
      - 327,082
 
-Synthesis's own estimate of the placed partition met the clock at every value, by 5 ps at four
+The synthesis estimate of the placed partition met the clock at each value, by 5 ps at four
 carriers, 14 ps at three and 11 ps at two.
 
 Decision
 --------
 
 At four carriers a partition has 141,818 cells, above the 110,000 that one sign-off run holds on
-this machine, so four is out. Of the two that remain, two carriers give a block total of 327,082
+this machine, and four carriers are therefore out. Of the two that remain, two carriers give a block total of 327,082
 cells, 4% above the planned 315,000, against 471,229 at three. ``CARRIERS`` = 2 is therefore the
 value for the package, and the package was set to it. With the top's units complete, the committed
 RTL gives 70,793 cells a partition and 50,648 at the top, a block total of 333,820 (6% above the
-plan).
+planned 315,000).
 
 At two carriers the partition's core is 9,791 x 1.16 / 0.68 = 16,702 um2, and its die 103.68 x
 167.40 um, near the planned 100 x 160 um. The block then measures 454.72 x 227.40 um.
@@ -58,12 +58,12 @@ At two carriers the partition's core is 9,791 x 1.16 / 0.68 = 16,702 um2, and it
 What the estimates show
 -----------------------
 
-The top missed the clock by about 800 ps at every value. The latest paths were in the top's units,
+The top missed the clock by about 800 ps at each value. The latest paths were in the top's units,
 which were not yet finished: ``u_scheduler/commit_drop[3]`` to ``u_scheduler/late_event`` (44
 cells deep), and later ``u_equalizer/tap`` to ``u_equalizer/high_q``. They are listed with their
-placed slack in ``runs/top_placement.rst``. Synthesis also warned that the ``cfg_clk`` divider
-clocks registers of the edge that it reads (in ``duc_clocks``, still so in the committed RTL), so a
-simulation takes their new values where the cells race, and, on an earlier version of
-``duc_axi_regs``, that a read of ``coef`` could pass the end of its vector.
+placed slack in ``runs/top_placement.rst``. Synthesis also gave two warnings. The ``cfg_clk``
+divider clocks registers of the edge that it reads (in ``duc_clocks``, still so in the committed
+RTL), and a simulation therefore takes their new values where the cells race. On an earlier version
+of ``duc_axi_regs``, a read of ``coef`` could pass the end of its vector.
 
 Not checked here: equivalence of these netlists to the RTL.

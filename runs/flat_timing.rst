@@ -13,9 +13,9 @@ Gate inputs timed as switching together
 ---------------------------------------
 
 The first run, on the copy of commit 876fab1, gave -16.4 ps at the slow corner in ``func`` on a path
-inside ``u_part1``, where the partition's own sign-off has +14.6 ps over the whole partition. The
+inside ``u_part1``, where the partition's sign-off has +14.6 ps over the whole partition. The
 same path, timed on the partition alone with the same netlist, SPEF and a flat link, had +40.7 ps.
-The difference lies in the full adders of the NCO: each carry output took about 11 ps more in the
+The difference lies in the full adders of the NCO. Each carry output took about 11 ps more in the
 flat run, which the timer's delay report gives as inputs that switch together. The three inputs of
 those adders are on three different nets. With the hierarchy kept, as ``read_spef -path`` needs, the
 layout tool takes such inputs as switching together, and with its joint-input model off the same arc
@@ -23,7 +23,7 @@ times as on the partition alone (27.3 ps).
 
 The check therefore calls a layout hook ``time_inputs_apart`` where ``LAYOUT_HOOKS`` has one, and
 states in its report how the inputs were timed. ``tools/backend.tcl`` defines the hook from commit
-4b1feba on. The figures below are given both ways; for the first runs the hook came from a copy
+4b1feba on. The figures below are given both ways. For the first runs the hook came from a copy
 of the hooks outside the repository.
 
 .. list-table:: Slow corner, ``func``, current build
@@ -55,7 +55,7 @@ endpoints from 326 to 309.
 Results of the current build
 ----------------------------
 
-With the hook, every run passes:
+With the hook, all runs pass:
 
 ::
 
@@ -64,7 +64,7 @@ With the hook, every run passes:
     FLAT TIMING PASS fast func: setup WNS 111.7 ps, TNS 0.0 ps, 0 failing; hold WNS 9.5 ps, 0 failing; 0 nets without parasitics in 28 s
     FLAT TIMING PASS fast shift: setup WNS 657.2 ps, TNS 0.0 ps, 0 failing; hold WNS 1.5 ps, 0 failing; 0 nets without parasitics in 12 s
 
-Every partition linked with 79,520 instances, every loaded net had parasitics (938 drivers without a
+Every partition linked with 79,520 instances, all loaded nets had parasitics (938 drivers without a
 load, unused adder outputs among them, had none), and all 55,870 register clock pins had a clock
 in both modes. The five unconstrained endpoints are ``cfg_clk_out`` and the two low address bits of
 each AXI4-Lite address. Slacks are in ps.
@@ -168,7 +168,7 @@ each AXI4-Lite address. Slacks are in ps.
 Against sign-off
 ----------------
 
-Sign-off times the top with the partition's Liberty views and the partition alone with its own
+Sign-off times the top with the partition's Liberty views and the partition alone with its
 constraints. Its timing reports of the current top, on the same layout as the flat run, and of
 the partition give:
 
@@ -228,27 +228,27 @@ The flat run of a copy of that layout, with the hook, gave:
 The figures differ for these reasons.
 
 Partition paths through the view. The view's clock-to-output arc to ``scan_out[3]`` of ``u_part3``
-brings the data to the partition's edge at 485.1 ps at SS. The netlist, clocked by the top's own
-trunk, brings it there at 477.2 ps, so the view is 8 ps pessimistic on that path.
+brings the data to the partition's edge at 485.1 ps at SS. The netlist, clocked by the top's
+trunk, brings it there at 477.2 ps. The view is therefore 8 ps pessimistic on that path.
 
 Port budgets. A port delay counts from the mean clock arrival at the clock's registers. At the top
 alone these are the top's registers. Flat they include the partitions' registers, which are about
-four fifths of the block's registers, so the reference register changes. For ``scan_out[15]`` it is
-a register in ``u_part2`` clocked 36 ps earlier than sign-off's, and the flat slack is -42.0 ps
-against
--34.4 ps although the data arrives 14 ps earlier. The link clocks clock no register at the top, so
-sign-off counts the ingest input delays from the bare clock edge, while the partition's view asks
-for the data to stay until its ingest clock has passed the partition's own tree. Sign-off's worst
+four fifths of the block's registers. The reference register therefore changes. For
+``scan_out[15]`` it is a register in ``u_part2`` clocked 36 ps earlier than sign-off's, and the flat
+slack is -42.0 ps against -34.4 ps although the data arrives 14 ps earlier. The link clocks clock no
+register at the top. Sign-off therefore counts the ingest input delays from the bare clock edge,
+while the partition's view asks for the data to stay until its ingest clock has passed the
+partition's tree. Sign-off's worst
 hold at FF, +12.4 ps from ``ing2_data[36]`` into ``u_part2``, is 110.3 ps flat, where the
 partition's ingest registers are the reference. On the current build the flat setup WNS of +0.4 ps
 is such a port path, from ``scan_in[6]`` into the equalizer, whose input delay counts from a
 partition register clocked at 382 ps. The port budgets are the sign-off's to judge, and the flat
 figure of a port path is only a cross-check.
 
-Extraction. The check reads the flow's SPEF, where sign-off extracts its own. Inside the top the
+Extraction. The check reads the flow's SPEF, where sign-off runs its extraction. Inside the top the
 worst path is -38.8 ps flat and -35.9 ps in sign-off, both between registers of the equalizer's
-adder trees. Netlist, libraries and constraints are the same on such a path, so the difference
-comes from the parasitics.
+adder trees. Netlist, libraries and constraints are the same on such a path, and the difference
+therefore comes from the parasitics.
 
 Clocks at the partition's pins. The partition's constraints create ``cfg_clk`` at its pin 80 ps
 (``func``) or 30 ps (``shift``) after ``core_clk``, at both corners. Flat, the top's trunk brings
@@ -257,7 +257,7 @@ at SS, but only 13 to 22 ps after at FF, and 46 to 54 ps after in ``func`` at FF
 On paths from ``cfg_clk`` registers to ``core_clk`` registers inside a partition the hold margin at
 FF in ``shift`` therefore drops from +11.8 ps in the partition's sign-off to +2.8 ps flat, and to
 +1.5 ps on the current build. The early arrivals at the ``core_clk`` pins of ``u_part1`` and
-``u_part2`` were 7.5 ps apart at FF, where the plan gives 5 ps nominal between any two partition
+``u_part2`` were 7.5 ps apart at FF, where the clocking plan gives 5 ps nominal between any two partition
 pins.
 
 What was not run or stays open
@@ -266,8 +266,8 @@ What was not run or stays open
 Without the hook ``time_inputs_apart`` (before commit 4b1feba) ``make flat-timing`` failed at the
 slow corner in ``func`` on the joint-input model alone. The SRAM paths rest on typical models and are
 estimates. The typical corner was not timed. The shift-mode hold of +1.5 ps at FF rests on the real
-``cfg_clk`` lag, which the partition's constraints overstate at FF, so the partition's hold repair
-does not see it.
+``cfg_clk`` lag, which the partition's constraints overstate at FF. The partition's hold repair
+therefore does not see it.
 
 The check was seen to fail on bad inputs (``doc/checks.rst``): with ``core_clk`` at 600 ps at FF
 (setup -0.8 ps), with 2,000 nets taken out of the partition's SPEF (8,000 nets without parasitics),
@@ -288,15 +288,15 @@ partition, 68 s for all four runs:
     FLAT TIMING PASS fast shift: setup WNS 656.6 ps, TNS 0.0 ps, 0 failing; hold WNS 3.9 ps, 0 failing; 0 nets without parasitics in 10 s
 
 The hold margin at FF in shift, +3.9 ps, is the thinnest figure. It lies on a ``cfg_clk`` to
-``core_clk`` path inside a partition, whose own constraints give ``cfg_clk`` 30 ps of lag at its
+``core_clk`` path inside a partition, whose constraints give ``cfg_clk`` 30 ps of lag at its
 pins in shift where the top's trunk gives less at FF.
 
 Runs H to K
 -----------
 
 The verdict now goes by the paths between registers, and port paths are reported beside them
-(commit of ``scripts/flat_timing.tcl`` after run H). Port budgets flat count from the mean arrival
-at all ``core_clk`` registers, the partitions' included, so they are left to sign-off.
+(commit of ``scripts/flat_timing.tcl`` after run H). Flat port budgets count from the mean arrival
+at all ``core_clk`` registers, the partitions' included, and are therefore left to sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,10 @@
 Runs
 ====
 
-Each row is a run that decided something; its record gives the failing paths or report lines, the
-diagnosis and the fix. Setup and hold are worst slacks at SS and FF in ps, from the flow's own
-extraction unless marked as sign-off's. The SRAM models have a typical view only, so every figure
-that times a path through an SRAM is an estimate.
+Each row is a run that decided something, and its record gives the failing paths or report lines,
+the diagnosis and the fix. Setup and hold are worst slacks at SS and FF in ps, from the flow's
+extraction unless marked as sign-off's. Figures that time a path through an SRAM are estimates,
+because the SRAM models have a typical view only.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ that times a path through an SRAM is an estimate.
      - 0
      - 0
      - 11,203
-     - ``partition_backend.rst``; open: mutants
+     - ``partition_backend.rst``, mutants open
    * - partition
      - whole sign-off, bench of 80e6c0b
      - sign-off
@@ -69,7 +69,7 @@ that times a path through an SRAM is an estimate.
      - 0
      - 0
      - 11,203
-     - ``partition_backend.rst``; SIGNOFF PASS
+     - ``partition_backend.rst``, SIGNOFF PASS
    * - top
      - placement, first RTL
      - placement
@@ -129,7 +129,7 @@ that times a path through an SRAM is an estimate.
      - 0
      - 0
      - 11,341
-     - ``top_signoff.rst``; open: IR drop in the band below the partitions
+     - ``top_signoff.rst``, IR drop in the band below the partitions open
    * - top
      - back end G (ad5027e)
      - GDS
@@ -139,7 +139,7 @@ that times a path through an SRAM is an estimate.
      - 0
      - 0
      - 11,281 at routing
-     - ``top_backend.rst``; every clock target met
+     - ``top_backend.rst``, all clock targets met
    * - both
      - flat timing, run G
      - routed levels
@@ -159,8 +159,7 @@ that times a path through an SRAM is an estimate.
      -
      -
      -
-     - ``equivalence.rst``; both proved
-
+     - ``equivalence.rst``, both proved
    * - partition
      - back end D, whole sign-off (eb3571f)
      - sign-off
@@ -170,7 +169,7 @@ that times a path through an SRAM is an estimate.
      - 0
      - 0
      - 11,240
-     - ``partition_backend.rst``; SIGNOFF PASS
+     - ``partition_backend.rst``, SIGNOFF PASS
    * - top
      - back end H to K
      - GDS
@@ -200,7 +199,7 @@ that times a path through an SRAM is an estimate.
      - 0
      - 0
      - 11,447
-     - ``top_signoff.rst``; open: IR drop at the queue memory's node (``tool:``)
+     - ``top_signoff.rst``, IR drop at the queue memory's node open (``tool:``)
    * - partition
      - E, outline with W rounded up
      - GDS
@@ -210,7 +209,7 @@ that times a path through an SRAM is an estimate.
      -
      -
      - 11,186
-     - ``closure.rst``; 67.41%, below the band
+     - ``closure.rst``, 67.41%, below the band
    * - partition
      - F, outline to the nearest step, whole sign-off
      - sign-off
@@ -220,7 +219,7 @@ that times a path through an SRAM is an estimate.
      - 0
      - 0
      - 11,250
-     - ``closure.rst``; 68.31%; failed only the record
+     - ``closure.rst``, 68.31%, failed only the record
    * - top
      - L, new outline
      - GDS
@@ -230,7 +229,7 @@ that times a path through an SRAM is an estimate.
      -
      -
      - 11,511
-     - ``closure.rst``; ramp fences outside the core
+     - ``closure.rst``, ramp fences outside the core
    * - top
      - M, fences in the strip, whole sign-off
      - sign-off
@@ -240,7 +239,28 @@ that times a path through an SRAM is an estimate.
      - 0
      - 0
      - 11,295
-     - ``closure.rst``; failed only levels and the record
+     - ``closure.rst``, failed only levels and the record
+   * - partition
+     - G to I, decap and the clock slew limit
+     - sign-off
+     - +10.6 (sign-off, I)
+     - 0
+     - +8.6 (sign-off, I)
+     - 0
+     - 0
+     - 11,176
+     - ``release_1_1.rst``, repair undone by spacer decap in G
+   * - top
+     - N to W, decap, spares and the new trunk
+     - sign-off
+     - +7.6 (sign-off, W)
+     - 0
+     - +12.7 (sign-off, W)
+     - 0
+     - 0
+     - 11,181
+     - ``release_1_1.rst``, trunk slew and skew trade-off in O to W
 
-Gate-level and RTL simulation checks are in ``simulation_checks.rst``, and the mutant runs in
-``mutants.rst``.
+Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutant runs in
+``mutants.rst``, the rebuild from a clean checkout with its record and release runs in
+``signoff_release.rst``, and the clock regions of release 1.1 in ``clock_regions_1_1.rst``.

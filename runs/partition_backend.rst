@@ -1,11 +1,11 @@
 Partition clock tree, routing and sign-off
 ==========================================
 
-``duc_partition`` at two carriers, taken from the placed database of ``runs/partition_placement.rst``
+``duc_partition`` at two carriers was taken from the placed database of ``runs/partition_placement.rst``
 (run F, +21.4 ps) through ``make final-duc_partition``, ``views``, ``gds-duc_partition`` and the
-project's clock, gating and SLVT checks, then through whole sign-off runs. Every stage after
+project's clock, gating and SLVT checks, then through whole sign-off runs. Each stage after
 placement times the slow and the fast corner together, and from the clock tree on both modes. The
-figures of the flow are those of the layout tool's own extraction; those of sign-off are marked.
+flow's figures come from the layout tool's extraction, and those of sign-off are marked.
 
 Runs
 ----
@@ -23,25 +23,25 @@ Runs
    * - B
      - shift joins the repairs, input ports buffered, the scan enable tree repaired with the net
        left free
-     - slack and electrical pass; the clock report fails, ``cfg_clk`` 66.6 ps behind ``core_clk``
-       at FF
+     - slack and electrical pass, and the clock report fails with ``cfg_clk`` 66.6 ps behind
+       ``core_clk`` at FF
    * - C
-     - two buffers taken out of the ``cfg_clk`` trunk; unread link bits listed
-     - every clock limit met; sign-off fails only on the bench's mutants and gate-level runs
+     - two buffers taken out of the ``cfg_clk`` trunk, unread link bits listed
+     - all clock limits met, and sign-off fails only on the bench's mutants and gate-level runs
 
 Shift mode
 ----------
 
 Run A repaired hold in func alone. In shift ``cfg_clk`` reaches the pin 30 ps after ``core_clk``
-rather than 80 ps, so the configuration inputs, whose minimum delay counts from ``core_clk``, lost
-50 ps of hold:
+rather than 80 ps. The configuration inputs, whose minimum delay counts from ``core_clk``, therefore
+lost 50 ps of hold:
 
 ::
 
     fail hold/shift/FF: -0.007396 ns (at least 0), cfg_addr[0] to u_cfg.address[0]$_DFF_P_/D; 57 of 22776 endpoints miss, by 0.2132 ns in all
 
 From the tree on, the stages read the shift constraints as a second mode with a slow and a fast
-scene of their own (``flow/corners.tcl``), so that every repair sees all four scenes. The shift mode
+scene (``flow/corners.tcl``), so that each repair sees all four scenes. The shift mode
 joins only after the tree, since its ``scan_en`` holds the carrier gates open, which the timer reads
 as gates that pass no rising edge.
 
@@ -51,23 +51,23 @@ Scan enable slew and port buffers
 In run A 514 ``SE`` pins had a slew of up to 475 ps at SS against the 320 ps limit, and a first
 layout of run B, repaired with ``scan_en``'s nets taken in, still had 409 (492 ps). Their nets were
 driven from single cells placed far from their loads, such as an INVx1 at y = 20 um with nine loads
-at y = 115 um and 21.6 fF of wire. The timer gives a net under case analysis no slew, so the repairs
-never saw these nets, in either mode: with ``scan_en`` free the same database showed over 460
-violations, with it held none. The flow now frees ``scan_en`` for the electrical repair after the
+at y = 115 um and 21.6 fF of wire. The timer gives a net under case analysis no slew, and the repairs
+did not see these nets in either mode. With ``scan_en`` free the same database showed over 460
+violations, and with it held none. The flow now frees ``scan_en`` for the electrical repair after the
 tree and after global routing, and holds it again for timing repair. In run B that added 213
 buffers on 209 nets, and sign-off's electrical check passed.
 
 Sign-off also found seven inputs (``cfg_sel``, ``ing_valid``, ``ing_rst_n``, ``nco_sync[0]``,
-``sample_tick`` and two link bits) that met logic with no buffer between; the repairs had buffered
-the others. Every switching input now gets its own buffer before the tree (151 cells), which later
-repairs keep.
+``sample_tick`` and two link bits) that met logic with no buffer between. The repairs had buffered
+the others. Each switching input now gets a dedicated buffer before the tree (151 cells), which
+later repairs keep.
 
 ``cfg_clk`` against ``core_clk``
 --------------------------------
 
 The tree builder delayed the ``cfg_clk`` tree by 132 ps so that it ended with ``core_clk``'s, but
 counted without the 80 ps by which ``cfg_clk`` already trails at the pin. Routed, the ``cfg_clk``
-registers trailed by 53 ps at SS and by 67 ps at FF, above the plan's 60 ps:
+registers trailed by 53 ps at SS and by 67 ps at FF, above the clocking plan's 60 ps:
 
 ::
 
@@ -174,7 +174,7 @@ tree, 514 after global routing and 913 on extracted wires.
 Clocks
 ------
 
-``make clock-report-duc_partition`` on run C, extracted, with the plan's 95 ps trunk to the pins
+``make clock-report-duc_partition`` on run C, extracted, with the clocking plan's 95 ps trunk to the pins
 added for the insertion at the block's port:
 
 .. list-table::
@@ -209,7 +209,7 @@ added for the insertion at the block's port:
      - 40.0 ps
      - 60 ps
 
-Skew is taken without credit for the shared path, so it is an upper bound. Shift passed alike.
+Skew is taken without credit for the shared path and is therefore an upper bound. Shift passed alike.
 Behind the two carrier gates stand 10,224 of the 10,634 ``core_clk`` registers (96.1%, at least
 90%, ``make gating-share-duc_partition``), and 12,103 of 77,065 cells are SLVT (15.7%, at most 35%,
 ``make slvt-share-duc_partition``).
@@ -219,8 +219,8 @@ Sign-off
 
 Run B's whole run (``signoff run signoff/duc_partition.toml``, 13 min 40 s) passed 23 checks and
 failed four: ``structure`` (64 unread inputs), ``gatesim``, ``mutants`` and ``record``. The link
-carries four carriers' words, of which a partition of two reads bits 63 to 0, so bits 127 to 64 are
-listed under ``[[allow]]``. ``record`` wanted a row in ``runs/signoff.csv``, which run C's whole run
+carries four carriers' words, of which a partition of two reads bits 63 to 0. Bits 127 to 64 are
+therefore listed under ``[[allow]]``. ``record`` wanted a row in ``runs/signoff.csv``, which run C's whole run
 wrote with ``--record`` (14 min 36 s):
 
 ::
@@ -232,7 +232,7 @@ wrote with ``--record`` (14 min 36 s):
     SIGNOFF FAIL duc_partition (not signed off): 24 passed; failed: mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Both misses belong to the bench. The gate-level runs stop in the top's AXI4-Lite slave, which the
-bench holds around the partition, from a random start and from all ones; the mutants that survive
+bench holds around the partition, from a random start and from all ones. The mutants that survive
 lie in the carrier's and the configuration's RTL. Both stand in ``signoff/pending``.
 
 .. list-table::
@@ -257,7 +257,7 @@ lie in the carrier's and the configuration's RTL. Both stand in ``signoff/pendin
    * - static drop
      - 0.15% (1.0 mV)
 
-Sign-off read setup 13 ps better than the layout tool's own extraction (+1.4 ps) and hold 1 ps
+Sign-off read setup 13 ps better than the layout tool's extraction (+1.4 ps) and hold 1 ps
 worse (+10.4 ps). The GDS is streamed again without time stamps, so that the same layout gives the
 same file. The last whole run, on that file and with both misses in ``signoff/pending``, took
 14 min 14 s:
@@ -279,8 +279,8 @@ the RTL and bench of commit 80e6c0b (its last check ended 916 s in):
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS duc_partition: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The partition is signed off. Its flat timing inside the top is in ``flat_timing.rst``; its views
-are not compared with its own layout, which sign-off does not judge.
+The partition is signed off. Its flat timing inside the top is in ``flat_timing.rst``. Its views
+are not compared with its layout, which sign-off does not judge.
 
 Run D: ``cfg_clk`` lag as a range
 ---------------------------------
@@ -290,8 +290,8 @@ Flat timing of the routed block (``flat_timing.rst``, run H of the top) found a 
 shift. The partition's constraints gave ``cfg_clk`` one source latency, 80 ps in func and 30 ps in
 shift, while the routed top brings it to the pins 46 to 54 ps after ``core_clk`` at FF and about
 100 ps after at SS in func, and 13 to 22 ps after at FF in shift. The constraints now give early
-edges the least lag and late edges the most (40 and 110 ps in func, 0 and 45 ps in shift), so the
-partition's own hold repair covers every lag the top gives. The partition was rebuilt from
+edges the least lag and late edges the most (40 and 110 ps in func, 0 and 45 ps in shift). The
+partition's hold repair therefore covers each lag that the top gives. The partition was rebuilt from
 synthesis (commit of this record's constraints) and passed a whole run with ``--record`` (its last
 check ended 950 s in):
 
@@ -322,5 +322,5 @@ check ended 950 s in):
      - 15.76 mW
 
 The same flow from an empty build folder gave a byte-identical DEF and netlist of the partition
-(``make BUILD=build/pcheck final-duc_partition``, before this change), so the layout repeats
-exactly at 8 threads.
+(``make BUILD=build/pcheck final-duc_partition``, before this change). The layout therefore repeats
+bit for bit at 8 threads.

@@ -6,9 +6,10 @@ Whole sign-off from a clean checkout
 
     make signoff SIGNOFF_FLAGS="--release --record"
 
-Every level was rebuilt from the RTL to GDS with its views in 13 min 46 s of wall time, with all
+Both levels were rebuilt from the RTL to GDS with their views in 13 min 46 s of wall time, with all
 the project's checks. The final DEFs are byte-identical to those of partition run F and top run M
-(``86b92c69...`` and ``0d80e122...``), so the figures of ``runs/closure.rst`` stand for this build.
+(``86b92c69...`` and ``0d80e122...``). The figures of ``runs/closure.rst`` therefore stand for this
+build.
 
 .. list-table::
    :header-rows: 1
@@ -18,14 +19,14 @@ the project's checks. The final DEFs are byte-identical to those of partition ru
    * - both levels to GDS and views
      - built
    * - ``signoff-duc_partition``, ``signoff-sardana_duc``
-     - not run: ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a
+     - not run, with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a
        run of your own``
    * - ``clock-report-LEVEL``, both modes and corners
      - CLOCK REPORT PASS at both levels
    * - ``slvt-share-LEVEL``, ``gating-share-duc_partition``
-     - 18.0% and 30.0%; 96.1%
+     - 18.0% and 30.0%, and 96.1%
    * - ``flat-timing``
-     - FLAT TIMING PASS in every corner and mode; +5.9 ps setup and +10.8 ps hold between registers
+     - FLAT TIMING PASS in each corner and mode, +5.9 ps setup and +10.8 ps hold between registers
    * - ``equiv``
      - EQUIV PASS at both levels
    * - ``check-floorplan``
@@ -33,20 +34,20 @@ the project's checks. The final DEFs are byte-identical to those of partition ru
    * - ``check-reset-xprop``
      - RESET XCHECK PASS (the RTL run; the netlist run joined the target after this commit)
    * - ``check-scan-shift``
-     - SCAN SHIFT PASS: 4 chains in the partition, 16 at the top, on the final netlists
+     - SCAN SHIFT PASS, with 4 chains in the partition and 16 at the top, on the final netlists
    * - ``handoff``
-     - every view built; the partition LEF and Liberty that the top's stages recorded match the
+     - all views built, and the partition LEF and Liberty that the top's stages recorded match the
        views handed off
 
-The sign-off command takes ``--record`` and ``--release`` only in separate runs, so the record is
-written first, in whole runs of its own on the same build (below), and the release runs follow
-once it is committed.
+The sign-off command takes ``--record`` and ``--release`` only in separate runs. The record is
+therefore written first, in separate whole runs on the same build (below), and the release runs
+follow once it is committed.
 
 Record runs
 -----------
 
 The record was then written by whole runs of each level on that same build, the partition first,
-on 14 cores, in 39 min 32 s for both (commit 9e8fe24; ``runs/signoff.csv``)::
+on 14 cores, in 39 min 32 s for both (commit 9e8fe24, ``runs/signoff.csv``)::
 
     make signoff-duc_partition signoff-sardana_duc SIGNOFF_FLAGS="--record -j 14"
 

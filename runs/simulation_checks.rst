@@ -1,8 +1,8 @@
 Simulation checks, first results
 ================================
 
-The first runs of ``make check-reset-xprop`` and ``make check-scan-shift``
-(chapter *Simulation checks*), each on four threads. The reset check ran on
+``make check-reset-xprop`` and ``make check-scan-shift`` (chapter *Simulation
+checks*) were first run on four threads each. The reset check ran on
 the RTL of the working tree. The scan check ran with ``HOLD_FLOW=1`` on the
 stitched databases already in the build folder, whose DEFs have the SHA-256
 prefixes ``df6397eb8d4c3f5c`` (``duc_partition``, 70,792 cells) and
@@ -53,7 +53,7 @@ finished database (``SCAN_STAGE=final``).
 Reset check
 -----------
 
-All three resets were held for exactly their minimum lengths. The log gives
+All three resets were held at their minimum lengths. The log gives
 when each output became known:
 
 ::
@@ -64,11 +64,11 @@ when each output became known:
     resets released: core_rst_n at 43392 ps, cfg_rst_n at 66783 ps, the last at 68350 ps
     RESET XCHECK PASS: no control output unknown in 400 core cycles after the resets, dac_i and dac_q known within 21
 
-Every ``s_axi_*`` output is unknown until the fourth ``cfg_clk_out`` edge
+All ``s_axi_*`` outputs are unknown until the fourth ``cfg_clk_out`` edge
 after the core release, because ``cfg_clk`` stands still during the core
 reset and the slave's reset needs those edges. The interface chapter did not
-state this, so the check takes the rule written in the chapter *Simulation
-checks* and holds the ready and valid outputs at 0 from that edge until
+state this. The check therefore takes the rule written in the chapter
+*Simulation checks* and holds the ready and valid outputs at 0 from that edge until
 ``cfg_rst_n`` ends. ``dac_i`` and ``dac_q`` were known 17 core cycles after
 the core release, before ``cfg_rst_n`` ended.
 
@@ -107,10 +107,10 @@ Scan shift check
      - 3,425 to 3,427, of which 576 or 577 at the top
      - the same as the flops
 
-Every chain gave its first known bit after exactly its length and all 256
-pattern bits right. The chain lengths agree with those that the stitching
-printed. On the finished partition the repair had put an even number of
-inverters on every chain, so the polarity is unchanged.
+Each chain gave its first known bit after as many shifts as it has flops, and
+all 256 pattern bits right. The chain lengths agree with those that the
+stitching printed. On the finished partition the repair had put an even number
+of inverters on each chain, and the polarity is unchanged.
 
 For the partition's netlist the simulator compiled and ran the check in
 0.64 s. Verilator 5.046 built the same netlist and testbench in 45 s on four
@@ -136,10 +136,10 @@ gave ``chain 9 gives its first known bit after 3424 shifts, expected 3425``
 and 126 wrong bits, and no other chain failed.
 
 The first run on the edited top netlist was made without ``HOLD_FLOW``. The
-RTL had changed since the top was stitched, so make brought the top's
+RTL had changed since the top was stitched, and make brought the top's
 synthesis, floorplan, scan swap and first placement up to date in
 ``build/flow/sardana_duc`` before it ran the check. ``HOLD_FLOW=1`` was added
-so that the check can read the databases as they stand, and every other run
+so that the check can read the databases as they stand, and all other runs
 above used it. The top's stitched database checked here is the one from
 before that rebuild.
 

@@ -1,12 +1,12 @@
 Top clock tree, routing and first sign-off
 ==========================================
 
-``sardana_duc`` with the committed RTL (60,852 synthesized cells), taken from placement through
+``sardana_duc`` with the committed RTL (60,852 synthesized cells) was taken from placement through
 ``make final-sardana_duc`` and the GDS, with eight threads. The four partitions are the routed
 ``duc_partition`` as its views give it: the LEF for the layout, the SS and FF Liberty for timing, so
 that the paths into and out of the partitions are timed at this level, and its GDS in the merge.
 The clock report, the SLVT share and a sign-off run of slack, electrical and clocks followed. The
-flow's figures are those of its own extraction, sign-off's are marked.
+flow's figures come from its extraction, and those of sign-off are marked.
 
 Clock trunk
 -----------
@@ -15,23 +15,23 @@ The top's trunk is built by ``flow/cts_top.tcl``, which the Makefile selects for
 buffer beside the ``core_clk`` pin feeds an H-tree in the strip: a branch buffer midway between the
 two partition pins of each half, near a quarter and three quarters of the width, and a leg buffer
 4 um under each partition's ``core_clk`` pin. A second buffer on the port's net is the common delay
-ahead of the top's own tree, which the tree builder then builds below it alone. The ``cfg_clk``
+ahead of the top's tree, which the tree builder then builds below it alone. The ``cfg_clk``
 divider register and the test-mode mux's ``core_clk`` input stay on the port's net. ``cfg_clk``
 has a trunk of the same shape from the mux output to the partitions' ``cfg_clk`` pins, and a common
-delay ahead of its own tree. The trunk nets from the root to the legs have double width and spacing
+delay ahead of its tree. The trunk nets from the root to the legs have double width and spacing
 on M4 to M7. The legs end on the partitions' 24 nm pins and keep the default rule.
 
-Each SRAM clock pin is taken off before the tree is built and then driven by a buffer of its own,
-beside the leaf buffer of the nearest register of its clock. ``cfg_clk_out`` leaves through its own
-buffer from a leaf of the ``cfg_clk`` tree, near the mean arrival at the ``cfg_clk`` registers.
+Each SRAM clock pin is taken off before the tree is built and then driven by a dedicated buffer,
+beside the leaf buffer of the nearest register of its clock. ``cfg_clk_out`` leaves through a
+dedicated buffer from a leaf of the ``cfg_clk`` tree, near the mean arrival at the ``cfg_clk`` registers.
 Each link clock gets one buffer ahead of its partition pin.
 
 The partition's ``core_clk`` registers stand 218.6 to 240.6 ps behind its pin at SS
 (``runs/partition_backend.rst``), taken as 230 ps. On placed wires the common delays grow by one
 buffer at a time until those registers lie within 10 ps of 15 ps after the top's. Extracted, the
-top's tree reads about 11 ps earlier and the pins about 10 ps later than on placed wires, so the
-result lies near the plan's 40 ps. Both trunks get the same buffers, so ``cfg_clk`` keeps its lag
-at the pins.
+top's tree reads about 11 ps earlier and the pins about 10 ps later than on placed wires, and the
+result lies near the clocking plan's 40 ps. Both trunks get the same buffers, and ``cfg_clk`` keeps
+its lag at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +61,10 @@ M5 spacing, 6 end-of-line keep-out and 1 cut spacing). All lay at y = 54.95 um, 
 partitions' pins at 55.08 um, and each paired VDD or VSS with a signal net, such as the M5 spacing
 fault between VDD and a wire at x = 11.30 um. The strip's 0.12 um M5 straps ran up to 54.952 um,
 and its last M6 strap lay from 54.664 to 54.952 um. A wire into a partition pin on the track beside
-a strap broke M5 spacing and the end-of-line keep-out. With the layout faulty, extraction kept no parasitics and the final stage
-stopped. The trunk script now ends the supply shapes under each partition 2 um below it (3,940
-shapes cut or removed) before routing, and every later run routed with 0 markers. The proper place
+a strap broke M5 spacing and the end-of-line keep-out. With the layout faulty, extraction kept no
+parasitics and the final stage stopped. The trunk script now ends the supply shapes under each
+partition 2 um below it (3,940 shapes cut or removed) before routing, and all later runs routed
+with 0 markers. The proper place
 for this is the top's grid, as a halo below the partitions' macro grid.
 
 Setup repair
@@ -71,8 +72,8 @@ Setup repair
 
 Sized freely, the setup repair traded slack on paths that met for cell area wherever the worst
 miss looked out of reach. At the tree of the first run it resized 32,544 cells, 24,504 of them to
-another threshold voltage, and the total negative slack grew from -3.9 to -54.4 ns. At global routing the
-generic stage resized 15,030 cells and the total grew from -7.9 to -30.4 ns. The top's tree and
+another threshold voltage, and the total negative slack grew from -3.9 to -54.4 ns. At global
+routing the generic stage resized 15,030 cells and the total grew from -7.9 to -30.4 ns. The top's tree and
 route stages now repair setup without down-sizing or threshold swaps, which upsizes and buffers only
 (``flow/route_top.tcl`` differs from ``flow/route.tcl`` in that call alone).
 
@@ -90,7 +91,7 @@ Runs
      - trunk with branch points at a quarter of the width, pin approach cleared, free sizing at
        global routing
      - -71.5 / -24,171 / +12.9
-     - setup/func/SS -68.0 ps on 709 ends; ``scan_out[14]`` -21.9 ps; 7 output ports without a
+     - setup/func/SS -68.0 ps on 709 ends, ``scan_out[14]`` -21.9 ps, 7 output ports without a
        buffer
    * - B
      - trunk nets at double width and spacing, branch points midway between the pins
@@ -99,15 +100,15 @@ Runs
    * - C
      - outputs buffered, route stage without down-sizing and threshold swaps
      - -122.8 / -5,498 / +12.3
-     - electrical passes; setup/func/SS -42.1 ps on 282 ends; ``scan_out[14]`` -87.8 ps
+     - electrical passes, setup/func/SS -42.1 ps on 282 ends, ``scan_out[14]`` -87.8 ps
    * - D
-     - SRAM clock pins on buffers of their own, partitions balanced to 15 ps on placed wires
+     - SRAM clock pins on dedicated buffers, partitions balanced to 15 ps on placed wires
      - -68.0 / -4,136 / +13.2
      - not run
    * - E
      - delay nets named apart from their buffers
      - -68.0 / -4,136 / +13.2
-     - setup/func/SS -35.9 ps on 238 ends; ``scan_out[15]`` -34.4 ps; electrical and clocks pass
+     - setup/func/SS -35.9 ps on 238 ends, ``scan_out[15]`` -34.4 ps, electrical and clocks pass
 
 Moving the branch points in B brought the ``cfg_clk`` pins from a spread of 31.6 ps to 4.4 ps,
 since those pins stand in the east third of each partition. In C the flow's worst path is
@@ -291,8 +292,9 @@ Sign-off
      - 204.3 ps
 
 Port skew is 25.9 ps and the worst clock slew 28.8 ps. Sign-off's clock skew of 350.9 ps is about
-the distance from the divider to the latest register, and no limit here. The failing output ports are ``scan_out[1]`` to ``scan_out[3]`` from ``u_part0``
-and ``scan_out[12]`` to ``scan_out[15]`` from ``u_part3``, by 9.7 to 34.4 ps. The worst internal
+the distance from the divider to the latest register, and no limit here. The failing output ports
+are ``scan_out[1]`` to ``scan_out[3]`` from ``u_part0`` and ``scan_out[12]`` to ``scan_out[15]``
+from ``u_part3``, by 9.7 to 34.4 ps. The worst internal
 path loses 22.9 ps to the tree, launched at 364.4 ps and captured at 320.6 ps with 20.9 ps of
 common-path credit, which the ideal clocks of placement did not show. The sign-off configuration
 needed no new entry for the top.
@@ -310,18 +312,20 @@ Open
   from their ports in the centre group, and the 100 ps of feed-through in the budget is not enough.
 - The equalizer's adder rows miss setup at SS by up to 35.9 ps at sign-off.
 - The project's clock report counts the ``cfg_clk`` divider as a top register.
-- ``flow/gds.py`` stops on the SRAMs, which have no layout in the kit, but KLayout then exits with
-  0, so ``make gds-sardana_duc`` writes no GDS and still passes. The GDS of
-  these runs was written by a copy that lets cells named ``fake*`` stay empty.
+- ``flow/gds.py`` stops on the SRAMs, which have no layout in the PDK, but KLayout then exits with
+  0. ``make gds-sardana_duc`` therefore writes no GDS and still passes. The GDS of these runs was
+  written by a copy that lets cells named ``fake*`` stay empty.
 - The supply shapes under the partitions are cut by the trunk script, not by the grid (moved to the
   grid script in run F).
-- Not run: a whole sign-off run of the top (a partition run held the machine), so its rtl, equiv,
-  placement, grid, routing, drc, lvs, power and ir checks are unjudged (runs F and G since).
+- Not run: a whole sign-off run of the top (a partition run held the machine). Its rtl, equiv,
+  placement, grid, routing, drc, lvs, power and ir checks are therefore unjudged here (runs F and G
+  since).
 
 Run G
 -----
 
-The flow of commit ad5027e, from synthesis, on the RTL with the scan ports gated by ``scan_en``.
+Run G is the flow of commit ad5027e, from synthesis, on the RTL with the scan ports gated by
+``scan_en``.
 The grid script ends the M5 and M6 straps 2 um below each partition and carries each cut M5 strap
 through that band on M3. The top's tree is built within 20 ps of skew and evened out on its routed
 wires, and the ``cfg_clk`` top tree takes a delay of the common chain only while its registers stay
@@ -399,12 +403,12 @@ side. Of 81,916 cells 25,846 are SLVT (31.6%, ``make slvt-share-sardana_duc``).
    * - partitions' ``core_clk`` pins, nominal
      - 143.0 to 152.6 ps
      - the same
-     - plan: within 5 ps
+     - plan, within 5 ps
 
 In shift the 1,370 registers below the test-mode mux form the ``cfg_clk`` region, timed by
-``core_clk``; the first report counted them, and the divider, among the top's ``core_clk``
+``core_clk``. The first report counted them, and the divider, among the top's ``core_clk``
 registers and read 370 ps of skew there. The partitions' pins spread by 9.7 ps, which no target
-bounds; the west pair comes 5 to 10 ps after the east pair once routed, as in run E, while on placed
+bounds. The west pair comes 5 to 10 ps after the east pair once routed, as in run E, while on placed
 wires the four were within 0.7 ps. Flat timing passes at both corners in both modes (setup +3.4 ps
 at SS in func, hold +3.9 ps at FF in shift, ``flat_timing.rst``), and ``make equiv`` proves both
 levels' routed netlists equal to the RTL (``equivalence.rst``).
@@ -420,23 +424,23 @@ Runs H to K
      - flow setup / hold (ps)
      - what it decided
    * - H
-     - a second M5 pair over each memory; a hand-placed cell skips its row's cells until the spot is
-       free
+     - a second M5 pair over each memory, and a hand-placed cell skips its row's cells until the spot
+       is free
      - +4.0 / +10.5
      - the trunk added a seventh delay and the top's insertion reached 383.8 ps with OCV (limit
-       380); flat timing found a ``cfg_clk`` to ``core_clk`` path inside ``u_part1`` 2.3 ps short
+       380), and flat timing found a ``cfg_clk`` to ``core_clk`` path inside ``u_part1`` 2.3 ps short
        of hold at FF in shift
    * - I
-     - the top's ``core_clk`` registers held within 345 ps on placed wires; the partition of its
+     - the top's ``core_clk`` registers held within 345 ps on placed wires, and the partition of its
        run D, whose ``cfg_clk`` lag is a range
      - -11.3 / +10.8
-     - every clock target met (top insertion 358.2 ps, skew 40.5 ps, ``cfg_clk`` 419.3 ps, any two
-       registers 104.0 ps); the equalizer's rows 11.3 ps short once routed
+     - all clock targets met (top insertion 358.2 ps, skew 40.5 ps, ``cfg_clk`` 419.3 ps, any two
+       registers 104.0 ps), and the equalizer's rows 11.3 ps short once routed
    * - J
      - up to five more rounds of routed repair that take any gain
      - +0.02 / +10.9
-     - sign-off passed every check but the IR drop and one func path, ``scan_in[7]`` to an SI pin,
-       0.9 ps short; flat timing and ``make equiv`` passed
+     - sign-off passed all checks but the IR drop and one func path (``scan_in[7]`` to an SI pin,
+       0.9 ps short), and flat timing and ``make equiv`` passed
    * - K
      - the scan inputs held low by case analysis in func (commit b068b1f), rebuilt from synthesis
      - +5.7 / +10.1
@@ -444,7 +448,7 @@ Runs H to K
 
 The second M5 pair over the memories left sign-off's drop at the queue memory's node unchanged
 (1.70% in runs G and J). In run H, one SRAM clock buffer, placed by hand at the end of a row, stood
-over the row's end cap; the placement of hand-built cells now refuses a row it would leave.
+over the row's end cap. The placement of hand-built cells now refuses a row that it would leave.
 
 Run K's flat timing passes at both corners in both modes (setup +5.7 ps between registers at SS in
 func, hold +10.1 ps at FF). The scan shift flush was last run on run G's stitched netlist.

@@ -2,10 +2,11 @@ Top placement
 =============
 
 ``sardana_duc`` at two carriers, with the placed partition's abstract for ``u_part0`` to
-``u_part3`` and no Liberty view for them yet, taken through ``make place-sardana_duc`` and
+``u_part3`` and no Liberty view for them yet, was taken through ``make place-sardana_duc`` and
 ``check-floorplan-sardana_duc``. The floorplan faults below were found while the top's units were
-still being written; the figures are those of the committed RTL (50,637 synthesized cells). Timing is at SS with ideal clocks, 5% derates, 10% on the SRAMs and the
-uncertainty in; paths into and out of the partitions are not timed at this level yet.
+still being written. The figures are those of the committed RTL (50,637 synthesized cells). Timing
+is at SS with ideal clocks, 5% derates, 10% on the SRAMs and the uncertainty in. Paths into and out
+of the partitions are not timed at this level yet.
 
 Floorplan faults found and mended
 ---------------------------------
@@ -30,7 +31,7 @@ Floorplan faults found and mended
      - it stands east of the link feed-through, and that of ``u_part3`` mirrors it
    * - link 2's pins stood a third of Wp east of its partition's ingest pins
      - 689 overflowing gcell edges, the worst below ``u_part2``
-     - the centre group takes only the room it needs east of ``core_clk``; overflow fell to 341
+     - the centre group takes only the room it needs east of ``core_clk``, and overflow fell to 341
    * - the ``cfg_clk`` divider was swapped for a scan flop
      - ``scan: 8970 flops swapped, 0 clock registers kept``
      - registers in the fan-in of a generated clock's source stay plain
@@ -38,7 +39,7 @@ Floorplan faults found and mended
 Timing
 ------
 
-Before the setup repair the worst slack was -403.5 ps (TNS -291,033 ps); after it, -281.1 ps
+Before the setup repair the worst slack was -403.5 ps (TNS -291,033 ps), and after it -281.1 ps
 (TNS -101,712 ps). The repair added 5,888 buffers, removed 4,897 and resized 42,071 cells, and the
 design grew from 50,637 to 61,919 cells. The misses stand in the RTL. The worst path of each unit
 after the repair, with its depth in cells:
@@ -96,7 +97,7 @@ Figures
    * - scan flops, segments
      - 9,217 in sixteen segments of 576 or 577, the divider left out
    * - worst setup slack
-     - -281.1 ps; -403.5 ps before the setup repair
+     - -281.1 ps, -403.5 ps before the setup repair
    * - worst hold slack, ideal clocks
      - -10.8 ps
    * - global route
@@ -108,14 +109,14 @@ Congestion
 
 The overflow lies between x = 280 and 340 um, from the strip's bottom to the pins of ``u_part2``'s
 east third. Capture SRAM 1, the column and ramp SRAM 2 there close M2 to M4 over 50 um of the
-strip, so traffic between the centre and the east (``u_ramp3``, ``u_part3``, the sum's east
-half) has M6 alone above them and the channel beside. With the placement density lowered from 0.70
-to 0.55 it grew to 7,366 edges, so spreading does not cure it. A run on the top's earlier RTL had
-11 overflowing edges with the same floorplan. This stays open until the top's long paths are
+strip. Traffic between the centre and the east (``u_ramp3``, ``u_part3``, the sum's east half)
+therefore has M6 alone above them and the channel beside. With the placement density lowered from
+0.70 to 0.55 the overflow grew to 7,366 edges, and spreading does not cure it. A run on the top's
+earlier RTL had 11 overflowing edges with the same floorplan. This stays open until the top's long paths are
 mended, which moves its largest unit, the equalizer (3,665 of the top's 7,290 um2 of cells).
 
-The floorplan check passed, with all SRAMs facing their logic and every segment running through its
+The floorplan check passed, with all SRAMs facing their logic and each segment running through its
 partition's chain to its ``scan_out`` port. ``signoff run --early`` on the previous run's DEF passed
-lock, placement, constrained, exceptions and sdc in both modes; the partitions, which have no
+lock, placement, constrained, exceptions and sdc in both modes. The partitions, which have no
 Liberty view yet, were not judged. Not run: clock tree, routing, hold repair, timing across the
 boundary.

@@ -1,11 +1,12 @@
 Top sign-off, first whole run
 =============================
 
-``signoff run signoff/sardana_duc.toml`` on the routed top of commit 876fab1 (the layout of run E
-in ``top_backend.rst``, rebuilt in ``build/flow``), with the partition's routed views. The run's
-first attempt found a combinational loop through the ``cfg_clk`` trunk and two drivers on
-``cfg_clk_out``: synthesis had named the mux output net after the port, and once the trunk script
-moved the port to a buffer of its own, the netlist written from the layout merged the two nets.
+The first whole run, ``signoff run signoff/sardana_duc.toml``, was made on the routed top of commit
+876fab1 (the layout of run E in ``top_backend.rst``, rebuilt in ``build/flow``), with the
+partition's routed views. The run's first attempt found a combinational loop through the
+``cfg_clk`` trunk and two drivers on ``cfg_clk_out``. Synthesis had named the mux output net after
+the port, and once the trunk script moved the port to a dedicated buffer, the netlist written from
+the layout merged the two nets.
 The trunk script now renames that net first, and the run below has neither fault.
 
 Lines from the report
@@ -49,24 +50,24 @@ Diagnosis and what followed
      - what followed
    * - grid, lvs, ir
      - the trunk script cuts the supply shapes 2 um below each partition to clear the partitions'
-       pins for the router; that also cuts the rows along the strip's top edge off the grid
-     - open; the cut belongs in the top's grid script as a halo below the partitions' macro grid,
-       with the rows under it fed from the strip's own straps
+       pins for the router. That also cuts the rows along the strip's top edge off the grid.
+     - open. The cut belongs in the top's grid script as a halo below the partitions' macro grid,
+       with the rows under it fed from the strip's straps.
    * - crossings
      - no entries for the block's resets and the link resets
      - entries with their reasons added to ``signoff/sardana_duc.toml`` (not rerun)
    * - constrained
      - in shift the link clock ports carry nothing, but had no constraint
-     - held at 0 by case analysis in the shift SDC; the early check then passed constrained,
-       exceptions and sdc in both modes
+     - held at 0 by case analysis in the shift SDC. The early check then passed constrained,
+       exceptions and sdc in both modes.
    * - gatesim
      - the bench judged ``dac_ovr`` from cycle 1, before the resets had acted, in runs that start
        from all ones
-     - the bench now judges it after power-up; not rerun at gate level. ``ingest_errors`` from all
-       ones stopped without a message and is not diagnosed
+     - the bench now judges it after power-up, not rerun at gate level. ``ingest_errors`` from all
+       ones stopped without a message and is not diagnosed.
    * - equiv, rtl
-     - the top's scan segments feed the partitions' ``scan_in`` pins; 2,009 equalizer registers stay
-       undecided after the setup repair restructured their cones
+     - the top's scan segments feed the partitions' ``scan_in`` pins, and 2,009 equalizer registers
+       stay undecided after the setup repair restructured their cones
      - open
    * - slack
      - the equalizer's adder rows and the ``scan_out`` feed-through from the outer partitions
@@ -77,8 +78,8 @@ Diagnosis and what followed
 Second whole run (run F)
 ========================
 
-``signoff run signoff/sardana_duc.toml`` on the top routed by the flow of commit 7a34650, with the
-scan ports gated by ``scan_en`` (commit bf4ffa1), the straps cut by the grid script, and the tree
+Run F is ``signoff run signoff/sardana_duc.toml`` on the top routed by the flow of commit 7a34650,
+with the scan ports gated by ``scan_en`` (commit bf4ffa1), the straps cut by the grid script, and the tree
 built within 20 ps and evened out on its routed wires. The partition's views are those of its
 passing run. The bench was the one of the mutant round that commit 80e6c0b closes, read while
 that round was under way. The run took 40 minutes, 19 of them in DRC.
@@ -109,7 +110,7 @@ Lines from the report
             error run: runs/signoff.csv has no row for sardana_duc: run once with --record, and commit it
     figures: ... power_mw=146.87 period_ns=0.67817 setup_slack_ns=0.007166 hold_slack_ns=0.009419 ...
 
-Every other check passed: lock, placement, size, structure, design, crossings, bench, coverage,
+All other checks passed: lock, placement, size, structure, design, crossings, bench, coverage,
 macros, parasitics, electrical, corners, routing, power, exceptions, clocks, constrained, sdc and
 goals.
 
@@ -136,10 +137,10 @@ What it decided
      - pass
    * - equiv, rtl
      - 16 partition inputs differ, 2,009 registers undecided
-     - pass; 2,008 points rest on random cycles
+     - pass, with 2,008 points on random cycles
    * - mutants
      - 23 of 30, 13 of 20
-     - pass (27 of 30, 16 of 20 in the round's own run)
+     - pass (27 of 30, 16 of 20 in the round's run)
    * - gatesim
      - fails from all ones
      - pass
@@ -150,9 +151,9 @@ What it decided
      - not computed
      - 15.8% VDD, 12.8% VSS
 
-Every failure but IR drop and record is a pending row under which nothing failed any more; those
+All failures but IR drop and record are pending rows under which nothing failed any more, and those
 rows are gone. The IR drop lies in the rows of the 2 um band below the partitions, which the grid
-script left on their M1 and M2 rails alone: a rail of 18 nm carries a row's current for up to
+script left on their M1 and M2 rails alone. A rail of 18 nm carries a row's current for up to
 55 um to the nearest strap. The grid script now carries each cut M5 strap through the band as an
 M3 strap, with an M2 to M3 via on each rail of its net. The record needs a run with ``--record``
 once the top is signed off.
@@ -160,7 +161,7 @@ once the top is signed off.
 Third whole run (run G)
 =======================
 
-``signoff run signoff/sardana_duc.toml --record`` on the top of run G (flow of commit ad5027e, see
+Run G is ``signoff run signoff/sardana_duc.toml --record`` on the top of run G (flow of commit ad5027e, see
 ``top_backend.rst``), with the bench of commit 80e6c0b. Its last check ended 2,400 s in.
 
 ::
@@ -172,7 +173,7 @@ Third whole run (run G)
     SIGNOFF FAIL sardana_duc (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
     figures: ... cell_area_um2=11281 ... power_mw=146.78 period_ns=0.67817 setup_slack_ns=0.007539 hold_slack_ns=0.009625 ...
 
-Every check passed but the stale pending row of the IR drop, which was 0.90% with the supplies fed
+All checks passed but the stale pending row of the IR drop, which was 0.90% with the supplies fed
 over the whole M7 straps. The integration notes model the chip grid by feed points where its M8
 straps cross the M7 straps, every 40 um from y = 20 um. With those points as ``power.sources``
 (``signoff/sardana_duc_feeds.toml``), ``--only power,ir`` on the same layout gave:
@@ -186,15 +187,15 @@ straps cross the M7 straps, every 40 um from y = 20 um. With those points as ``p
 
 Only the queue memory's node is over the limit. Sign-off puts each memory's 3 mW on the node of
 its supply pins nearest the memory's centre, and the cells beside the queue memory stand at 0.4%
-drop while its node is at 1.7%, so the drop lies between the grid and that node: the M4 pin and the
-nearest M4 to M5 via. The queue memory is the narrowest (8.36 um), with the strip's M5 pairs
+drop while its node is at 1.7%. The drop therefore lies between the grid and that node, in the M4
+pin and the nearest M4 to M5 via. The queue memory is the narrowest (8.36 um), with the strip's M5 pairs
 2.16 um apart over it. The grid script now adds a second M5 pair midway between those pairs over
-every memory, with vias to its M4 pins and to the M6 straps (run H).
+each memory, with vias to its M4 pins and to the M6 straps (run H).
 
 Runs J and K
 ============
 
-Run J, on the top of ``top_backend.rst`` run J, passed every check up to DRC but two: the IR drop
+Run J, on the top of ``top_backend.rst`` run J, passed all checks up to DRC but two: the IR drop
 (the open row) and slack at SS in func, where ``scan_in[7]`` reached an SI pin 0.9 ps late:
 
 ::
@@ -203,9 +204,9 @@ Run J, on the top of ``top_backend.rst`` run J, passed every check up to DRC but
             fail setup/func/SS: -0.000936 ns (at least 0), scan_in[7] to u_equalizer.row_i[1][1][9]$_DFF_P_/SI; 1 of 21614 endpoints miss
 
 Four hold buffers stood on that path, for the input's minimum delay of 0. In func the scan inputs
-reach only SI pins that ``scan_en`` = 0 leaves unsampled, and the ``scan_en`` gates, so the func
-constraints now hold them low by case analysis, with that reason (commit b068b1f). The run was
-stopped in DRC; its ``exceptions`` failure came from the constraints being edited while it ran, and
+reach only SI pins that ``scan_en`` = 0 leaves unsampled, and the ``scan_en`` gates. The func
+constraints therefore now hold them low by case analysis, with that reason (commit b068b1f). The
+run was stopped in DRC. Its ``exceptions`` failure came from the constraints being edited while it ran, and
 a partial run on the new constraints (``--only lock,sdc,constrained,exceptions,corners,slack``)
 passed all six.
 
@@ -220,6 +221,6 @@ Run K is the whole run on the top rebuilt from those constraints (``top_backend.
     SIGNOFF OPEN sardana_duc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
     figures: ... cell_area_um2=11447 ... power_mw=146.57 period_ns=0.67817 setup_slack_ns=0.007687 hold_slack_ns=0.009643 ...
 
-The IR drop is the only open item. The queue memory's node drops as in runs G and J, while every
-standard cell pin is within 1.05% of the supply (run K) (``make ir-cells-sardana_duc``), so the row in
-``signoff/pending`` starts with ``tool:``.
+The IR drop is the only open item. The queue memory's node drops as in runs G and J, while all
+standard cell pins are within 1.05% of the supply (run K, ``make ir-cells-sardana_duc``). The row in
+``signoff/pending`` therefore starts with ``tool:``.

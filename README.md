@@ -12,21 +12,21 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 ![the routed top: four partitions above the top's strip, SRAMs at the strip's ends](runs/pictures/sardana_duc_routed.png)
 
-**Status.** Both levels are signed off. `make signoff` from a clean checkout of commit 9e8fe24 with
-an empty build folder rebuilt both levels to GDS in 14 minutes with every project check passing,
-and whole sign-off runs on that build end in **SIGNOFF PASS** at the partition and at the top, both
-with the record and then with the release bars (release 1.0 at commit 1e42b90)
-([runs/signoff_release.rst](runs/signoff_release.rst), figures in `runs/signoff.csv`). Their layouts
-are byte-identical to partition run F and top run M ([runs/closure.rst](runs/closure.rst)), whose
-figures the table gives. The pending list is empty.
+**Status.** Release 1.1 adds decap, spare cells and a 60 ps clock slew limit on the
+footprint of release 1.0 (commit 1e42b90, the previous release). Whole sign-off runs with the
+record end in **SIGNOFF PASS** at the partition (run I) and at the top (run W)
+([runs/release_1_1.rst](runs/release_1_1.rst), figures in `runs/signoff.csv`). The release run from a clean checkout is recorded in the same file.
+The project's own checks pass except the four-state reset check on the final netlists, which now
+brings up a carrier and fails on a power-up fault of the frozen RTL (`signoff/pending`, below).
 
 **RTL freeze.** The RTL is frozen at commit bf4ffa1 (`rtl/` has not changed since). The block
 outline is **451.264 um x 225.780 um** (101,886 um2, 2:1, long side south), with four partitions of
-102.816 um x 165.780 um at 68.31% utilization once routed.
+102.816 um x 165.780 um, the same as in release 1.0.
 
 ## Targets and results
 
-Figures are from partition run F and top run M unless the row says otherwise.
+Figures are from partition run I and top run W of release 1.1, sign-off's where the run column
+says so, unless the row says otherwise.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -36,29 +36,33 @@ Figures are from partition run F and top run M unless the row says otherwise.
 | images below the carrier | at least 80 dB | 84.6 dB | `python3 model/quality.py` |
 | passband ripple over +/-49.152 MHz | at most 0.05 dB | 0.001 dB | `python3 model/quality.py` |
 | NCO spurs | at least 90 dBc | 101.0 dBc | `python3 model/quality.py` |
-| partition setup and hold, SS and FF, both modes | 0 ps or more | +17.3 ps, +10.9 ps | partition sign-off |
-| top setup and hold, SS and FF, both modes | 0 ps or more | +8.3 ps, +12.7 ps | top sign-off |
-| flat setup and hold between registers across the levels | 0 ps or more | +5.9 ps, +10.8 ps | `make flat-timing` |
-| core_clk insertion to partition flops | at most 646 ps | 395.7 to 402.5 ps | top clock report |
-| core_clk insertion at the top | at most 380 ps | 354.6 ps | top clock report |
-| core_clk skew within a partition | at most 60 ps | 46.7 ps alone, 43.0 ps at the top | clock reports |
-| core_clk skew within the top | at most 60 ps | 38.5 ps | top clock report |
-| core_clk skew between any two core flops | at most 120 ps | 107.8 ps | top clock report |
-| cfg_clk insertion at the top / in a partition | at most 450 / 765 ps | 419.0 / 451.7 ps | top clock report |
+| partition setup and hold, SS and FF, both modes | 0 ps or more | +10.6 ps, +8.6 ps | partition sign-off |
+| top setup and hold, SS and FF, both modes | 0 ps or more | +7.6 ps, +12.7 ps | top sign-off |
+| flat setup and hold between registers across the levels | 0 ps or more | +5.3 ps, +11.5 ps | `make flat-timing` |
+| core_clk insertion to partition flops | at most 646 ps | 405.4 to 417.5 ps | top clock report |
+| core_clk insertion at the top | at most 380 ps | 373.8 ps | top clock report |
+| core_clk skew within a partition | at most 60 ps | 42.9 ps alone, 45.2 ps at the top | clock reports |
+| core_clk skew within the top | at most 60 ps | 49.8 ps | top clock report |
+| core_clk skew between any two core flops | at most 120 ps | 113.5 ps | top clock report |
+| cfg_clk insertion at the top / in a partition | at most 450 / 765 ps | 438.3 / 519.3 (shift) ps | top clock report |
+| clock slew at every clock-tree pin, SS and FF, both modes | at most 60 ps | 52.5 ps partition, 57.0 ps top | `make clock-slew-LEVEL` |
 | partition flops behind a carrier gate | at least 90% | 96.1% | `make gating-share-duc_partition` |
-| SLVT share of cells | at most 35% | 18.0% partition, 30.0% top | `make slvt-share-LEVEL` |
-| partition utilization | 68% routed (67.5 to 68.5%) | 68.31% | `make check-floorplan-duc_partition` |
-| block outline | 2:1, long side south, at most 102,950 um2 | 451.264 x 225.780 um, 101,886 um2 | `make check-floorplan-sardana_duc`, sign-off goals |
+| SLVT share of cells | at most 35% | 17.8% partition, 21.5% top | `make slvt-share-LEVEL` |
+| partition utilization (decap and fill left out) | 68% routed (67.5 to 68.5%) | 67.86% | `make check-floorplan-duc_partition` |
+| block outline | 2:1, long side south, at most 102,950 um2 | 451.264 x 225.780 um, 101,886 um2, as release 1.0 | `make check-floorplan-sardana_duc`, sign-off goals |
 | top channels | at most 12 um | 4.92 to 10.08 um | `make check-floorplan-sardana_duc` |
 | routing layers | partition M1-M6, top M1-M7 | as required, 0 router markers | sign-off routing |
 | static IR drop | 1.0% partition, 2.0% top (3% in all) | 0.14% partition; 1.80% top at the queue SRAM's node (estimate: typical-only SRAM model) | sign-off ir |
-| equivalence of the routed netlists to the RTL | proved | both levels proved | sign-off equiv |
+| decap | as derived in the specification (433 pF partition, 2,284 pF top) | 43.5 pF partition, 47.2 pF top: all the free rows allow, 30% of each gap kept for repair | route stage |
+| spare cells | a small metal-only change at the top | 24 groups of 11 cells (24 flops, 192 gates, 48 tie cells), 30 um pitch | floorplan stage |
+| equivalence of the routed netlists to the RTL | proved | both levels proved, spares included | sign-off equiv, `make equiv` |
 | bench coverage | 90% of lines and branches | 99.8% / 97.0% partition, 98.9% / 97.1% top | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent) and 17 of 20 partition, 28 of 30 and 17 of 20 top | sign-off mutants |
+| no control output unknown after reset (four-state) | none | RTL passes; final netlists fail (10 checks) | `make check-reset-xprop` |
 
-Run records: [runs/index.rst](runs/index.rst), with this closure in `runs/closure.rst`, the earlier
-top runs in `runs/top_backend.rst` and `runs/top_signoff.rst`, and the flat timing and equivalence runs in `runs/flat_timing.rst` and
-`runs/equivalence.rst`.
+Run records: [runs/index.rst](runs/index.rst), with release 1.1 in `runs/release_1_1.rst` and its
+clock regions in `runs/clock_regions_1_1.rst`, release 1.0's closure in `runs/closure.rst`, and
+the flat timing and equivalence runs in `runs/flat_timing.rst` and `runs/equivalence.rst`.
 
 ## Layout of the repository
 
@@ -96,6 +100,8 @@ simulations.
 | `make signoff-LEVEL` | the sign-off command on a level, the partition first |
 | `make signoff` | every level rebuilt to GDS, both sign-off runs, then the project's own checks |
 | `make clock-report-LEVEL`, `gating-share-LEVEL`, `slvt-share-LEVEL` | insertion and skew by region in both modes, clock-gating share, SLVT share |
+| `make clock-slew-LEVEL` | the slew at every clock-tree pin of the final layout, SS and FF, both modes, against the SDC's limit |
+| `make check-formal` | the proofs on the carrier gates and the ramp restart (`formal/`) |
 | `make flat-timing` | both levels' routed netlists and parasitics timed together, SS and FF, both modes |
 | `make equiv` | each level's routed netlist proved equal to its RTL |
 | `make check-floorplan`, `check-scan-shift`, `check-reset-xprop` | the routed floorplan and chain check, the scan flush, the four-state reset simulation |
@@ -105,22 +111,37 @@ The stage targets are listed in [tools/README.rst](tools/README.rst).
 
 The project needs the machine's sign-off command `signoff` (only its SIGNOFF PASS counts as signed
 off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD, Verilator, KLayout and Python 3 with NumPy. `build/` is the build folder; it may be a link
-to a cache folder. The SDCs limit no clock-path slew, so no clock-pin slew measurement is made.
+OpenROAD, Verilator, KLayout, SymbiYosys (the proofs of `formal/`) and Python 3 with NumPy.
+`build/` is the build folder; it may be a link to a cache folder. The SDCs limit the clock-path
+slew, and `make clock-slew-LEVEL` measures it at every clock-tree pin of the final layout.
 
 ## Closed and open
 
 Closed: the specification, interface, integration notes and review table; the model and
-coefficients; the whole RTL at two carriers, frozen; the testbench (eleven runs) with its coverage
-and mutants at both levels; constraints for both modes; scan at both levels; both levels routed at
-68% partition utilization and streamed to GDS with their hand-off views (`make handoff`); both
-levels' sign-off and release runs (SIGNOFF PASS, recorded); the project's clock, gating, SLVT, floorplan, scan shift,
-four-state reset (final netlists and RTL), flat timing and equivalence checks.
+coefficients; the whole RTL at two carriers, frozen; the testbench with its coverage and mutants at
+both levels; constraints for both modes with a clock slew limit; scan at both levels; decap at both
+levels and spare cells at the top; both levels routed on the 1.0 footprint and streamed to GDS with
+their hand-off views (`make handoff`); both levels' sign-off with the record; the project's clock
+region, clock slew, gating, SLVT, floorplan, scan shift, flat timing, equivalence and carrier gate
+proof checks.
 
 Open:
 
-- survivor 12 of the top's mutants (a dropped lane's clock gate held open by its test enable) is
-  caught by no test: it changes no port, and a check on the gate's pins would reach inside the
-  design, which sign-off's bench rule refuses (`runs/mutants.rst`);
-- a weakness of the four-state reset check: a partition netlist with its ingest reset synchronizer
-  tied off still passes, since every carrier is disabled during the check (`doc/checks.rst`).
+- a power-up fault of the RTL: the AXI4-Lite slave's command register on `cfg_clk` is unknown for
+  the first `cfg_clk` edges after the core reset, while the core side already takes requests, so
+  a ramp access or an armed capture can start on its own. The four-state reset check on the final
+  netlists fails on it (`signoff/pending`, `doc/checks.rst`). The RTL is frozen, and a fix needs
+  an RTL change or an ECO;
+- a time base reload can make the ramp tick in two consecutive cycles, and a carrier ramping down
+  at step 1 is then enabled again without a restart (`runs/mutants.rst`). No bench run covers it,
+  since it would fail on the frozen RTL;
+- survivor 12 of the top's mutants stays a survivor. Three proofs (`make check-formal`) show that
+  it changes no port in normal operation, with ramp ticks at least eight cycles apart;
+- the equalizer's worst paths still run from its latest registers to its earliest (48 ps apart
+  with OCV, 14 ps nominal, as in release 1.0), and evening the routed tree to 10 ps did not change
+  that (`runs/release_1_1.rst`);
+- the placed decap is 10% of the partition's derived need and 2% of the top's, all that the free
+  rows hold with room for repair, and dynamic drop is not analysed;
+- the trunk nets' rule of double width is tapered to the default width by the router;
+- the signoff command's electrical check holds clock pins to the library's 320 ps, not to the
+  SDC's 60 ps, so `make clock-slew-LEVEL` alone measures the clock slew limit.
