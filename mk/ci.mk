@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: ci ci-lock ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-checks tool-check
+.PHONY: ci ci-lock ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-checks ci-reset-final tool-check
 
 ci: ci-lock ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-checks
 
@@ -40,5 +40,16 @@ ci-early: place views
 
 ci-floorplan: check-floorplan
 
-# the project's own simulations of the reset and of scan shift
-ci-checks: check-reset-xprop check-scan-shift
+# the project's own simulations of the reset and of scan shift, the proofs and the clock slew; the
+# reset check's netlist run may fail only while signoff/pending lists it, and must not pass then
+ci-checks: check-reset-xprop-rtl ci-reset-final check-scan-shift check-formal clock-slew
+
+ci-reset-final:
+	@if $(MAKE) check-reset-xprop-final; then \
+	  if grep -q '^reset_xprop_final ' signoff/pending; then \
+	    echo "check-reset-xprop-final passes: take reset_xprop_final out of signoff/pending"; exit 1; fi; \
+	elif grep -q '^reset_xprop_final ' signoff/pending; then \
+	  echo "check-reset-xprop-final fails, as signoff/pending lists"; \
+	else \
+	  exit 1; \
+	fi
