@@ -1,3 +1,3 @@
-# The layout stages after placement source this file of tool-specific steps.
+# tool-specific steps of the layout stages after placement
 LAYOUT_HOOKS := tools/backend.tcl
 export LAYOUT_HOOKS

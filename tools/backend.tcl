@@ -1,8 +1,5 @@
-# Layout steps after placement that the layout tool does by commands of its own. The flow scripts
-# call these procs, so that another tool can take the steps over by a new version of this file.
-
-# clock tree from the root buffer and tree buffers given, with a limit on skew; on the nets given,
-# else on the clocks' sources. The tree builder aims at four fifths of the slew that it is given.
+# Clock tree on the given nets, or from the clock sources when none are given. The tree builder aims
+# at four fifths of the slew that it is given.
 proc build_clock_tree {root_buffer buffers max_skew {nets {}} {max_slew 0}} {
   set options [list -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew]
   if {[llength $nets]} {
@@ -14,46 +11,46 @@ proc build_clock_tree {root_buffer buffers max_skew {nets {}} {max_slew 0}} {
   clock_tree_synthesis {*}$options
 }
 
-# slew, load and fanout repair that takes in the nets of ports under case analysis too
+# slew, load and fanout repair, including ports under case analysis
 proc repair_design_all_nets {} {
   repair_design -case_ports
 }
 
-# setup and hold repair on extracted wires, with rerouting and a new extraction in each round
+# setup and hold repair on extracted wires, rerouted and extracted each round
 proc repair_on_extraction {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
 
-# parasitics of the routed wires handed to the timer at once
+# routed parasitics straight to the timer
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 
-# opens and dead ends in the wiring, and a fresh count of the router's rule markers into a file
+# wiring opens and dead ends, and a fresh router marker count to a file
 proc check_routed_layout {drc_file} {
   set faults [check_wiring]
   detailed_route -check_only -output_drc $drc_file
   return $faults
 }
 
-# clock trees evened out on the routed wires, rerouted and extracted again, within a skew limit
+# routed clock trees evened to a skew limit, rerouted and extracted again
 proc even_routed_clock_trees {max_skew rules} {
   repair_clock_tree -max_skew $max_skew -no_timing -extract_args [list -ext_model_file $rules]
 }
 
-# mean arrival of a clock at its registers at one corner, in ps
+# mean register arrival of a clock at one corner, in ps
 proc mean_register_arrival {clock scene} {
   mean_clock_arrival $clock $scene
 }
 
-# Gate inputs on different nets are timed one by one. Linked with its hierarchy, the layout tool
-# takes them as switching together, which the same netlist linked flat does not.
+# Gate inputs on different nets are timed one at a time. With the hierarchy linked, the layout tool
+# treats them as switching together, which it does not do for the same netlist linked flat.
 proc time_inputs_apart {} {
   set_joint_inputs 0
 }
 
-# the last setup misses on extracted wires: rounds for any gain, with the routed clock's own moves
+# last setup misses on extracted wires, taking any gain and moving the clocks of late registers
 proc close_on_extraction {setup_margin hold_margin rules} {
   repair_routed_timing -rounds 5 -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]

@@ -1,6 +1,3 @@
-# The project's own simulation checks: the four-state reset check of the top RTL and of the
-# final netlists, and the scan shift check of each level's netlist, all run in poppy.
-
 SIMULATION_TOOL ?= poppy
 CHECKS := build/checks
 CHECK_THREADS ?= 4
@@ -10,8 +7,8 @@ CHECK_TIMEOUT ?= 600
 .PHONY: check-reset-xprop check-reset-xprop-rtl check-reset-xprop-final check-scan-shift \
   $(foreach level,$(LEVELS),check-scan-shift-$(level))
 
-# four-state reset check; XPROP_REPLACE lists edited copies of RTL files, each taking the place
-# of the file of its name
+# Four-state reset check. XPROP_REPLACE lists edited copies of RTL files, each replacing the file of
+# the same name.
 XPROP_REPLACE ?=
 xprop_rtl = $(foreach file,$(RTL_sardana_duc),$(or $(filter %/$(notdir $(file)),$(XPROP_REPLACE)),$(file)))
 xprop_log = $(CHECKS)/reset_xprop/$(if $(XPROP_REPLACE),sim_edited.log,sim.log)
@@ -26,10 +23,9 @@ check-reset-xprop-rtl:
 	@grep -h "known\|^resets\|^RESET" $(xprop_log)
 	@grep -q "^RESET XCHECK PASS" $(xprop_log)
 
-# Scan shift: the netlist of the final layout, or of another stage after stitching (SCAN_STAGE),
-# its chains traced into a table, and a shift of every chain. The top's partitions are stand-ins
-# with the partition's chain table. SCAN_NETLIST puts an edited copy of a netlist in place of the
-# written one.
+# Scan shift through each chain, traced into a table from the netlist of the final layout or of
+# another stage after stitching (SCAN_STAGE). The top partitions are stand-ins that use the
+# partition chain table. SCAN_NETLIST puts an edited copy of a netlist in place of the written one.
 SCAN_STAGE ?= final
 SCAN_STAGES := stitch place cts route final
 SCAN_NETLIST ?=
@@ -41,14 +37,14 @@ scan_log = $(call scan_folder,$(1))/$(if $(SCAN_NETLIST),shift_edited.log,shift.
 
 check-scan-shift: $(foreach level,$(LEVELS),check-scan-shift-$(level))
 
-# kit cell models without timing; clock gates come from tb/scan_cells.sv
+# kit cell models without timing, clock gates from tb/scan_cells.sv
 $(SCAN_MODELS): tools/checks.mk
 	@mkdir -p $(@D)
 	$(SYNTHESIS_TOOL) models $(addprefix --lib ,$(CELL_LIBERTY)) -o $@ > $(@D)/models.log 2>&1 \
 	  || { cat $(@D)/models.log; exit 1; }
 
-# HOLD_FLOW=1 takes the stage databases as they stand, without bringing the flow up to date
-# first, for a checkout whose build folder other runs are writing.
+# HOLD_FLOW=1 takes the stage databases as they stand, without updating the flow first. It is meant
+# for a checkout whose build folder other runs are writing.
 HOLD_FLOW ?=
 scan_database = $(if $(HOLD_FLOW),FORCE,$(BUILD)/$(1)/$(2).odb)
 
@@ -85,9 +81,9 @@ $(foreach level,$(LEVELS),check-scan-shift-$(level)): check-scan-shift-%: $(CHEC
 	@grep -h "^chain\|^SCAN SHIFT" $(call scan_log,$*)
 	@grep -q "^SCAN SHIFT PASS" $(call scan_log,$*)
 
-# The same testbench on the final netlist of the top, with the final partition netlist in
-# u_part0 to u_part3 and the cell models of the scan check. XPROP_NETLIST_LEVEL puts an edited
-# copy of a netlist in place of the written one.
+# The reset testbench also runs on the final top netlist, with the final partition netlist in
+# u_part0 to u_part3 and the cell models of the scan check. XPROP_NETLIST_LEVEL puts an edited copy
+# of a netlist in place of the written one.
 XPROP_NETLIST_sardana_duc ?=
 XPROP_NETLIST_duc_partition ?=
 xprop_netlists = $(foreach level,$(LEVELS),$(or $(XPROP_NETLIST_$(level)),$(CHECKS)/$(level)/final/netlist.v))

@@ -1,22 +1,20 @@
-# Equivalence of each level's routed netlist to its RTL, in functional mode.
-
 EQUIVALENCE_TOOL ?= eqcheck
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 1800
 
-# eqcheck refuses a path through a symbolic link, and build/ is one
+# The real path of build/ is used because eqcheck refuses a path through a symbolic link.
 EQUIV_ROOT := $(shell readlink -f build)
 EQUIV_OUT ?= $(EQUIV_ROOT)/equiv
 
-# scan is held off and its outputs are compared by the scan shift check instead
+# Scan is held off, and the scan outputs are left to the scan shift check.
 EQUIV_HOLD := scan_en=0 test_mode=0
 EQUIV_REMOVED := scan_out
 EQUIV_DROPPED := TAPCELL_ASAP7_75t_L
 EQUIV_CLOCKS_duc_partition := core_clk cfg_clk ing_clk
 EQUIV_CLOCKS_sardana_duc := core_clk ing_clk0 ing_clk1 ing_clk2 ing_clk3
 
-# EQUIV_NETLIST and EQUIV_STAGES put other files in place of the level's final netlist and
-# synthesis stages; HOLD_FLOW=1 takes the flow's files as they stand
+# EQUIV_NETLIST and EQUIV_STAGES replace the final netlist and synthesis stages of a level.
+# HOLD_FLOW=1 takes the flow files as they stand.
 EQUIV_NETLIST ?=
 EQUIV_STAGES ?=
 equiv_netlist = $(or $(EQUIV_NETLIST),$(BUILD)/$(1)/final.v)
@@ -28,8 +26,8 @@ equiv_inputs = $(if $(or $(HOLD_FLOW),$(EQUIV_NETLIST)),FORCE,$(BUILD)/$(1)/fina
 
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
-# A reference from the RTL, a copy of the netlist without the scan outputs and tap cells, and
-# the job. Only exit 0 passes: a difference exits 1, no answer or a spent budget 2.
+# The job compares a reference from the RTL with a copy of the netlist that has no scan outputs or
+# tap cells. Only exit 0 passes. A difference exits 1, and no answer or a spent budget exits 2.
 $(foreach level,$(LEVELS),equiv-$(level)): equiv-%: $$(call equiv_inputs,$$*) $$(RTL_$$*) tools/equiv_inputs.py
 	@rm -rf $(EQUIV_OUT)/$* && mkdir -p $(EQUIV_OUT)/$*/in
 	@test -f $(call equiv_stages,$*)/hints.lec || { echo "equiv-$*: no synthesis stages in $(call equiv_stages,$*)"; exit 1; }

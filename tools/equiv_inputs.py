@@ -19,7 +19,7 @@ def strip_netlist(arguments):
         fail(f"no module {arguments.top} in {arguments.netlist}")
     ports = [port.strip() for port in header.group(1).split(",")]
 
-    # outputs taken off: out of the port list, declared as wires
+    # removed outputs leave the port list and become wires
     for name in arguments.remove_port:
         if name not in ports:
             fail(f"{arguments.top} has no port {name}")
@@ -60,7 +60,7 @@ def write_job(arguments):
         f"golden_x: {arguments.golden_x}",
         "coarse_cells: true",
         f"clock: {quoted_list(arguments.clock)}",
-        # needed with several clocks; glitches and crossings then go unchecked
+        # Needed with several clocks. Glitches and crossings then go unchecked.
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in
                                    (item.split("=") for item in arguments.constant)) + "}",

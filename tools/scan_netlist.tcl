@@ -1,6 +1,6 @@
 read_db $::env(IN_DB)
 
-# spacers and taps have no logic and no simulation model
+# spacers and taps, without logic or simulation models
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

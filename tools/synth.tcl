@@ -2,7 +2,7 @@ set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set_thread_count $::env(THREADS)
 
-# libraries: standard cells first, since the first file sets the units
+# Standard cell libraries are read first because the first file sets the units.
 foreach file $::env(SYNTH_LIBERTY) {
   read_liberty $file
 }
@@ -11,15 +11,15 @@ foreach file $::env(SYNTH_LEF) {
 }
 set_dont_use $::env(SYNTH_DONT_USE)
 
-# registers stay as the source names them, for the sign-off rtl check and the proof
+# source register names kept for the sign-off rtl check and the proof
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# low-threshold cells count larger, so that they go only where timing needs them
+# Low-threshold cells are priced larger to keep them to paths that need them.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-# units that the floorplan places by region keep their names on every cell
+# unit names kept on the cells that the floorplan places by region
 if {$::env(SYNTH_KEEP) ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 }
@@ -34,7 +34,7 @@ foreach file $::env(SYNTH_SDC) {
   read_sdc -read_dir constraints -read_dir /opt/signoff $file
 }
 
-# inner stages for the equivalence check; they leave the netlist as it is
+# inner stages for the equivalence check, netlist unchanged
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/synth_results.txt

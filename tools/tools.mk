@@ -1,18 +1,16 @@
-# Synthesis and layout tools. The Makefile calls them only through these variables.
-
 SYNTHESIS_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 
-# synthesis: tools/synth.tcl reads its settings from the SYNTH_* variables in the environment
+# synthesis, with settings in the SYNTH_* environment variables
 SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
 
-# layout: one stage script a run, with a pinned thread count
+# layout, one stage script a run with a fixed thread count
 LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
-# the line of a synthesis log that gives cells, area and the estimated slack
+# synthesis log line with cells, area and estimated slack
 synthesis_summary = grep -h "FLOW-040" $(1) || true
 
-# synthesis effort and the price of leaky cells
+# synthesis effort and leakage price
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
 
