@@ -1,5 +1,3 @@
-# Sardana-DUC build: synthesis and the layout stages of each level
-
 THREADS ?= 8
 BUILD := build/flow
 LEVELS := duc_partition sardana_duc
@@ -22,7 +20,7 @@ include mk/formal.mk
 
 all: place
 
-# kit views at the slow corner; flip-flops and clock gates come from the LVT library alone
+# kit views at the slow corner, with flip-flops and clock gates from LVT only
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT RVT SLVT
 CELL_LIBERTY := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
@@ -35,10 +33,11 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# DFFHQx4 and DFFLQx4 have no scan twin; scan flops come in by the flow; the weakest cells crowd the pins
+# DFFHQx4 and DFFLQx4 have no scan version, and scan flops are added by the flow. The weakest cells
+# are left out because they crowd the pins.
 DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
-# sources, packages first; the partition leaves out the units that only the top holds
+# sources with packages first, the partition without the top-only units
 RTL := rtl/duc_pkg.sv $(filter-out rtl/duc_pkg.sv,$(wildcard rtl/*_pkg.sv)) \
   $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 TOP_UNITS := sardana_duc duc_clocks duc_axi_regs duc_queue duc_queue_64x64 duc_scheduler duc_ramp_player \
@@ -56,7 +55,7 @@ BLACKBOXES_sardana_duc := duc_partition
 KEEP_duc_partition := duc_carrier
 KEEP_sardana_duc := duc_axi_regs duc_queue duc_scheduler duc_ramp_player duc_sum duc_equalizer \
   duc_overrange duc_capture
-# the top is built on the routed partition's own LEF, which sign-off holds it to
+# The top is built on the routed partition LEF because sign-off checks it against that LEF.
 PARTITION_LEF := $(BUILD)/duc_partition/views/duc_partition.lef
 LEF_duc_partition := $(KIT_LEF) $(MACRO_LEF)
 LEF_sardana_duc := $(KIT_LEF) $(MACRO_LEF) $(PARTITION_LEF)
@@ -65,8 +64,8 @@ LIBERTY_FAST := $(subst _SS_,_FF_,$(CELL_LIBERTY)) $(MACRO_LIBERTY)
 LIBERTY_TYPICAL := $(subst _SS_,_TT_,$(CELL_LIBERTY)) $(MACRO_LIBERTY)
 export LIBERTY LIBERTY_FAST DONT_USE
 
-# A stamp holds the checksums of a stage's inputs and is rewritten only when they change,
-# so that a stage is redone when the content of its inputs changes, not their dates.
+# A stamp holds the checksums of the stage inputs and is rewritten only when they change. A stage
+# is then redone when the content of its inputs changes, not their dates.
 define stamp
 @mkdir -p $(@D)
 @sha256sum $(filter-out FORCE,$^) > $@.new
@@ -74,7 +73,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# one layout stage: $(call layout,SCRIPT,STAGE,INPUT DATABASE)
+# one layout stage, as $(call layout,SCRIPT,STAGE,INPUT DATABASE)
 define layout
 @mkdir -p $(@D)
 LEVEL=$* OUT=$(@D) IN_DB=$(3) NETLIST=$(@D)/synth.v SDC=$(SDC_$*) SHIFT_SDC=$(SHIFT_SDC_$*) LEF="$(LEF_$*)" \
@@ -119,7 +118,7 @@ $(BUILD)/carriers%/synth.v: $(BUILD)/carriers%/synth.sum
 	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
 	@$(call synthesis_summary,$(@D)/synth.log)
 
-# layout stages, each saving a database and a DEF
+# layout stages
 FLOOR_INPUTS_duc_partition := flow/floorplan_partition.tcl flow/grid_partition.tcl
 FLOOR_INPUTS_sardana_duc := flow/floorplan_top.tcl flow/grid_top.tcl $(PARTITION_LEF)
 
@@ -148,8 +147,7 @@ $(BUILD)/%/place.sum: $(BUILD)/%/stitch.odb flow/load.tcl flow/place.tcl $$(SDC_
 $(BUILD)/%/place.odb: $(BUILD)/%/place.sum
 	$(call layout,flow/place.tcl,place,$(@D)/stitch.odb)
 
-# clock tree and repair, routing, and the finished layout, timed at the slow and the fast corner;
-# the top builds its own trunk, and times the paths into and out of the partitions by their views
+# clock tree, routing and finishing at the slow and fast corners, the top with partition views
 CTS_SCRIPT_duc_partition := flow/cts.tcl
 CTS_SCRIPT_sardana_duc := flow/cts_top.tcl
 ROUTE_SCRIPT_duc_partition := flow/route.tcl
@@ -177,7 +175,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.sum
 	$(call layout,flow/finish.tcl,final,$(@D)/route.odb,$(VIEW_TIMING_$*))
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
-# the layout with the kit's cells, streamed by KLayout
+# GDS with the kit cells, streamed by KLayout
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_GDS_sardana_duc = $(BUILD)/duc_partition/final.gds
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(MACRO_GDS_$$*)
@@ -189,9 +187,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(MACRO_GDS_$$*)
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 .PHONY: $(foreach level,$(LEVELS),gds-$(level))
 
-# Each level's views: timing at each corner, each in a session of its own, from constraints without
-# the ports' driving cell; its LEF, netlist, parasitics, constraints and GDS. The top's timing counts
-# the partitions by their own views of the same corner.
+# views per level, the top timed with the partition views of the same corner
 VIEWS := $(BUILD)/duc_partition/views
 LIBERTY_ss := $(LIBERTY)
 LIBERTY_tt := $(LIBERTY_TYPICAL)
@@ -234,15 +230,15 @@ views-$(1): $(call level_views,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
-# what the top is built on
+# partition views for the top
 views: $(foreach corner,ss tt ff,$(VIEWS)/duc_partition_$(corner).lib) $(VIEWS)/duc_partition.lef
 
-# clock insertion and skew by region in both modes, clock gating and SLVT shares, on the finished layout
+# clock report, gating share and SLVT share on the finished layout
 define project_check
 LEVEL=$* OUT=$(BUILD)/$* IN_DB=$(BUILD)/$*/final.odb SDC=$(2) SHIFT_SDC=$(SHIFT_SDC_$*) MODE=$(3) \
   REPORT=$(BUILD)/$*/$(4) PARTITION_REPORTS=$(BUILD)/duc_partition $(VIEW_TIMING_$*) $(LAYOUT) $(1) > $(BUILD)/$*/$(4).log 2>&1 || (tail -20 $(BUILD)/$*/$(4).log; exit 1)
 endef
-# the top adds the partition's own report behind each copy's pins
+# partition reports for the top clock report
 CLOCK_REPORT_INPUTS_sardana_duc = $(BUILD)/duc_partition/clock_report_func.txt $(BUILD)/duc_partition/clock_report_shift.txt
 $(BUILD)/%/clock_report_func.txt: $(BUILD)/%/final.odb scripts/clock_report.tcl flow/corners.tcl $(LAYOUT_HOOKS) \
     $$(CLOCK_REPORT_INPUTS_$$*)
@@ -262,9 +258,9 @@ slvt-share-%: $(BUILD)/%/final.odb scripts/slvt_share.tcl
 	@tail -2 $(BUILD)/$*/slvt_share.txt.log
 	@grep -q "^SLVT SHARE PASS" $(BUILD)/$*/slvt_share.txt.log
 
-# The hand-off views of every level (GDS, LEF, Liberty, netlists, parasitics, constraints, clock
-# reports). The top must stand on the partition views that the partition's flow wrote: the
-# checksums that the top's stages recorded for them must match the views handed off.
+# Hand-off views of both levels (GDS, LEF, Liberty, netlists, parasitics, constraints, clock
+# reports). The checksums of the partition views recorded by the top stages must match the views
+# handed off, which shows that the top was built on them.
 handoff: $(foreach level,$(LEVELS),views-$(level))
 	grep -h " $(VIEWS)/" $(BUILD)/sardana_duc/*.sum | sort -u > $(BUILD)/sardana_duc/views/partition_views.sum
 	grep -q "duc_partition.lef" $(BUILD)/sardana_duc/views/partition_views.sum
@@ -272,15 +268,15 @@ handoff: $(foreach level,$(LEVELS),views-$(level))
 	sha256sum --check --strict $(BUILD)/sardana_duc/views/partition_views.sum
 .PHONY: handoff
 
-# Sign-off runs of each level, one at a time, the partition first. `make signoff` rebuilds every
-# level to GDS and runs both, then the project's own checks; each step runs even if one before
-# it failed, and the target fails if any did.
-# SIGNOFF_FLAGS passes --record or --release to both runs; sign-off refuses the two together.
+# Sign-off runs one level at a time, the partition first. make signoff rebuilds both levels to GDS,
+# runs sign-off on each and then the project checks. Each step runs even if an earlier one failed,
+# and the target fails if any did. SIGNOFF_FLAGS passes --record or --release to both runs, which
+# sign-off does not accept together.
 SIGNOFF_FLAGS ?=
 signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
 
-# the gating share counts a partition's core_clk flops; the top's own registers have no carrier gate
+# The gating share is checked in the partition only because the top registers have no carrier gate.
 OWN_CHECKS := $(foreach level,$(LEVELS),clock-report-$(level) clock-slew-$(level) slvt-share-$(level)) \
   gating-share-duc_partition \
   flat-timing equiv check-floorplan check-reset-xprop check-scan-shift check-formal handoff
@@ -293,7 +289,7 @@ signoff: FORCE
 	exit $$status
 .PHONY: signoff
 
-# the partition's abstract for the top, from its placed database
+# partition abstract from the placed database
 $(BUILD)/duc_partition/duc_partition.lef: $(BUILD)/duc_partition/place.odb flow/abstract.tcl
 	$(call layout_abstract)
 define layout_abstract
@@ -310,20 +306,20 @@ $(foreach level,$(LEVELS),$(foreach stage,floorplan scan gplace stitch place cts
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) scan-$(level) gplace-$(level) \
   stitch-$(level) place-$(level) cts-$(level) route-$(level) final-$(level))
 
-# floorplan and scan check on the routed database: utilization, outline, channels, pins, regions, chains
+# floorplan and scan check on the routed database
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 check-floorplan-%: $(BUILD)/%/final.odb scripts/check_floorplan.tcl
 	LEVEL=$* IN_DB=$< SDC=$(SDC_$*) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/$*/check_floorplan.log
 
-# layout pictures, drawn by OpenROAD from the DEF
+# placed layout pictures, drawn by OpenROAD from the DEF
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
 picture-%: $(BUILD)/%/placed.png ;
 $(BUILD)/%/placed.png: $(BUILD)/%/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(@D)/place.def LEF="$(LEF_$*)" IMAGE=$@ RESOLUTION=0.1 \
 	  openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
 
-# the routed layout at half a micron a pixel, as committed in runs/pictures
+# routed layout at half a micron a pixel, as in runs/pictures
 routed-picture-%: $(BUILD)/%/routed.png ;
 $(BUILD)/%/routed.png: $(BUILD)/%/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< LEF="$(LEF_$*)" IMAGE=$@ RESOLUTION=0.5 \

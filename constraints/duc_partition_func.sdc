@@ -4,9 +4,9 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 678.168 [get_ports core_clk]
 set_clock_uncertainty -setup 20.345 [get_clocks core_clk]
 
-# cfg_clk is core_clk divided by two in the top, so its edges fall on core_clk edges.
-# Through the divider and its own trunk it reaches this pin 46 to 54 ps after core_clk at FF and
-# about 100 ps after at SS, so early edges take the least lag and late edges the most.
+# cfg_clk is core_clk divided by two in the top, and its edges fall on core_clk edges. Through the
+# divider and the cfg_clk trunk it reaches this pin 46 to 54 ps after core_clk at FF and about
+# 100 ps after at SS. The early source latency takes the least lag and the late one the most.
 create_clock -name cfg_clk -period 1356.337 -waveform {0 678.168} [get_ports cfg_clk]
 set_clock_latency -source -early 40 [get_clocks cfg_clk]
 set_clock_latency -source -late 110 [get_clocks cfg_clk]
@@ -48,7 +48,7 @@ set_input_delay {*}$outside -min -30 $core_inputs
 set_output_delay {*}$outside -max 150 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-# chain outputs go straight to the block's scan_out ports
+# chain outputs, straight to the block scan_out ports
 set_output_delay {*}$outside -max 510 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
@@ -66,8 +66,9 @@ set_output_delay {*}$outside -min 0 $cfg_outputs
 set_max_delay -ignore_clock_latency 678.168 -from [get_ports ing_rst_n]
 set_false_path -hold -from [get_ports ing_rst_n]
 
-# Between ing_clk and core_clk only Gray pointers and resets through synchronizers, and FIFO words
-# that are read after their pointer has passed, cross. Each is bounded to one core cycle, with no hold check.
+# Only Gray pointers and resets through synchronizers cross between ing_clk and core_clk, together
+# with FIFO words that are read after their pointer has passed. Each crossing is bounded to one core
+# cycle without a hold check.
 set_max_delay -ignore_clock_latency 678.168 -from [get_clocks ing_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ing_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 678.168 -from [get_clocks core_clk] -to [get_clocks ing_clk]

@@ -1,11 +1,11 @@
 source /opt/signoff/sdc.tcl
 
-# In shift every clock of the block is core_clk
+# all block clocks are core_clk in shift
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 
-# The top's test-mode mux puts core_clk on the cfg_clk pin too, as a clock in step with it.
-# That path is shorter than the divider's: it reaches the pin 13 to 22 ps after core_clk at FF and
-# up to about 40 ps after at SS, and early edges are taken with no lag at all.
+# The test-mode mux in the top also puts core_clk on the cfg_clk pin, as a clock in step with it.
+# This path is shorter than the divider path and reaches the pin 13 to 22 ps after core_clk at FF
+# and up to about 40 ps after at SS. Early edges are taken with no lag.
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_latency -source -early 0 [get_clocks cfg_clk]
 set_clock_latency -source -late 45 [get_clocks cfg_clk]
@@ -16,7 +16,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # clock tree slew
 set_max_transition 60 -clock_path [all_clocks]
 
-# test mode, with every clock gate open for the shift
+# test mode, clock gates open for shift
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -42,7 +42,7 @@ set_input_delay {*}$outside -min -30 $top_inputs
 set_output_delay {*}$outside -max 150 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
-# chain outputs go straight to the block's scan_out ports
+# chain outputs, straight to the block scan_out ports
 set_output_delay {*}$outside -max 1100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -4,12 +4,13 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 678.168 [get_ports core_clk]
 set_clock_uncertainty -setup 20.345 [get_clocks core_clk]
 
-# cfg_clk is defined on the test-mode mux output, not on the divider register, where the tree builder stops
+# cfg_clk is defined on the test-mode mux output instead of the divider register, where the tree
+# builder would stop.
 set cfg_mux [get_pins u_clocks.u_cfg_mux.u_mux/Y]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $cfg_mux
 set_clock_uncertainty -setup 40.690 [get_clocks cfg_clk]
 
-# forwarded cfg_clk, on which the AXI4-Lite master runs
+# forwarded cfg_clk for the AXI4-Lite master
 create_generated_clock -name cfg_clk_out -source $cfg_mux -divide_by 1 [get_ports cfg_clk_out]
 set_clock_uncertainty -setup 40.690 [get_clocks cfg_clk_out]
 
@@ -28,10 +29,10 @@ set_max_transition 60 -clock_path [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The chip holds the scan inputs low in functional operation. They reach only the first flops' SI
-# pins, which scan_en = 0 leaves unsampled, and the scan_en gates ahead of the partitions, so
-# no functional path starts at them: with scan_en = 0 the RTL's outputs do not depend on them, and
-# make equiv proves the routed block equal to the RTL.
+# The chip holds the scan inputs low in functional operation. They reach only the SI pins of the
+# first flops, which are not sampled while scan_en = 0, and the scan_en gates ahead of the
+# partitions. No functional path starts at them because with scan_en = 0 the RTL outputs do not
+# depend on them, and make equiv proves the routed block equal to the RTL.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # on-chip variation

@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# in shift every clock of the block is core_clk at the tester's rate
+# all block clocks are core_clk at the tester rate in shift
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 
 # the test-mode mux passes core_clk to cfg_clk_out
@@ -12,12 +12,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # clock tree slew
 set_max_transition 60 -clock_path [all_clocks]
 
-# test mode, with every clock gate open for the shift
+# test mode, clock gates open for shift
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester holds the link clocks low in shift, where each partition's test-mode mux passes
-# core_clk to its ingest side instead.
+# The tester holds the link clocks low in shift, while the test-mode mux in each partition passes
+# core_clk to the ingest side.
 set_case_analysis 0 [get_ports {ing_clk0 ing_clk1 ing_clk2 ing_clk3}]
 
 # on-chip variation

@@ -1,4 +1,4 @@
 source flow/load.tcl
 
-# the partition as a block of the top: its pins, its M6 supply straps, and every layer it uses closed
+# abstract for the top, occupied layers blocked
 write_abstract_lef -bloat_occupied_layers $out/$level.lef

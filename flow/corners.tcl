@@ -1,4 +1,4 @@
-# Later stages time the slow and the fast corner together, each with its own libraries.
+# slow and fast corners
 define_corners slow fast
 set_mode func
 foreach file $::env(LIBERTY) {
@@ -12,8 +12,9 @@ set ::env(LIBERTY) ""
 source flow/load.tcl
 source $::env(LAYOUT_HOOKS)
 
-# Shift joins once the tree stands, since its scan_en holds the carrier gates open, which the timer
-# reads as gates that pass no rising edge. Parasitics must be read or estimated after this.
+# Shift mode is added only after the clock tree is built. Its scan_en holds the carrier gates open,
+# and the timer reads such a gate as passing no rising edge. Parasitics must be read or estimated
+# again after this call.
 proc add_shift_mode {} {
   global slow_liberty
   read_sdc -mode shift $::env(SHIFT_SDC)

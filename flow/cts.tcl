@@ -2,35 +2,36 @@ source flow/corners.tcl
 
 set block [ord::get_db_block]
 
-# a buffer on every input port that switches, which later repairs keep
+# buffers on switching inputs
 buffer_ports -inputs
 
-# Clock wires are priced on M5, where the tree routes, not by the platform's 51 ohm/um.
+# Clock wire RC is taken from M5, where the tree routes, not the platform value of 51 ohm/um.
 set_wire_rc -clock -layer M5
 
-# One tree for core_clk with the carrier gates' branches balanced against the shared one, and
-# cfg_clk delayed by the builder to meet it. The ingest mux output is a sink of that pass. The
-# builder is given 75 ps of slew, four fifths of which is the clock limit of 60 ps. Given 60 ps, it
-# built for 48 ps and the tree came 14 ps later, which the skew between any two registers of the
-# block could not afford.
+# core_clk tree with the carrier gate branches balanced against the shared branch, and cfg_clk
+# delayed to match. The ingest mux output is a sink of this pass. The builder aims at four fifths of
+# the slew it is given, and 75 ps puts it at the 60 ps clock limit. Given 60 ps, it built for 48 ps
+# and the tree came out 14 ps later, which the skew limit between any two registers of the block
+# could not absorb.
 set tree_slew 75
 build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 40 {} $tree_slew
 
-# ing_clk reaches its registers through the test-mode mux, so its tree is built on the mux output
+# ing_clk tree below the test-mode mux
 set write_clock [[[$block findInst u_write_clock.u_mux] findITerm Y] getNet]
 build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 40 [$write_clock getName] $tree_slew
 
-# Port budgets count from the mean arrival at the registers, so the constraints are read again
-# once the tree stands.
+# The constraints are read again after the tree is built because the port budgets count from the
+# mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The builder delays cfg_clk's tree to end with core_clk's, but cfg_clk reaches the pin 80 ps after
-# core_clk in func and 30 ps after it in shift. Routed, its registers trailed core_clk's by 53 ps
-# at the slow corner and 67 ps at the fast one in func. Buffers of its trunk are taken out, from
-# the pin on, until its registers trail by at most 5 ps in func on placed wires, which read
-# core_clk's tree about 20 ps later than extraction does, so that both modes keep within 60 ps.
+# The builder balances the cfg_clk tree against core_clk from the pin, but cfg_clk already reaches
+# the pin 80 ps after core_clk in func and 30 ps after it in shift. Routed, the cfg_clk registers
+# trailed core_clk by 53 ps at the slow corner and 67 ps at the fast corner in func. Trunk buffers
+# are removed from the pin onwards until the cfg_clk registers trail by at most 5 ps in func on
+# placed wires. Placed wires read the core_clk tree about 20 ps later than extraction does, and this
+# keeps both modes within 60 ps.
 estimate_parasitics -placement
 set core_mean [mean_register_arrival core_clk slow]
 proc loads {net} {
@@ -72,13 +73,13 @@ report_worst_slack -max > $out/cts_before_repair.rpt
 report_worst_slack -min >> $out/cts_before_repair.rpt
 report_tns >> $out/cts_before_repair.rpt
 
-# The timer gives a net under case analysis no slew, and sign-off still holds scan_en's pins to
-# their limit, so its tree is repaired with the net left free.
+# The scan_en tree is repaired with its case analysis lifted. The timer gives a net under case
+# analysis no slew, but sign-off still checks the scan_en pins against their slew limit.
 unset_case_analysis [get_ports scan_en]
 repair_design_all_nets
 set_case_analysis 0 [get_ports scan_en]
 
-# setup, then hold in both modes with a margin for the top's flat timing
+# setup, then hold with a margin for flat timing at the top
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

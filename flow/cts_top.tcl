@@ -15,9 +15,9 @@ proc clock_net {name} {
   return $net
 }
 
-# A clock buffer between two nets, fixed on the free sites nearest to x y within four rows and
-# outside the macros' halos. The placed strip leaves few free sites, and the first free site east
-# of x could be 16 um off.
+# Clock buffer between two nets, fixed on the free sites nearest to x y within four rows and outside
+# the macro halos. Nearby rows are searched too because the placed strip has few free sites, and the
+# first free site east of x could be 16 um away.
 proc clock_buffer {name x y input output {master ""}} {
   global block db trunk_master
   if {$master eq ""} {
@@ -31,7 +31,7 @@ proc clock_buffer {name x y input output {master ""}} {
   set target_y [ord::microns_to_dbu $y]
   set reach [ord::microns_to_dbu 1.08]
 
-  # sites taken in the rows within reach
+  # occupied sites in nearby rows
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -44,7 +44,7 @@ proc clock_buffer {name x y input output {master ""}} {
     if {[$other getPlacementStatus] eq "NONE" || $other eq $inst} {
       continue
     }
-    # a macro keeps its halo of 1 um
+    # 1 um macro halo
     set box [$other getBBox]
     set halo [expr {[[$other getMaster] isBlock] ? [ord::microns_to_dbu 1.0] : 0}]
     set x0 [expr {[$box xMin] - $halo}]
@@ -62,7 +62,7 @@ proc clock_buffer {name x y input output {master ""}} {
     }
   }
 
-  # the nearest gap, in x and y alike
+  # nearest gap in x and y
   set best {}
   foreach row $rows {
     set row_box [$row getBBox]
@@ -104,8 +104,9 @@ proc location {iterm} {
   list [um $x] [um $y]
 }
 
-# A buffer ahead of the given one, beside it, so that every branch behind it is delayed alike. Its
-# net needs a name of its own: a SPEF node of a net named as an instance reads as that one's pin.
+# Delay buffer placed ahead of the given buffer, which delays all branches below it alike. The new
+# net is named apart from the new instance because a SPEF node of a net that has an instance name is
+# read as a pin of that instance.
 proc add_delay {buffer} {
   global block
   set input [[$buffer findITerm A] getNet]
@@ -120,9 +121,9 @@ proc add_delay {buffer} {
   clock_buffer [$buffer getName]_delay$count [um [$box xMin]] [expr {[um [$box yMin]] + 0.1}] $input $net
 }
 
-# Trunk of one clock: beside the source, a root buffer for each half that feeds its branch point,
-# and a common delay ahead of the net on which the top's own tree is built. Returns the root buffers
-# and the delay.
+# Trunk of one clock, with a root buffer per half beside the source feeding the branch point of that
+# half, and a delay buffer ahead of the net that the top tree is built on. Returns the root buffers
+# and the delay buffer.
 proc build_trunk {clock source_net root_x root_y rise repeat offsets} {
   global block quarter
   set top_net [clock_net ${clock}_top]
@@ -141,14 +142,15 @@ proc build_trunk {clock source_net root_x root_y rise repeat offsets} {
   }
   set delay [clock_buffer ${clock}_top_buffer [expr {$root_x + 2}] $root_y $source_net $top_net]
 
-  # A branch point midway between the pins of each half, near a quarter and three quarters of the
-  # width, and a leg buffer under each pin. Driven from the branch point, a pin saw a slew of 165 ps.
-  # One root buffer for both halves gave 110 ps at a branch point, over the clock limit of 60 ps.
-  # Each half now has its own root buffer, and the root and branch buffers are BUFx24. core_clk's
-  # root buffers stand 12 um each side of the port and its branch points halfway up to the pins.
-  # cfg_clk's legs are longer, and its branch points stand 60% of the way up behind a repeater
-  # halfway along each feed. A repeater on core_clk would make the partitions 17 ps later, which
-  # the skew between any two registers of the block (113 ps of 120) cannot afford.
+  # Each half gets a branch point midway between its partition pins, near one quarter or three
+  # quarters of the width, and a leg buffer under each pin. Driven straight from the branch point, a
+  # pin saw 165 ps of slew, and one root buffer for both halves gave 110 ps at a branch point, both
+  # over the 60 ps clock limit. Each half therefore has a root buffer, and the root and branch
+  # buffers are BUFx24. The core_clk root buffers stand 12 um each side of the port and the branch
+  # points halfway up to the pins. The cfg_clk legs are longer, and their branch points stand 60% of
+  # the way up behind a repeater halfway along each feed. A repeater on core_clk would delay the
+  # partitions by 17 ps, more than the skew between any two registers of the block can take (113 ps
+  # of 120).
   set feed_master BUFx24_ASAP7_75t_L
   set roots {}
   foreach side {west east} offset $offsets {
@@ -189,7 +191,8 @@ proc build_trunk {clock source_net root_x root_y rise repeat offsets} {
   return [list $roots $delay]
 }
 
-# the trunk from the root to the legs at double width and spacing; the legs end on the 24 nm pins
+# Trunk nets from the roots to the legs get double width and spacing. The legs keep the default rule
+# because they end on the 24 nm pins.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 
 proc port_location {name} {
@@ -198,15 +201,15 @@ proc port_location {name} {
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Synthesis named the cfg_clk mux output after the port that it drove. Renamed, it can't merge with
-# the port's own net when the netlist is written from the layout.
+# Synthesis names the cfg_clk mux output after the port that it drives. The net is renamed to keep
+# it from merging with the port net when the netlist is written from the layout.
 set mux_output [[[$block findInst u_clocks.u_cfg_mux.u_mux] findITerm Y] getNet]
 if {[$mux_output getName] eq "cfg_clk_out"} {
   $mux_output rename cfg_clk_root
 }
 
-# SRAM clock pins, taken off before the tree and hung on the register tree after it, since the tree
-# builder would put them on one macro tree with a delay of its own
+# SRAM clock pins are disconnected before the tree is built and joined to the register tree after
+# it. Left connected, they would get a separate macro tree and delay from the tree builder.
 set srams {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -220,7 +223,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core_clk from its port; the cfg_clk divider and the test-mode mux's core_clk input stay on the port's net
+# core_clk trunk from the port, with the cfg_clk divider and the core_clk input of the test-mode mux
+# left on the port net
 set mux [$block findInst u_clocks.u_cfg_mux.u_mux]
 set root_sinks [list [$mux getName]]
 foreach register [get_cells -quiet [get_fanin -to [get_pins u_clocks.u_cfg_mux.u_mux/A1] -startpoints_only -only_cells]] {
@@ -241,7 +245,7 @@ foreach name $root_sinks {
   }
 }
 
-# cfg_clk from the mux output; the forwarded port is taken off until the tree stands
+# cfg_clk trunk from the mux output, with cfg_clk_out disconnected until the tree is built
 set cfg_port [$block findBTerm cfg_clk_out]
 if {[$cfg_port getNet] ne $cfg_source} {
   error "cfg_clk_out is not on the mux output net [$cfg_source getName]"
@@ -257,7 +261,7 @@ foreach iterm $held {
   $iterm connect $core_source
 }
 
-# the link clocks reach only their partition's pin: one buffer each, so that each has a tree
+# a buffer on each link clock, which drives a single partition pin and would have no tree otherwise
 foreach link {0 1 2 3} {
   set net [[$block findBTerm ing_clk$link] getNet]
   lassign [port_location ing_clk$link] x y
@@ -269,12 +273,12 @@ foreach link {0 1 2 3} {
   clock_buffer ing_clk${link}_buffer $x 2 $net $load
 }
 
-# Clock wires are priced on M5, where the tree routes, not by the platform's 51 ohm/um.
+# Clock wire RC is taken from M5, where the tree routes, not the platform value of 51 ohm/um.
 set_wire_rc -clock -layer M5
-# given 75 ps of slew, the builder aims at the clock limit of 60 ps, as in the partition
+# 75 ps for the 60 ps clock slew limit, as in the partition
 build_clock_tree BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L 20 {core_clk_top cfg_clk_top} 75
 
-# the top tree's net that a clock net hangs from, through buffers and inverters
+# top tree root above a clock net, through buffers and inverters
 set root_cache [dict create]
 proc root_of {net} {
   global root_cache
@@ -297,7 +301,7 @@ proc root_of {net} {
   return $root
 }
 
-# register clock pins by the top tree they hang from: {root {x y net ...}}
+# register clock pins by top tree root, as {root {x y net ...}}
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -329,9 +333,10 @@ proc nearest_leaf {root x y} {
   return $best
 }
 
-# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the nearest register of its
-# clock. Hung on that leaf net, two capture banks made its registers the latest of the top by 15 ps.
-# The buffers are kept as placed: legalization once moved one toward its memory's pin, off the rows.
+# Each SRAM clock pin gets a separate buffer beside the leaf buffer of the nearest register on the
+# same clock. Hung directly on that leaf net, the two capture banks made the registers of the leaf
+# the latest of the top by 15 ps. The buffers are marked do-not-touch because legalization once
+# moved one toward the memory pin and off the rows.
 foreach pair $srams {
   lassign $pair iterm source
   set root [expr {$source eq $cfg_root_name ? "cfg_clk_top" : "core_clk_top"}]
@@ -346,15 +351,15 @@ foreach pair $srams {
   puts "$name on [$parent getName] beside [$leaf getName] ($root)"
 }
 
-# The forwarded cfg_clk leaves from a leaf of the cfg_clk tree, through a buffer of its own, so that
-# it leaves near the mean arrival at the cfg_clk registers, which the AXI4-Lite budgets count from.
+# cfg_clk_out is driven through a separate buffer from a leaf of the cfg_clk tree. It then leaves
+# near the mean arrival at the cfg_clk registers, which the AXI4-Lite budgets count from.
 lassign [port_location cfg_clk_out] x y
 set forward_net [clock_net cfg_clk_forward]
 $cfg_port connect $forward_net
 clock_buffer cfg_clk_forward_buffer $x 2 [nearest_leaf cfg_clk_top $x 2] $forward_net
 
-# Port budgets count from the mean arrival at the registers, so the constraints are read again
-# once the tree stands.
+# The constraints are read again after the tree is built because the port budgets count from the
+# mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -391,26 +396,26 @@ proc report_balance {label} {
 }
 report_balance "tree as built"
 
-# The partition's registers stand about 242 ps behind its core_clk pin at the slow corner (a mean of
-# 237 ps in the routed partition's clock report, 12 ps more than before the clock slew limit). The trunks
-# are delayed alike, which keeps cfg_clk's lag at the pins, until those registers are within 10 ps of
-# 15 ps after the top's; or the top's tree is delayed where the partitions come late. Extracted, the
-# top's tree read 11 ps earlier and the pins 10 ps later than on placed wires, which leaves the plan's
-# 40 ps between them.
+# Partition registers sit about 242 ps behind the partition core_clk pin at the slow corner. The
+# routed partition clock report gives a mean of 237 ps, 12 ps more than before the clock slew limit.
+# Both trunks get the same delays, which keeps the cfg_clk lag at the pins, until the partition
+# registers fall within 10 ps of 15 ps after the top registers. Where the partitions come late, the
+# top tree is delayed instead. Extracted, the top tree read 11 ps earlier and the pins 10 ps later
+# than on placed wires, which leaves the planned 40 ps between them.
 set inside 242.0
 set lead 15.0
 
-# The top's cfg_clk registers take a delay of the top's tree only while their mean stays within
-# 400 ps on placed wires, since they lag core_clk's by the divider and the mux (about 90 ps). With
-# the trees built for the clock slew limit, a mean of 402 ps came to 448.6 ps with OCV, routed,
-# against a limit of 450.
+# The top cfg_clk tree is delayed only while the mean of its registers stays within 400 ps on
+# placed wires, because they lag core_clk by the divider and the mux (about 90 ps). With the trees
+# built for the clock slew limit, a mean of 402 ps became 448.6 ps routed with OCV, against the
+# 450 ps limit.
 set cfg_aim 400.0
 
-# Likewise the top's core_clk registers stay within 350 ps on placed wires: a last delay that took
-# them to 353 ps left their latest with OCV at 383.8 ps, against a limit of 380. Built for the clock
-# slew limit, the top's trees are about 25 ps deeper, and with an aim of 345 the trunk balance ended
-# with cfg_clk's registers 80 ps after core_clk's, where hold buffers on the AXI4-Lite read paths
-# then cost 22 ps of setup.
+# The top core_clk registers are likewise held within 350 ps on placed wires. A last delay that took
+# them to 353 ps left the latest at 383.8 ps with OCV, against the 380 ps limit. Built for the clock
+# slew limit, the top trees are about 25 ps deeper. With an aim of 345 ps the trunk balance ended
+# with the cfg_clk registers 80 ps after core_clk, and hold buffers on the AXI4-Lite read paths then
+# cost 22 ps of setup.
 set core_aim 350.0
 lassign $core_trunk core_feed core_delay
 lassign $cfg_trunk cfg_feed cfg_delay
@@ -447,18 +452,19 @@ puts "stage cts before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# a buffer on every port that switches, which later repairs keep
+# buffers on switching ports
 buffer_ports -inputs
 buffer_ports -outputs
 
-# The timer gives a net under case analysis no slew, and sign-off still holds scan_en's pins to
-# their limit, so its tree is repaired with the net left free.
+# The scan_en tree is repaired with its case analysis lifted. The timer gives a net under case
+# analysis no slew, but sign-off still checks the scan_en pins against their slew limit.
 unset_case_analysis [get_ports scan_en]
 repair_design_all_nets
 set_case_analysis 0 [get_ports scan_en]
 
-# Setup, then hold in both modes with a margin for flat timing. Sized freely, the repair took
-# slack from 24,000 cells that met for area, since the scan outputs' miss looked out of reach.
+# Setup repair without sizing down or threshold swaps, then hold with a margin for flat timing.
+# Sized freely, the repair took slack from 24,000 passing cells to save area because the miss on the
+# scan outputs looked out of reach.
 repair_timing -setup -skip_size_down -skip_vt_swap
 repair_timing -hold -hold_margin 10
 detailed_placement

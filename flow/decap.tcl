@@ -3,7 +3,7 @@ set db [ord::get_db]
 set site_width [ord::microns_to_dbu 0.054]
 set bin [ord::microns_to_dbu 10]
 
-# decap cells, widest first: sites and fF, at 0.103 fF a fin (INVx1's input, 0.62 fF on 6 fins)
+# decap cells, widest first, in sites and fF at 0.103 fF a fin (INVx1 input, 0.62 fF on 6 fins)
 set decap_cells {
   DECAPx10_ASAP7_75t_R 22 6.20
   DECAPx6_ASAP7_75t_R 14 3.72
@@ -12,13 +12,13 @@ set decap_cells {
   DECAPx1_ASAP7_75t_R 4 0.62
 }
 
-# The legalizer takes spacer cells for fill and stops the repair's rounds (DPL-0002), so decap is
-# a plain core cell until the final stage, and the repair may move it aside.
+# Decap is typed as a plain core cell until the final stage because the legalizer takes spacer cells
+# for fill and stops the repair rounds (DPL-0002). As a core cell it may be moved aside by repair.
 foreach {cell width value} $decap_cells {
   [$db findMaster $cell] setType CORE
 }
 
-# activity weight of a cell: a clock cell switches twice a cycle, a busy datapath cell far less
+# activity weight, highest for clock cells, which switch twice a cycle
 set heat [dict create]
 set taken [dict create]
 set obstacles {}
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     dict incr heat $key [expr {$weight * [$master getWidth] / $site_width}]
   }
 
-  # sites taken, by row; a macro and a blockage take every row that they overlap
+  # occupied sites by row, macros and blockages in all rows they overlap
   if {[$master isBlock]} {
     lappend obstacles $box
   } else {
@@ -64,7 +64,7 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [$blockage getBBox]
 }
 
-# free gaps of every row, each with the heat of its bin
+# free gaps by row, with bin heat
 set gaps {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -92,8 +92,8 @@ foreach row [$block getRows] {
   }
 }
 
-# The hottest bins first, each gap from its west end. A gap keeps 30% of its sites, and at least
-# four, for the buffers and resized cells of the repair on extracted wires.
+# Hottest bins first, each gap filled from the west end. A gap keeps 30% of its sites free, at least
+# four, for buffers and resized cells from the repair on extracted wires.
 set placed 0
 set cap 0.0
 set area 0.0

@@ -3,22 +3,23 @@ source flow/corners.tcl
 set_propagated_clock [all_clocks]
 add_shift_mode
 
-# decap is spacer again, as its LEF has it
+# decap back to spacer, as in the LEF
 foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
   [[ord::get_db] findMaster ${cell}_ASAP7_75t_R] setType CORE_SPACER
 }
 
-# fill every gap in the rows; decap went in before detailed routing, since its metal could break spacing to routed wires
+# Filler goes into the remaining gaps. Decap was placed before detailed routing because its metal
+# could break spacing to routed wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
-# final checks of the wiring
+# wiring checks
 set opens [check_routed_layout $out/final_drc.rpt]
 set antennas [check_antennas -report_file $out/final_antenna.rpt]
 puts "final checks: $opens wiring faults, $antennas antenna violations"
 
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
+# The database and DEF are written before extraction because extraction drops the router patches.
 report_stage final
 write_db $out/final.odb
 write_def $out/final.def

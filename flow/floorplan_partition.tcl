@@ -4,10 +4,10 @@ set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
 
-# Outline: the core holds the synthesized area grown by 14.2%, as the routed partition grew
-# (11,186 um2 of cells from 9,793 synthesized), at the routed utilization of 68%, and H = 2 W - 40
-# keeps the block 2:1. W and H go to the nearest M5 pitch and row pair, since W rounded up
-# left the routed partition at 67.4%, below the band of 67.5 to 68.5%.
+# The core holds the synthesized cell area grown by 14.2% at 68% utilization, the growth of the
+# routed partition (11,186 um2 of cells from 9,793 synthesized). H = 2 W - 40 keeps the block at
+# 2:1. W and H are rounded to the nearest M5 pitch and row pair because W rounded up left the routed
+# partition at 67.4%, below the band of 67.5 to 68.5%.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -35,7 +35,7 @@ source flow/grid_partition.tcl
 # pins
 source flow/pins.tcl
 
-# ingest in the west third, in the order of the block's link pins below
+# ingest in the west third, in the order of the block link pins below
 set data_bits [llength [get_ports ing_data*]]
 place_group [concat [bus ing_data [expr {$data_bits - 1}]] ing_valid ing_clk ing_rst_n] \
   1 [expr {$width / 3 - 1}]
@@ -55,7 +55,7 @@ set control [concat core_rst_n [bus gain [expr {[llength [get_ports gain*]] - 1}
   test_mode scan_en [bus scan_in 3] [bus scan_out 3]]
 place_group $control [expr {2 * $width / 3 + 1}] [expr {$width - 1}]
 
-# carrier regions two abreast above the 16 um shared strip, carrier 0 at the southwest and 3 at the northeast
+# carrier regions two abreast above the shared strip, carrier 0 southwest and 3 northeast
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -63,9 +63,9 @@ set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set region_width [expr {($core_x1 - $core_x0) / 2}]
 
-# The regions are closed to other cells while they are placed, so the strip must hold the shared
-# logic (FIFOs, input registers, sum, configuration) at 55%, about 62% once its flops take scan.
-# It is 16 um unless that needs more.
+# The strip is sized for the shared logic (FIFOs, input registers, sum, configuration) at 55%, about
+# 62% once its flops become scan flops, because the carrier regions are closed to other cells during
+# placement. It is 16 um high unless that needs more.
 set shared_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -93,10 +93,10 @@ for {set lane 0} {$lane < $carriers} {incr lane} {
     incr members
   }
 
-  # The carrier's clock gate stands at the centre of its region. Its enable register also masks the
-  # carrier in the partial sum, and is left to the placer: beside the gate, the sum's path missed
-  # by 47 ps, while from the strip the gate's enable keeps 270 ps, above the 150 ps by which the
-  # gate sees the clock early.
+  # The carrier clock gate is fixed at the centre of its region. The enable register is left to the
+  # placer because it also masks the carrier in the partial sum. Placed beside the gate, it made the
+  # sum path miss by 47 ps. From the strip the enable path to the gate keeps 270 ps, more than the
+  # 150 ps by which the gate sees the clock early.
   set gate [$block findInst "g_lane\[$lane\].u_gate.u_icg"]
   fix_near $gate [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
   puts "carrier $lane: region [format {%.1f %.1f %.1f %.1f} $x0 $y0 $x1 $y1], $members cells"

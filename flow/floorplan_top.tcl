@@ -3,7 +3,7 @@ source flow/load.tcl
 set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 
-# outline from the partition: W = 4 Wp + 40 and H = Hp + 60, with 10 um channels and 5 um margins
+# outline W = 4 Wp + 40 and H = Hp + 60, for 10 um channels and 5 um margins
 set partition [[$block findInst u_part0] getMaster]
 set part_width [um [$partition getWidth]]
 set part_height [um [$partition getHeight]]
@@ -18,8 +18,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 routing_layers
 
-# Partitions in a row above the strip, all R0. Each stands on the M5 track grid, so that its pins
-# meet the top's tracks, and on a row boundary.
+# Partitions in a row above the strip, all R0. Each is placed on a row boundary and on the M5 track
+# grid to align its pins with the top tracks.
 set part_y [expr {$margin + round((55 - $margin) / 0.27) * 0.27}]
 set part_x {}
 for {set k 0} {$k < 4} {incr k} {
@@ -29,8 +29,7 @@ for {set k 0} {$k < 4} {incr k} {
   [$block findInst u_part$k] setPlacementStatus FIRM
 }
 
-# The strip holds the top's logic. The registers that face a partition stand under its pins, the
-# SRAMs in two groups at the strip's ends, and the rest between them.
+# top logic strip below the partitions
 set center [expr {$width / 2}]
 set sram_y [expr {$margin + 2 * 0.27}]
 set sram_width 16.72
@@ -47,7 +46,7 @@ proc find_macro {pattern master} {
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
-# each SRAM turns its M4 pins towards the logic it serves: R0 faces west, MY east
+# SRAM M4 pins towards the logic served, west in R0 and east in MY
 proc place_sram {inst x orient} {
   global sram_y
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient
@@ -58,12 +57,12 @@ set ramps [lmap k {0 1 2 3} {find_macro "u_ramp$k.*" fakeram_256x64}]
 set captures [find_macro "u_capture.*" fakeram_256x64]
 set queue [find_macro "u_queue.*" fakeregfile_64x64]
 
-# An SRAM closes M2 to M4 over 42 of the strip's 44 um, so that only M6 and the channel above it
-# carry wires along the strip past it. The SRAMs therefore stand at the strip's ends, where few
-# wires cross, and leave the middle to the equalizer, its coefficient registers, the adder and the
-# scheduler. At the west end the capture banks face a column with the capture logic, u_ramp0 stands
-# back to back with bank 1, and u_ramp1 follows a column for u_ramp0's player. At the east end
-# u_ramp3 stands at the core's edge, and u_ramp2 a column west of it.
+# An SRAM blocks M2 to M4 over 42 um of the 44 um strip, which leaves only M6 and the channel above
+# to carry wires along the strip past it. The SRAMs are therefore placed at the strip ends, where
+# few wires cross, and the middle is left to the equalizer with its coefficient registers, the adder
+# and the scheduler. At the west end the capture banks face a column for the capture logic, u_ramp0
+# stands back to back with bank 1, and u_ramp1 follows after a column for the u_ramp0 player. At the
+# east end u_ramp3 is placed at the core edge and u_ramp2 one column west of it.
 set capture_column 17
 set player_column 24
 set west $margin
@@ -75,16 +74,16 @@ place_sram [lindex $ramps 1] [expr {$west + 3 * $sram_width + $capture_column + 
 place_sram [lindex $ramps 3] $east R0
 place_sram [lindex $ramps 2] [expr {$east - $player_column - $sram_width}] R0
 
-# The queue faces east, to the scheduler, which takes the 90 um west of u_ramp2 at about 40%. It
-# stands at the strip's bottom, so that the channel above it stays open.
+# The queue faces east to the scheduler, which takes the 90 um west of u_ramp2 at about 40%. It is
+# placed at the bottom of the strip to keep the channel above it open.
 set scheduler_span 90
 set queue_x [expr {$east - $player_column - $sram_width - 5 - $scheduler_span - 1 - 8.36}]
 place_macro -macro_name [$queue getName] -location [list $queue_x $sram_y] -orientation MY
 $queue setPlacementStatus FIRM
 
-# Rows keep 1 um from every macro. Logic stays in the strip and the channel above it: rows in the
-# side channels and margins beside and above the partitions are removed, since those carry supply
-# straps only, and so are pieces under 14 um, which would get no tap.
+# Rows keep 1 um from the macros, and logic stays in the strip and the channel above it. Rows in the
+# side channels and margins beside and above the partitions are removed because those carry only
+# supply straps. Row pieces under 14 um are removed too since they would get no tap.
 cut_rows -halo_width_x 1 -halo_width_y 1 -row_min_width 14
 foreach row [$block getRows] {
   if {[um [[$row getBBox] yMin]] >= $part_y} {
@@ -98,7 +97,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source flow/grid_top.tcl
 
-# Along each SRAM's pin edge a band of 4 um is kept free by the placer but open to repair, for
+# A soft blockage of 4 um along each SRAM pin edge keeps the placer out and leaves room for repair,
 # about five hold buffers an input.
 foreach sram [concat $ramps $captures $queue] {
   set box [$sram getBBox]
@@ -114,8 +113,7 @@ foreach sram [concat $ramps $captures $queue] {
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
 
-# Regions that hold cells during global placement: the registers that face each partition stand
-# under its pins, and the players of the outer ramp SRAMs in the column beside their SRAM.
+# fences for global placement
 proc fence {name box members} {
   global block
   set region [odb::dbRegion_create $block $name]
@@ -154,7 +152,7 @@ proc cells_matching {pattern} {
   return $found
 }
 
-# send, configuration and first sum registers in the top rows under each partition's pins
+# send, configuration and first sum registers in the top rows under the partition pins
 set top_row [expr {$part_y - 3.24}]
 for {set k 0} {$k < 4} {incr k} {
   set x [lindex $part_x $k]
@@ -170,18 +168,18 @@ fence ramp0 [list [expr {[um [[lindex $ramp_box 0] xMax]] + 1}] $margin [expr {[
 fence ramp3 [list [expr {[um [[lindex $ramp_box 2] xMax]] + 1}] $margin [expr {[um [[lindex $ramp_box 3] xMin]] - 1}] 45] \
   [cells_matching {^u_ramp3\.}]
 
-# clock root: the cfg_clk divider and its test-mode mux beside the core_clk pin
+# cfg_clk divider and test-mode mux beside the core_clk pin
 set mux [$block findInst u_clocks.u_cfg_mux.u_mux]
 fix_near $mux [expr {$center + 1}] 3
 foreach register [get_cells -quiet [get_fanin -to [get_pins u_clocks.u_cfg_mux.u_mux/A1] -startpoints_only -only_cells]] {
   fix_near [$block findInst [get_full_name $register]] [expr {$center + 1}] 3.5
 }
 
-# Spare groups for metal-only changes, in two rows across the strip below the fenced top rows. In
-# each row the spaces between the macros, 2 um off them, take one group every 30 um or part of it,
-# evenly spread, so that the capture column and the player columns get theirs. The gates and tie
-# cells are kept from optimization, and the flop stays free, since a kept flop stops the tree
-# builder. The flop's clock is core_clk, so that the tree reaches it, and its QN is left open.
+# Spare groups for metal-only changes, in two rows across the strip below the fenced top rows. Each
+# space between macros, 2 um clear of them, takes one group per 30 um or part of it, spread evenly
+# to give the capture and player columns a group each. The gates and tie cells are marked
+# do-not-touch. The flop is left free because a do-not-touch flop stops the tree builder. It is
+# clocked by core_clk to be reached by the tree, and its QN is left open.
 set spare_cells {
   TIELOx1 {} INVx2 {A} INVx2 {A} NAND2x1 {A B} NAND2x1 {A B} NOR2x1 {A B} NOR2x1 {A B}
   AOI22x1 {A1 A2 B1 B2} AO22x1 {A1 A2 B1 B2} DFFHQNx1 {D} TIEHIx1 {}
@@ -245,11 +243,11 @@ foreach row_y [list [expr {$strip_low + ($strip_high - $strip_low) / 3}] [expr {
 global_connect
 puts "spares: $spare_groups groups of [expr {[llength $spare_cells] / 2}] cells at a pitch of $spare_pitch um"
 
-# Block pins on the south edge in the order of the port list: link 0 under u_part0, link 1 under
-# u_part1, the centre group around core_clk at the middle of the edge, then link 2 under u_part2
-# and link 3 under u_part3. Links 0, 1 and 3 stand right below their partitions' ingest pins. The
-# middle of the edge lies only 5 um west of u_part2, so the centre group's east part takes what it
-# needs, about 0.13 um a pin, and link 2 follows it, a few um east of its partition's ingest pins.
+# Block pins go on the south edge in port list order. Link 0 is under u_part0, link 1 under u_part1,
+# the centre group around core_clk at the middle of the edge, then link 2 under u_part2 and link 3
+# under u_part3. Links 0, 1 and 3 sit directly below the partition ingest pins. The middle of the
+# edge is only 5 um west of u_part2. The east part of the centre group therefore takes the space it
+# needs (about 0.13 um a pin), and link 2 follows a few um east of the u_part2 ingest pins.
 source flow/pins.tcl
 set ports {}
 set file [open rtl/sardana_duc.sv]
@@ -289,7 +287,7 @@ place_group $after [expr {$clock_x + 1}] $after_end
 place_group $group_2 [expr {$after_end + 1}] [expr {$after_end + $third - 1}]
 place_group $group_3 [expr {[lindex $part_x 3] + 1}] [expr {[lindex $part_x 3] + $third - 1}]
 
-# cell area of each unit, for the record of the strip's densities
+# cell area per unit, for the strip densities
 foreach unit {u_ramp0 u_ramp1 u_ramp2 u_ramp3 u_scheduler u_queue u_regs u_sum u_equalizer u_overrange u_capture u_clocks} {
   set area 0.0
   foreach inst [$block getInsts] {

@@ -8,11 +8,11 @@ tech.load(lyt)
 options = tech.load_layout_options
 config = options.lefdef_config
 
-# Every path is given whole, since the technology's LEF paths count from the DEF's folder.
+# LEF paths are given in full because the technology resolves them from the DEF folder.
 config.lef_files = lefs.split()
 config.read_lef_with_def = False
 
-# Cells come from the kit's layouts, not from their LEF, and stay instances of their own.
+# cell layouts from the kit instead of the LEF, kept as instances
 config.macro_resolution_mode = 2
 config.macro_layout_files = cells.split()
 options.lefdef_config = config
@@ -24,8 +24,8 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"gds: no cell {top} in the DEF")
 
-# Every cell that the design places must have a layout. The kit's SRAM macros have none and
-# stay as empty cells, which sign-off takes as black boxes.
+# Each placed cell must have a layout. The kit SRAM macros have none and stay empty cells, which
+# sign-off treats as black boxes.
 empty = []
 for index in top_cell.called_cells():
     cell = layout.cell(index)
@@ -34,12 +34,12 @@ for index in top_cell.called_cells():
 if empty:
     sys.exit(f"gds: {len(empty)} cells without a layout, such as {', '.join(sorted(empty)[:5])}")
 
-# only the design's tree is written
+# design tree only
 for index in list(layout.each_top_cell()):
     if index != top_cell.cell_index():
         layout.delete_cell_rec(index)
 
-# no time stamps, so that the same layout streams to the same file
+# no time stamps, for a reproducible file
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False
 layout.write(out, save)

@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-# a first placement, by wire length alone, gives the places by which the chains are stitched
+# wire-length placement for scan stitching
 global_placement -density 0.70 -skip_io
 
 report_stage gplace

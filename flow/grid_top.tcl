@@ -4,8 +4,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 and M6 for the strip, and M7 straps over the whole block, which
-# are its supply pins. V6 cuts stand 0.08 um apart, since the deck wants 45 nm between them.
+# M1 and M2 rails, M5 and M6 straps over the strip, and M7 straps over the block as supply pins.
+# V6 cuts are set 0.08 um apart because the rule deck requires 45 nm between them.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,19 +17,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# SRAMs: their M4 supply pins to the M5 straps
+# SRAM M4 supply pins to M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {1 1 1 1}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# partitions: their M6 supply straps to the M7 straps
+# partition M6 straps to M7 straps
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells duc_partition
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
-# The strip's M5 and M6 straps ran up to 0.13 um below the partitions' pins, and wires into the pins
-# on the tracks beside them broke M5 spacing and end-of-line rules (168 markers). Above M2 the
-# supply shapes end 2 um below each partition.
+# Supply shapes above M2 are cut back to end 2 um below each partition. The strip M5 and M6 straps
+# ran up to 0.13 um below the partition pins, and wires into the pins on the adjacent tracks broke
+# M5 spacing and end-of-line rules (168 markers).
 set block [ord::get_db_block]
 set cut_gap [ord::microns_to_dbu 2.0]
 set bands {}
@@ -84,9 +84,9 @@ foreach name {VDD VSS} {
 }
 puts "supply shapes cut below the partitions: $cut"
 
-# Fed along their rails alone, the rows in that band dropped 16% at sign-off. Each clipped M5 strap
-# goes on as an M3 strap from the last via stack below the band to just under the partition, with
-# an M2 to M3 via on each rail of its net.
+# Each clipped M5 strap continues as an M3 strap from the last via stack below the band to just
+# under the partition, with an M2 to M3 via on each rail of its net. Fed along the rails alone, the
+# rows in that band dropped 16% at sign-off.
 set rail_via [$block findVia VIA23_1_3_36_36]
 if {$rail_via eq "NULL"} {
   error "no M2 to M3 via of the grid"
@@ -122,8 +122,8 @@ foreach strap $clipped {
 }
 puts "M3 straps under the partitions: [llength $clipped], with $stacks rail vias"
 
-# Over each memory a second M5 pair stands midway between the strip's pairs, with vias down to the
-# memory's M4 pins and up to the M6 straps, so that each pin meets the grid every 1.08 um.
+# Each memory gets an extra M5 pair midway between the strip pairs, with vias down to its M4 pins
+# and up to the M6 straps. The memory pins then meet the grid every 1.08 um.
 set pin_via [$block findVia VIA45_1_2_58_58]
 set strap_via [$block findVia via5_6_120_288_1_2_58_322]
 if {$pin_via eq "NULL" || $strap_via eq "NULL"} {

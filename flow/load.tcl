@@ -6,7 +6,7 @@ foreach file $::env(LIBERTY) {
   read_liberty $file
 }
 
-# the first stage starts from the netlist, later ones from the stage before
+# netlist for the first stage, else the previous database
 if {$::env(IN_DB) eq ""} {
   foreach file $::env(LEF) {
     read_lef $file
@@ -21,7 +21,7 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
-# partitions route on M1 to M6, the top on M1 to M7
+# layers up to M6 in a partition, M7 at the top
 proc routing_layers {} {
   global level
   set top_layer [expr {$level eq "sardana_duc" ? "M7" : "M6"}]
@@ -52,7 +52,7 @@ proc report_stage {stage} {
   puts "stage $stage: $cells cells, [format %.1f $area] um2"
 }
 
-# fixes a cell in the row at y, on the first free sites from x on
+# fix a cell on the first free sites from x in the row at y
 proc fix_near {inst x y} {
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
@@ -79,7 +79,7 @@ proc fix_near {inst x y} {
         }
       }
     }
-    # a cell pushed past the row's end, into its end cap, finds no place here
+    # no room before the row end cap
     if {$left + $width > [$box xMax]} {
       error "row at [ord::dbu_to_microns [$box yMin]] is full from [ord::dbu_to_microns $x] on"
     }

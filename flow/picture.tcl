@@ -3,7 +3,7 @@ foreach file $::env(LEF) {
 }
 read_def $::env(DEF)
 
-# cells and macros by their kind, without the supply grid
+# cells and macros by kind, no supply grid
 save_image -resolution $::env(RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/*Tap* false} \

@@ -1,4 +1,4 @@
-# Pins go on M5 tracks at the south edge that the M5 supply straps leave free.
+# M5 tracks taken by supply straps
 set block [ord::get_db_block]
 set pitch 0.048
 set keepout {}
@@ -15,7 +15,7 @@ foreach net [$block getNets] {
   }
 }
 
-# the free tracks between from and to
+# free tracks between from and to
 proc free_tracks {from to} {
   global pitch keepout
   set tracks {}
@@ -34,7 +34,7 @@ proc free_tracks {from to} {
   return $tracks
 }
 
-# places the ports evenly over the free tracks between from and to, west to east
+# ports spread evenly over the free tracks, west to east
 proc place_group {ports from to} {
   set tracks [free_tracks $from $to]
   set step [expr {double([llength $tracks]) / [llength $ports]}]
@@ -49,7 +49,7 @@ proc place_group {ports from to} {
   }
 }
 
-# the bits of a bus, highest first
+# bus bits, highest first
 proc bus {name high {low 0}} {
   set bits {}
   for {set i $high} {$i >= $low} {incr i -1} {

@@ -2,21 +2,21 @@ source flow/load.tcl
 
 set block [ord::get_db_block]
 
-# timing-driven placement with the chains in, each carrier's cells inside its region
+# timing-driven placement, carriers in their regions
 global_placement -timing_driven -routability_driven -density 0.70
 
-# The regions have done their work. Buffers of repair and of the clock tree join no group,
-# and closed regions would push them out of the logic they serve, so the groups are released.
+# The placement groups are released here. Repair and clock tree buffers join no group, and closed
+# regions would push them away from the logic they serve.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
 
-# electrical repair, the scan enable's buffer tree among it
+# electrical repair, including the scan_en buffer tree
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
-# setup repair on the placed wires, with the slack before it kept for the record
+# setup repair on placed wires, slack before repair recorded
 estimate_parasitics -placement
 report_worst_slack -max > $out/place_before_repair.rpt
 report_tns >> $out/place_before_repair.rpt
@@ -29,7 +29,7 @@ check_placement
 report_stage place
 save_stage place
 
-# timing with ideal clocks, at the slow corner
+# ideal-clock timing at the slow corner
 estimate_parasitics -placement
 report_worst_slack -max > $out/place_timing.rpt
 report_wns >> $out/place_timing.rpt
@@ -43,5 +43,5 @@ puts "stage place timing"
 report_worst_slack -max
 report_tns
 
-# congestion by a global route, which is not kept
+# congestion from a discarded global route
 global_route -allow_congestion -verbose -congestion_report_file $out/place_congestion.rpt

@@ -3,7 +3,7 @@ source flow/corners.tcl
 set_propagated_clock [all_clocks]
 add_shift_mode
 
-# global route, then repair on its wires
+# global route and repair
 global_route -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $out/route_before_repair.rpt
@@ -28,14 +28,14 @@ puts "stage route global timing"
 report_worst_slack -max
 report_worst_slack -min
 
-# decap beside the carriers and the clock cells, in fF
+# decap near carriers and clock cells, in fF
 set decap_target 433000
 set decap_busy {g_lane*.u_carrier.*}
 source flow/decap.tcl
 
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
-# repair on extracted wires, each round routed again and undone if it loses
+# repair on extracted wires, rerouted each round and undone if worse
 repair_on_extraction 3 10 $::env(PLATFORM_DIR)/rcx_patterns.rules
 check_antennas -report_file $out/route_antenna.rpt
 

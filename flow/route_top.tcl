@@ -3,7 +3,7 @@ source flow/corners.tcl
 set_propagated_clock [all_clocks]
 add_shift_mode
 
-# global route, then repair on its wires
+# global route and repair
 global_route -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $out/route_before_repair.rpt
@@ -14,8 +14,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design_all_nets
 set_case_analysis 0 [get_ports scan_en]
-# Sized freely here, the repair took slack from 15,000 cells that met for area, and the total
-# negative slack grew from 7.9 to 30.4 ns.
+# No sizing down or threshold swaps here. Sized freely, the repair took slack from 15,000 passing
+# cells to save area, and the total negative slack grew from 7.9 to 30.4 ns.
 repair_timing -setup -skip_size_down -skip_vt_swap
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -30,24 +30,24 @@ puts "stage route global timing"
 report_worst_slack -max
 report_worst_slack -min
 
-# decap beside the equalizer and the sum and the clock cells, in fF
+# decap near the equalizer, sum and clock cells, in fF
 set decap_target 2284000
 set decap_busy {u_equalizer.* u_sum.*}
 source flow/decap.tcl
 
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
-# The leaf nets route mostly on M2 to M4, not on the M5 that the tree was built for, and the top's
-# registers spread by 44 ps where placement gave 9. Evened to 20 ps, the equalizer's worst paths
-# still ran from its latest registers (349 ps with OCV) to its earliest (303 ps), so the trees are
-# evened to 10 ps.
+# The clock trees are evened to 10 ps after routing. The leaf nets route mostly on M2 to M4 instead
+# of the M5 that the tree was built for, and the top registers spread by 44 ps where placement gave
+# 9 ps. Evened to 20 ps, the worst equalizer paths still ran from its latest registers (349 ps with
+# OCV) to its earliest (303 ps).
 even_routed_clock_trees 10 $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# repair on extracted wires, each round routed again and undone if it loses
+# repair on extracted wires, rerouted each round and undone if worse
 repair_on_extraction 3 10 $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# The equalizer's product rows can end a few ps short once routed, where the repair stops for want
-# of a large gain (-11.3 ps in one run); further rounds take any gain.
+# Further rounds accept any gain. Once routed, the equalizer product rows can miss by a few ps
+# (-11.3 ps in one run), where the repair stops for want of a large gain.
 close_on_extraction 5 10 $::env(PLATFORM_DIR)/rcx_patterns.rules
 check_antennas -report_file $out/route_antenna.rpt
 

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 
-# scan flops at their first places
+# scan flops at their first placement
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -13,13 +13,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The partition has four chains. The top has sixteen segments, and segment j leads into
-# chain j mod 4 of partition j div 4, so the segments go west to east like the partitions.
+# Four chains in a partition. The top has sixteen segments, and segment j leads into chain j mod 4
+# of partition j div 4, which orders the segments west to east like the partitions.
 set chains [expr {$level eq "sardana_duc" ? 16 : 4}]
 
-# Each chain takes a vertical strip of the die with an equal share of the flops. It climbs the
-# strip's west half and comes down its east half in bands of 2.16 um, to start and end near the
-# south edge.
+# Each chain takes a vertical strip of the die with an equal share of the flops. It goes up the west
+# half of the strip and down the east half in bands of 2.16 um to start and end near the south edge.
 set band 2.16
 proc band_order {members upward} {
   global band
@@ -33,7 +32,7 @@ proc band_order {members upward} {
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
 }
 
-# whether the register's clock is core_clk alone
+# register clocked by core_clk alone
 proc on_core_clock {inst} {
   set clocks [get_property [sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"] clocks]
   expr {[lmap clock $clocks {get_name $clock}] eq "core_clk"}
@@ -48,8 +47,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat [band_order [lrange $strip 0 [expr {$half - 1}]] 1] [band_order [lrange $strip $half end] 0]]
   set order [lmap flop $order {lindex $flop 0}]
 
-  # A chain starts and ends on core_clk registers, the ports' own clock in func, and never ends
-  # on a synchronizer's first stage.
+  # A chain starts and ends on core_clk registers because core_clk clocks the ports in func. It must
+  # not end on the first stage of a synchronizer.
   set first 0
   while {![on_core_clock [lindex $order $first]]} {
     incr first
@@ -64,7 +63,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend orders $order
 }
 
-# the net on a port, made if the port has none
+# port net, created if missing
 proc port_net {name} {
   global block
   set bterm [$block findBTerm $name]
@@ -76,7 +75,7 @@ proc port_net {name} {
   return $net
 }
 
-# moves a pin of a cell onto another net
+# move a cell pin to another net
 proc move_pin {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -84,8 +83,8 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
-# An output port that the netlist ties low gets the chain's end instead: a buffer on the port
-# is kept and fed from the chain, and a tie cell on it is replaced by a buffer.
+# Connects the chain end to an output port that the netlist ties low. A buffer on the port is kept
+# and fed from the chain, and a tie cell is replaced by a buffer.
 proc drive_port {name net} {
   global block db
   set port_net [port_net $name]
@@ -112,7 +111,7 @@ proc drive_port {name net} {
   }
 }
 
-# the input pin on the given net of the gate that drives a net
+# input pin on input_net of the gate that drives net
 proc gate_input {net input_net} {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
@@ -139,8 +138,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set port [port_net "scan_in\[$chain\]"]
   set end [stitch $order $port]
   if {$level eq "sardana_duc"} {
-    # the segment ends on the scan_en gate ahead of the partition's chain, whose own scan_en gate
-    # already drives the port
+    # The segment ends at the input of the scan_en gate that already drives the scan_in pin of the
+    # partition.
     set partition [$block findInst "u_part[expr {$chain / 4}]"]
     set pin [$partition findITerm "scan_in\[[expr {$chain % 4}]\]"]
     move_pin [gate_input [$pin getNet] $port] $end
@@ -150,7 +149,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "chain $chain: [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
-# tie cells that drive nothing now, spares apart
+# unused tie cells, spares excepted
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set used 0

@@ -4,9 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 
-# Every rising-edge flop becomes the mux-D scan flop of its size, with the same name, place and nets.
-# Flops with an asynchronous reset have no scan twin and stay off the chains (reset synchronizers),
-# and a register whose output is a clock (the cfg_clk divider) is left as it is, as are spare flops.
+# Rising-edge flops become mux-D scan flops of the same size, name, place and nets. Flops with an
+# asynchronous reset (reset synchronizers) have no scan version and stay off the chains. Registers
+# that generate a clock (the cfg_clk divider) and spare flops are left as they are.
 set clock_registers {}
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {

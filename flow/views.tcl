@@ -6,8 +6,8 @@ set views $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
 file mkdir $views
 
-# One corner a session: with several loaded, every view would get the slow clock-to-output. The
-# constraints leave out the ports' driving cell, which would count into every arc.
+# One corner per session because with several loaded each view would get the slow clock-to-output.
+# The constraints omit the port driving cells, which would otherwise add into each arc.
 read_spef $::env(SPEF)
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 report_worst_slack -max

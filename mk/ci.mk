@@ -1,5 +1,3 @@
-# continuous integration and the checks around it
-
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
@@ -18,18 +16,18 @@ ci-lock:
 ci-model:
 	python3 model/selftest.py
 
-# the testbench on the RTL at each level, with its coverage and mutants, as sign-off runs it
+# testbench, coverage and mutants on the RTL of each level
 ci-bench:
 	$(SIGNOFF) run signoff/duc_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/duc_partition-bench
 	$(SIGNOFF) run signoff/sardana_duc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sardana_duc-bench
 
-# the flow at full size through detailed routing at every level, held to the router's markers,
-# wiring, antennas and slack unless signoff/pending lists them
+# full flow through detailed routing at each level, gated on router markers, wiring, antennas and
+# slack unless signoff/pending lists them
 CI_ROUTED := duc_partition sardana_duc
 ci-flow: place $(foreach level,$(CI_ROUTED),$(BUILD)/$(level)/final.odb) views
 	$(foreach level,$(CI_ROUTED),python3 scripts/flow_gate.py $(level) $(BUILD)/$(level) signoff/pending &&) true
 
-# the last netlist of each level's flow against its RTL
+# final netlist of each level against its RTL
 ci-equiv: ci-flow
 	$(MAKE) equiv
 
@@ -40,8 +38,8 @@ ci-early: place views
 
 ci-floorplan: check-floorplan
 
-# the project's own simulations of the reset and of scan shift, the proofs and the clock slew; the
-# reset check's netlist run may fail only while signoff/pending lists it, and must not pass then
+# Reset and scan shift simulations, proofs and clock slew. The netlist run of the reset check may
+# fail only while signoff/pending lists it, and must not pass then.
 ci-checks: check-reset-xprop-rtl ci-reset-final check-scan-shift check-formal clock-slew
 
 ci-reset-final:

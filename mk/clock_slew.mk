@@ -1,6 +1,3 @@
-# Slew at every pin of each level's clock tree on the final layout, at the slow and the fast corner,
-# against the SDC's set_max_transition -clock_path. One session for each level and mode.
-
 CLOCK_SLEW_FLOW ?= $(BUILD)
 CLOCK_SLEW_THREADS ?= 4
 CLOCK_SLEW_SDC_duc_partition_func ?= $(SDC_duc_partition)
@@ -8,7 +5,7 @@ CLOCK_SLEW_SDC_duc_partition_shift ?= $(SHIFT_SDC_duc_partition)
 CLOCK_SLEW_SDC_sardana_duc_func ?= $(SDC_sardana_duc)
 CLOCK_SLEW_SDC_sardana_duc_shift ?= $(SHIFT_SDC_sardana_duc)
 
-# the top times each partition copy by the partition's own views
+# partition views for the top
 CLOCK_SLEW_VIEWS = $(CLOCK_SLEW_FLOW)/duc_partition/views
 CLOCK_SLEW_VIEWS_sardana_duc = $(CLOCK_SLEW_VIEWS)/duc_partition_ss.lib $(CLOCK_SLEW_VIEWS)/duc_partition_ff.lib
 CLOCK_SLEW_LIBERTY_sardana_duc = LIBERTY="$(LIBERTY) $(CLOCK_SLEW_VIEWS)/duc_partition_ss.lib" \
@@ -23,7 +20,7 @@ $(foreach level,$(LEVELS),clock-slew-$(level)): clock-slew-%: $(CLOCK_SLEW_FLOW)
 	@grep -h "^CLOCK SLEW" $^
 	@for report in $^; do grep -q "^CLOCK SLEW PASS" $$report || exit 1; done
 
-# the SDC and the partition views are named by level, so the prerequisites are expanded twice
+# Secondary expansion is needed because the SDC and partition view variables are named by level.
 .SECONDEXPANSION:
 define clock_slew
 @rm -f $@

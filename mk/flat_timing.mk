@@ -1,6 +1,3 @@
-# Flat timing of the top with every partition as its routed netlist and parasitics, one session
-# for each corner and mode. HOLD_FLOW=1 takes the routed levels as they stand.
-
 FLAT_OUT ?= $(BUILD)/flat_timing
 FLAT_THREADS ?= 4
 FLAT_TOP ?= $(BUILD)/sardana_duc
@@ -11,6 +8,7 @@ FLAT_LIBERTY_slow = $(LIBERTY)
 FLAT_LIBERTY_fast = $(LIBERTY_FAST)
 FLAT_RUNS := slow-func slow-shift fast-func fast-shift
 
+# HOLD_FLOW=1 takes the routed levels as they stand
 HOLD_FLOW ?=
 flat_inputs = $(if $(HOLD_FLOW),FORCE,$(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef $(FLAT_PARTITION)/final.v \
   $(FLAT_PARTITION)/final.spef)
@@ -27,7 +25,7 @@ $(foreach run,$(FLAT_RUNS),flat-timing-$(run)): flat-timing-%: $(FLAT_OUT)/%.log
 	@grep -h "^FLAT TIMING" $<
 	@grep -q "^FLAT TIMING PASS" $<
 
-# A run that stops before its verdict gets a FAIL line, so that the log is always judged.
+# A run that stops before its verdict gets a FAIL line in its log.
 $(FLAT_OUT)/%.log: THREADS = $(FLAT_THREADS)
 $(FLAT_OUT)/%.log: $(flat_inputs) scripts/flat_timing.tcl FORCE
 	@mkdir -p $(@D)

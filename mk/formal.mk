@@ -1,5 +1,3 @@
-# Proofs on the carrier gates and the ramp restart, each with a time-out; only a PASS passes.
-
 FORMAL := build/formal
 FORMAL_PROOFS := carrier_clear partition_mask ramp_restart
 FORMAL_TIMEOUT ?= 600
@@ -8,6 +6,7 @@ FORMAL_TIMEOUT ?= 600
 
 check-formal: $(addprefix check-formal-,$(FORMAL_PROOFS))
 
+# a time-out or any status but PASS fails
 $(addprefix check-formal-,$(FORMAL_PROOFS)): check-formal-%:
 	@rm -rf $(FORMAL)/$*
 	@mkdir -p $(FORMAL)

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  # decap, like fill, is no cell of the design
+  # decap and fill are not design cells
   if {[$master getType] ne "CORE" || [string match DECAP* [$master getName]]} {
     continue
   }
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# placement: every cell placed and inside the core
+# all cells placed
 set unplaced 0
 foreach inst $cells {
   if {![$inst isPlaced]} {
@@ -93,7 +93,7 @@ if {$level eq "duc_partition"} {
   result outline [near [expr {$die_width / $die_height}] 2.0 0.01] "[format %.3f $die_width] x [format %.3f $die_height] um, 2:1 with the long side south"
 }
 
-# pins: every block pin on the south edge, on M5 in a partition, M5 or M7 at the top
+# pins on the south edge, M5 in a partition, M5 or M7 at the top
 set stray {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -175,7 +175,7 @@ result grid_layers [expr {$highest == $limit}] "supply grid up to routing level 
 set max_layer [$block getMaxRoutingLayer]
 result routing_layers [expr {$max_layer <= $limit && $max_layer > 0}] "routing up to level $max_layer, at most $top_layer"
 
-# every region box inside the core
+# region boxes inside the core
 set outside {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
@@ -186,7 +186,7 @@ foreach region [$block getRegions] {
 }
 result regions_inside [expr {[llength $outside] == 0}] "[llength [$block getRegions]] regions, outside the core: [join $outside { }]"
 
-# carrier regions in a partition: each carrier's cells in its quadrant above the strip, its gate at the centre
+# carrier cells in their quadrants above the strip, gates at the centre
 if {$level eq "duc_partition"} {
   foreach region [$block getRegions] {
     if {![regexp {^carrier(\d+)$} [$region getName] -> lane]} {
@@ -216,8 +216,8 @@ if {$level eq "duc_partition"} {
   }
 }
 
-# macros: SRAMs R0 or MY with their pins towards the logic they serve (the clock and other wide nets
-# aside), partitions R0 in a row
+# SRAMs in R0 or MY with pins towards their logic (clock and other wide nets aside), and partitions
+# in R0 in a row
 foreach sram $srams {
   set orient [$sram getOrient]
   set box [$sram getBBox]
@@ -274,10 +274,10 @@ if {[llength $partitions]} {
   result channels [expr {$widest <= 12.0}] "channels and margins [lmap gap $gaps {format %.2f $gap}] um, at most 12"
 }
 
-# scan chains: from each scan_in port through SI and QN to its scan_out port, every scan flop on one
+# scan chains from scan_in through SI and QN to scan_out, covering all scan flops
 set chained {}
 set chain_count [expr {$level eq "sardana_duc" ? 16 : 4}]
-# the nets of scan_en's buffer tree that carry it uninverted
+# uninverted nets of the scan_en buffer tree
 set enable_nets {}
 set bterm [$block findBTerm scan_en]
 set pending {}
@@ -303,7 +303,7 @@ while {[llength $pending]} {
   }
 }
 
-# an AND gate that passes a chain while scan_en is high
+# AND gate passing a chain while scan_en is high
 proc enable_gate {inst} {
   global enable_nets
   if {![regexp {^AND2} [[$inst getMaster] getName]]} {
@@ -317,7 +317,7 @@ proc enable_gate {inst} {
   return 0
 }
 
-# loads of a net, through the buffers and inverters that repair put on it and the scan_en gates
+# net loads through repair buffers, inverters and scan_en gates
 proc loads {net} {
   set found {}
   set nets [list $net]
@@ -386,7 +386,7 @@ foreach inst $cells {
 }
 result chains_cover [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops on a chain"
 
-# the scan enable drives a buffer tree, not every flop
+# scan_en through a buffer tree
 set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 result scan_enable_tree [expr {$fanout <= 64}] "scan_en port drives $fanout pins"
 

@@ -14,14 +14,13 @@ set limits {
   core_skew_any 120
 }
 
-# the plan's spread of the partitions' core_clk pins, and of a partition's cfg_clk registers from
-# its core_clk registers, which no target bounds
+# planned pin spread and cfg_clk lag, aims without a target
 set pin_spread_plan 5
 set cfg_lag_plan 60
 
-# The partition alone is measured from its pins, and its insertion at the block's core_clk port
-# adds the top's trunk, nominal by the plan. The top reads the partition's own report of the same
-# mode and adds the arrivals at each copy's pins.
+# A partition alone is measured from its pins, and its insertion at the block core_clk port adds a
+# nominal trunk delay. The top reads the partition report of the same mode and adds the arrival at
+# the pins of each partition copy.
 set trunk [expr {[info exists ::env(TRUNK_PS)] ? $::env(TRUNK_PS) : 95.0}]
 if {$level eq "sardana_duc"} {
   set trunk 0.0
@@ -31,7 +30,7 @@ if {$level eq "sardana_duc"} {
   }
 }
 
-# wires as routed where there are any, else as placed
+# routed wires if any, else placed wires
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -49,14 +48,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# In shift scan_en holds every carrier gate open, which the timer reads as a gate that passes no
-# rising edge. The tree is the same, so the gate is measured with scan_en left free.
+# The carrier gates are measured with scan_en free in shift. The timer reads a gate held open by
+# scan_en as passing no rising edge, and the tree is the same in both modes.
 if {$mode eq "shift" && $level eq "duc_partition"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Registers ahead of a generated clock's source, such as the cfg_clk divider, generate a clock and
-# are no sinks of their own clock's tree.
+# Registers that drive a generated clock source, such as the cfg_clk divider, are not counted as
+# sinks of the tree that clocks them.
 set generators {}
 set test_mode [get_ports -quiet test_mode]
 if {[llength $test_mode]} {
@@ -79,7 +78,7 @@ if {[llength $test_mode]} {
 }
 puts "clock-generating registers: [lsort -unique $generators]"
 
-# register clock pins of a clock's rising edge; clock gates, dividers and macros are no sinks
+# rising-edge register clock pins, without clock gates, dividers and macros
 proc sinks {clock} {
   global generators
   set found {}
@@ -101,7 +100,7 @@ proc sinks {clock} {
   return $found
 }
 
-# early and late arrival of a clock's rising edge at a pin, or nothing where it does not reach it
+# early and late rising-edge arrival at a pin, empty if the clock does not reach it
 proc arrival {pin clock scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   set head "($clock ^) r "
@@ -115,7 +114,7 @@ proc arrival {pin clock scene} {
   list $early $late
 }
 
-# {pin {early late}} over the sinks that the clock reaches in this mode
+# {pin {early late}} for the sinks reached in this mode
 proc arrivals {clock pins scene} {
   set found {}
   foreach pin $pins {
@@ -127,7 +126,7 @@ proc arrivals {clock pins scene} {
   return $found
 }
 
-# each partition sink's region: the carrier gate above it, else the shared part
+# region of a partition sink, the carrier gate above it or shared
 set region_of {}
 if {$level eq "duc_partition"} {
   foreach inst [$block getInsts] {
@@ -148,8 +147,8 @@ proc region {pin} {
   expr {$level eq "duc_partition" ? "shared" : "top"}
 }
 
-# the partition's report: {corner derate clock region} -> {sinks early late mean}, with the
-# arrival at its pin under the region "pin"
+# partition report as {corner derate clock region} -> {sinks early late mean}, with the pin
+# arrival under the region "pin"
 set inside {}
 if {$level eq "sardana_duc"} {
   set file [open $partition_report]
@@ -180,7 +179,7 @@ foreach inst [$block getInsts] {
 }
 set partitions [lsort $partitions]
 
-# clock pins of the registers that drive the DAC outputs, which the DAC datapath balances against
+# clock pins of the DAC output registers, which the DAC datapath balances against
 set output_registers {}
 if {$level eq "sardana_duc"} {
   foreach cell [get_cells -quiet [get_fanin -to [get_ports dac_*] -startpoints_only -only_cells]] {
@@ -208,7 +207,7 @@ proc check {name value limit} {
   }
   out [format "%-4s %-64s %8.1f ps, limit %g ps" $verdict $name $value $limit]
 }
-# a figure that the plan aims at and no target bounds, reported beside its aim
+# planned figure without a target, reported beside its aim
 proc aim {name value target} {
   out [format "%-4s %-64s %8.1f ps, plan %g ps" [expr {$value <= $target ? "aim" : "off"}] $name $value $target]
 }
@@ -220,9 +219,9 @@ proc mean_of {pairs} {
   expr {[tcl::mathop::+ {*}[lmap pair $pairs {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]] / [llength $pairs]}
 }
 
-# Skew within a region takes credit for the clock path that all its registers share: the output of
-# the deepest buffer or inverter above every one of them, which can't be early for one and late for
-# another.
+# Skew within a region takes credit for the clock path that all its registers share, up to the
+# output of the deepest common buffer or inverter. That path cannot be early for one register and
+# late for another.
 proc parent_net {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
@@ -273,8 +272,8 @@ foreach clock $clocks {
   dict set timed_by $clock $clock
 }
 
-# In shift the test-mode mux puts core_clk on the cfg_clk tree. Its registers stay a cfg_clk group,
-# timed by core_clk, so that core_clk's regions hold the same registers in both modes.
+# In shift the test-mode mux puts core_clk on the cfg_clk tree. Those registers stay a cfg_clk group
+# timed by core_clk to keep the same registers in the core_clk regions in both modes.
 if {$level eq "sardana_duc" && "cfg_clk" ni $clocks} {
   set core_sinks {}
   set cfg_sinks {}
@@ -316,7 +315,7 @@ foreach scene {slow fast} {
     set means {}
     set everything {}
 
-    # the level's own registers, by region
+    # registers of this level by region
     foreach clock $clocks {
       set by_region [dict create]
       set pins_by_region [dict create]
@@ -382,7 +381,7 @@ foreach scene {slow fast} {
       }
     }
 
-    # registers that drive the DAC outputs, for the record
+    # DAC output registers, for the record
     if {[llength $output_registers]} {
       set pairs {}
       foreach pin $output_registers {
@@ -397,7 +396,7 @@ foreach scene {slow fast} {
       row $scene $derate core_clk "dac_ output registers" [llength $pairs] $early $late $late [mean_of $pairs]
     }
 
-    # the partition's pins: the clock at each pin, as this level sees it
+    # partition clock pins, as seen from inside
     if {$level eq "duc_partition"} {
       foreach clock $clocks {
         lassign [arrival $clock $clock $scene] early late
@@ -405,10 +404,10 @@ foreach scene {slow fast} {
       }
     }
 
-    # each copy of the partition: the arrival at its pin and the partition's own arrivals behind it
+    # partition copies, pin arrival plus the partition report behind it
     foreach partition $partitions {
       set core_pin [arrival $partition/core_clk core_clk $scene]
-      # in shift the top's mux puts core_clk itself on the cfg_clk pins
+      # in shift the top mux puts core_clk on the cfg_clk pins
       set cfg_pin [arrival $partition/cfg_clk cfg_clk $scene]
       if {![llength $cfg_pin]} {
         set cfg_pin [arrival $partition/cfg_clk core_clk $scene]

@@ -27,8 +27,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The limits are read back from the timer, as write_sdc gives them, so that a limit set through a
-# variable or a loop is read as the timer holds it.
+# The limits are read back from the timer through write_sdc, which also catches a limit set through
+# a variable or a loop.
 set unit [sta::unit_scaled_suffix time]
 if {$unit ne "ps"} {
   error "the timer's time unit is $unit, not ps"
@@ -68,7 +68,7 @@ foreach clock $clocks {
 }
 set tightest [expr {[dict size $limit_of] ? [tcl::mathfunc::min {*}[dict values $limit_of]] : 0}]
 
-# region roots: the clock ports, the clock muxes and the carrier gates
+# region roots at clock ports, clock muxes and carrier gates
 if {$level eq "duc_partition"} {
   set port_regions {core_clk shared cfg_clk cfg_clk ing_clk ing_clk}
   set mux_regions {u_write_clock.u_mux ing_clk}
@@ -96,7 +96,7 @@ foreach name [dict keys $mux_regions] {
   }
 }
 
-# clock nets as the timer finds them in this mode, each given the region of the root above it
+# clock nets of this mode, each in the region of the root above it
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
   dict set clock_nets $net 1
@@ -146,8 +146,7 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
   }
 }
 
-# At the top the trunk is the path from the port to the partitions' pins, and the rest of the
-# core_clk tree is the top's own.
+# top trunk from the port to the partition pins, the rest of core_clk as the top tree
 if {$level eq "sardana_duc"} {
   set trunk_nets {}
   set queue {}
@@ -185,7 +184,7 @@ if {$level eq "sardana_duc"} {
   }
 }
 
-# every pin on a clock net: ports, cell pins and macro pins
+# ports, cell pins and macro pins on clock nets
 set pins {}
 set partitions {}
 set stray {}
@@ -220,9 +219,9 @@ if {[llength $stray]} {
   fail "[llength $stray] clock nets reached from no clock port, such as [lrange $stray 0 4]"
 }
 
-# The cfg_clk divider feeds the clock mux as data, so the timer keeps its output out of the clock
-# network. Each mux input that is not a clock net is followed back through buffers and inverters,
-# and where it ends at a clocked cell that leg joins the mux's region with the cell's clock pin.
+# The timer leaves the cfg_clk divider output out of the clock network because it reaches the clock
+# mux as data. Each mux input that is not a clock net is therefore traced back through buffers and
+# inverters. Where it ends at a clocked cell, that leg and the cell clock pin join the mux region.
 foreach inst [dict keys $root_region] {
   if {[plain_name $inst] ni [dict keys $mux_regions]} {
     continue
@@ -269,7 +268,7 @@ foreach inst [dict keys $root_region] {
   }
 }
 
-# regions that must hold pins in this mode, all but the top's link clocks in shift
+# regions expected in this mode, without the top link clocks in shift
 set expected [expr {$level eq "duc_partition" ? [concat $gates shared cfg_clk ing_clk] : {trunk "top tree" "top registers"}}]
 if {$level eq "sardana_duc"} {
   lappend expected {*}[lsort -unique $partitions] SRAMs cfg_clk
@@ -309,7 +308,7 @@ foreach region $expected {
   }
 }
 
-# each pin's limit: the tightest of the clocks that reach it, else the tightest of all
+# limit at a pin, the tightest of its clocks or else the tightest overall
 set limit_at {}
 dict for {name entry} $pins {
   set limit $tightest
@@ -321,7 +320,7 @@ dict for {name entry} $pins {
   dict set limit_at $name $limit
 }
 
-# worst of the rising and falling slew at a pin, as {slew edge}, from the late analysis
+# worst rise or fall slew at a pin from the late analysis, as {slew edge}
 proc slew_at {pin scene} {
   with_output_to_variable text [list report_slews -scenes $scene $pin]
   if {![regexp {\^\s+([-\d.]+):([-\d.]+)\s+v\s+([-\d.]+):([-\d.]+)} $text -> rise_early rise fall_early fall]} {

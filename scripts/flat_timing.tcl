@@ -4,7 +4,7 @@ set mode $::env(MODE)
 set report_file $::env(REPORT)
 set_thread_count $::env(THREADS)
 
-# faults that fail the run, whatever the slack
+# faults that fail the run regardless of slack
 set faults {}
 proc fault {text} {
   global faults
@@ -50,7 +50,7 @@ if {[llength $faults]} {
   finish
 }
 
-# the corner's views alone
+# views of this corner only
 foreach file $::env(LEF) {
   read_lef $file
 }
@@ -58,7 +58,7 @@ foreach file $::env(LIBERTY) {
   read_liberty $file
 }
 
-# both levels as netlists; -hier keeps each partition an instance that its parasitics can name
+# both netlists, linked with -hier to keep each partition an instance for its parasitics
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 if {[catch {link_design -hier sardana_duc} message]} {
@@ -66,7 +66,7 @@ if {[catch {link_design -hier sardana_duc} message]} {
   finish
 }
 
-# The linker gives every copy of the partition after the first a module of its own name.
+# The linker gives each partition copy after the first a renamed module.
 set partitions {}
 foreach cell [get_cells *] {
   set module [get_property $cell ref_name]
@@ -86,7 +86,7 @@ foreach partition $partitions {
   dict set partition_cells $partition [llength [get_cells $partition/*]]
 }
 
-# cells without timing; tap cells have no signal pin
+# cells without a timing view, except tap cells without signal pins
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# parasitics of the top, then the partition's at each copy
+# top parasitics, then the partition parasitics at each copy
 if {[catch {read_spef $::env(TOP_SPEF)} message]} {
   fault "top parasitics: $message"
 }
@@ -117,9 +117,9 @@ foreach partition $partitions {
   }
 }
 
-# With the hierarchy kept, the timer takes inputs of a gate on different nets as switching together
-# (about 11 ps more at an adder's carry output), where the same netlist linked flat gets none.
-# A layout hook turns that off where the tool has it.
+# With the hierarchy kept, the timer treats inputs of a gate on different nets as switching together
+# (about 11 ps more at an adder carry output), unlike the same netlist linked flat. A layout hook
+# turns this off where the tool supports it.
 source $::env(LAYOUT_HOOKS)
 set joint_inputs "as switching together"
 if {[info commands time_inputs_apart] ne ""} {
@@ -134,9 +134,9 @@ if {[catch {read_sdc $::env(SDC)} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# The partition's own constraints bound its link crossings to one core_clk cycle without a hold
-# check. The top's constraints leave those paths to the partition's timing view, so the bound is
-# restated here for each link clock, which reaches exactly one partition.
+# The link crossings are bounded to one core_clk cycle without a hold check, as in the partition
+# constraints. The top constraints leave those paths to the partition timing view, and flat timing
+# needs the bound restated for each link clock, which reaches only one partition.
 set core_period [get_property [get_clocks core_clk] period]
 foreach link_clock [get_clocks -quiet ing_clk*] {
   set_max_delay -ignore_clock_latency $core_period -from $link_clock -to [get_clocks core_clk]
@@ -145,10 +145,11 @@ foreach link_clock [get_clocks -quiet ing_clk*] {
   set_false_path -hold -from [get_clocks core_clk] -to $link_clock
 }
 
-# The port loads of the constraints are timed wrongly until the top's parasitics are read again.
+# The top parasitics are read again because the port loads of the constraints are timed wrongly
+# until then.
 read_spef $::env(TOP_SPEF)
 
-# drivers without parasitics; one that drives no load needs none
+# drivers without parasitics, except those without a load
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set missing {}
 set unloaded 0
@@ -216,7 +217,7 @@ set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 set hold_failing [sta::endpoint_violation_count min]
 
-# registers of each level, and the top's ports
+# registers of each level and top ports
 set partition_registers {}
 set top_registers {}
 foreach register [all_registers] {
@@ -236,7 +237,7 @@ foreach register [all_registers] {
 set top_starts [concat $top_registers [all_inputs -no_clocks]]
 set top_ends [concat $top_registers [all_outputs]]
 
-# worst path of one kind and side: {slack start end}, or nothing where there is none
+# worst path as {slack start end}, empty if there is none
 proc worst_path {from to side} {
   set ends [find_timing_paths -from $from -to $to -path_delay $side -sort_by_slack -group_path_count 1]
   if {![llength $ends]} {
@@ -307,9 +308,9 @@ dict for {kind sides} $crossings {
   }
 }
 
-# The verdict goes by the paths between registers. A port's budget counts from the mean arrival
-# at the clock's registers, which flat are mostly the partitions' (about 50 ps later than the
-# top's), so port paths are reported here and judged by sign-off at the top.
+# The verdict is taken on register-to-register paths only. Port paths are reported here and judged
+# by sign-off at the top because a port budget counts from the mean clock arrival at the registers.
+# Flat, those are mostly partition registers, about 50 ps later than the top registers.
 set all_starts [concat [all_registers] [all_inputs -no_clocks]]
 set all_ends [concat [all_registers] [all_outputs]]
 foreach side {max min} {

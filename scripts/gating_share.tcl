@@ -3,8 +3,8 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set least 90.0
 
-# core_clk registers, clock gates and dividers left out, and those that the clock reaches only
-# in test mode (the ingest write side, behind its mux)
+# core_clk registers without clock gates and dividers, and without those reached only in test mode
+# (the ingest write side behind its mux)
 set registers {}
 foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
   if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {

@@ -3,7 +3,7 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set most 35.0
 
-# logic cells by threshold; taps, fill, decap and macros are no logic
+# logic cells by threshold, without taps, fill, decap and macros
 set cells 0
 set slvt 0
 set by_vt {}
