@@ -209,3 +209,26 @@ between registers, both routed netlists are proved equal to the RTL, the scan sh
 and 16 chains, the gating share is 96.1%, SLVT 17.8% and 21.5%, and the three proofs pass. The
 four-state reset check passes on the RTL and fails on the final netlists with ten checks, as listed
 in ``signoff/pending``.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit 13deb13 with an empty
+build folder, on 15 cores, in 3,384 s (56 min). It rebuilt both levels to GDS and their views. The
+final DEFs are byte-identical to those of partition run I and top run W (sha256 ``cbea4f73...``
+and ``c04e0db9...``), so the figures above are the release's. Both sign-off runs passed with the
+release bars, the record compared::
+
+    SIGNOFF PASS duc_partition: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS sardana_duc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed but one. The make run ended with exit code 2 on the listed miss::
+
+    RESET XCHECK PASS: no control output unknown in 1827 core cycles after the resets, dac_i and dac_q known within 21, carrier 0 live for 1201
+    FATAL: tb/reset_xcheck_tb.sv:499: RESET XCHECK FAIL: 10 checks failed
+    failed: check-reset-xprop
+
+The clock reports, clock slew (52.5 and 57.0 ps), SLVT and gating shares, flat timing (+5.3 ps
+setup, +11.5 ps hold between registers), equivalence of both levels, both floorplan checks, the
+scan shift on 4 and 16 chains, the three proofs and the hand-off all passed. The figures equal
+those of the README.

@@ -12,12 +12,16 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 ![the routed top: four partitions above the top's strip, SRAMs at the strip's ends](runs/pictures/sardana_duc_routed.png)
 
-**Status.** Release 1.1 adds decap, spare cells and a 60 ps clock slew limit on the
-footprint of release 1.0 (commit 1e42b90, the previous release). Whole sign-off runs with the
-record end in **SIGNOFF PASS** at the partition (run I) and at the top (run W)
-([runs/release_1_1.rst](runs/release_1_1.rst), figures in `runs/signoff.csv`). The release run from a clean checkout is recorded in the same file.
-The project's own checks pass except the four-state reset check on the final netlists, which now
-brings up a carrier and fails on a power-up fault of the frozen RTL (`signoff/pending`, below).
+**Status.** Release 1.1 (commit 13deb13) adds decap, spare cells and a 60 ps clock slew limit on
+the footprint of release 1.0 (commit 1e42b90, the previous release). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 13deb13 with an empty build folder rebuilt both
+levels in 56 minutes, byte-identical to partition run I and top run W, and ended in **SIGNOFF
+PASS** at the partition (27 checks) and at the top (30 checks, the record compared)
+([runs/release_1_1.rst](runs/release_1_1.rst), figures in `runs/signoff.csv`). Every project check
+passed except the four-state reset check on the final netlists. That check now brings up a
+carrier and fails on a power-up fault of the frozen RTL, which `signoff/pending` lists. The
+sign-off command passes both levels, but with that project check failing the block is not signed
+off in full. Later commits change only comments, CI and documents.
 
 **RTL freeze.** The RTL is frozen at commit bf4ffa1 (`rtl/` has not changed since). The block
 outline is **451.264 um x 225.780 um** (101,886 um2, 2:1, long side south), with four partitions of
@@ -121,7 +125,8 @@ Closed: the specification, interface, integration notes and review table; the mo
 coefficients; the whole RTL at two carriers, frozen; the testbench with its coverage and mutants at
 both levels; constraints for both modes with a clock slew limit; scan at both levels; decap at both
 levels and spare cells at the top; both levels routed on the 1.0 footprint and streamed to GDS with
-their hand-off views (`make handoff`); both levels' sign-off with the record; the project's clock
+their hand-off views (`make handoff`); both levels' sign-off with the record and the release run;
+the project's clock
 region, clock slew, gating, SLVT, floorplan, scan shift, flat timing, equivalence and carrier gate
 proof checks.
 
