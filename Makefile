@@ -192,42 +192,43 @@ LIBERTY_ss := $(LIBERTY)
 LIBERTY_tt := $(LIBERTY_TYPICAL)
 LIBERTY_ff := $(LIBERTY_FAST)
 CORNER_VIEWS_duc_partition :=
-CORNER_VIEWS_sardana_duc = $(VIEWS)/duc_partition_$(1).lib
-level_views = $(foreach corner,ss tt ff,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-  $(foreach kind,lef v spef gds,$(BUILD)/$(1)/views/$(1).$(kind)) $(BUILD)/$(1)/views/$(1)_power.v \
-  $(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc $(BUILD)/$(1)/views/clock_report_$(mode).txt)
+CORNER_VIEWS_sardana_duc = $(2)/duc_partition_$(1).lib
+level_views = $(foreach corner,ss tt ff,$(2)/$(1)/views/$(1)_$(corner).lib) \
+  $(foreach kind,lef v spef gds,$(2)/$(1)/views/$(1).$(kind)) $(2)/$(1)/views/$(1)_power.v \
+  $(foreach mode,func shift,$(2)/$(1)/views/$(1)_$(mode).sdc $(2)/$(1)/views/clock_report_$(mode).txt)
 
 define view_rules
-$(BUILD)/$(1)/views/$(1)_view.sdc: $(SDC_$(1))
+$(2)/$(1)/views/$(1)_view.sdc: $(SDC_$(1))
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views/$(1)_view.sdc \
-    flow/load.tcl flow/views.tcl $$$$(call CORNER_VIEWS_$(1),$$$$*)
-	LEVEL=$(1) OUT=$$(@D) IN_DB=$$< SDC=$$(@D)/$(1)_view.sdc LIBERTY="$$(LIBERTY_$$*) $$(call CORNER_VIEWS_$(1),$$*)" \
-	  VIEWS=$$(@D) VIEW_CORNER=$$* SPEF=$(BUILD)/$(1)/final.spef \
+$(2)/$(1)/views/$(1)_%.lib: $(2)/$(1)/final.odb $(2)/$(1)/final.spef $(2)/$(1)/views/$(1)_view.sdc \
+    flow/load.tcl flow/views.tcl $$$$(call CORNER_VIEWS_$(1),$$$$*,$(3))
+	LEVEL=$(1) OUT=$$(@D) IN_DB=$$< SDC=$$(@D)/$(1)_view.sdc LIBERTY="$$(LIBERTY_$$*) $$(call CORNER_VIEWS_$(1),$$*,$(3))" \
+	  VIEWS=$$(@D) VIEW_CORNER=$$* SPEF=$(2)/$(1)/final.spef \
 	  $$(LAYOUT) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || (tail -40 $$(@D)/views_$$*.log; exit 1)
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_ss.lib ;
-$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.v
+$(2)/$(1)/views/$(1).lef: $(2)/$(1)/views/$(1)_ss.lib ;
+$(2)/$(1)/views/$(1).v: $(2)/$(1)/final.v
 	cp $$< $$@
-$(BUILD)/$(1)/views/$(1)_power.v: $(BUILD)/$(1)/final.odb flow/power_netlist.tcl
+$(2)/$(1)/views/$(1)_power.v: $(2)/$(1)/final.odb flow/power_netlist.tcl
 	IN_DB=$$< NETLIST=$$@ $$(LAYOUT) flow/power_netlist.tcl > $$(@D)/power_netlist.log 2>&1 \
 	  || (tail -20 $$(@D)/power_netlist.log; exit 1)
-$(BUILD)/$(1)/views/clock_report_%.txt: $(BUILD)/$(1)/clock_report_%.txt
+$(2)/$(1)/views/clock_report_%.txt: $(2)/$(1)/clock_report_%.txt
 	cp $$< $$@
-$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/final.spef
+$(2)/$(1)/views/$(1).spef: $(2)/$(1)/final.spef
 	cp $$< $$@
-$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+$(2)/$(1)/views/$(1).gds: $(2)/$(1)/final.gds
 	cp $$< $$@
-$(BUILD)/$(1)/views/$(1)_func.sdc: $(SDC_$(1))
+$(2)/$(1)/views/$(1)_func.sdc: $(SDC_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(BUILD)/$(1)/views/$(1)_shift.sdc: $(SHIFT_SDC_$(1))
+$(2)/$(1)/views/$(1)_shift.sdc: $(SHIFT_SDC_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
-views-$(1): $(call level_views,$(1))
-.PHONY: views-$(1)
+$(4)views-$(1): $(call level_views,$(1),$(2))
+.PHONY: $(4)views-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+# view rules as $(call view_rules,LEVEL,ROOT,PARTITION VIEWS,TARGET PREFIX)
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level),$(BUILD),$(VIEWS))))
 
 # partition views for the top
 views: $(foreach corner,ss tt ff,$(VIEWS)/duc_partition_$(corner).lib) $(VIEWS)/duc_partition.lef
@@ -332,4 +333,6 @@ clean-flow:
 FORCE:
 
 include mk/eco.mk
+include mk/leak.mk
+include mk/power.mk
 include mk/ci.mk
