@@ -1,0 +1,63 @@
+POWER := build/power
+POWER_SCENARIOS := workload half_carriers all_dropped
+POWER_CORNERS := TT SS
+POWER_JOBS ?= 3
+
+# layouts of release 1.2 and release 1.3, each top with the partition of its release
+POWER_LAYOUT_duc_partition := $(BUILD)/duc_partition
+POWER_LAYOUT_duc_partition_leak := $(LEAK)/duc_partition
+POWER_LAYOUT_sardana_duc_eco := $(ECO)
+POWER_LAYOUT_sardana_duc_leak := $(LEAK)/sardana_duc
+POWER_PARTITION_sardana_duc_eco := duc_partition
+POWER_PARTITION_sardana_duc_leak := duc_partition_leak
+
+# A run passes when sign-off's power check passes; the .done file marks it.
+define power_partition_run
+$(POWER)/$(1)-$(2)-$(3).done: $(POWER_LAYOUT_$(1))/final.def $(POWER_LAYOUT_$(1))/final.gds \
+    signoff/power/duc_partition.toml signoff/power/$(2).toml signoff/$(1).toml
+	@mkdir -p $(POWER)
+	rm -f $$@
+	$(SIGNOFF) run signoff/power/duc_partition.toml --only power -D release=$(1) -D scenario=$(2) -D corner=$(3) \
+	  -j $(POWER_JOBS) --out $(POWER)/$(1)-$(2)-$(3) > $(POWER)/$(1)-$(2)-$(3).log 2>&1 || true
+	@grep -h "^PASS  power\|^FAIL  power\|^figures\|^SIGNOFF" $(POWER)/$(1)-$(2)-$(3).log
+	@grep -q "^PASS  power" $(POWER)/$(1)-$(2)-$(3).log
+	touch $$@
+endef
+
+define power_top_run
+$(POWER)/$(1)-$(2)-$(3).done: $(POWER)/$(POWER_PARTITION_$(1))-$(2)-$(3).done $(POWER_LAYOUT_$(1))/final.def \
+    $(POWER_LAYOUT_$(1))/final.gds $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_tt.lib \
+    $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_ss.lib signoff/power/sardana_duc.toml signoff/power/$(2).toml
+	@mkdir -p $(POWER)
+	rm -f $$@
+	$(SIGNOFF) run signoff/power/sardana_duc.toml --only power -D release=$(1) -D layout=$(POWER_LAYOUT_$(1)) \
+	  -D partition=$(POWER_LAYOUT_$(POWER_PARTITION_$(1))) -D partition_release=$(POWER_PARTITION_$(1)) \
+	  -D scenario=$(2) -D corner=$(3) -j $(POWER_JOBS) --out $(POWER)/$(1)-$(2)-$(3) > $(POWER)/$(1)-$(2)-$(3).log 2>&1 || true
+	@grep -h "^PASS  power\|^FAIL  power\|^figures\|^SIGNOFF" $(POWER)/$(1)-$(2)-$(3).log
+	@grep -q "^PASS  power" $(POWER)/$(1)-$(2)-$(3).log
+	touch $$@
+endef
+
+$(foreach release,duc_partition duc_partition_leak,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
+  $(eval $(call power_partition_run,$(release),$(scenario),$(corner))))))
+$(foreach release,sardana_duc_eco sardana_duc_leak,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
+  $(eval $(call power_top_run,$(release),$(scenario),$(corner))))))
+
+power_runs = $(foreach level,$(1),$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
+  $(POWER)/$(level)-$(scenario)-$(corner).done)))
+
+# power by region of each run, and the dropped lane of each half-carrier partition run against its live lane
+$(POWER)/%.regions.txt: $(POWER)/%.done scripts/power_regions.py
+	python3 scripts/power_regions.py --level $(if $(findstring duc_partition,$(firstword $(subst -, ,$*))),duc_partition,sardana_duc) \
+	  --instances $(POWER)/$*/power/instances.tsv --netlist $(POWER)/$*/layout/final.v --report $(POWER)/$*/report.json \
+	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+power-gated-%: $(POWER)/%-half_carriers-TT.done $(POWER)/%-half_carriers-SS.done scripts/power_regions.py signoff/pending
+	$(foreach corner,$(POWER_CORNERS),python3 scripts/power_regions.py --level duc_partition \
+	  --instances $(POWER)/$*-half_carriers-$(corner)/power/instances.tsv --netlist $(POWER)/$*-half_carriers-$(corner)/layout/final.v \
+	  --live 0 --dropped 1 --bound 5 --pending signoff/pending --key dropped_region_power &&) true
+
+power-1.2: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition sardana_duc_eco)) power-gated-duc_partition
+power-1.3: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_leak)) power-gated-duc_partition_leak
+.PHONY: power-1.2 power-1.3
