@@ -60,13 +60,14 @@ def carrier_signal(generator, count, peak):
     return np.round(signal.real).astype(int), np.round(signal.imag).astype(int)
 
 
-def link_words(generator, count, peak, gaps=()):
-    # lanes that are not built carry data too, to show any read of their field
-    samples = [carrier_signal(generator, count, peak) for _ in range(model.LINK_LANES)]
+def link_words(generator, count, peak, gaps=(), live=(0, 1, 2, 3)):
+    # lanes that are not built carry data too, to show any read of their field, unless the
+    # scenario names its live lanes, and then every other field is zero I and Q in valid words
+    samples = {lane: carrier_signal(generator, count, peak) for lane in live}
     words = []
     for index in range(count):
         data = 0
-        for lane, (i, q) in enumerate(samples):
+        for lane, (i, q) in samples.items():
             data |= (((int(q[index]) & 0xFFFF) << 16) | (int(i[index]) & 0xFFFF)) << (32 * lane)
         words.append((0 if index in gaps else 1, data))
     return words
@@ -85,7 +86,7 @@ def nco_words(generator):
     return freq, phase
 
 
-def base_scenario(name, seed, time_load, first, count, partitions=(0, 1, 2, 3), ramp_shift=3, gaps=None, peak=0.45, tops=(65535, 61000, 54000, 47000)):
+def base_scenario(name, seed, time_load, first, count, partitions=(0, 1, 2, 3), ramp_shift=3, gaps=None, peak=0.45, tops=(65535, 61000, 54000, 47000), live=(0, 1, 2, 3)):
     generator = np.random.default_rng(seed)
     scenario = Scenario(name=name, time_load=time_load, compare_first=(time_load + first) & model.TIME_MASK, compare_count=count)
     scenario.ramp_shift = ramp_shift
@@ -97,7 +98,7 @@ def base_scenario(name, seed, time_load, first, count, partitions=(0, 1, 2, 3), 
         start = 12 + LINK_PHASES[link]
         scenario.link_start[link] = (time_load + start) & model.TIME_MASK
         link_gaps = (gaps or {}).get(link, ())
-        scenario.link_words[link] = link_words(generator, words, peak * FULL_SCALE, link_gaps)
+        scenario.link_words[link] = link_words(generator, words, peak * FULL_SCALE, link_gaps, live)
     return scenario
 
 
@@ -304,11 +305,42 @@ def r9_wrap():
     return scenario
 
 
+def half_carriers():
+    load = 0x0000_0200_0000_0000
+    load -= load % 12
+    start = 200
+    base = load + start
+    plan = planning(load, 3)
+    carriers = [carrier for carrier in model.BUILT if model.lane_of(carrier) == 0]
+
+    # compared until 4,096 cycles after the last live carrier reaches the top
+    top = max(step_reached(plan, base, carrier, model.STEPS - 1) for carrier in carriers)
+    count = top + 4096 - (base - 20)
+    scenario = base_scenario("half_carriers", 15, load, start - 20, count, live=(0,))
+    scenario.events = [add(base, carrier) for carrier in carriers]
+    scenario.peak_enable = True
+    scenario.power_enable = True
+    scenario.window_exponent = 6
+    return scenario
+
+
+def all_dropped():
+    load = 0x0000_0300_0000_0000
+    load -= load % 12
+    start = 200
+
+    # configured as for half_carriers with no event queued, and detection stays off because
+    # thresholds taken from an all-zero run would be zero and flag every sample
+    return base_scenario("all_dropped", 16, load, start - 20, 4200, live=())
+
+
 SCENARIOS = {
     "workload": workload,
     "r1_same_timestamp": r1_same_timestamp,
     "r8_reversal": r8_reversal,
     "r9_wrap": r9_wrap,
+    "half_carriers": half_carriers,
+    "all_dropped": all_dropped,
 }
 
 
@@ -404,7 +436,7 @@ def setup_writes(scenario):
 
 def write_lines(path, lines):
     with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+        handle.writelines(line + "\n" for line in lines)
 
 
 def write_case(run, folder):
