@@ -11,13 +11,14 @@ POWER_LAYOUT_sardana_duc_leak := $(LEAK)/sardana_duc
 POWER_PARTITION_sardana_duc_eco := duc_partition
 POWER_PARTITION_sardana_duc_leak := duc_partition_leak
 
-# A run passes when sign-off's power check passes; the .done file marks it.
+# A run passes when sign-off's power check passes; the .done file marks it. At the top each partition
+# counts with the power of its own run, which a file written from that run's report gives.
 define power_partition_run
 $(POWER)/$(1)-$(2)-$(3).done: $(POWER_LAYOUT_$(1))/final.def $(POWER_LAYOUT_$(1))/final.gds \
     signoff/power/duc_partition.toml signoff/power/$(2).toml signoff/$(1).toml
 	@mkdir -p $(POWER)
 	rm -f $$@
-	$(SIGNOFF) run signoff/power/duc_partition.toml --only power -D release=$(1) -D scenario=$(2) -D corner=$(3) \
+	$$(SIGNOFF) run signoff/power/duc_partition.toml --only power -D release=$(1) -D scenario=$(2) -D corner=$(3) \
 	  -j $(POWER_JOBS) --out $(POWER)/$(1)-$(2)-$(3) > $(POWER)/$(1)-$(2)-$(3).log 2>&1 || true
 	@grep -h "^PASS  power\|^FAIL  power\|^figures\|^SIGNOFF" $(POWER)/$(1)-$(2)-$(3).log
 	@grep -q "^PASS  power" $(POWER)/$(1)-$(2)-$(3).log
@@ -27,10 +28,13 @@ endef
 define power_top_run
 $(POWER)/$(1)-$(2)-$(3).done: $(POWER)/$(POWER_PARTITION_$(1))-$(2)-$(3).done $(POWER_LAYOUT_$(1))/final.def \
     $(POWER_LAYOUT_$(1))/final.gds $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_tt.lib \
-    $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_ss.lib signoff/power/sardana_duc.toml signoff/power/$(2).toml
+    $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_ss.lib signoff/power/sardana_duc.toml signoff/power/$(2).toml | eco-src
 	@mkdir -p $(POWER)
 	rm -f $$@
-	$(SIGNOFF) run signoff/power/sardana_duc.toml --only power -D release=$(1) -D layout=$(POWER_LAYOUT_$(1)) \
+	python3 -c "import json, sys; figure = json.load(open(sys.argv[1]))['checks']['power']['figures']['power_mw']['value']; \
+	  print('# written by make from the partition run of the same mode and corner\n[power]\nmacro_mw.duc_partition = %.4f' % figure)" \
+	  $(POWER)/$(POWER_PARTITION_$(1))-$(2)-$(3)/report.json > $(POWER)/$(1)-$(2)-$(3).partition.toml
+	$$(SIGNOFF) run signoff/power/sardana_duc.toml --only power -D release=$(1) -D layout=$(POWER_LAYOUT_$(1)) \
 	  -D partition=$(POWER_LAYOUT_$(POWER_PARTITION_$(1))) -D partition_release=$(POWER_PARTITION_$(1)) \
 	  -D scenario=$(2) -D corner=$(3) -j $(POWER_JOBS) --out $(POWER)/$(1)-$(2)-$(3) > $(POWER)/$(1)-$(2)-$(3).log 2>&1 || true
 	@grep -h "^PASS  power\|^FAIL  power\|^figures\|^SIGNOFF" $(POWER)/$(1)-$(2)-$(3).log

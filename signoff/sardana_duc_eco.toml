@@ -25,6 +25,7 @@ figure = "nets_rerouted"
 max = 19
 
 [[macro]]
+name = "duc_partition"
 lef = "build/flow/duc_partition/views/duc_partition.lef"
 gds = "build/flow/duc_partition/final.gds"
 lib = { slow = "build/flow/duc_partition/views/duc_partition_ss.lib", typical = "build/flow/duc_partition/views/duc_partition_tt.lib", fast = "build/flow/duc_partition/views/duc_partition_ff.lib" }

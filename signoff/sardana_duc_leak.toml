@@ -45,6 +45,7 @@ figure = "power_mw"
 max = 147.15
 
 [[macro]]
+name = "duc_partition"
 lef = "build/leak/duc_partition/views/duc_partition.lef"
 gds = "build/leak/duc_partition/final.gds"
 lib = { slow = "build/leak/duc_partition/views/duc_partition_ss.lib", typical = "build/leak/duc_partition/views/duc_partition_tt.lib", fast = "build/leak/duc_partition/views/duc_partition_ff.lib" }

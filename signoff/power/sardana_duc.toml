@@ -1,6 +1,6 @@
 # power of the top in one operating mode at one corner, each partition counted with its own run of
 # the same mode and corner, on release 1.2's layouts or release 1.3's
-include = ["signoff/sardana_duc_eco_common.toml", "signoff/power/$scenario.toml"]
+include = ["signoff/sardana_duc_eco_common.toml", "signoff/power/$scenario.toml", "build/power/$release-$scenario-$corner.partition.toml"]
 name = "$release-$scenario-$corner"
 
 [vars]
@@ -24,4 +24,3 @@ name = "duc_partition"
 lef = "$partition/views/duc_partition.lef"
 gds = "$partition/final.gds"
 lib = { slow = "$partition/views/duc_partition_ss.lib", typical = "$partition/views/duc_partition_tt.lib", fast = "$partition/views/duc_partition_ff.lib" }
-report = "build/power/$partition_release-$scenario-$corner/report.json"
