@@ -269,25 +269,33 @@ handoff: $(foreach level,$(LEVELS),views-$(level))
 .PHONY: handoff
 
 # Sign-off runs one level at a time, the partition first. make signoff rebuilds both levels of
-# release 1.1 to GDS, applies the ECO of release 1.2 to the top, runs sign-off on the partition and
-# on the ECO's top, which is what ships, and then the project checks on both. Each step runs even
-# if an earlier one failed, and the target fails if any did. SIGNOFF_FLAGS passes --record or
-# --release to both runs, which sign-off does not accept together.
+# release 1.1 to GDS, applies the ECO of release 1.2 to the top and the leakage recovery of release
+# 1.3 to both levels, runs sign-off on the recovered partition and top, which is what ships, then
+# the project checks on both and the power of each operating mode on release 1.3. Each
+# step runs even if an earlier one failed, and the target fails if any did. SIGNOFF_FLAGS passes
+# --record or --release to both runs, which sign-off does not accept together.
 SIGNOFF_FLAGS ?=
 signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
 
-# The gating share is checked in the partition only because the top registers have no carrier gate.
+# checks of release 1.2's layouts; the gating share is checked in the partition only because the
+# top registers have no carrier gate
 OWN_CHECKS := clock-report-duc_partition clock-slew-duc_partition slvt-share-duc_partition gating-share-duc_partition \
   check-floorplan-duc_partition equiv-duc_partition check-scan-shift-duc_partition check-formal handoff \
   eco-clock-report eco-clock-slew eco-slvt-share eco-flat-timing eco-check-floorplan eco-equiv eco-scan-shift \
   eco-reset-xprop-rtl eco-reset-xprop check-formal-eco eco-handoff
+checks-1.2: $(OWN_CHECKS)
+.PHONY: checks-1.2
+
+# power runs go four at a time, each on three threads
+POWER_PARALLEL ?= 4
 signoff: FORCE
-	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds
+	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff
 	status=0; \
-	for target in signoff-duc_partition signoff-sardana_duc_eco $(OWN_CHECKS); do \
+	for target in signoff-duc_partition_leak signoff-sardana_duc_leak $(LEAK_CHECKS) leak-handoff; do \
 	  $(MAKE) $$target || { echo "failed: $$target"; status=1; }; \
 	done; \
+	$(MAKE) -j $(POWER_PARALLEL) power-1.3 || { echo "failed: power"; status=1; }; \
 	exit $$status
 .PHONY: signoff
 
