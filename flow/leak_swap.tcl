@@ -1,6 +1,9 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
 set_propagated_clock [all_clocks]
+
+# Sign-off's extraction of the released layout, whose wires the swaps keep. The flow's own
+# extraction read some top paths 16 ps faster, and a swap judged on it missed sign-off.
 read_spef $::env(SPEF)
 
 set block [ord::get_db_block]
@@ -246,7 +249,9 @@ foreach {from to} {SL L L R} {
 }
 
 # An endpoint that lost slack under the margin gets back the cells changed on its worst path and
-# in the cones of that path's side inputs, one level deeper each round.
+# in the cones of that path's side inputs, nearest first and one at a time until it has its slack
+# again, one level deeper each round. Most losses are a few tens of fs from a merged slew, which
+# one or two cells undo.
 proc undo {name} {
   global history
   set masters [dict get $history $name]
@@ -255,8 +260,8 @@ proc undo {name} {
 }
 
 proc fanin {cells depth} {
-  set found $cells
-  set front $cells
+  set found [lsort -unique $cells]
+  set front $found
   for {set level 0} {$level < $depth} {incr level} {
     set next {}
     foreach cell $front {
@@ -271,10 +276,15 @@ proc fanin {cells depth} {
         }
       }
     }
-    set front [lsort -unique $next]
+    set front {}
+    foreach cell [lsort -unique $next] {
+      if {$cell ni $found} {
+        lappend front $cell
+      }
+    }
     lappend found {*}$front
   }
-  return [lsort -unique $found]
+  return $found
 }
 
 for {set round 1} {$round <= 8} {incr round} {
@@ -292,7 +302,9 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   set undone 0
   foreach endpoint $losses {
-    set path [find_timing_paths -path_delay max -to [sta::find_pin $endpoint]]
+    set pin [sta::find_pin $endpoint]
+    set was [expr {[dict exists $start_endpoints $endpoint] ? [dict get $start_endpoints $endpoint] : $margin + 5}]
+    set path [find_timing_paths -path_delay max -to $pin]
     set cells {}
     foreach point [get_property $path points] {
       set cell [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
@@ -300,7 +312,10 @@ for {set round 1} {$round <= 8} {incr round} {
         lappend cells $cell
       }
     }
-    foreach suspect [fanin [lsort -unique $cells] [expr {$round + 1}]] {
+    foreach suspect [fanin $cells [expr {$round + 1}]] {
+      if {[get_property [find_timing_paths -path_delay max -to $pin] slack] >= min($margin, $was) - 0.01} {
+        break
+      }
       if {[dict exists $history [$suspect getName]]} {
         undo [$suspect getName]
         incr undone

@@ -12,14 +12,25 @@ LEAK_VIEW_TIMING_sardana_duc = LIBERTY="$(LIBERTY) $(LEAK)/duc_partition/views/d
 LEAK_INPUTS_duc_partition :=
 LEAK_INPUTS_sardana_duc := $(LEAK)/duc_partition/views/duc_partition_ss.lib $(LEAK)/duc_partition/views/duc_partition_ff.lib
 
-$(LEAK)/%/final.sum: $$(LEAK_START_$$*)/final.odb $$(LEAK_START_$$*)/final.spef $$(LEAK_INPUTS_$$*) flow/load.tcl \
+# sign-off's own extraction of each released layout, which the swaps leave unchanged
+LEAK_RELEASE_duc_partition := duc_partition
+LEAK_RELEASE_sardana_duc := sardana_duc_eco
+$(LEAK)/start/%/parasitics/SS.spef: $$(LEAK_START_$$*)/final.def $$(LEAK_START_$$*)/final.gds \
+    signoff/$$(LEAK_RELEASE_$$*).toml | eco-src
+	@mkdir -p $(LEAK)/start
+	$(SIGNOFF) run signoff/$(LEAK_RELEASE_$*).toml --only parasitics -j $(CHECK_THREADS) --out $(LEAK)/start/$* \
+	  > $(LEAK)/start/$*.log 2>&1 || { tail -20 $(LEAK)/start/$*.log; exit 1; }
+	@grep -q "^PASS  parasitics" $(LEAK)/start/$*.log || { tail -20 $(LEAK)/start/$*.log; exit 1; }
+	@test -s $@
+
+$(LEAK)/%/final.sum: $$(LEAK_START_$$*)/final.odb $(LEAK)/start/%/parasitics/SS.spef $$(LEAK_INPUTS_$$*) flow/load.tcl \
     flow/corners.tcl flow/leak_swap.tcl $(LAYOUT_HOOKS) $$(SDC_$$*) $$(SHIFT_SDC_$$*) FORCE
 	$(call stamp,$(LIBERTY) $(LIBERTY_FAST) $(DONT_USE) $(LEAK_MARGIN))
 
 $(LEAK)/%/final.odb: $(LEAK)/%/final.sum
 	@mkdir -p $(@D)
 	@echo "leakage recovery $*"
-	LEVEL=$* OUT=$(@D) IN_DB=$(LEAK_START_$*)/final.odb SPEF=$(LEAK_START_$*)/final.spef SDC=$(SDC_$*) \
+	LEVEL=$* OUT=$(@D) IN_DB=$(LEAK_START_$*)/final.odb SPEF=$(LEAK)/start/$*/parasitics/SS.spef SDC=$(SDC_$*) \
 	  SHIFT_SDC=$(SHIFT_SDC_$*) LEAK_MARGIN=$(LEAK_MARGIN) $(LEAK_VIEW_TIMING_$*) \
 	  $(LAYOUT) flow/leak_swap.tcl > $(@D)/leak.log 2>&1 || (tail -40 $(@D)/leak.log; exit 1)
 	@grep -h "^leak \|^stage " $(@D)/leak.log
