@@ -2,6 +2,8 @@ FLAT_OUT ?= $(BUILD)/flat_timing
 FLAT_THREADS ?= 4
 FLAT_TOP ?= $(BUILD)/sardana_duc
 FLAT_PARTITION ?= $(BUILD)/duc_partition
+FLAT_TOP_SPEF ?= $(FLAT_TOP)/final.spef
+FLAT_PARTITION_SPEF ?= $(FLAT_PARTITION)/final.spef
 FLAT_SDC_func ?= $(SDC_sardana_duc)
 FLAT_SDC_shift ?= $(SHIFT_SDC_sardana_duc)
 FLAT_LIBERTY_slow = $(LIBERTY)
@@ -10,8 +12,8 @@ FLAT_RUNS := slow-func slow-shift fast-func fast-shift
 
 # HOLD_FLOW=1 takes the routed levels as they stand
 HOLD_FLOW ?=
-flat_inputs = $(if $(HOLD_FLOW),FORCE,$(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef $(FLAT_PARTITION)/final.v \
-  $(FLAT_PARTITION)/final.spef)
+flat_inputs = $(if $(HOLD_FLOW),FORCE,$(FLAT_TOP)/final.v $(FLAT_TOP_SPEF) $(FLAT_PARTITION)/final.v \
+  $(FLAT_PARTITION_SPEF))
 flat_corner = $(word 1,$(subst -, ,$(1)))
 flat_mode = $(word 2,$(subst -, ,$(1)))
 
@@ -30,8 +32,8 @@ $(FLAT_OUT)/%.log: THREADS = $(FLAT_THREADS)
 $(FLAT_OUT)/%.log: $(flat_inputs) scripts/flat_timing.tcl FORCE
 	@mkdir -p $(@D)
 	CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) LIBERTY="$(FLAT_LIBERTY_$(call flat_corner,$*))" \
-	  LEF="$(KIT_LEF) $(MACRO_LEF)" TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP)/final.spef \
-	  PARTITION_NETLIST=$(FLAT_PARTITION)/final.v PARTITION_SPEF=$(FLAT_PARTITION)/final.spef \
+	  LEF="$(KIT_LEF) $(MACRO_LEF)" TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  PARTITION_NETLIST=$(FLAT_PARTITION)/final.v PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 	  SDC=$(FLAT_SDC_$(call flat_mode,$*)) REPORT=$(@D)/$*.rpt \
 	  $(LAYOUT) scripts/flat_timing.tcl > $@ 2>&1; \
 	  status=$$?; grep -q "^FLAT TIMING" $@ || { tail -20 $@; \

@@ -57,9 +57,17 @@ $(foreach level,$(LEVELS),leak-check-floorplan-$(level)): leak-check-floorplan-%
 	@grep -q "^FLOORPLAN CHECK PASS" $(LEAK)/$*/check_floorplan.log
 leak-check-floorplan: $(foreach level,$(LEVELS),leak-check-floorplan-$(level))
 
-leak-flat-timing: $(foreach level,$(LEVELS),$(call leak_input,$(level),final.v) $(call leak_input,$(level),final.spef))
-	$(MAKE) flat-timing FLAT_TOP=$(LEAK)/sardana_duc FLAT_PARTITION=$(LEAK)/duc_partition \
+# Flat timing reads sign-off's extraction of each level, as the recovery does; the wires are release
+# 1.2's, and leak-flat-timing-start gives release 1.2's figures on the same extraction.
+LEAK_FLAT_SPEF = FLAT_TOP_SPEF=$(LEAK)/start/sardana_duc/parasitics/SS.spef \
+  FLAT_PARTITION_SPEF=$(LEAK)/start/duc_partition/parasitics/SS.spef
+leak-flat-timing: $(foreach level,$(LEVELS),$(call leak_input,$(level),final.v) $(LEAK)/start/$(level)/parasitics/SS.spef)
+	$(MAKE) flat-timing FLAT_TOP=$(LEAK)/sardana_duc FLAT_PARTITION=$(LEAK)/duc_partition $(LEAK_FLAT_SPEF) \
 	  FLAT_OUT=$(LEAK_REPORTS)/flat_timing HOLD_FLOW=1
+
+leak-flat-timing-start: $(foreach level,$(LEVELS),$(LEAK)/start/$(level)/parasitics/SS.spef)
+	$(MAKE) flat-timing FLAT_TOP=$(ECO) FLAT_PARTITION=$(BUILD)/duc_partition $(LEAK_FLAT_SPEF) \
+	  FLAT_OUT=$(LEAK_REPORTS)/flat_timing_start HOLD_FLOW=1
 
 # final netlists against the RTL, the top's against the patched RTL with the ECO's register names
 LEAK_EQUIV := $(EQUIV_ROOT)/leak/checks/equiv
@@ -109,9 +117,9 @@ leak-xor: $(foreach level,$(LEVELS),leak-xor-$(level))
 
 # The proofs read the RTL only, which the recovery leaves as it is.
 LEAK_CHECKS := leak-clock-report leak-clock-slew leak-gating-share leak-slvt-share leak-check-floorplan \
-  leak-flat-timing leak-equiv leak-scan-shift leak-reset-xprop leak-xor check-formal check-formal-eco
+  leak-flat-timing leak-flat-timing-start leak-equiv leak-scan-shift leak-reset-xprop leak-xor check-formal check-formal-eco
 leak-checks: $(LEAK_CHECKS)
 
-.PHONY: leak-clock-report leak-clock-slew leak-gating-share leak-slvt-share leak-check-floorplan leak-flat-timing \
+.PHONY: leak-clock-report leak-clock-slew leak-gating-share leak-slvt-share leak-check-floorplan leak-flat-timing leak-flat-timing-start \
   leak-equiv leak-scan-shift leak-reset-xprop leak-xor leak-checks \
   $(foreach level,$(LEVELS),leak-slvt-share-$(level) leak-check-floorplan-$(level) leak-equiv-$(level) leak-xor-$(level))
