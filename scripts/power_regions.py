@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -544,6 +545,15 @@ def read_report(path):
         match = re.search(r"each (\S+) counts with the ([\d.]+) mW of its own run", note)
         if match:
             blocks[match.group(1)] = float(match.group(2))
+
+    # a block's power given to the run as power.macro_mw, in the file written beside the run
+    given = Path(path).parent.parent / f"{Path(path).parent.name}.partition.toml"
+    if given.is_file():
+        with open(given, "rb") as handle:
+            for cell, value in tomllib.load(handle).get("power", {}).get("macro_mw", {}).items():
+                if not isinstance(value, (int, float)):
+                    raise Failure(f"{given}: macro_mw.{cell} is not a number")
+                blocks[cell] = float(value)
     return figures, blocks
 
 
