@@ -12,6 +12,7 @@ Sardana-DUC
    top_datapath
    physical
    eco
+   power
    integration
    verification
    checks
