@@ -11,7 +11,10 @@ partition utilization and name the run that shows the fix. Findings D1 to D10 co
 covers each. Findings E1 to E10 come from the review of the release 1.2 ECO plan
 (``doc/eco.rst``), whose reviewer worked every reset release order, a load at
 each tick phase and the patched paths in scratch simulations of the patched
-RTL, with the same cases failing on release 1.1. The last column
+RTL, with the same cases failing on release 1.1. Findings P1 to P11 come from the review of the
+release 1.3 plan (``doc/power.rst``), whose reviewer had only the specification, the plan and the
+kit's Liberty, LEF, cell GDS and DRC deck, and worked each case from the kit's tables in scratch
+scripts. The last column
 names the testbench run (``+test=``) or the script that covers the case.
 
 .. list-table::
@@ -355,3 +358,83 @@ names the testbench run (``+test=``) or the script that covers the case.
      - low
      - ``eco/registers.txt`` pairs them; both hold the register's value.
      - ``make eco-equiv``
+   * - P1
+     - A higher flavour has a smaller input capacitance, so the cell that drives a swapped cell
+       gets faster. An LVT scan flop whose output feeds the next flop's scan input and three
+       swapped SLVT cells (NAND2x1, XOR2x1, FAx1) loses 1.59 ps of hold at FF and 2.39 ps at SS on
+       the scan input. The plan said that hold could only gain.
+     - high
+     - Plan corrected. The stage reports hold at FF in both modes after the swaps, and each
+       level's sign-off holds hold slack to release 1.2's as a goal.
+     - sign-off slack and goals of ``signoff/*_leak.toml``; ``make leak-flat-timing``
+   * - P2
+     - A swapped FAx1 widens its output edge by 20 ps, which still adds about 0.13 ps three levels
+       on, past the two levels that the slew rule watches. An endpoint just above the margin
+       can end just below it with no swapped cell on its path.
+     - low
+     - None in the stage. Sign-off's setup goal bounds the result, and ``leak_slack.txt`` counts
+       the endpoints near the margin.
+     - sign-off slack and goals; ``runs/power_1_3.rst``
+   * - P3
+     - A buffer on the cfg_clk divider's output or on the top's ing_clk feed that is not found
+       as a clock cell has no data path, so its slack is unbounded and it would be swapped,
+       delaying every register behind it by 6 to 16 ps at SS.
+     - low
+     - Clock cells are every cell on a net that the database marks as a clock or that carries
+       a clock's source, followed through buffers, inverters and clock gates, and they keep
+       their flavour (276 in the partition, 322 at the top). No swapped cell drives a clock
+       mux, a clock gate or a partition's clock pin.
+     - ``leak_cells.tsv``; ``make leak-clock-report`` against release 1.2's clock reports
+   * - P4
+     - Timing views written with several corners loaded carry one corner's arcs, so the top's
+       FF hold would be judged on SS arcs.
+     - none
+     - Each corner is written in a session of its own; the recovered FF view is at 0.77 V and
+       0 C, with arcs below the SS view's.
+     - ``make leak-handoff``
+   * - P5
+     - A cfg_clk to core_clk path inside a partition is 4.5 to 7.7 ps worse flat than alone at
+       the top's cfg_clk lag, so a path kept at the 13.6 ps margin stays at 5.9 ps or more flat,
+       close to the +5.3 ps target. Flat hold is 2 ps worse than alone, and P1 adds to it.
+     - low
+     - None needed; flat timing is measured on the recovered netlists.
+     - ``make leak-flat-timing``
+   * - P6
+     - Shift paths have at least 3.75 ns to spare at 200 MHz, and no swap changes a chain's
+       polarity, but the scan-input hold of P1 applies in shift too.
+     - none
+     - Covered with P1.
+     - sign-off slack in ``shift``; ``make leak-scan-shift``
+   * - P7
+     - ASAP7 carries the flavour on layers 97 (SLVT) and 98 (LVT), equal to each cell's
+       boundary, and RVT on neither. The deck's only threshold-voltage rule forbids overlap,
+       which abutting cells cannot make, so mixed neighbours break no rule.
+     - none
+     - None needed.
+     - sign-off drc; ``make leak-xor`` (only 97/0 and 98/0 differ)
+   * - P8
+     - Sign-off judges IR drop at the typical corner's power, which the swap lowers at every
+       corner, so the drop can only fall.
+     - none
+     - None needed.
+     - sign-off ir
+   * - P9
+     - The top's seven SRAMs leak 0.90 mW in their typical-only model, which no swap lowers, so
+       30% of the top's leakage needs about 40% of the rest. The class table that the plan
+       named was missing.
+     - medium
+     - The class table is in the plan, with the SRAMs' share. A level that misses 30% is listed
+       with its leakage by class.
+     - power runs at SS, ``scripts/power_regions.py --classes``; ``signoff/pending``
+   * - P10
+     - With no live carrier, "every live carrier has finished its ramp" holds from the first
+       cycle, so the all-dropped window would take in the reset, the AXI4-Lite configuration
+       and SYSREF.
+     - medium
+     - The all-dropped window starts 450 ns after SYSREF's fall, which follows the last write.
+     - ``signoff/power/all_dropped.toml``
+   * - P11
+     - The plan gave no bound for a dropped carrier's region; its only 5% was the OCV derate.
+     - low
+     - The 5% bound on the dropped region's dynamic power is in the plan.
+     - ``make power-gated-duc_partition_leak``
