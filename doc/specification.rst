@@ -684,6 +684,68 @@ package, and from the capacitance of the cells that do not switch in a cycle,
 which is not counted here. Sign-off's IR figure is static, and dynamic drop is
 not analysed.
 
+Release 1.3 derives the need again, counting the capacitance that already stands between the
+rails in a cycle. A net that does not switch in a cycle is held at one rail by its driver's on
+device, and the gates that it drives then couple the two rails as a decap cell does. That charge
+is estimated from each input pin's Liberty capacitance, weighted by the share of cycles in which
+the pin does not toggle in sign-off's activity of the same run (C_idle). Counting only the on
+device of each such gate, half the pin, gives a floor. The supply grid's own capacitance between
+VDD and VSS is bounded from the extraction rules, for neighbouring straps on one layer and for
+their crossings (C_grid). The diffusion, the wells and the quiet signal wires are left out, so
+the figures are estimates on the low side. ``scripts/decap_need.py`` computes them from a power
+run at TT.
+
+.. list-table:: Decap need on release 1.3's layouts (TT, power runs of ``runs/power_1_3.rst``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - quantity
+     - partition, full workload
+     - partition, half carriers
+     - top, full workload
+     - top, half carriers
+   * - dynamic power of the level's own cells and SRAMs
+     - 15.19 mW
+     - 36.28 mW
+     - 81.65 mW (50.76 mW SRAMs, estimate)
+     - 101.00 mW (50.76 mW SRAMs, estimate)
+   * - charge in one cycle
+     - 14.7 pC
+     - 35.2 pC
+     - 79.1 pC
+     - 97.9 pC
+   * - C_idle (floor)
+     - 156.4 pF (78.2 pF)
+     - 139.8 pF (69.9 pF)
+     - 150.0 pF (75.0 pF)
+     - 130.8 pF (65.4 pF)
+   * - C_grid, bound
+     - 4.9 pF
+     - 4.9 pF
+     - 8.6 pF
+     - 8.6 pF
+   * - placed decap
+     - 43.4 pF
+     - 43.4 pF
+     - 47.0 pF
+     - 47.0 pF
+   * - droop in one cycle
+     - 71.9 mV
+     - 186.8 mV
+     - 384.9 mV (145.6 mV from the own cells)
+     - 525.1 mV (261.2 mV from the own cells)
+   * - decap still wanted at 35 mV
+     - 216 pF
+     - 816 pF
+     - 2,055 pF
+     - 2,609 pF
+
+A partition with half its carriers live draws more than the full workload's average, because
+that workload spends most of its run in configuration, while a live carrier's datapath switches
+every cycle. The quiet gates hold about three times the placed decap, yet the droop stays above
+the 35 mV budget at both levels and in both modes. The rows have no room for the rest, so the
+item stays open (``signoff/pending``) and the chip's grid and package must supply the charge.
+
 Targets
 -------
 
