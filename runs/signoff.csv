@@ -13,6 +13,20 @@ duc_partition,setup_slack_ns,0.010576
 duc_partition,synth_cells,70796
 duc_partition,timed_endpoints,45710
 duc_partition,wire_length_um,258297
+duc_partition_leak,bench_dac_samples_per_cycle,1
+duc_partition_leak,cell_area_um2,11176.5
+duc_partition_leak,core_area_um2,16469.3
+duc_partition_leak,die_area_um2,17044.8
+duc_partition_leak,excepted_endpoints,312
+duc_partition_leak,exceptions,12
+duc_partition_leak,hold_slack_ns,0.008616
+duc_partition_leak,max_delays_ns,0.678168
+duc_partition_leak,period_ns,0.678168
+duc_partition_leak,power_mw,15.3122
+duc_partition_leak,setup_slack_ns,0.010776
+duc_partition_leak,synth_cells,70796
+duc_partition_leak,timed_endpoints,45710
+duc_partition_leak,wire_length_um,258297
 sardana_duc,bench_dac_samples_per_cycle,1
 sardana_duc,cell_area_um2,11180.8
 sardana_duc,core_area_um2,23764.5
@@ -41,3 +55,17 @@ sardana_duc_eco,setup_slack_ns,0.007607
 sardana_duc_eco,synth_cells,60597
 sardana_duc_eco,timed_endpoints,43144
 sardana_duc_eco,wire_length_um,583089
+sardana_duc_leak,bench_dac_samples_per_cycle,1
+sardana_duc_leak,cell_area_um2,11180.8
+sardana_duc_leak,core_area_um2,23764.5
+sardana_duc_leak,die_area_um2,101886
+sardana_duc_leak,excepted_endpoints,32
+sardana_duc_leak,exceptions,10
+sardana_duc_leak,hold_slack_ns,0.012748
+sardana_duc_leak,max_delays_ns,0.678168
+sardana_duc_leak,period_ns,0.678168
+sardana_duc_leak,power_mw,143.95
+sardana_duc_leak,setup_slack_ns,0.007725
+sardana_duc_leak,synth_cells,60597
+sardana_duc_leak,timed_endpoints,43144
+sardana_duc_leak,wire_length_um,583089
