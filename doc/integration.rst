@@ -246,9 +246,41 @@ and cells*.
      - 2.0%
      - 1.80% on VDD, 1.73% on VSS (run M, sign-off)
 
-Power is taken at TT with the activity of the testbench's sustained workload. The block draws
-147.26 mW (run M) and each partition 15.86 mW (partition run F). These figures are estimates,
-because each SRAM counts as 3 mW in power and IR drop.
+Power is taken with the activity of three bench runs, at TT and at SS (0.63 V, 100 C), on release
+1.3's layouts (``runs/power_1_3.rst``). The full workload is the sign-off workload averaged over
+its whole run, most of it configuration. The other two modes are measured in steady state: half
+carriers has carriers 0, 4, 8 and 12 live, and all dropped has none. The block's figures include
+its four partitions. They are estimates, because each SRAM counts with its typical-only model and
+3 mW, at both corners.
+
+.. list-table:: Power in mW, with leakage in parentheses (release 1.3)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - mode
+     - block, TT
+     - block, SS
+     - partition, TT
+     - partition, SS
+   * - full workload
+     - 143.95 (1.04)
+     - 131.24 (1.96)
+     - 15.31 (0.13)
+     - 13.34 (0.97)
+   * - half carriers
+     - 247.61 (1.03)
+     - 216.03 (1.86)
+     - 36.40 (0.12)
+     - 30.56 (0.91)
+   * - all dropped
+     - 86.06 (1.06)
+     - 84.63 (2.06)
+     - 2.05 (0.15)
+     - 2.65 (1.11)
+
+The block's leakage in parentheses is that of the top's own cells and SRAMs. The four
+partitions leak four times the partition's figure on top of it, so the whole block leaks 5.84 mW
+at SS with the full workload.
 
 Resets
 ------
@@ -370,6 +402,44 @@ The SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical timing m
 the SDCs derate by 10% each way. All figures of the top that time a path through an SRAM are
 therefore estimates, at each corner and in the top's Liberty views too. The partition holds no
 SRAM.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 lowers leakage at both levels by moving combinational cells with slack to spare from
+SLVT to LVT and from LVT to RVT (``doc/power.rst``). The flavours of a cell share outline and pins,
+so the footprint, every pin, the abstract LEF of both levels and all metal are those of release
+1.2, and a chip floorplan built on the 1.2 views stands as it is. The layouts differ only in the
+cells' masters and, in the GDS, in the SLVT and LVT implant layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - footprint, pins, abstract LEF, metal and vias
+     - runs I and E1
+     - unchanged (``scripts/lef_compare.py``, sign-off ``frozen``, ``make leak-xor``)
+   * - cells changed to a higher flavour
+     -
+     - 19,750 in the partition, 18,932 at the top
+   * - Liberty views, netlists, SPEF, GDS
+     - runs I and E1
+     - rebuilt from runs L3 and L4; the views' arcs and the cells' masters change
+   * - top setup and hold (sign-off)
+     - +7.6 ps, +12.7 ps
+     - +7.7 ps, +12.7 ps
+   * - partition setup and hold (sign-off)
+     - +10.6 ps, +8.6 ps
+     - +10.8 ps, +8.6 ps
+   * - leakage at SS, full workload
+     - 2.90 mW, partition 1.55 mW
+     - 1.96 mW, partition 0.97 mW
+   * - power (full workload, TT, estimate)
+     - 145.69 mW, partition 15.66 mW
+     - 143.95 mW, partition 15.31 mW
 
 Changes from release 1.1
 ------------------------

@@ -270,8 +270,49 @@ because the SRAM models have a typical view only.
      - 0
      - 11,181
      - ``eco_1_2.rst``, four trial mappings before E1
+   * - partition
+     - L1, leakage recovery on run I, flow's extraction
+     - sign-off
+     - +10.8 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 11,176
+     - ``power_1_3.rst``, 18,775 cells changed
+   * - top
+     - L2, leakage recovery on E1 and L1, flow's extraction
+     - sign-off
+     - -1.1 (sign-off)
+     - -1.1
+     - not read
+     - 0
+     - 0
+     - 11,181
+     - ``power_1_3.rst``, setup missed on a path that the flow's extraction read 16 ps faster
+   * - partition
+     - L3, leakage recovery on run I, sign-off's extraction
+     - sign-off
+     - +10.8 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 11,176
+     - ``power_1_3.rst``, release 1.3
+   * - top
+     - L4, leakage recovery on E1 and L3, sign-off's extraction
+     - sign-off
+     - +7.7 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0
+     - 11,181
+     - ``power_1_3.rst``, release 1.3
 
 Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutant runs in
 ``mutants.rst``, the rebuild from a clean checkout with its record and release runs in
-``signoff_release.rst``, the clock regions of release 1.1 in ``clock_regions_1_1.rst``, and
-release 1.2's ECO with its release run in ``eco_1_2.rst``.
+``signoff_release.rst``, the clock regions of release 1.1 in ``clock_regions_1_1.rst``,
+release 1.2's ECO with its release run in ``eco_1_2.rst``, and release 1.3's leakage recovery with
+the power of each operating mode in ``power_1_3.rst``.
