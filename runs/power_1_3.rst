@@ -381,6 +381,22 @@ stays open.
 Sign-off and checks
 -------------------
 
+The record runs (``make signoff-duc_partition_leak signoff-sardana_duc_leak
+SIGNOFF_FLAGS="--record -j 8"``), one after the other::
+
+    PASS  frozen       26 of 26 items passed
+    PASS  goals        7 of 7 items passed
+    figures: ... power_mw=15.312 setup_slack_ns=0.010776 hold_slack_ns=0.008616 ...
+    SIGNOFF PASS duc_partition_leak: 28 passed; not applicable: macros, antenna, rebuilt, levels,
+      faults, record
+
+    PASS  frozen       26 of 26 items passed
+    PASS  drc          3 of 3 items passed, 3834 s
+    PASS  levels       1 of 1 items passed
+    PASS  goals        9 of 9 items passed
+    figures: ... power_mw=143.95 setup_slack_ns=0.007725 hold_slack_ns=0.012748 ...
+    SIGNOFF PASS sardana_duc_leak: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 .. list-table::
    :header-rows: 1
    :widths: 36 32 32
