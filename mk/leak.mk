@@ -58,6 +58,16 @@ leak: $(LEAK)/duc_partition/final.gds $(LEAK)/sardana_duc/final.gds
 # views of both recovered levels; the partition's abstract must equal release 1.2's
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level),$(LEAK),$(LEAK)/duc_partition/views,leak-)))
 
+# each recovered level by threshold flavour
+LEAK_PICTURE_SIZE_duc_partition := 800 1290
+LEAK_PICTURE_SIZE_sardana_duc := 1800 900
+$(LEAK)/%/flavours.png: $(LEAK)/%/final.gds flow/leak_picture.py
+	klayout -zz -rd gds=$< -rd image=$@ -rd width=$(word 1,$(LEAK_PICTURE_SIZE_$*)) \
+	  -rd height=$(word 2,$(LEAK_PICTURE_SIZE_$*)) -r flow/leak_picture.py > $(@D)/picture.log 2>&1 \
+	  || (tail -20 $(@D)/picture.log; exit 1)
+leak-picture: $(foreach level,$(LEVELS),$(LEAK)/$(level)/flavours.png)
+.PHONY: leak-picture
+
 leak-handoff: $(call level_views,duc_partition,$(LEAK)) $(call level_views,sardana_duc,$(LEAK)) \
     $(VIEWS)/duc_partition.lef $(ECO_VIEWS)/sardana_duc.lef scripts/lef_compare.py
 	python3 scripts/lef_compare.py $(VIEWS)/duc_partition.lef $(LEAK)/duc_partition/views/duc_partition.lef \

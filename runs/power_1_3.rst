@@ -94,6 +94,15 @@ layer unchanged. The LEF written from each recovered level equals release 1.2's
 GDS against release 1.2's (``make leak-xor``) differs on 97/0 (SLVT) and 98/0 (LVT) only: 839 and
 1,909 um2 in the partition, 4,537 and 9,173 um2 at the top, which holds the partitions.
 
+The recovered levels by flavour (``make leak-picture``): SLVT implant red, LVT implant yellow,
+and RVT, decap and fill cells grey. The SLVT cells that remain gather in the carriers' multipliers
+and filters, whose paths lie within the margin, and in the top's equalizer.
+
+.. image:: pictures/sardana_duc_flavours.png
+
+.. image:: pictures/duc_partition_flavours.png
+   :width: 40%
+
 The cells that kept their flavour:
 
 .. list-table::
