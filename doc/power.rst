@@ -135,8 +135,8 @@ A changed cell must keep at least 13.6 ps of setup slack on its worst path, 2% o
 at SS with the 5% OCV derate of the functional constraints and sign-off's own extraction of the
 released layout (``signoff run --only parasitics``), which the swaps leave unchanged. The flow's
 extraction of the same wires read some top paths 16 ps faster, and a first top recovery judged
-on it missed sign-off's setup by 1.1 ps. A cell whose worst path is already below that margin keeps its flavour. The
-steps are:
+on it missed sign-off's setup by 1.1 ps. A cell whose worst path is already below that margin
+keeps its flavour. The steps are:
 
 #. SLVT to LVT over the whole level, then LVT to RVT, cells just moved from SLVT included. The
    first pass comes first because it saves about six times as much per cell.
@@ -160,6 +160,7 @@ hold slack. Likewise, the slew rule looks two levels ahead, while a widened edge
 0.1 ps three levels on. An endpoint just above the margin can therefore end just below it without
 a changed cell on its path. Sign-off's goals on setup slack, and the stage's count of endpoints
 near the margin (``leak_slack.txt``), show it.
+
 The partition is recovered first. Its timing views are then written again from the recovered
 database, and the top is recovered with them, so that the top's paths through the partition's
 ports see the partition as it ships.
@@ -189,8 +190,9 @@ The release's own goals, in ``signoff/duc_partition_leak.toml`` and
    * - worst setup and hold, SS and FF, both modes, no worse than release 1.2's (partition
        +10.6 / +8.6 ps, top +7.6 / +12.7 ps)
      - sign-off's slack check, goals ``setup_slack_ns`` and ``hold_slack_ns``
-   * - flat timing no worse than +5.3 / +11.5 ps
-     - ``make leak-flat-timing``
+   * - flat timing no worse than release 1.2's (+5.3 / +11.5 ps on the flow's extraction, +7.6 /
+       +11.5 ps on sign-off's, which the recovery uses)
+     - ``make leak-flat-timing`` and ``leak-flat-timing-start``, both on sign-off's extraction
    * - SLVT share at or below release 1.2's
      - ``make leak-slvt-share``
    * - typical power with the full workload no higher than release 1.2's, within 1%
