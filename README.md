@@ -22,8 +22,10 @@ top (35.8% for the block with its partitions), and power at TT by 2.2% in the pa
 at the top. Sign-off's record runs gave **SIGNOFF PASS** at the recovered partition (28 checks)
 and top (30 checks), with every project check passing (runs L3 and L4, figures in
 `runs/signoff.csv` of 6d4642e). A release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of 6d4642e with an empty build folder, was started
-on that commit and had not ended when this was written. Release 1.2 (commit 64948b1) is the
+SIGNOFF_FLAGS=--release` from a clean checkout of 6d4642e with an empty build folder, rebuilt
+releases 1.1, 1.2 and 1.3 with final DEFs byte-identical to runs I, E1, L3 and L4 and ended in
+**SIGNOFF PASS** with the release bars at the partition (29 checks) and the top (31 checks, the
+record compared); its project checks and power runs had not ended when this was written. Release 1.2 (commit 64948b1) is the
 previous release, and `make` still rebuilds its layouts byte for byte as the start of the
 recovery.
 
