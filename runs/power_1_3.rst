@@ -446,6 +446,29 @@ and, for release 1.2, ``leak-flat-timing-start``) is +7.7 ps setup and +11.5 ps 
 +7.6 ps and +11.5 ps for release 1.2 on the same extraction. The release 1.2 target of +5.3 ps
 and +11.5 ps was measured on the flow's extraction.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6d4642e with an empty build
+folder took 2 h 53 min. It rebuilt release 1.1 (final DEFs ``cbea4f73`` and ``c04e0db9``), release
+1.2's ECO (``ac8b0925``) and release 1.3's recovery of both levels, whose final DEFs equal runs L3
+and L4 (``b94e53b8`` and ``4efc28ad``)::
+
+    SIGNOFF PASS duc_partition_leak: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sardana_duc_leak: 31 passed; not applicable: antenna, rebuilt, faults
+    GDS XOR PASS: 2 layers differ, all allowed
+    LEF COMPARE PASS: 298 pins and the obstructions identical, pins in the same order
+    LEF COMPARE PASS: 712 pins and the obstructions identical, pins in the same order
+    PASS: carrier 1 draws 0.42 % of carrier 0's dynamic power
+    PASS: carrier 1 draws 0.39 % of carrier 0's dynamic power
+    make signoff exit 0 after 10350 s
+
+Every project check passed: clock reports, clock slew, gating and SLVT shares, floorplans, flat
+timing on sign-off's extraction for both releases, both equivalence proofs, scan shift, the
+four-state reset check, the layer XOR of both levels, the five proofs and both LEF comparisons.
+The twelve power runs gave the figures of this record to the last digit shown, and the dropped
+region drew 0.42% at TT and 0.39% at SS.
+
 What failed or went unchecked
 -----------------------------
 

@@ -25,7 +25,8 @@ and top (30 checks), with every project check passing (runs L3 and L4, figures i
 SIGNOFF_FLAGS=--release` from a clean checkout of 6d4642e with an empty build folder, rebuilt
 releases 1.1, 1.2 and 1.3 with final DEFs byte-identical to runs I, E1, L3 and L4 and ended in
 **SIGNOFF PASS** with the release bars at the partition (29 checks) and the top (31 checks, the
-record compared); its project checks and power runs had not ended when this was written. Release 1.2 (commit 64948b1) is the
+record compared), with every project check passing and the twelve power runs of release 1.3 equal
+to those in the table below, in 2 h 53 min. Later commits change only documents. Release 1.2 (commit 64948b1) is the
 previous release, and `make` still rebuilds its layouts byte for byte as the start of the
 recovery.
 
