@@ -20,6 +20,7 @@ TIME_LOAD_HI = 0x000C
 OVR_CONTROL = 0x0040
 OVR_PEAK_THRESHOLD = 0x0044
 OVR_POWER_THRESHOLD = 0x0048
+CAPTURE_CONTROL = 0x0050
 EQ_COEF = 0x0400
 PARTITION = 0x0800
 RAMP = 0x1000
@@ -334,6 +335,35 @@ def all_dropped():
     return base_scenario("all_dropped", 16, load, start - 20, 4200, live=())
 
 
+def full_load():
+    load = 0x0000_0400_0000_0000
+    load -= load % 12
+    start = 200
+    base = load + start
+    plan = planning(load, 3)
+
+    # every built carrier is added on one timestamp, so that all eight ramp together and the
+    # gain broadcast changes on every tick of the fastest ramp (RAMP_SHIFT 3, 8 cycles a step);
+    # the zone changes half way up, which the interface allows at any time
+    top = max(step_reached(plan, base, carrier, model.STEPS - 1) for carrier in model.BUILT)
+    count = top + 4096 - (base - 20)
+
+    # The DAC full scale is the sum of four carriers at full scale, so the eight built carriers
+    # reach it together at 6 dB of back-off each (chapter Datapath): every field of every link
+    # carries the multitone at half of full scale, and every lane ramps to the top gain 65535.
+    scenario = base_scenario("full_load", 18, load, start - 20, count, peak=0.5, tops=(65535,) * 4)
+    scenario.events = [add(base, carrier) for carrier in model.BUILT] + [zone(base + 1024, 2)]
+
+    # The monitor runs with both detectors at the DAC's full scale, I^2 + Q^2 = 32767^2, and the
+    # capture ring is armed, so it writes every sample while no overrange comes.
+    scenario.peak_enable = True
+    scenario.power_enable = True
+    scenario.window_exponent = 6
+    scenario.full_scale_thresholds = True
+    scenario.capture_armed = True
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "r1_same_timestamp": r1_same_timestamp,
@@ -341,12 +371,17 @@ SCENARIOS = {
     "r9_wrap": r9_wrap,
     "half_carriers": half_carriers,
     "all_dropped": all_dropped,
+    "full_load": full_load,
 }
 
 
 def set_thresholds(run):
     """Peak and power thresholds that a few samples and windows of the run reach."""
     scenario = run.scenario
+    if getattr(scenario, "full_scale_thresholds", False):
+        scenario.peak_threshold = scenario.power_threshold = FULL_SCALE * FULL_SCALE
+        run._overrange()
+        return
     first = scenario.cycle(scenario.compare_first)
     power = (run.dac_i * run.dac_i + run.dac_q * run.dac_q)[first : first + scenario.compare_count]
     scenario.peak_threshold = int(np.quantile(power, 0.998)) if scenario.peak_enable else 0xFFFFFFFF
@@ -431,6 +466,8 @@ def setup_writes(scenario):
             writes.append((address, gains[0] | gains[1] << 16))
             writes.append((address + 4, gains[2] | gains[3] << 16))
     writes.append((CONTROL, scenario.ramp_shift << 8 | 1))
+    if getattr(scenario, "capture_armed", False):
+        writes.append((CAPTURE_CONTROL, 1))
     return writes
 
 
