@@ -10,6 +10,7 @@ include tools/backend.mk
 include tools/checks.mk
 include tools/equiv.mk
 include mk/flat_timing.mk
+include mk/extraction.mk
 include mk/clock_slew.mk
 include mk/formal.mk
 
