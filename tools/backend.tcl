@@ -27,16 +27,6 @@ proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 
-# Routed parasitics close to sign-off's extractor, for stages that judge on them. The older engine
-# with one layer of context gives each net sign-off's total capacitance, where the current engine
-# with its full context reads 4 to 20% heavier. The engine is set back to the current one after.
-proc extract_as_signoff {rules} {
-  set_extraction_version e6c046fa
-  catch {extract_parasitics -ext_model_file $rules -context_depth 1} message options
-  set_extraction_version main
-  return -options $options $message
-}
-
 # wiring opens and dead ends, and a fresh router marker count to a file
 proc check_routed_layout {drc_file} {
   set faults [check_wiring]
