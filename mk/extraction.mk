@@ -36,7 +36,7 @@ $(EXTRACTION_OUT)/%/open.spef: $$(call leak_input,$$*,final.def) flow/extract.tc
 # of them, gets a FAIL line in its log.
 $(EXTRACTION_OUT)/%/correlation.log: THREADS = $(EXTRACTION_THREADS)
 $(EXTRACTION_OUT)/%/correlation.log: $$(call leak_input,$$*,final.odb) $(EXTRACTION_OUT)/%/open.spef \
-    scripts/extraction_correlation.tcl $(LAYOUT_HOOKS) FORCE
+    scripts/extraction_correlation.tcl $(EXTRACTION_HOOKS) FORCE
 	@mkdir -p $(@D)
 	LEVEL=$* IN_DB=$(LEAK)/$*/final.odb SDC=$(SDC_$*) $(EXTRACTION_LIBERTY_$*) \
 	  SIGNOFF_SPEF=$(SIGNOFF_PARASITICS_$*)/SS.spef SIGNOFF_FAST_SPEF=$(SIGNOFF_PARASITICS_$*)/FF.spef \

@@ -106,7 +106,7 @@ if {[catch {read_sdc $::env(SDC)} message]} {
 set_propagated_clock [all_clocks]
 
 # extraction with the setting matched to sign-off
-source $::env(LAYOUT_HOOKS)
+source $::env(EXTRACTION_HOOKS)
 set matched_spef $::env(MATCHED_SPEF)
 file mkdir [file dirname $matched_spef]
 file delete -force $matched_spef
