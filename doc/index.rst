@@ -13,6 +13,7 @@ Sardana-DUC
    physical
    eco
    power
+   full_load
    integration
    verification
    checks
