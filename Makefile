@@ -343,5 +343,6 @@ FORCE:
 
 include mk/eco.mk
 include mk/leak.mk
+include mk/grid.mk
 include mk/power.mk
 include mk/ci.mk

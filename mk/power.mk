@@ -1,6 +1,12 @@
 POWER := build/power
 POWER_SCENARIOS := workload half_carriers all_dropped
 POWER_CORNERS := TT SS
+# release 1.3's layouts are also measured at full load, in its busiest transition and over the
+# workload's compared window alone; the full load adds the fast corner
+POWER_SCENARIOS_FULL := full_load full_load_ramp workload_compared
+POWER_CORNERS_full_load := TT SS FF
+POWER_CORNERS_full_load_ramp := TT SS FF
+POWER_CORNERS_workload_compared := TT SS
 POWER_JOBS ?= 3
 
 # layouts of release 1.2 and release 1.3, each top with the partition of its release
@@ -8,19 +14,28 @@ POWER_LAYOUT_duc_partition := $(BUILD)/duc_partition
 POWER_LAYOUT_duc_partition_leak := $(LEAK)/duc_partition
 POWER_LAYOUT_sardana_duc_eco := $(ECO)
 POWER_LAYOUT_sardana_duc_leak := $(LEAK)/sardana_duc
+POWER_LAYOUT_sardana_duc_grid := $(GRID)/sardana_duc
 POWER_PARTITION_sardana_duc_eco := duc_partition
 POWER_PARTITION_sardana_duc_leak := duc_partition_leak
+POWER_PARTITION_sardana_duc_grid := duc_partition_leak
+POWER_FEEDS_sardana_duc_eco := sardana_duc_feeds
+POWER_FEEDS_sardana_duc_leak := sardana_duc_feeds
+POWER_FEEDS_sardana_duc_grid := sardana_duc_grid_feeds
 
 # A run passes when sign-off's power check passes; the .done file marks it. At the top each partition
 # counts with the power of its own run, which a file written from that run's report gives.
+# the full-load runs also take the static drop at their power
+POWER_CHECKS = $(if $(filter $(1),$(POWER_SCENARIOS_FULL)),power$(comma)ir,power)
+comma := ,
+
 define power_partition_run
 $(POWER)/$(1)-$(2)-$(3).done: $(POWER_LAYOUT_$(1))/final.def $(POWER_LAYOUT_$(1))/final.gds \
     signoff/power/duc_partition.toml signoff/power/$(2).toml signoff/$(1).toml
 	@mkdir -p $(POWER)
 	rm -f $$@
-	$$(SIGNOFF) run signoff/power/duc_partition.toml --only power -D release=$(1) -D scenario=$(2) -D corner=$(3) \
+	$$(SIGNOFF) run signoff/power/duc_partition.toml --only $(call POWER_CHECKS,$(2)) -D release=$(1) -D scenario=$(2) -D corner=$(3) \
 	  -j $(POWER_JOBS) --out $(POWER)/$(1)-$(2)-$(3) > $(POWER)/$(1)-$(2)-$(3).log 2>&1 || true
-	@grep -h "^PASS  power\|^FAIL  power\|^figures\|^SIGNOFF" $(POWER)/$(1)-$(2)-$(3).log
+	@grep -h "^PASS  power\|^FAIL  power\|^PASS  ir\|^FAIL  ir\|^figures\|^SIGNOFF" $(POWER)/$(1)-$(2)-$(3).log
 	@grep -q "^PASS  power" $(POWER)/$(1)-$(2)-$(3).log
 	touch $$@
 endef
@@ -28,16 +43,17 @@ endef
 define power_top_run
 $(POWER)/$(1)-$(2)-$(3).done: $(POWER)/$(POWER_PARTITION_$(1))-$(2)-$(3).done $(POWER_LAYOUT_$(1))/final.def \
     $(POWER_LAYOUT_$(1))/final.gds $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_tt.lib \
-    $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_ss.lib signoff/power/sardana_duc.toml signoff/power/$(2).toml | eco-src
+    $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_ss.lib signoff/power/sardana_duc.toml signoff/power/$(2).toml signoff/$(POWER_FEEDS_$(1)).toml | eco-src
 	@mkdir -p $(POWER)
 	rm -f $$@
 	python3 -c "import json, sys; figure = json.load(open(sys.argv[1]))['checks']['power']['figures']['power_mw']['value']; \
 	  print('# written by make from the partition run of the same mode and corner\n[power]\nmacro_mw.duc_partition = %.4f' % figure)" \
 	  $(POWER)/$(POWER_PARTITION_$(1))-$(2)-$(3)/report.json > $(POWER)/$(1)-$(2)-$(3).partition.toml
-	$$(SIGNOFF) run signoff/power/sardana_duc.toml --only power -D release=$(1) -D layout=$(POWER_LAYOUT_$(1)) \
+	$$(SIGNOFF) run signoff/power/sardana_duc.toml --only $(call POWER_CHECKS,$(2)) -D release=$(1) -D layout=$(POWER_LAYOUT_$(1)) \
 	  -D partition=$(POWER_LAYOUT_$(POWER_PARTITION_$(1))) -D partition_release=$(POWER_PARTITION_$(1)) \
-	  -D scenario=$(2) -D corner=$(3) -j $(POWER_JOBS) --out $(POWER)/$(1)-$(2)-$(3) > $(POWER)/$(1)-$(2)-$(3).log 2>&1 || true
-	@grep -h "^PASS  power\|^FAIL  power\|^figures\|^SIGNOFF" $(POWER)/$(1)-$(2)-$(3).log
+	  -D scenario=$(2) -D corner=$(3) -D feeds=$(POWER_FEEDS_$(1)) -j $(POWER_JOBS) --out $(POWER)/$(1)-$(2)-$(3) \
+	  > $(POWER)/$(1)-$(2)-$(3).log 2>&1 || true
+	@grep -h "^PASS  power\|^FAIL  power\|^PASS  ir\|^FAIL  ir\|^figures\|^SIGNOFF" $(POWER)/$(1)-$(2)-$(3).log
 	@grep -q "^PASS  power" $(POWER)/$(1)-$(2)-$(3).log
 	touch $$@
 endef
@@ -46,8 +62,18 @@ $(foreach release,duc_partition duc_partition_leak,$(foreach scenario,$(POWER_SC
   $(eval $(call power_partition_run,$(release),$(scenario),$(corner))))))
 $(foreach release,sardana_duc_eco sardana_duc_leak,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
   $(eval $(call power_top_run,$(release),$(scenario),$(corner))))))
+$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
+  $(eval $(call power_partition_run,duc_partition_leak,$(scenario),$(corner))) \
+  $(eval $(call power_top_run,sardana_duc_leak,$(scenario),$(corner)))))
+# release 1.4's top, with the partition of release 1.3
+$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
+  $(eval $(call power_top_run,sardana_duc_grid,$(scenario),$(corner)))))
+$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
+  $(eval $(call power_top_run,sardana_duc_grid,$(scenario),$(corner)))))
 
 power_runs = $(foreach level,$(1),$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
+  $(POWER)/$(level)-$(scenario)-$(corner).done)))
+power_runs_full = $(foreach level,$(1),$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
   $(POWER)/$(level)-$(scenario)-$(corner).done)))
 
 # power by region of each run, and the dropped lane of each half-carrier partition run against its live lane
@@ -63,5 +89,8 @@ power-gated-%: $(POWER)/%-half_carriers-TT.done $(POWER)/%-half_carriers-SS.done
 	  --live 0 --dropped 1 --bound 5 --pending signoff/pending --key dropped_region_power &&) true
 
 power-1.2: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition sardana_duc_eco)) power-gated-duc_partition
-power-1.3: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_leak)) power-gated-duc_partition_leak
-.PHONY: power-1.2 power-1.3
+power-1.4: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_grid) \
+  $(call power_runs_full,duc_partition_leak sardana_duc_grid)) power-gated-duc_partition_leak
+power-1.3: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_leak) \
+  $(call power_runs_full,duc_partition_leak sardana_duc_leak)) power-gated-duc_partition_leak
+.PHONY: power-1.2 power-1.3 power-1.4

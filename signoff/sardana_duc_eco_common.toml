@@ -1,4 +1,4 @@
-include = ["signoff/sardana_duc.limits.toml", "signoff/sardana_duc_feeds.toml"]
+include = "signoff/sardana_duc.limits.toml"
 design = "designs/sardana_duc_eco.json"
 
 [[mode]]

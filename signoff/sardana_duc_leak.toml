@@ -1,4 +1,4 @@
-include = "signoff/sardana_duc_eco_common.toml"
+include = ["signoff/sardana_duc_eco_common.toml", "signoff/sardana_duc_feeds.toml"]
 
 [files]
 synth = "build/eco/synth.v"

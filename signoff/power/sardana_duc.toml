@@ -1,6 +1,6 @@
 # power of the top in one operating mode at one corner, each partition counted with its own run of
 # the same mode and corner, on release 1.2's layouts or release 1.3's
-include = ["signoff/sardana_duc_eco_common.toml", "signoff/power/$scenario.toml", "build/power/$release-$scenario-$corner.partition.toml"]
+include = ["signoff/sardana_duc_eco_common.toml", "signoff/$feeds.toml", "signoff/power/$scenario.toml", "build/power/$release-$scenario-$corner.partition.toml"]
 name = "$release-$scenario-$corner"
 
 [vars]
@@ -9,6 +9,7 @@ layout = "build/eco"
 partition_release = "duc_partition"
 partition = "build/flow/duc_partition"
 scenario = "workload"
+feeds = "sardana_duc_feeds"
 corner = "TT"
 
 [files]
