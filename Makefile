@@ -270,11 +270,12 @@ handoff: $(foreach level,$(LEVELS),views-$(level))
 .PHONY: handoff
 
 # Sign-off runs one level at a time, the partition first. make signoff rebuilds both levels of
-# release 1.1 to GDS, applies the ECO of release 1.2 to the top and the leakage recovery of release
-# 1.3 to both levels, runs sign-off on the recovered partition and top, which is what ships, then
-# the project checks on both and the power of each operating mode on release 1.3. Each
-# step runs even if an earlier one failed, and the target fails if any did. SIGNOFF_FLAGS passes
-# --record or --release to both runs, which sign-off does not accept together.
+# release 1.1 to GDS, applies the ECO of release 1.2 to the top, the leakage recovery of release
+# 1.3 to both levels and the grid stage of release 1.4 to the top, runs sign-off at full load on the
+# recovered partition and the grid stage's top, which is what ships, then the project checks on
+# both and the power of each operating mode on release 1.4. Each step runs even if an earlier one
+# failed, and the target fails if any did. SIGNOFF_FLAGS passes --record or --release to both runs,
+# which sign-off does not accept together.
 SIGNOFF_FLAGS ?=
 signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
@@ -291,12 +292,13 @@ checks-1.2: $(OWN_CHECKS)
 # power runs go four at a time, each on three threads
 POWER_PARALLEL ?= 4
 signoff: FORCE
-	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff
+	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff
 	status=0; \
-	for target in signoff-duc_partition_leak signoff-sardana_duc_leak $(LEAK_CHECKS) leak-handoff; do \
+	for target in signoff-duc_partition_full signoff-sardana_duc_full $(LEAK_CHECKS) $(GRID_CHECKS) leak-handoff \
+	    extraction-correlation; do \
 	  $(MAKE) $$target || { echo "failed: $$target"; status=1; }; \
 	done; \
-	$(MAKE) -j $(POWER_PARALLEL) power-1.3 || { echo "failed: power"; status=1; }; \
+	$(MAKE) -j $(POWER_PARALLEL) power-1.4 || { echo "failed: power"; status=1; }; \
 	exit $$status
 .PHONY: signoff
 

@@ -32,11 +32,11 @@ max = 0
 # release 1.3's worst slack
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0077
+min = 0.007725
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0127
+min = 0.012748
 
 [[macro]]
 name = "duc_partition"
