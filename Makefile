@@ -289,8 +289,8 @@ OWN_CHECKS := clock-report-duc_partition clock-slew-duc_partition slvt-share-duc
 checks-1.2: $(OWN_CHECKS)
 .PHONY: checks-1.2
 
-# power runs go four at a time, each on three threads
-POWER_PARALLEL ?= 4
+# power runs go five at a time, each on three threads
+POWER_PARALLEL ?= 5
 signoff: FORCE
 	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff
 	status=0; \

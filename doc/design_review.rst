@@ -14,7 +14,9 @@ each tick phase and the patched paths in scratch simulations of the patched
 RTL, with the same cases failing on release 1.1. Findings P1 to P11 come from the review of the
 release 1.3 plan (``doc/power.rst``), whose reviewer had only the specification, the plan and the
 kit's Liberty, LEF, cell GDS and DRC deck, and worked each case from the kit's tables in scratch
-scripts. The last column
+scripts. Findings F1 to F10 come from the review of the release 1.4 plan (``doc/full_load.rst``),
+whose reviewer had only the requirements and the plan, with the datapath chapter and the
+specification for the facts that it cites, and recomputed its figures by hand. The last column
 names the testbench run (``+test=``) or the script that covers the case.
 
 .. list-table::
@@ -438,3 +440,75 @@ names the testbench run (``+test=``) or the script that covers the case.
      - low
      - The 5% bound on the dropped region's dynamic power is in the plan.
      - ``make power-gated-duc_partition_leak``
+   * - F1
+     - The plan did not show the top's 2.0% at full load. The queue SRAM's node already took
+       12.6 of 14 mV at the workload's power, and the top's own cells draw 69% more at full load.
+     - high
+     - The top's drop was run at full load on the grid stage's layout: 1.87% at TT, worst at the
+       queue SRAM's node (13.1 mV), the partitions at most 11.3 mV. The margin and the SS figure
+       (2.26%, for the record) are in the run record.
+     - sign-off ir of ``sardana_duc_full``; ``make power-1.4``
+   * - F2
+     - The top's figures count each SRAM with its typical-only model plus sign-off's 3 mW, about
+       7.4 mW each, not 3 mW as the plan said, and the 3.15% was one rail's figure.
+     - medium
+     - The plan states what the top's power counts and gives the drop of each rail.
+     - ``runs/full_load_1_4.rst``
+   * - F3
+     - Gain 65535 recodes to 2 non-zero radix-4 Booth digits and 0xAAAA to 9, so a lower gain
+       might switch more than the top gain.
+     - medium
+     - Measured: every gain at 0xAAAA draws 69.95 mW in the partition at TT, 2.4% less than at
+       65535 (71.66 mW). The top gain stays.
+     - ``make power-review`` (``full_load_gain``)
+   * - F4
+     - One NCO plan and one zone were measured. NCOs near the band edges switch the phase and the
+       mixer's upper bits on almost every cycle, and zone set 1 has larger taps.
+     - medium
+     - Measured: every NCO near plus or minus 565 MHz with zone set 1 draws 71.75 mW in the
+       partition at TT, 0.13% above the spread plan. That state (``full_load_edge``) is the full
+       load, and sign-off judges it.
+     - ``make power-1.4`` (``full_load_edge``); sign-off power and ir
+   * - F5
+     - The end of a ramp-up could draw more than the steady state, since the gains are near their
+       top while the broadcast still changes.
+     - medium
+     - Measured: the last 0.3 us of the ramp draws 71.01 mW in the partition at TT, 0.9% below the
+       steady state.
+     - ``make power-review`` (``full_load_ramp_end``)
+   * - F6
+     - AXI4-Lite traffic (queue pushes, status polls, a capture read-out) is idle at full load.
+     - medium
+     - None in the bench, which plays every register write before the time base loads. Over the
+       workload's run, most of it configuration, the register file and the queue draw 1.47 and
+       0.22 mW, of which 0.12 mW switching, against 390.7 mW for the block.
+     - ``scripts/power_regions.py`` on the workload's top run
+   * - F7
+     - Equalizer set 1 gains 2.1 dB at 565 MHz, so eight carriers at 6 dB of back-off can
+       overrange in the worst alignment, and the multitone never comes near full scale.
+     - low
+     - The plan gives the level as the datapath chapter's back-off for eight carriers and says that
+       the model shows no sample at full scale in these runs, not that none can come.
+     - ``python3 model/make_cases.py full_load full_load_edge``
+   * - F8
+     - Decap in every free run of sites leaves none of the gaps that the specification keeps for
+       repair after routing.
+     - low
+     - None. The fill runs on the routed, repaired top. Later metal changes use the spare cells
+       of release 1.1, as release 1.2's ECO did, not free sites.
+     - sign-off placement, routing and drc of ``sardana_duc_full``
+   * - F9
+     - An extraction read into the flow covers only the wires it was taken from, and a repair
+       after it leaves new nets without parasitics. The correlation covered setup only.
+     - medium
+     - The grid stage repairs nothing and extracts after its last edit. The correlation covers
+       hold at FF as well as setup at SS.
+     - ``make extraction-correlation``
+   * - F10
+     - The straps over the partitions cover 30% of their M6 wires, against 10% before, and no
+       extraction counts that capacitance, since the partition is signed off alone.
+     - low
+     - None. The effect was not extracted. Only wires that run under a strap gain capacitance to
+       it, against the partition's 10.8 ps of setup slack and 8.6 ps of hold slack, and the
+       partition's sign-off stays on its own extraction.
+     - not covered

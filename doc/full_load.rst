@@ -13,12 +13,18 @@ Full-load state
 The scenario ``full_load`` (``tests/cases/README.rst``) adds the eight built carriers (0, 1, 4, 5,
 8, 9, 12 and 13) on one timestamp. They ramp together at the shortest ramp interval of 8 cycles a
 step, and the zone changes half way up. Each then holds the top gain 65535. Every field of every
-link carries seven tones at half of full scale. The DAC's full scale is the sum of four carriers at
-full scale, so eight carriers at 6 dB of back-off each reach it together, and this is the highest
-level at which no overrange can come (chapter *Datapath*). The monitor runs with both thresholds
-at the DAC's full scale, and the capture ring is armed, so it writes every sample. The model gives
-no sample at full scale and no overrange flag, and the bench compares all 6,149 DAC samples at both
-levels. Two windows of the same run are measured:
+link carries seven tones at half of full scale, the back-off at which the datapath chapter lets the
+eight carriers of the block reach the DAC's full scale together. The equalizer can lift a tone near
+the band edge by up to about 2 dB, so a worse alignment of the tones could still overrange, but the
+model gives no sample at full scale and no overrange flag in these runs. The monitor runs with both
+thresholds at the DAC's full scale, and the capture ring is armed, so it writes every sample. The
+bench compares all 6,149 DAC samples at both levels.
+
+``full_load_edge`` is the same run with every NCO near plus or minus 565 MHz and zone set 1, whose
+taps are the largest. Near the band edge the phase accumulator and the mixer's upper bits change on
+almost every cycle. It draws 0.13% more in a partition and 1.0% more at the top (the equalizer),
+and it is the full load that sign-off judges. ``full_load_gain`` holds every gain at 0xAAAA, whose
+radix-4 Booth recoding has the most non-zero digits. The windows, in the bench's time:
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +34,7 @@ levels. Two windows of the same run are measured:
      - from
      - to
      - state
-   * - ``full_load``
+   * - ``full_load_edge``, ``full_load``, ``full_load_gain``
      - 21.8 us
      - 23.9 us
      - every gain at its top from 21.42 us, the compared samples end at 24.19 us
@@ -37,14 +43,18 @@ levels. Two windows of the same run are measured:
      - 21.4 us
      - the eight carriers added at 20.04 us and ramping together, with the gain broadcast changing
        on every tick; the zone changes at 20.73 us
+   * - ``full_load_ramp_end``
+     - 21.1 us
+     - 21.4 us
+     - the last 0.3 us of the ramp, with every gain above 0.9 of its top
    * - ``workload_compared``
      - 20.98 us
      - 24.79 us
      - the sign-off workload's compared samples alone, without its configuration
 
-Power at TT, in mW, from sign-off's power check on release 1.3's layouts. The top counts each
-partition with its own run of the same window and each SRAM with 3 mW on its typical-only model,
-so the top's figures are estimates.
+Power at TT, in mW, from sign-off's power check, on release 1.3's partition and release 1.4's top.
+The top counts each partition with its own run of the same window, and each SRAM with its
+typical-only model (about 4.4 mW) plus sign-off's 3 mW, so the top's figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -53,45 +63,58 @@ so the top's figures are estimates.
    * - state
      - partition
      - top
-   * - full load, steady
+   * - full load, NCOs near the band edges (``full_load_edge``)
+     - 71.75
+     - 394.61
+   * - full load, NCOs spread (``full_load``)
      - 71.66
      - 390.69
+   * - full load, every gain at 0xAAAA
+     - 69.95
+     - not run
+   * - the last 0.3 us of the ramp
+     - 71.01
+     - not run
    * - full load, all carriers ramping
      - 70.68
-     - 385.86
+     - 385.86 (release 1.3's top)
    * - workload, compared window
      - 69.66
-     - 382.53
+     - 382.53 (release 1.3's top)
    * - half carriers
      - 36.40
-     - 247.61
+     - 247.61 (release 1.3's top)
    * - workload, whole run
      - 15.31
-     - 143.95
+     - 143.95 (release 1.3's top)
    * - all dropped
      - 2.05
-     - 86.06
+     - 86.06 (release 1.3's top)
 
-The steady full load is the peak. A ramp lowers the gains of all carriers for its whole length, and
-the products then switch fewer bits, which outweighs the gain broadcast and the zone change (1.4%
-less at the partition). The workload's compared window holds drops, rests and gaps. No state of
-normal operation holds more carriers live or a higher gain, and the configuration port, which is
-idle at full load, switches at half the core rate on a few registers.
+The steady full load with the NCOs near the band edges is the peak. The top gain switches more
+than a gain of many Booth digits (2.4% more), so the product's magnitude outweighs its recoding. A
+ramp lowers the gains of all carriers, and even its last 0.3 us draws 0.9% less than the steady
+state, so the gain broadcast and the zone change count for less than the gains. The workload's
+compared window holds drops, rests and gaps. The configuration port is idle at full load, because
+the bench writes every register before the time base loads. Over the workload's run, most of it
+configuration, the register file and the queue draw 1.7 mW together, 0.12 mW of it switching, so
+register traffic during full load would add well under 0.1% (``doc/design_review.rst``, F6).
 
 Current by region
 -----------------
 
-At full load and TT each carrier lane of a partition draws 34.9 mW (49.8 mA at 0.7 V), and the rest
-of the partition 1.9 mW, so a partition draws 102.4 mA. The top's own cells draw 52.3 mW (74.7 mA)
-and its seven SRAMs 21 mW (30 mA) at sign-off's figure. At FF a partition draws 94.6 mW at 0.77 V
-(122.9 mA).
+At full load (``full_load``) and TT each carrier lane of a partition draws 34.9 mW (49.8 mA at
+0.7 V), and the rest of the partition 1.9 mW, so a partition draws 102.4 mA. The top's own cells
+draw 52.3 mW (74.7 mA) and its seven SRAMs 51.7 mW (73.9 mA), of which 21 mW is sign-off's added
+figure. At FF a partition draws 94.6 mW at 0.77 V (122.9 mA). With the NCOs near the band edges the
+partition draws 0.1 mW more and the top's equalizer 3.2 mW more.
 
 Static drop
 -----------
 
 The partition's grid is judged on its own pins, and its drop at full load is 0.23% at TT against its
-limit of 1.0%. The top's drop at full load was 3.15% at TT on release 1.3's layout, against 2.0%,
-worst at ``u_part1``. Sign-off connects the current of each partition to the partition's M6 supply
+limit of 1.0%. The top's drop at full load was 3.06% on VDD and 3.15% on VSS at TT on release 1.3's
+layout, against 2.0%, worst at ``u_part1``. Sign-off connects the current of each partition to the partition's M6 supply
 pins along the partition's centre column. The current then runs along each 0.288 um pin strap to the
 nearest M6 to M7 via of the top's grid. Those vias stand where the top's M7 straps cross the pins,
 one strap of each net every 10.8 um. At ``u_part1`` the nearest VDD straps stand 3.5 um and 7.3 um
@@ -118,6 +141,11 @@ No signal wire of the top runs on M7 over a partition there, so no net is rerout
 supply pins of the block, so the chip's M8 straps cross them as they cross the others, and the
 feed-point model stays as the integration notes give it, with more points.
 
+The grid stage (``flow/grid_straps.tcl``) adds 151 straps and 5,738 via arrays. At full load the
+top then drops 1.87% at TT, worst at the queue SRAM's node (13.1 mV on VDD), and the partitions'
+nodes at most 11.3 mV. The partitions' M6 is no longer the limit. The queue SRAM's node leaves
+0.13% to the limit, and at SS, whose supply is 10% lower, it reads 2.26% (for the record).
+
 Decap
 -----
 
@@ -125,9 +153,9 @@ At full load the droop in one core cycle, with the placed decap, the quiet gates
 counted (``scripts/decap_need.py``, TT), is 435.8 mV in the partition and 540.4 mV at the top,
 against 35 mV. The partition would need 1,822 pF more and the top 2,667 pF. Filling every run of
 filler sites that holds a decap cell would add 29.7 pF in the partition and 69.3 pF at the top. The
-grid stage does this at the top. The partition keeps release 1.3's layout, because the 1.6% of its
-need would not justify a new layout of the partition. The rest must come from the chip, and the
-integration notes give it.
+grid stage does this at the top, with 27,746 decap cells, and the top's droop falls to 392.0 mV.
+The partition keeps release 1.3's layout, because the 1.6% of its need would not justify a new
+layout of the partition. The rest must come from the chip, and the integration notes give it.
 
 Extraction correlation
 ----------------------

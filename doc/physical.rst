@@ -238,7 +238,8 @@ Supply grid
      - 0.288 um, pitch 4.32 um, over the strip
    * - M7
      -
-     - 0.544 um, pitch 10.8 um, over the whole block, the block's supply pins
+     - 0.544 um, pitch 10.8 um, over the whole block, the block's supply pins; from release 1.4
+       pitch 3.6 um over the partitions
 
 The SRAMs' M4 supply pins join the M5 straps, and the partitions' M6 straps join the M7 straps. V6
 cuts are 32 nm wide and need 45 nm between them, and the M6 to M7 vias therefore stand at a pitch

@@ -618,7 +618,8 @@ Power and cells
      - 1.0% of the supply
    * - ``sardana_duc``
      - M1 to M7
-     - M7 straps over the whole block, joined to the partitions' M6 straps
+     - M7 straps over the whole block, 3.6 um apart for each net over the partitions from
+       release 1.4, joined to the partitions' M6 straps
      - 2.0% of the supply
 
 The limit of 3% per rail is shared out between the levels, because their
@@ -628,6 +629,19 @@ partitions' M6 straps and holds the seven SRAMs, and each partition 1.0%, of
 which the routed partition uses 0.14% (partition run F). Each SRAM counts as
 3 mW, and each partition at the top as the workload power of its sign-off
 run. The chapter *Integration* gives the feed points.
+
+From release 1.4 the drop is judged at full load, the highest power of normal operation (chapter
+*Full load*): 71.7 mW a partition and 390.7 mW for the block at TT. A partition then draws
+102.4 mA, 49.8 mA in each carrier lane. Sign-off connects it to the partition's 38 M6 pin straps
+of each net along the partition's centre column, and the current reaches the top's grid at the
+M6 to M7 vias where the top's M7 straps cross those pins. A point of a pin strap at distance d from
+the nearest M7 strap of its net, with the next at the pitch p, sees (0.38 ohm / 0.288 um) d (p - d)
+/ p of M6, at most 1.32 ohm/um times p/4. At the block's pitch of 10.8 um this took the top to 3.15%
+at ``u_part1``, 24 of its 25.7 mV at FF in that M6. Over the partitions the top's M7 straps of each
+net therefore stand 3.6 um apart, which bounds the lateral M6 at 0.9 um equivalent, 38% of
+``u_part1``'s figure at 10.8 um. The added straps are 0.544 um wide like the block's, so each
+crossing takes the grid's array of 3 by 7 V6 cuts (0.39 ohm). Release 1.4's top drops 1.87% at TT
+at full load, worst at the queue SRAM's node, and the partition 0.23%.
 
 Flip-flops and clock cells are LVT, and SLVT cells are held to at most 35% of
 the cells at each level, which the first synthesis met at 18 to 25%.

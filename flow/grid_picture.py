@@ -7,6 +7,7 @@ old.read(before)
 view = pya.LayoutView()
 view.load_layout(after, False)
 view.max_hier()
+view.clear_layers()
 layout = view.cellview(0).layout()
 top = layout.top_cell()
 

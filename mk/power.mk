@@ -3,9 +3,10 @@ POWER_SCENARIOS := workload half_carriers all_dropped
 POWER_CORNERS := TT SS
 # release 1.3's layouts are also measured at full load, in its busiest transition and over the
 # workload's compared window alone; the full load adds the fast corner
-POWER_SCENARIOS_FULL := full_load full_load_ramp workload_compared
+POWER_SCENARIOS_FULL := full_load full_load_edge full_load_ramp workload_compared
 POWER_CORNERS_full_load := TT SS FF
-POWER_CORNERS_full_load_ramp := TT SS FF
+POWER_CORNERS_full_load_edge := TT SS FF
+POWER_CORNERS_full_load_ramp := TT SS
 POWER_CORNERS_workload_compared := TT SS
 POWER_JOBS ?= 3
 
@@ -25,7 +26,7 @@ POWER_FEEDS_sardana_duc_grid := sardana_duc_grid_feeds
 # A run passes when sign-off's power check passes; the .done file marks it. At the top each partition
 # counts with the power of its own run, which a file written from that run's report gives.
 # the full-load runs also take the static drop at their power
-POWER_CHECKS = $(if $(filter $(1),$(POWER_SCENARIOS_FULL)),power$(comma)ir,power)
+POWER_CHECKS = $(if $(filter $(1),$(POWER_SCENARIOS_FULL) $(POWER_REVIEW)),power$(comma)ir,power)
 comma := ,
 
 define power_partition_run
@@ -89,6 +90,12 @@ power-gated-%: $(POWER)/%-half_carriers-TT.done $(POWER)/%-half_carriers-SS.done
 	  --live 0 --dropped 1 --bound 5 --pending signoff/pending --key dropped_region_power &&) true
 
 power-1.2: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition sardana_duc_eco)) power-gated-duc_partition
+# variants of the full load from the plan's review, on the partition at TT
+POWER_REVIEW := full_load_gain full_load_ramp_end
+$(foreach scenario,$(POWER_REVIEW),$(eval $(call power_partition_run,duc_partition_leak,$(scenario),TT)))
+power-review: $(foreach scenario,$(POWER_REVIEW),$(POWER)/duc_partition_leak-$(scenario)-TT.regions.txt)
+.PHONY: power-review
+
 power-1.4: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_grid) \
   $(call power_runs_full,duc_partition_leak sardana_duc_grid)) power-gated-duc_partition_leak
 power-1.3: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_leak) \

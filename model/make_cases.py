@@ -335,7 +335,7 @@ def all_dropped():
     return base_scenario("all_dropped", 16, load, start - 20, 4200, live=())
 
 
-def full_load():
+def full_load(name="full_load", seed=18, top_gain=65535, band_edge=False, zone_set=2):
     load = 0x0000_0400_0000_0000
     load -= load % 12
     start = 200
@@ -351,8 +351,15 @@ def full_load():
     # The DAC full scale is the sum of four carriers at full scale, so the eight built carriers
     # reach it together at 6 dB of back-off each (chapter Datapath): every field of every link
     # carries the multitone at half of full scale, and every lane ramps to the top gain 65535.
-    scenario = base_scenario("full_load", 18, load, start - 20, count, peak=0.5, tops=(65535,) * 4)
-    scenario.events = [add(base, carrier) for carrier in model.BUILT] + [zone(base + 1024, 2)]
+    scenario = base_scenario(name, seed, load, start - 20, count, peak=0.5, tops=(top_gain,) * 4)
+    scenario.events = [add(base, carrier) for carrier in model.BUILT] + [zone(base + 1024, zone_set)]
+
+    # NCOs near the band edges, plus and minus 565 MHz, where the phase and the mixer's upper bits
+    # change on almost every cycle
+    if band_edge:
+        for index, carrier in enumerate(model.BUILT):
+            frequency = (565.0 - 2.0 * index) * (1 if index % 2 else -1)
+            scenario.nco_freq[carrier] = (int(round(frequency / coef.CORE_RATE * 2 ** 32)) | 1) & model.PHASE_MASK
 
     # The monitor runs with both detectors at the DAC's full scale, I^2 + Q^2 = 32767^2, and the
     # capture ring is armed, so it writes every sample while no overrange comes.
@@ -372,6 +379,10 @@ SCENARIOS = {
     "half_carriers": half_carriers,
     "all_dropped": all_dropped,
     "full_load": full_load,
+    # review variants of the full load: a gain word with many non-zero Booth digits, and every
+    # carrier near a band edge with the zone set of the largest taps
+    "full_load_gain": lambda: full_load("full_load_gain", 19, top_gain=0xAAAA),
+    "full_load_edge": lambda: full_load("full_load_edge", 20, band_edge=True, zone_set=1),
 }
 
 

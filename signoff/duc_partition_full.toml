@@ -1,7 +1,7 @@
-include = ["signoff/duc_partition_common.toml", "signoff/power/full_load.toml"]
+include = ["signoff/duc_partition_common.toml", "signoff/power/full_load_edge.toml"]
 
 # release 1.4 judges release 1.3's partition at full load: power and static drop come from the
-# full-load scenario's steady window at the typical corner
+# full-load scenario with every carrier near a band edge, its steady window at the typical corner
 [files]
 synth = "build/flow/duc_partition/synth.v"
 def = "build/leak/duc_partition/final.def"
