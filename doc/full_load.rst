@@ -150,12 +150,13 @@ Decap
 -----
 
 At full load the droop in one core cycle, with the placed decap, the quiet gates and the grid
-counted (``scripts/decap_need.py``, TT), is 435.8 mV in the partition and 540.4 mV at the top,
-against 35 mV. The partition would need 1,822 pF more and the top 2,667 pF. Filling every run of
-filler sites that holds a decap cell would add 29.7 pF in the partition and 69.3 pF at the top. The
-grid stage does this at the top, with 27,746 decap cells, and the top's droop falls to 392.0 mV.
-The partition keeps release 1.3's layout, because the 1.6% of its need would not justify a new
-layout of the partition. The rest must come from the chip, and the integration notes give it.
+counted (``scripts/decap_need.py``, TT), is 436.6 mV in the partition, against 35 mV, and the
+partition would need 1,825 pF more. On release 1.3's top it was 540 mV with the NCOs spread. Filling
+every run of filler sites that holds a decap cell would add 29.7 pF in the partition and 69.3 pF at
+the top. The grid stage does this at the top with 27,746 decap cells, 116.3 pF placed in all, and the
+top's droop at full load falls to 411.7 mV, with 2,699 pF still wanted. The partition keeps
+release 1.3's layout, because 1.6% of its need would not justify a new layout. The rest, about
+10 nF for the block, must come from the chip, and the integration notes give it.
 
 Extraction correlation
 ----------------------

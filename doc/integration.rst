@@ -220,40 +220,69 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. Its pins are M7 straps over the whole height,
-0.544 um wide with a pair every 10.8 um, and they join the partitions' M6 straps. The chip feeds
-them from its grid above.
+0.544 um wide with a pair every 10.8 um, and from release 1.4 two more pairs between each of them
+over the partitions, from 1.5 um above each partition's lower edge to the top (3.6 um apart for
+each net there). They join the partitions' M6 straps. The chip feeds them from its grid above.
 
 For the IR analysis the chip grid is modelled by feed points where the chip's M8 straps cross the
-block's M7 straps, every 40 um from y = 20 um. Each M7 strap is thus fed at y = 20, 60, 100, 140,
-180 and 220 um. ``scripts/feed_points.py`` writes these points from the routed top's DEF into
-``signoff/sardana_duc_feeds.toml``, which sign-off reads. The drop in the chip grid up to the feed
-points is the chip's.
+block's M7 straps, every 40 um from y = 20 um. Each M7 strap is thus fed at each of y = 20, 60,
+100, 140, 180 and 220 um that it reaches. ``scripts/feed_points.py`` writes these points from the
+routed top's DEF into ``signoff/sardana_duc_grid_feeds.toml`` (release 1.4, 637 points on VDD and
+632 on VSS) and ``signoff/sardana_duc_feeds.toml`` (earlier releases, 257 on each), which sign-off
+reads. The drop in the chip grid up to the feed points is the chip's.
 
-The limit of 3% per rail is shared out between the levels as the specification gives under *Power
-and cells*.
+The chip's grid is sized for the block's planning power, which is its power at full load, the
+highest of normal operation (chapter *Full load*): every built carrier live at its top gain with
+its NCO near a band edge, every link at full rate, the monitor and the capture running. The limit
+of 3% per rail is shared out between the levels as the specification gives under *Power and
+cells*, and both levels are signed off at the full load's power at TT.
 
-.. list-table::
+.. list-table:: Planning power at full load in mW (release 1.4, leakage in parentheses)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - block
+     - partition
+     - block current
+   * - TT (0.70 V)
+     - 394.61 (1.02)
+     - 71.75 (0.09)
+     - 564 mA
+   * - SS (0.63 V, 100 C)
+     - 335.63 (1.82)
+     - 59.32 (0.72)
+     - 533 mA
+   * - FF (0.77 V)
+     - 504.15 (0.98)
+     - 94.77 (0.06)
+     - 655 mA
+
+.. list-table:: Static drop at full load under the feed-point model (release 1.4)
    :header-rows: 1
    :widths: 40 20 40
 
    * - figure
      - limit
      - measured
-   * - partition, static drop
+   * - partition, TT
      - 1.0%
-     - 0.14% on VDD, 0.13% on VSS (partition run F, sign-off)
-   * - top, worst node (the queue SRAM's supply node)
+     - 0.23% (sign-off)
+   * - top, TT, worst node (the queue SRAM's)
      - 2.0%
-     - 1.80% on VDD, 1.73% on VSS (run M, sign-off)
+     - 1.87% on VDD, 1.80% on VSS (sign-off); the partitions' nodes at most 1.61%
+   * - top, SS, for the record
+     -
+     - 2.27% on VDD at the queue SRAM's node (0.63 V supply)
+   * - top, FF, for the record
+     -
+     - 1.76% on VSS at ``u_part2``
 
-Power is taken with the activity of three bench runs, at TT and at SS (0.63 V, 100 C), on release
-1.3's layouts (``runs/power_1_3.rst``). The full workload is the sign-off workload averaged over
-its whole run, most of it configuration. The other two modes are measured in steady state: half
-carriers has carriers 0, 4, 8 and 12 live, and all dropped has none. The block's figures include
-its four partitions. They are estimates, because each SRAM counts with its typical-only model and
-3 mW, at both corners.
+Power is taken with the activity of bench runs on release 1.3's partition and release 1.4's top
+(``runs/full_load_1_4.rst``). The block's figures include its four partitions. They are estimates,
+because each SRAM counts with its typical-only model and sign-off's added 3 mW, at every corner.
 
-.. list-table:: Power in mW, with leakage in parentheses (release 1.3)
+.. list-table:: Power by mode in mW, with leakage in parentheses (release 1.4)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -262,6 +291,11 @@ its four partitions. They are estimates, because each SRAM counts with its typic
      - block, SS
      - partition, TT
      - partition, SS
+   * - full load
+     - 394.61 (1.02)
+     - 335.63 (1.82)
+     - 71.75 (0.09)
+     - 59.32 (0.72)
    * - full workload
      - 143.95 (1.04)
      - 131.24 (1.96)
@@ -278,9 +312,21 @@ its four partitions. They are estimates, because each SRAM counts with its typic
      - 2.05 (0.15)
      - 2.65 (1.11)
 
-The block's leakage in parentheses is that of the top's own cells and SRAMs. The four
-partitions leak four times the partition's figure on top of it, so the whole block leaks 5.84 mW
-at SS with the full workload.
+The full workload is the sign-off workload averaged over its whole run, most of it configuration.
+The block's leakage in parentheses is that of the top's own cells and SRAMs; the four partitions
+leak four times the partition's figure on top of it.
+
+Decoupling
+~~~~~~~~~~
+
+The block cannot hold the charge of a core cycle at full load within the specification's droop of
+35 mV. At TT a partition moves 69.4 pC in a cycle against 159 pF that it holds between the rails
+(placed decap, quiet gates and grid), and the top 103.3 pC against 251 pF, so the block moves about
+381 pC against 887 pF, a droop of about 430 mV if the chip adds nothing. The chip must therefore
+provide about 10 nF between VDD and VSS that acts on the block within a fraction of the 0.68 ns core
+cycle, or carry a cycle's charge of 381 pC at full load, 69.4 pC under each partition and 103.3 pC
+under the top's strip, in its own droop analysis. These figures rest on the typical-only SRAM model
+and on ``scripts/decap_need.py``.
 
 Resets
 ------
@@ -402,6 +448,45 @@ The SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical timing m
 the SDCs derate by 10% each way. All figures of the top that time a path through an SRAM are
 therefore estimates, at each corner and in the top's Liberty views too. The partition holds no
 SRAM.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 signs off both levels at full load and adds M7 straps over the partitions at the top,
+with their vias to the partitions' M6 pins, and decap in place of filler. The partition is release
+1.3's. At the top no cell moves, no signal wire changes and the netlist is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - top supply pins (LEF)
+     - M7 straps, a pair every 10.8 um
+     - the same, and two more pairs between each over the partitions (151 straps)
+   * - top static drop at full load, TT
+     - 3.06% on VDD, 3.15% on VSS, at ``u_part1``
+     - 1.87% on VDD, 1.80% on VSS, at the queue SRAM's node
+   * - feed points of the chip model
+     - 257 on each net
+     - 637 on VDD, 632 on VSS, on every strap
+   * - decap at the top
+     - 47.0 pF
+     - 116.3 pF (27,746 cells in place of filler)
+   * - planning power
+     - the full workload, 143.95 mW (TT)
+     - full load, 394.61 mW (TT)
+   * - netlists, partition views and GDS, partition LEF
+     - runs L3 and L4
+     - unchanged; the top's GDS differs on M7, V6 and the cell layers of the decap
+   * - top setup and hold (sign-off)
+     - +7.7 ps, +12.7 ps
+     - +7.723 ps, +12.748 ps
+   * - partition setup and hold (sign-off)
+     - +10.8 ps, +8.6 ps
+     - +10.8 ps, +8.6 ps (the same layout)
 
 Changes from release 1.2
 ------------------------

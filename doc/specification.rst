@@ -631,7 +631,7 @@ which the routed partition uses 0.14% (partition run F). Each SRAM counts as
 run. The chapter *Integration* gives the feed points.
 
 From release 1.4 the drop is judged at full load, the highest power of normal operation (chapter
-*Full load*): 71.7 mW a partition and 390.7 mW for the block at TT. A partition then draws
+*Full load*): 71.75 mW a partition and 394.61 mW for the block at TT. A partition then draws
 102.4 mA, 49.8 mA in each carrier lane. Sign-off connects it to the partition's 38 M6 pin straps
 of each net along the partition's centre column, and the current reaches the top's grid at the
 M6 to M7 vias where the top's M7 straps cross those pins. A point of a pin strap at distance d from

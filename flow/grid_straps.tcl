@@ -120,54 +120,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Decap under a clock wire adds to the wire's capacitance and moves its insertion delay, so runs
-# within 0.5 um of a clock wire or via on M1 to M3 keep their filler. A first run without this lost
-# 2 fs of setup slack through two trunk nets of core_clk.
-set keep_out [ord::microns_to_dbu 0.5]
-set row_height [[lindex $decaps 0] getHeight]
-set clock_spans [dict create]
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [[$via getBottomLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    if {$layer ni {M1 M2 M3}} {
-      continue
-    }
-    set first [expr {([$shape yMin] - $keep_out) / $row_height}]
-    set last [expr {([$shape yMax] + $keep_out) / $row_height}]
-    for {set row $first} {$row <= $last} {incr row} {
-      dict lappend clock_spans $row [list [expr {[$shape xMin] - $keep_out}] [expr {[$shape xMax] + $keep_out}]]
-    }
-  }
-}
-
-proc under_clock {left right y} {
-  global clock_spans row_height
-  set row [expr {$y / $row_height}]
-  if {![dict exists $clock_spans $row]} {
-    return 0
-  }
-  foreach span [dict get $clock_spans $row] {
-    if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc place_cell {master name x y orient} {
   set cell [odb::dbInst_create [ord::get_db_block] $master $name]
   $cell setOrient $orient
@@ -189,7 +141,6 @@ proc supply_pins {cell} {
 set removed 0
 set placed 0
 set refilled 0
-set kept_by_clock 0
 dict for {y cells} $rows {
   set runs {}
   set run {}
@@ -204,8 +155,7 @@ dict for {y cells} $rows {
   foreach run $runs {
     set left [lindex $run 0 0]
     set right [lindex $run end 1]
-    if {$right - $left < $smallest || [under_clock $left $right $y]} {
-      incr kept_by_clock [expr {$right - $left >= $smallest}]
+    if {$right - $left < $smallest} {
       continue
     }
     set orient [[lindex $run 0 2] getOrient]
@@ -230,7 +180,7 @@ dict for {y cells} $rows {
     }
   }
 }
-puts "grid decap: $placed decap cells and $refilled filler cells in place of $removed filler cells, $kept_by_clock runs kept under clock wires"
+puts "grid decap: $placed decap cells and $refilled filler cells in place of $removed filler cells"
 
 write_db $out/final.odb
 write_def $out/final.def

@@ -44,6 +44,10 @@ grid-netlist: $(call grid_input,final.v) $(call leak_input,sardana_duc,final.v)
 	cmp $(LEAK)/sardana_duc/final.v $(GRID)/sardana_duc/final.v
 	@echo "GRID NETLIST PASS: the grid stage's netlist equals release 1.3's"
 
+# every signal net keeps its connections and wires; only the supply nets change
+grid-wires: $(call grid_input,final.def) $(call leak_input,sardana_duc,final.def) scripts/def_nets_compare.py
+	python3 scripts/def_nets_compare.py $(LEAK)/sardana_duc/final.def $(GRID)/sardana_duc/final.def
+
 grid-check-floorplan: $(call grid_input,final.odb) scripts/check_floorplan.tcl
 	LEVEL=sardana_duc IN_DB=$(GRID)/sardana_duc/final.odb SDC=$(SDC_sardana_duc) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(GRID)/sardana_duc/check_floorplan.log
@@ -88,9 +92,9 @@ grid-xor: $(call grid_input,final.gds) $(call leak_input,sardana_duc,final.gds) 
 	@grep -v " same$$" $(GRID_REPORTS)/xor_sardana_duc.log
 	@grep -q "^GDS XOR PASS" $(GRID_REPORTS)/xor_sardana_duc.log
 
-GRID_CHECKS := grid-netlist grid-feeds grid-check-floorplan grid-clock-report grid-clock-slew grid-flat-timing grid-xor
+GRID_CHECKS := grid-netlist grid-wires grid-feeds grid-check-floorplan grid-clock-report grid-clock-slew grid-flat-timing grid-xor
 grid-checks: $(GRID_CHECKS)
-.PHONY: grid-netlist grid-check-floorplan grid-clock-report grid-clock-slew grid-flat-timing grid-xor grid-checks
+.PHONY: grid-netlist grid-wires grid-check-floorplan grid-clock-report grid-clock-slew grid-flat-timing grid-xor grid-checks
 
 # the top's M7 straps before and after the grid stage, over one partition and its neighbours
 $(GRID)/sardana_duc/straps.png: $(call grid_input,final.gds) $(call leak_input,sardana_duc,final.gds) flow/grid_picture.py

@@ -310,9 +310,40 @@ because the SRAM models have a typical view only.
      - 0
      - 11,181
      - ``power_1_3.rst``, release 1.3
+   * - partition
+     - S1, release 1.3's layout at full load
+     - sign-off
+     - +10.8 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 11,176
+     - ``full_load_1_4.rst``, release 1.4
+   * - top
+     - G1 and G2, grid stage on L4: M7 straps 3.6 um apart over the partitions, decap for filler
+     - GDS, power and IR
+     - as L4
+     - 0
+     - as L4
+     - 0
+     - 0 (S2a)
+     - 11,181
+     - ``full_load_1_4.rst``, drop at full load 3.15% to 1.87%
+   * - top
+     - S2a, grid stage's top at full load
+     - sign-off
+     - +7.723 (sign-off)
+     - 0
+     - +12.748 (sign-off)
+     - 0
+     - 0
+     - 11,181
+     - ``full_load_1_4.rst``, two goals failed (supply nets counted as rerouted, setup 2 fs below 1.3)
 
 Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutant runs in
 ``mutants.rst``, the rebuild from a clean checkout with its record and release runs in
 ``signoff_release.rst``, the clock regions of release 1.1 in ``clock_regions_1_1.rst``,
-release 1.2's ECO with its release run in ``eco_1_2.rst``, and release 1.3's leakage recovery with
-the power of each operating mode in ``power_1_3.rst``.
+release 1.2's ECO with its release run in ``eco_1_2.rst``, release 1.3's leakage recovery with
+the power of each operating mode in ``power_1_3.rst``, and release 1.4's full load, grid stage and
+extraction correlation in ``full_load_1_4.rst``.

@@ -13,6 +13,20 @@ duc_partition,setup_slack_ns,0.010576
 duc_partition,synth_cells,70796
 duc_partition,timed_endpoints,45710
 duc_partition,wire_length_um,258297
+duc_partition_full,bench_dac_samples_per_cycle,1
+duc_partition_full,cell_area_um2,11176.5
+duc_partition_full,core_area_um2,16469.3
+duc_partition_full,die_area_um2,17044.8
+duc_partition_full,excepted_endpoints,312
+duc_partition_full,exceptions,12
+duc_partition_full,hold_slack_ns,0.008616
+duc_partition_full,max_delays_ns,0.678168
+duc_partition_full,period_ns,0.678168
+duc_partition_full,power_mw,71.7543
+duc_partition_full,setup_slack_ns,0.010776
+duc_partition_full,synth_cells,70796
+duc_partition_full,timed_endpoints,45710
+duc_partition_full,wire_length_um,258297
 duc_partition_leak,bench_dac_samples_per_cycle,1
 duc_partition_leak,cell_area_um2,11176.5
 duc_partition_leak,core_area_um2,16469.3

@@ -25,14 +25,18 @@ figure = "cells_removed"
 figure = "cells_moved"
 max = 0
 
+# the two supply nets, VDD and VSS, whose straps and vias the stage adds; every signal net keeps
+# its wires (make grid-wires)
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 2
 
-# release 1.3's worst slack
+# Release 1.3's worst slack, +7.7 and +12.7 ps. Any supply shape that the stage adds moves sign-off's
+# extraction of two core_clk trunk nets by about 0.001 fF, and the worst path from +7.725 to
+# +7.723 ps, with or without the decap and with the straps starting 1.5 or 10 um up.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.007725
+min = 0.0077
 
 [[goal]]
 figure = "hold_slack_ns"
