@@ -49,7 +49,8 @@ Runs
    * - S2
      - the grid stage with decap in every free run and special supply connections, judged
        against release 1.3's slack to 0.1 ps and with the two supply nets as the only rerouted nets
-     - not finished at this commit
+     - SIGNOFF PASS, 30 checks: drop 1.87% on VDD and 1.80% on VSS at TT, setup +7.723 ps, hold
+       +12.748 ps, 0 DRC violations, 0 cells added, removed or moved, 2 nets rerouted (VDD and VSS)
    * - X1
      - extraction correlation on release 1.3's layouts (``make extraction-correlation``)
      - the open extractor equals sign-off's at all 200 endpoints of both levels
@@ -266,6 +267,15 @@ the decap, and it is 2 fs. The setup goal holds release 1.3's +7.7 ps to 0.1 ps,
 targets state it, and the record names the path. Hold stays at +12.748 ps, and the partition,
 unchanged, at +10.776 and +8.616 ps (S1).
 
+S2's lines::
+
+    PASS  ir           2 of 2 items passed, 1421 s
+            note: static, with ideal supplies: VDD at the 637 points of power.sources; VSS at the 632 points of power.sources
+    PASS  drc          3 of 3 items passed, 2756 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS sardana_duc_full: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: power_mw=394.61 setup_slack_ns=0.007723 hold_slack_ns=0.012748 cell_area_um2=11181
+
 
 Project checks on the grid stage's final top (``make grid-checks``, all passing):
 
@@ -311,21 +321,25 @@ sign-off's extractor puts it on one end node, so (c) cannot close the gap on lon
      - +2.99, 11.05
      - +9.05, 1.69
      - +8.51, 0.00
+     - 0
    * - partition, hold
      - +11.46
      - +11.46, 0.73
      - +11.70, 0.24
      - +11.46, 0.00
+     - 0
    * - top, setup
      - +7.70
      - -19.28, 25.23
      - +8.94, 12.51
      - +7.70, 0.00
+     - 0
    * - top, hold
      - +12.75
      - +12.96, 3.27
      - +12.79, 2.09
      - +12.75, 0.00
+     - 0
 
 No endpoint is over 2 ps on (d). On (c), 22 setup endpoints of the top (AXI4-Lite read data and
 equalizer wires) and one hold endpoint stay over 2 ps. The check fails when (d) is replaced by (b):

@@ -331,7 +331,7 @@ because the SRAM models have a typical view only.
      - 11,181
      - ``full_load_1_4.rst``, drop at full load 3.15% to 1.87%
    * - top
-     - S2a, grid stage's top at full load
+     - S2a and S2, grid stage's top at full load
      - sign-off
      - +7.723 (sign-off)
      - 0
@@ -339,7 +339,7 @@ because the SRAM models have a typical view only.
      - 0
      - 0
      - 11,181
-     - ``full_load_1_4.rst``, two goals failed (supply nets counted as rerouted, setup 2 fs below 1.3)
+     - ``full_load_1_4.rst``, release 1.4; S2a failed two goals, S2 SIGNOFF PASS
 
 Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutant runs in
 ``mutants.rst``, the rebuild from a clean checkout with its record and release runs in

@@ -69,6 +69,20 @@ sardana_duc_eco,setup_slack_ns,0.007607
 sardana_duc_eco,synth_cells,60597
 sardana_duc_eco,timed_endpoints,43144
 sardana_duc_eco,wire_length_um,583089
+sardana_duc_full,bench_dac_samples_per_cycle,1
+sardana_duc_full,cell_area_um2,11180.8
+sardana_duc_full,core_area_um2,23764.5
+sardana_duc_full,die_area_um2,101886
+sardana_duc_full,excepted_endpoints,32
+sardana_duc_full,exceptions,10
+sardana_duc_full,hold_slack_ns,0.012748
+sardana_duc_full,max_delays_ns,0.678168
+sardana_duc_full,period_ns,0.678168
+sardana_duc_full,power_mw,394.612
+sardana_duc_full,setup_slack_ns,0.007723
+sardana_duc_full,synth_cells,60597
+sardana_duc_full,timed_endpoints,43144
+sardana_duc_full,wire_length_um,583089
 sardana_duc_leak,bench_dac_samples_per_cycle,1
 sardana_duc_leak,cell_area_um2,11180.8
 sardana_duc_leak,core_area_um2,23764.5
