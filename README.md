@@ -12,7 +12,7 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 ![the routed top: four partitions above the top's strip, SRAMs at the strip's ends](runs/pictures/sardana_duc_routed.png)
 
-**Status.** Release 1.4 (commit RELEASEHASH) is release 1.3 signed off at full load, the block's
+**Status.** Release 1.4 (commit 9ed0032) is release 1.3 signed off at full load, the block's
 highest power in normal operation, with the top's supply grid mended for it
 ([doc/full_load.rst](doc/full_load.rst), [runs/full_load_1_4.rst](runs/full_load_1_4.rst)). At full
 load, with every built carrier live at its top gain and its NCO near a band edge, a partition draws
@@ -23,7 +23,7 @@ adds two more M7 straps of each net between every pair over the partitions, with
 decap in place of filler, on the routed top: no cell moves, no signal wire changes and the netlist
 is release 1.3's. The top's drop is now 1.87% at TT and the partition's 0.23%. The partition ships
 as release 1.3's layout. Sign-off's record runs at full load gave **SIGNOFF PASS** at the partition
-(27 checks) and the grid stage's top (30 checks), runs S1 and S2, figures in `runs/signoff.csv` of RELEASEHASH.
+(27 checks) and the grid stage's top (30 checks), runs S1 and S2, figures in `runs/signoff.csv` of 9ed0032.
 The top's worst setup slack reads +7.723 ps against release 1.3's +7.725 ps: any supply shape that
 the stage adds moves sign-off's extraction of two `core_clk` trunk nets by about 0.001 fF, which
 the routes tried did not change (`runs/full_load_1_4.rst`).
