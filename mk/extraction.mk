@@ -3,9 +3,10 @@ EXTRACTION_THREADS ?= 4
 EXTRACTION_ENDPOINTS ?= 200
 EXTRACTION_TOLERANCE ?= 2
 
-# sign-off's extraction of the recovered layouts, from the sign-off runs of release 1.3
-SIGNOFF_PARASITICS_duc_partition ?= build/signoff/duc_partition_leak/parasitics
-SIGNOFF_PARASITICS_sardana_duc ?= build/signoff/sardana_duc_leak/parasitics
+# sign-off's extraction of the released layouts that the recovery starts from, whose wires
+# release 1.3 keeps; make signoff builds them
+SIGNOFF_PARASITICS_duc_partition ?= $(LEAK)/start/duc_partition/parasitics
+SIGNOFF_PARASITICS_sardana_duc ?= $(LEAK)/start/sardana_duc/parasitics
 EXTRACTION_SPEF_duc_partition ?= $(LEAK)/duc_partition/final.spef
 EXTRACTION_SPEF_sardana_duc ?= $(LEAK)/sardana_duc/final.spef
 
@@ -35,7 +36,7 @@ $(EXTRACTION_OUT)/%/open.spef: $$(call leak_input,$$*,final.def) flow/extract.tc
 # The report must hold both checks. A run that stops before its verdict, or a report without one
 # of them, gets a FAIL line in its log.
 $(EXTRACTION_OUT)/%/correlation.log: THREADS = $(EXTRACTION_THREADS)
-$(EXTRACTION_OUT)/%/correlation.log: $$(call leak_input,$$*,final.odb) $(EXTRACTION_OUT)/%/open.spef \
+$(EXTRACTION_OUT)/%/correlation.log: $$(call leak_input,$$*,final.odb) $(EXTRACTION_OUT)/%/open.spef $$(call held,$(LEAK)/start/%/parasitics/SS.spef) \
     scripts/extraction_correlation.tcl $(EXTRACTION_HOOKS) FORCE
 	@mkdir -p $(@D)
 	LEVEL=$* IN_DB=$(LEAK)/$*/final.odb SDC=$(SDC_$*) $(EXTRACTION_LIBERTY_$*) \
