@@ -27,7 +27,8 @@ as release 1.3's layout. Sign-off's record runs at full load gave **SIGNOFF PASS
 The top's worst setup slack reads +7.723 ps against release 1.3's +7.725 ps: any supply shape that
 the stage adds moves sign-off's extraction of two `core_clk` trunk nets by about 0.001 fF, which
 the routes tried did not change (`runs/full_load_1_4.rst`).
-No release run of 1.4 from a clean checkout has been made yet, so release 1.4 has no
+Later commits change documents and the source of the extraction correlation's sign-off parasitics
+(the same figures). No release run of 1.4 from a clean checkout has been made yet, so release 1.4 has no
 `make signoff SIGNOFF_FLAGS=--release` figures (release 1.3's is in `runs/power_1_3.rst`). Release 1.3 (commit 6d4642e) is the previous release, and `make` still rebuilds it byte
 for byte as the start of the grid stage.
 
