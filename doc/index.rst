@@ -14,6 +14,7 @@ Sardana-DUC
    eco
    power
    full_load
+   slow_corner
    integration
    verification
    checks
