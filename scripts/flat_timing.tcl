@@ -31,17 +31,36 @@ proc finish {} {
   exit [expr {[llength $faults] ? 1 : 0}]
 }
 
+# INSTANCE_SPEFS, as INSTANCE=FILE pairs, gives each partition instance its own parasitics in place
+# of PARTITION_SPEF.
+set instance_spefs [dict create]
+if {[info exists ::env(INSTANCE_SPEFS)]} {
+  foreach pair $::env(INSTANCE_SPEFS) {
+    if {![regexp {^([^=]+)=(.+)$} $pair -> instance file]} {
+      fault "INSTANCE_SPEFS entry '$pair' is not INSTANCE=FILE"
+      continue
+    }
+    dict set instance_spefs $instance $file
+  }
+}
+set spef_names [expr {[dict size $instance_spefs] ? {TOP_NETLIST TOP_SPEF PARTITION_NETLIST SDC} :
+  {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC}}]
+
 set channel [open $report_file w]
 puts $channel "Flat timing of sardana_duc, $corner corner, $mode mode"
 puts $channel ""
-foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC} {
+foreach name $spef_names {
   puts $channel [format "%-18s %s" [string tolower $name] $::env($name)]
+}
+dict for {instance file} $instance_spefs {
+  puts $channel [format "%-18s %s" "spef of $instance" $file]
 }
 close $channel
 
 # inputs
+set partition_spefs [expr {[dict size $instance_spefs] ? [dict values $instance_spefs] : $::env(PARTITION_SPEF)}]
 foreach file [concat $::env(LEF) $::env(LIBERTY) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(PARTITION_NETLIST) \
-    $::env(PARTITION_SPEF) $::env(SDC)] {
+    $partition_spefs $::env(SDC)] {
   if {![file readable $file]} {
     fault "missing $file"
   }
@@ -111,8 +130,21 @@ foreach inst [$block getInsts] {
 if {[catch {read_spef $::env(TOP_SPEF)} message]} {
   fault "top parasitics: $message"
 }
+dict for {instance file} $instance_spefs {
+  if {$instance ni $partitions} {
+    fault "INSTANCE_SPEFS names $instance, which is no partition instance"
+  }
+}
 foreach partition $partitions {
-  if {[catch {read_spef -path $partition $::env(PARTITION_SPEF)} message]} {
+  set file $::env(PARTITION_SPEF)
+  if {[dict size $instance_spefs]} {
+    if {![dict exists $instance_spefs $partition]} {
+      fault "INSTANCE_SPEFS gives no parasitics of $partition"
+      continue
+    }
+    set file [dict get $instance_spefs $partition]
+  }
+  if {[catch {read_spef -path $partition $file} message]} {
     fault "parasitics of $partition: $message"
   }
 }
