@@ -9,7 +9,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("instances", help="instance table: instance, cell, internal_w, switching_w, leakage_w, total_w")
+    parser.add_argument("instances", help="instance table with the columns instance, cell and total_w")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
                         help="power added to every instance of CELL")
     parser.add_argument("--partition-mw", type=float, help="power of each partition instance")
@@ -28,12 +28,13 @@ def main():
     with open(args.instances) as handle, open(args.output, "w") as out:
         reader = csv.reader(handle, delimiter="\t")
         header = next(reader, None)
-        if header is None or header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+        if header is None or header[:2] != ["instance", "cell"] or "total_w" not in header:
             sys.exit(f"ir_power: unexpected header in {args.instances}: {header}")
+        column = header.index("total_w")
         for row in reader:
             if len(row) != len(header):
                 sys.exit(f"ir_power: unparsed line in {args.instances}: {row}")
-            name, cell, watts = row[0], row[1], float(row[-1])
+            name, cell, watts = row[0], row[1], float(row[column])
             if cell == args.partition_cell:
                 if args.partition_mw is None:
                     sys.exit(f"ir_power: {name} is a partition and no --partition-mw was given")
