@@ -269,16 +269,17 @@ handoff: $(foreach level,$(LEVELS),views-$(level))
 	sha256sum --check --strict $(BUILD)/sardana_duc/views/partition_views.sum
 .PHONY: handoff
 
-# Sign-off runs one level at a time, the partition first. make signoff rebuilds both levels of
-# release 1.1 to GDS, applies the ECO of release 1.2 to the top, the leakage recovery of release
-# 1.3 to both levels and the grid stage of release 1.4 to the top, runs sign-off at full load on the
-# recovered partition and the grid stage's top, which is what ships, then the project checks on
-# both and the power of each operating mode on release 1.4. Each step runs even if an earlier one
-# failed, and the target fails if any did. SIGNOFF_FLAGS passes --record or --release to both runs,
-# which sign-off does not accept together.
+# One sign-off run, its log beside its folder, which the run empties. SIGNOFF_FLAGS passes --record
+# or --release, which sign-off does not accept together.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
+
+run-signoff-%: FORCE
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; status=$$?; \
+	  grep -h "^FAIL\|^SIGNOFF" build/signoff/$*.log; exit $$status
 
 # checks of release 1.2's layouts; the gating share is checked in the partition only because the
 # top registers have no carrier gate
@@ -289,17 +290,23 @@ OWN_CHECKS := clock-report-duc_partition clock-slew-duc_partition slvt-share-duc
 checks-1.2: $(OWN_CHECKS)
 .PHONY: checks-1.2
 
-# power runs go five at a time, each on three threads
-POWER_PARALLEL ?= 5
+# make signoff rebuilds both levels of release 1.1 to GDS, applies the ECO of release 1.2 to the
+# top, the leakage recovery of release 1.3 to both levels, and the grid stage of release 1.4 and the
+# strip stage of release 1.5 to the top. It then signs off what ships, release 1.3's partition and
+# the strip stage's top, at full load at TT and at SS, each top after the partition run of its
+# corner, and runs the project checks and the power of each operating mode beside them. Jobs go
+# RELEASE_PARALLEL at a time on pinned thread counts (sign-off 4, power 3). Every job runs even if
+# another failed, and the target fails if any did.
+RELEASE_PARALLEL ?= 5
+RELEASE_SIGNOFF := duc_partition_full duc_partition_full_ss sardana_duc_strip sardana_duc_strip_ss
+RELEASE_CHECKS = $(LEAK_CHECKS) $(GRID_CHECKS) $(STRIP_CHECKS) extraction-correlation context-timing context-flat-timing \
+  shift-drop shift-ir leak-handoff grid-handoff strip-handoff
+run-signoff-sardana_duc_strip: run-signoff-duc_partition_full
+run-signoff-sardana_duc_strip_ss: run-signoff-duc_partition_full_ss
+
 signoff: FORCE
-	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff
-	status=0; \
-	for target in signoff-duc_partition_full signoff-sardana_duc_full $(LEAK_CHECKS) $(GRID_CHECKS) leak-handoff \
-	    extraction-correlation; do \
-	  $(MAKE) $$target || { echo "failed: $$target"; status=1; }; \
-	done; \
-	$(MAKE) -j $(POWER_PARALLEL) power-1.4 || { echo "failed: power"; status=1; }; \
-	exit $$status
+	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff strip strip-handoff
+	$(MAKE) -k -j $(RELEASE_PARALLEL) $(RELEASE_SIGNOFF:%=run-signoff-%) power-1.5 $(RELEASE_CHECKS)
 .PHONY: signoff
 
 # partition abstract from the placed database
@@ -346,5 +353,8 @@ FORCE:
 include mk/eco.mk
 include mk/leak.mk
 include mk/grid.mk
+include mk/strip.mk
 include mk/power.mk
 include mk/ci.mk
+include mk/context.mk
+include mk/shift_power.mk

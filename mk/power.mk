@@ -16,12 +16,15 @@ POWER_LAYOUT_duc_partition_leak := $(LEAK)/duc_partition
 POWER_LAYOUT_sardana_duc_eco := $(ECO)
 POWER_LAYOUT_sardana_duc_leak := $(LEAK)/sardana_duc
 POWER_LAYOUT_sardana_duc_grid := $(GRID)/sardana_duc
+POWER_LAYOUT_sardana_duc_strip := $(STRIP)/sardana_duc
 POWER_PARTITION_sardana_duc_eco := duc_partition
 POWER_PARTITION_sardana_duc_leak := duc_partition_leak
 POWER_PARTITION_sardana_duc_grid := duc_partition_leak
+POWER_PARTITION_sardana_duc_strip := duc_partition_leak
 POWER_FEEDS_sardana_duc_eco := sardana_duc_feeds
 POWER_FEEDS_sardana_duc_leak := sardana_duc_feeds
 POWER_FEEDS_sardana_duc_grid := sardana_duc_grid_feeds
+POWER_FEEDS_sardana_duc_strip := sardana_duc_strip_feeds
 
 # A run passes when sign-off's power check passes; the .done file marks it. At the top each partition
 # counts with the power of its own run, which a file written from that run's report gives.
@@ -66,11 +69,11 @@ $(foreach release,sardana_duc_eco sardana_duc_leak,$(foreach scenario,$(POWER_SC
 $(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
   $(eval $(call power_partition_run,duc_partition_leak,$(scenario),$(corner))) \
   $(eval $(call power_top_run,sardana_duc_leak,$(scenario),$(corner)))))
-# release 1.4's top, with the partition of release 1.3
-$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
-  $(eval $(call power_top_run,sardana_duc_grid,$(scenario),$(corner)))))
-$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
-  $(eval $(call power_top_run,sardana_duc_grid,$(scenario),$(corner)))))
+# the tops of releases 1.4 and 1.5, with the partition of release 1.3
+$(foreach release,sardana_duc_grid sardana_duc_strip,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
+  $(eval $(call power_top_run,$(release),$(scenario),$(corner))))))
+$(foreach release,sardana_duc_grid sardana_duc_strip,$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
+  $(eval $(call power_top_run,$(release),$(scenario),$(corner))))))
 
 power_runs = $(foreach level,$(1),$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
   $(POWER)/$(level)-$(scenario)-$(corner).done)))
@@ -100,4 +103,11 @@ power-1.4: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak 
   $(call power_runs_full,duc_partition_leak sardana_duc_grid)) power-gated-duc_partition_leak
 power-1.3: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_leak) \
   $(call power_runs_full,duc_partition_leak sardana_duc_leak)) power-gated-duc_partition_leak
-.PHONY: power-1.2 power-1.3 power-1.4
+# Release 1.5 measures each operating mode, with the full load in its peak window at every corner.
+# Its other full-load windows, which rank below the peak on release 1.4, go with the variants.
+power_runs_peak = $(foreach level,$(1),$(foreach corner,$(POWER_CORNERS_full_load_edge),$(POWER)/$(level)-full_load_edge-$(corner).done))
+power-1.5: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_strip) \
+  $(call power_runs_peak,duc_partition_leak sardana_duc_strip)) power-gated-duc_partition_leak
+power-variants-1.5: $(patsubst %.done,%.regions.txt,$(filter-out $(call power_runs_peak,duc_partition_leak sardana_duc_strip), \
+  $(call power_runs_full,duc_partition_leak sardana_duc_strip)))
+.PHONY: power-1.2 power-1.3 power-1.4 power-1.5 power-variants-1.5

@@ -381,6 +381,9 @@ foreach mode $modes {
       foreach pin [lrange $lost 0 [expr {$detail_limit - 1}]] {
         report_path $pin $side $mode $corner "loses more than its slack in $section"
       }
+      if {[info exists ::env(MAX_LOSS)] && $::env(MAX_LOSS) ne "" && $loss < -$::env(MAX_LOSS)} {
+        fault "$section: [get_full_name $loss_at] loses [figure [expr {-$loss}]] ps, more than $::env(MAX_LOSS) ps"
+      }
       if {[llength $lost]} {
         fault "$section: [llength $lost] endpoints below zero slack under the straps, the worst [figure $worst_after] ps at [get_full_name $worst_after_at]"
       }

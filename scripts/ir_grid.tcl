@@ -56,39 +56,44 @@ if {[dict size $watts]} {
   error "[dict size $watts] instances of the power file are not in the layout, such as [lindex [dict keys $watts] 0]"
 }
 
-# The supply pins become plain straps and the feed points the only sources.
+# Without FEEDS the supply pins are the sources, as for a partition. With FEEDS the pins become plain
+# straps and the feed points the only sources.
 set net [$block findNet $::env(NET)]
-set straps [odb::dbSWire_create $net ROUTED]
-foreach port [$net getBTerms] {
-  foreach pin [$port getBPins] {
-    foreach box [$pin getBoxes] {
-      odb::dbSBox_create $straps [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+if {[info exists ::env(FEEDS)] && $::env(FEEDS) ne ""} {
+  set straps [odb::dbSWire_create $net ROUTED]
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        odb::dbSBox_create $straps [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      }
+      odb::dbBPin_destroy $pin
     }
-    odb::dbBPin_destroy $pin
   }
-}
-set port [lindex [$net getBTerms] 0]
-if {$port eq ""} {
-  set port [odb::dbBTerm_create $net feed]
-}
-set pin [odb::dbBPin_create $port]
-set half [expr {[ord::microns_to_dbu $::env(FEED_SIZE)] / 2}]
-set feeds 0
-set points [open $::env(FEEDS)]
-while {[gets $points line] >= 0} {
-  lassign $line layer x y
-  set feed_layer [$tech findLayer $layer]
-  if {[llength $line] != 3 || $feed_layer eq "NULL" || ![string is double -strict $x] || ![string is double -strict $y]} {
-    error "unparsed feed point: $line"
+  set port [lindex [$net getBTerms] 0]
+  if {$port eq ""} {
+    set port [odb::dbBTerm_create $net feed]
   }
-  set x [ord::microns_to_dbu $x]
-  set y [ord::microns_to_dbu $y]
-  odb::dbBox_create $pin $feed_layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
-  incr feeds
+  set pin [odb::dbBPin_create $port]
+  set half [expr {[ord::microns_to_dbu $::env(FEED_SIZE)] / 2}]
+  set feeds 0
+  set points [open $::env(FEEDS)]
+  while {[gets $points line] >= 0} {
+    lassign $line layer x y
+    set feed_layer [$tech findLayer $layer]
+    if {[llength $line] != 3 || $feed_layer eq "NULL" || ![string is double -strict $x] || ![string is double -strict $y]} {
+      error "unparsed feed point: $line"
+    }
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    odb::dbBox_create $pin $feed_layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+    incr feeds
+  }
+  close $points
+  $pin setPlacementStatus FIRM
+  puts "ir grid: $feeds feed points on $::env(NET)"
+} else {
+  puts "ir grid: the pins of $::env(NET) are the sources"
 }
-close $points
-$pin setPlacementStatus FIRM
-puts "ir grid: $feeds feed points on $::env(NET)"
 
 analyze_power_grid -net $::env(NET) -voltage_file $::env(OUT)/$::env(NET).voltage.csv -enable_em \
   -em_outfile $::env(OUT)/$::env(NET).current.csv
