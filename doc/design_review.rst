@@ -16,7 +16,9 @@ release 1.3 plan (``doc/power.rst``), whose reviewer had only the specification,
 kit's Liberty, LEF, cell GDS and DRC deck, and worked each case from the kit's tables in scratch
 scripts. Findings F1 to F10 come from the review of the release 1.4 plan (``doc/full_load.rst``),
 whose reviewer had only the requirements and the plan, with the datapath chapter and the
-specification for the facts that it cites, and recomputed its figures by hand. The last column
+specification for the facts that it cites, and recomputed its figures by hand. Findings V1 to V10
+come from the review of the release 1.5 plan (``doc/slow_corner.rst``), whose reviewer had only the
+requirements and the plan and recomputed its figures in scratch scripts. The last column
 names the testbench run (``+test=``) or the script that covers the case.
 
 .. list-table::
@@ -512,3 +514,93 @@ names the testbench run (``+test=``) or the script that covers the case.
        it, against the partition's 10.8 ps of setup slack and 8.6 ps of hold slack, and the
        partition's sign-off stays on its own extraction.
      - not covered
+   * - V1
+     - At the top each partition is one sink at its pins, and the partition is judged on its own
+       pins, so no run adds the top's drop under a partition to the partition's own drop at a real
+       cell, for example under u_part2's corner farthest from a feed point.
+     - high
+     - None in this release. The specification shares the 3% out as 1.0% for the partition on
+       its own pins and 2.0% for the top, and sign-off judges each level against its share, so the
+       sum of the two worst figures bounds the combined drop only where the top's drop along a
+       partition's pins stays below its worst node. No flat grid run of both levels was made.
+     - not covered (open, README)
+   * - V2
+     - A tile can pass with the same total current while shift moves it from cells beside a
+       via stack to cells half way between straps, so a tile sum does not bound the drop at each
+       node.
+     - high
+     - The drop in shift is also run on the grid itself with each instance's power
+       (``scripts/ir_grid.tcl``), at both levels, both rails, SS and TT, and compared node by node
+       with full load on the same grid and feed points. It shows the bound does not hold in the
+       partition's ingest band (see ``shift_drop_bound``), while the drop in shift stays far below
+       the limits.
+     - ``make shift-ir``, ``make shift-drop``
+   * - V3
+     - Random data toggles a scan flop half of the cycles, while a pattern of alternating ones
+       and zeros toggles it on every cycle. Clocks other than ``core_clk`` may not shift at all in
+       the run.
+     - medium
+     - In shift the test-mode multiplexers pass ``core_clk`` to every register, and the activity
+       run fails if any chain's output never toggles. The worst node of shift drops at most a
+       fifth of full load's worst at each level, so even twice the data activity stays within the
+       limits. The alternating pattern was not run.
+     - ``make shift-power`` (``SHIFT ACTIVITY PASS`` with every chain toggling)
+   * - V4
+     - The fix relies on the chip feeding the new straps at y = 20 um, and one M8 strap can't
+       carry both nets at the same y.
+     - medium
+     - The integration notes require a feed on every M7 strap at each feed row, the new ones
+       included. With the strip's feed row moved 0.5 um down or up the top drops 1.70% or 1.72%
+       at SS. With the new straps left unfed it drops 2.23%, so those feeds are needed.
+     - ``scripts/ir_grid.tcl`` runs in ``runs/ir_ss_1_5.rst``
+   * - V5
+     - The partition's sign-off, its timing views and the clock report keep its own extraction,
+       although the straps fall at a different offset over each instance, and the comparison
+       judges only the worst 200 endpoints.
+     - medium
+     - Each instance is extracted in its context and timed at SS and FF in both modes, and flat
+       timing reads each instance's own context extraction for every register-to-register
+       endpoint of the block. The views and the clock report keep the partition's own
+       extraction, which the integration notes state.
+     - ``make context-timing``, ``make context-flat-timing``
+   * - V6
+     - The project's grid analysis was matched to sign-off at one node on one grid, but it serves
+       the shift runs of both levels and the fixed grid.
+     - medium
+     - Its full-load run is compared with sign-off's own power run of the same layout, level,
+       corner and rail before each shift comparison, and fails beyond 0.1 percentage points. On
+       the partition at SS it gives 0.2263% and 0.2229% against sign-off's 0.2263% and 0.2229%.
+     - ``make shift-ir``
+   * - V7
+     - The top's signal wires over the partitions are extracted without the partitions' M6 below
+       them, and the chip's M8 is in neither extraction.
+     - medium
+     - No top signal wire runs on M6 or above over a partition, so only the supply straps lie
+       there. An assumed 1.6 um chip M8 strap over ``u_part2`` moved the partition's slack by at
+       most 0.10 ps.
+     - ``make context-extraction`` (shapes listed per instance)
+   * - V8
+     - The partition's drop of 0.23% was taken at TT on release 1.3, before the top's straps.
+     - medium
+     - The partition's sign-off at full load runs at SS as well as TT. Its grid is fed on its own
+       M6 pins in both.
+     - sign-off ``duc_partition_full_ss``
+   * - V9
+     - Holding the worst slack to 0.1 ps can pass while an individual endpoint, insertion, skew or
+       hold in shift gets worse under straps that cross ``core_clk`` branches.
+     - low
+     - The top's worst 200 endpoints of each mode, check and corner are compared before and
+       after the stage. The worst slack of each holds to 0.1 ps or rises (setup at SS +7.70 to
+       +7.72 ps), but ten endpoints lose 0.11 to 0.25 ps (``strip_endpoint_loss``), because the
+       strip's M6 wires cross the SRAM under every free track. The clock reports of both modes
+       stay within 0.1 ps of release 1.4's.
+     - ``make strip-timing``, ``make strip-clock-report``
+   * - V10
+     - A new VDD strap at x = 296.016 um stood 0.664 um from the block's strap at 295.352 um and
+       shortened no path. The M6 run quoted as 3.1 um is 2.8 um.
+     - low
+     - A new strap keeps 1.8 um from every strap of its net, the block's included, which moved
+       the straps to 289.424 and 291.792 um (VDD) and 288.656, 290.896 and 292.752 um (VSS). The
+       plan's figures were corrected.
+     - ``make strip``
+

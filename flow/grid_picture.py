@@ -1,6 +1,6 @@
 import pya
 
-# M7 supply straps of the top with the partitions' outlines: the straps of release 1.3's top in grey,
+# M7 supply straps of the top with the outlines of the partitions and SRAMs: the straps of release 1.3's top in grey,
 # those that the grid stage adds in orange
 old = pya.Layout()
 old.read(before)
@@ -20,7 +20,7 @@ top.shapes(kept).insert(region_new & region_old)
 
 outline = layout.layer(1072, 0)
 for inst in top.each_inst():
-    if inst.cell.name == "duc_partition":
+    if inst.cell.name == "duc_partition" or inst.cell.name.startswith("fake"):
         top.shapes(outline).insert(inst.bbox())
 
 for source, colour, fill in (("1072/0", 0x3060ff, False), ("1071/0", 0x909090, True), ("1070/0", 0xff8020, True)):

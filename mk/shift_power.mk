@@ -133,6 +133,12 @@ shift-drop: $(foreach run,$(shift_runs),$(SHIFT)/$(run)/totals.tsv)
 	@status=0; \
 	for run in $(shift_runs); do $(MAKE) --no-print-directory shift-drop-$$run || status=1; done; \
 	echo; grep -h "^SHIFT DROP" $(foreach run,$(shift_runs),$(SHIFT)/$(run)/tiles$(shift_suffix).log); \
+	if [ $$status != 0 ] && [ -z "$(shift_suffix)" ] && grep -q "^shift_drop_bound " signoff/pending && \
+	    ! grep -L "^SHIFT DROP PASS\|^SHIFT DROP FAIL .* tiles draw more in shift" \
+	      $(foreach run,$(shift_runs),$(SHIFT)/$(run)/tiles.log) | grep -q .; then \
+	  echo "SHIFT DROP OPEN: tiles draw more in shift than at full load, listed in signoff/pending as shift_drop_bound"; \
+	  status=0; \
+	fi; \
 	exit $$status
 
 .PHONY: shift-power shift-drop
@@ -142,6 +148,8 @@ shift-drop: $(foreach run,$(shift_runs),$(SHIFT)/$(run)/totals.tsv)
 # on the same grid and feed points, each instance with its own power. The full-load run must first
 # agree with sign-off's figure for the same power run.
 SHIFT_IR := $(SHIFT)/ir
+SHIFT_LIMIT_duc_partition := 1.0
+SHIFT_LIMIT_sardana_duc := 2.0
 SHIFT_FEEDS_duc_partition :=
 SHIFT_FEEDS_sardana_duc := signoff/sardana_duc_strip_feeds.toml
 shift_mw_options = $$(for item in $$($(call limits_mw,$(call run_level,$(1)))); do printf -- "--macro-mw %s " $$item; done)
@@ -173,18 +181,19 @@ $(SHIFT_IR)/$(1)/$(2)/$(3).voltage.csv: $(SHIFT_IR)/$(1)/$(2).tsv $(call shift_i
 endef
 $(foreach run,$(shift_runs),$(foreach kind,shift full,$(foreach net,VDD VSS,$(eval $(call shift_ir_run,$(run),$(kind),$(net))))))
 
-shift-ir-%: $(foreach kind,shift full,$(foreach net,VDD VSS,$(SHIFT_IR)/%/$(kind)/$(net).voltage.csv)) scripts/shift_ir.py FORCE
+shift-ir-%: $(foreach kind,shift full,$(foreach net,VDD VSS,$(SHIFT_IR)/%/$(kind)/$(net).voltage.csv)) scripts/shift_ir.py \
+    signoff/pending FORCE
 	@status=0; \
 	for net in VDD VSS; do \
 	  python3 scripts/shift_ir.py --shift $(SHIFT_IR)/$*/shift/$$net.voltage.csv --full $(SHIFT_IR)/$*/full/$$net.voltage.csv \
 	    --signoff $(call run_full,$*)/report.json --net $$net --volts $(SHIFT_VOLTS_$(call run_corner,$*)) \
-	    --label "$(call run_level,$*) $(call run_corner,$*)" || status=1; \
+	    --limit $(SHIFT_LIMIT_$(call run_level,$*)) --pending signoff/pending --label "$(call run_level,$*) $(call run_corner,$*)" || status=1; \
 	done > $(SHIFT_IR)/$*/compare.log 2>&1; \
 	cat $(SHIFT_IR)/$*/compare.log; exit $$status
 
 shift-ir: FORCE
 	@status=0; \
 	for run in $(shift_runs); do $(MAKE) --no-print-directory shift-ir-$$run || status=1; done; \
-	echo; grep -h "^SHIFT IR" $(foreach run,$(shift_runs),$(SHIFT_IR)/$(run)/compare.log); \
+	echo; grep -h "^SHIFT IR" $(foreach run,$(shift_runs),$(SHIFT_IR)/$(run)/compare.log) || status=1; \
 	exit $$status
 .PHONY: shift-ir

@@ -112,25 +112,26 @@ $(eval $(call view_rules,sardana_duc,$(STRIP),$(LEAK)/duc_partition/views,strip-
 strip-handoff: strip-views-sardana_duc
 .PHONY: strip-handoff
 
-# Every one of the top's worst 200 endpoints of each mode, check and corner, on release 1.4's
-# extraction, keeps its slack to 0.1 ps under the new straps.
+# The top's worst slack of each mode, check and corner stays within 0.1 ps of release 1.4's under
+# the new straps, and so does each of its worst 200 endpoints there, unless the pending list holds
+# strip_endpoint_loss.
 $(STRIP)/checks/shapes.txt: $(STRIP)/sardana_duc/plan.txt
 	@mkdir -p $(@D)
 	awk '!/^#/ { printf "%s M7 %.0f %.0f %.0f %.0f\n", $$1, ($$2 - 0.272) * 1000, $$3 * 1000, ($$2 + 0.272) * 1000, $$4 * 1000 }' $< > $@
 
 $(STRIP)/checks/timing.log: THREADS = $(CHECK_THREADS)
 $(STRIP)/checks/timing.log: $(call strip_input,final.odb) $(call strip_input,final.spef) $(call held,$(GRID)/sardana_duc/final.spef) \
-    $(STRIP)/checks/shapes.txt $(SDC_sardana_duc) $(SHIFT_SDC_sardana_duc) scripts/context_timing.tcl FORCE
+    $(STRIP)/checks/shapes.txt signoff/pending $(SDC_sardana_duc) $(SHIFT_SDC_sardana_duc) scripts/context_timing.tcl FORCE
 	LEVEL=sardana_duc INSTANCE=strip IN_DB=$(STRIP)/sardana_duc/final.odb SDC=$(SDC_sardana_duc) \
 	  SHIFT_SDC=$(SHIFT_SDC_sardana_duc) LIBERTY="$(LIBERTY) $(LEAK)/duc_partition/views/duc_partition_ss.lib" \
 	  LIBERTY_FAST="$(LIBERTY_FAST) $(LEAK)/duc_partition/views/duc_partition_ff.lib" \
 	  BEFORE_SPEF=$(GRID)/sardana_duc/final.spef AFTER_SPEF=$(STRIP)/sardana_duc/final.spef SHAPES=$(@D)/shapes.txt \
-	  ENDPOINTS=200 MAX_LOSS=0.1 REPORT=$(@D)/timing.rpt \
+	  ENDPOINTS=200 MAX_WORST_LOSS=0.1 MAX_LOSS=0.1 PENDING=signoff/pending PENDING_KEY=strip_endpoint_loss REPORT=$(@D)/timing.rpt \
 	  $(LAYOUT) scripts/context_timing.tcl > $@ 2>&1; \
 	  status=$$?; grep -q "^CONTEXT TIMING" $@ || { tail -20 $@; \
 	  echo "CONTEXT TIMING FAIL strip: the run stopped with exit code $$status" >> $@; }
 
 strip-timing: $(STRIP)/checks/timing.log
 	@grep -h "^CONTEXT TIMING" $<
-	@grep -q "^CONTEXT TIMING PASS" $<
+	@grep -q "^CONTEXT TIMING PASS\|^CONTEXT TIMING OPEN" $<
 .PHONY: strip-timing

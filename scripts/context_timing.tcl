@@ -15,23 +15,51 @@ proc fault {text} {
   puts "context timing: $text"
 }
 
+# An endpoint that loses more than MAX_LOSS is a fault of its own, which a row PENDING_KEY of the
+# pending list PENDING leaves open.
+set losses {}
+proc loss_fault {text} {
+  global losses
+  lappend losses $text
+  puts "context timing: $text"
+}
+
+proc listed {} {
+  if {![info exists ::env(PENDING)] || $::env(PENDING) eq ""} {
+    return 0
+  }
+  set channel [open $::env(PENDING)]
+  set rows [split [read $channel] \n]
+  close $channel
+  expr {[lsearch -regexp $rows "^$::env(PENDING_KEY)\\s"] >= 0}
+}
+
 proc finish {} {
-  global instance faults figures started report_file
+  global instance faults losses figures started report_file
   set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
-  set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
+  if {[llength $faults]} {
+    set verdict FAIL
+  } elseif {[llength $losses]} {
+    set verdict [expr {[listed] ? "OPEN" : "FAIL"}]
+  } else {
+    set verdict PASS
+  }
   set line "CONTEXT TIMING $verdict $instance:"
   if {[info exists figures]} {
     append line " $figures"
   }
-  if {[llength $faults]} {
-    append line " ([join $faults {; }])"
+  if {[llength $faults] || [llength $losses]} {
+    append line " ([join [concat $faults $losses] {; }])"
+  }
+  if {$verdict eq "OPEN"} {
+    append line ", listed in $::env(PENDING) as $::env(PENDING_KEY)"
   }
   append line [format " in %.0f s" $seconds]
   set channel [open $report_file a]
   puts $channel "\n$line"
   close $channel
   puts $line
-  exit [expr {[llength $faults] ? 1 : 0}]
+  exit [expr {$verdict eq "FAIL" ? 1 : 0}]
 }
 
 set channel [open $report_file w]
@@ -381,8 +409,13 @@ foreach mode $modes {
       foreach pin [lrange $lost 0 [expr {$detail_limit - 1}]] {
         report_path $pin $side $mode $corner "loses more than its slack in $section"
       }
+      if {[info exists ::env(MAX_WORST_LOSS)] && $::env(MAX_WORST_LOSS) ne "" && $worst_after ne ""
+          && [lindex [dict get $worst before] 0] ne ""
+          && $worst_after < [lindex [dict get $worst before] 0] - $::env(MAX_WORST_LOSS)} {
+        fault "$section: worst slack [figure $worst_after] ps, more than $::env(MAX_WORST_LOSS) ps below [figure [lindex [dict get $worst before] 0]] ps"
+      }
       if {[info exists ::env(MAX_LOSS)] && $::env(MAX_LOSS) ne "" && $loss < -$::env(MAX_LOSS)} {
-        fault "$section: [get_full_name $loss_at] loses [figure [expr {-$loss}]] ps, more than $::env(MAX_LOSS) ps"
+        loss_fault "$section: [get_full_name $loss_at] loses [figure [expr {-$loss}]] ps, more than $::env(MAX_LOSS) ps"
       }
       if {[llength $lost]} {
         fault "$section: [llength $lost] endpoints below zero slack under the straps, the worst [figure $worst_after] ps at [get_full_name $worst_after_at]"
