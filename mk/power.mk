@@ -62,6 +62,9 @@ $(POWER)/$(1)-$(2)-$(3).done: $(POWER)/$(POWER_PARTITION_$(1))-$(2)-$(3).done $(
 	touch $$@
 endef
 
+# what a run leaves beside its mark, for the checks that read it
+$(POWER)/%/power/instances.tsv $(POWER)/%/report.json: $(POWER)/%.done ;
+
 $(foreach release,duc_partition duc_partition_leak,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
   $(eval $(call power_partition_run,$(release),$(scenario),$(corner))))))
 $(foreach release,sardana_duc_eco sardana_duc_leak,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
