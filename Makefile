@@ -299,15 +299,20 @@ checks-1.2: $(OWN_CHECKS)
 # another failed, and the target fails if any did.
 RELEASE_PARALLEL ?= 5
 RELEASE_SIGNOFF := duc_partition_full duc_partition_full_ss sardana_duc_strip sardana_duc_strip_ss
-RELEASE_CHECKS = $(LEAK_CHECKS) $(GRID_CHECKS) $(STRIP_CHECKS) extraction-correlation context-timing context-flat-timing \
-  shift-drop shift-ir leak-handoff grid-handoff strip-handoff
+RELEASE_CHECKS = $(filter-out %-clock-slew,$(LEAK_CHECKS) $(GRID_CHECKS) $(STRIP_CHECKS)) release-clock-slew \
+  extraction-correlation context-timing context-flat-timing shift-drop shift-ir leak-handoff grid-handoff strip-handoff
 run-signoff-sardana_duc_strip: run-signoff-duc_partition_full
 run-signoff-sardana_duc_strip_ss: run-signoff-duc_partition_full_ss
+
+# The clock slew checks of the three releases share the partition's reports, so they run in turn.
+release-clock-slew: FORCE
+	status=0; for target in leak-clock-slew grid-clock-slew strip-clock-slew; do $(MAKE) $$target || status=1; done; \
+	exit $$status
 
 signoff: FORCE
 	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff strip strip-handoff
 	$(MAKE) -k -j $(RELEASE_PARALLEL) $(RELEASE_SIGNOFF:%=run-signoff-%) power-1.5 $(RELEASE_CHECKS)
-.PHONY: signoff
+.PHONY: signoff release-clock-slew
 
 # partition abstract from the placed database
 $(BUILD)/duc_partition/duc_partition.lef: $(BUILD)/duc_partition/place.odb flow/abstract.tcl

@@ -129,7 +129,11 @@ shift-drop-%: $(SHIFT)/%/totals.tsv scripts/shift_tiles.py $$(call run_full,$$*)
 	status=$$?; cat $(SHIFT)/$*/tiles$(shift_suffix).log; exit $$status
 
 # Every run is checked even where another fails, and the target fails if any did.
-shift-drop: $(foreach run,$(shift_runs),$(SHIFT)/$(run)/totals.tsv)
+# The power runs that the checks read are made here, so that the checks' own make calls never
+# start a run that another job has started.
+shift_full_runs = $(foreach run,$(shift_runs),$(call run_full,$(run)).done)
+
+shift-drop: $(foreach run,$(shift_runs),$(SHIFT)/$(run)/totals.tsv) $(shift_full_runs)
 	@status=0; \
 	for run in $(shift_runs); do $(MAKE) --no-print-directory shift-drop-$$run || status=1; done; \
 	echo; grep -h "^SHIFT DROP" $(foreach run,$(shift_runs),$(SHIFT)/$(run)/tiles$(shift_suffix).log); \
@@ -191,7 +195,7 @@ shift-ir-%: $(foreach kind,shift full,$(foreach net,VDD VSS,$(SHIFT_IR)/%/$(kind
 	done > $(SHIFT_IR)/$*/compare.log 2>&1; \
 	cat $(SHIFT_IR)/$*/compare.log; exit $$status
 
-shift-ir: FORCE
+shift-ir: $(foreach run,$(shift_runs),$(SHIFT)/$(run)/totals.tsv) $(shift_full_runs) FORCE
 	@status=0; \
 	for run in $(shift_runs); do $(MAKE) --no-print-directory shift-ir-$$run || status=1; done; \
 	echo; grep -h "^SHIFT IR" $(foreach run,$(shift_runs),$(SHIFT_IR)/$(run)/compare.log) || status=1; \
