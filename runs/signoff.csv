@@ -27,6 +27,20 @@ duc_partition_full,setup_slack_ns,0.010776
 duc_partition_full,synth_cells,70796
 duc_partition_full,timed_endpoints,45710
 duc_partition_full,wire_length_um,258297
+duc_partition_full_ss,bench_dac_samples_per_cycle,1
+duc_partition_full_ss,cell_area_um2,11176.5
+duc_partition_full_ss,core_area_um2,16469.3
+duc_partition_full_ss,die_area_um2,17044.8
+duc_partition_full_ss,excepted_endpoints,312
+duc_partition_full_ss,exceptions,12
+duc_partition_full_ss,hold_slack_ns,0.008616
+duc_partition_full_ss,max_delays_ns,0.678168
+duc_partition_full_ss,period_ns,0.678168
+duc_partition_full_ss,power_mw,59.3151
+duc_partition_full_ss,setup_slack_ns,0.010776
+duc_partition_full_ss,synth_cells,70796
+duc_partition_full_ss,timed_endpoints,45710
+duc_partition_full_ss,wire_length_um,258297
 duc_partition_leak,bench_dac_samples_per_cycle,1
 duc_partition_leak,cell_area_um2,11176.5
 duc_partition_leak,core_area_um2,16469.3
@@ -97,3 +111,17 @@ sardana_duc_leak,setup_slack_ns,0.007725
 sardana_duc_leak,synth_cells,60597
 sardana_duc_leak,timed_endpoints,43144
 sardana_duc_leak,wire_length_um,583089
+sardana_duc_strip,bench_dac_samples_per_cycle,1
+sardana_duc_strip,cell_area_um2,11180.8
+sardana_duc_strip,core_area_um2,23764.5
+sardana_duc_strip,die_area_um2,101886
+sardana_duc_strip,excepted_endpoints,32
+sardana_duc_strip,exceptions,10
+sardana_duc_strip,hold_slack_ns,0.012748
+sardana_duc_strip,max_delays_ns,0.678168
+sardana_duc_strip,period_ns,0.678168
+sardana_duc_strip,power_mw,394.612
+sardana_duc_strip,setup_slack_ns,0.007752
+sardana_duc_strip,synth_cells,60597
+sardana_duc_strip,timed_endpoints,43144
+sardana_duc_strip,wire_length_um,583089
