@@ -541,10 +541,10 @@ names the testbench run (``+test=``) or the script that covers the case.
        the run.
      - medium
      - In shift the test-mode multiplexers pass ``core_clk`` to every register, and the activity
-       run fails if any chain's output never toggles. The worst node of shift drops at most a
-       fifth of full load's worst at each level, so even twice the data activity stays within the
-       limits. The alternating pattern was not run.
-     - ``make shift-power`` (``SHIFT ACTIVITY PASS`` with every chain toggling)
+       run fails if any chain's output never toggles. The alternating pattern was not run. With
+       random data the worst node of shift drops 0.035% in the partition and 0.74% at the top (SS),
+       where the SRAMs' fixed 3 mW set most of it, against 1.0% and 2.0%.
+     - ``make shift-power`` (every chain toggling); the alternating pattern not covered
    * - V4
      - The fix relies on the chip feeding the new straps at y = 20 um, and one M8 strap can't
        carry both nets at the same y.

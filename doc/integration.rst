@@ -222,20 +222,28 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. Its pins are M7 straps over the whole height,
 0.544 um wide with a pair every 10.8 um, and from release 1.4 two more pairs between each of them
 over the partitions, from 1.5 um above each partition's lower edge to the top (3.6 um apart for
-each net there). They join the partitions' M6 straps. The chip feeds them from its grid above.
+each net there). From release 1.5 five more straps stand over the queue SRAM in the strip (VDD at
+x = 289.424 and 291.792 um, VSS at 288.656, 290.896 and 292.752 um), from y = 1.2 um up to between
+20.6 and 42.9 um. They join the partitions' M6 straps and the strip's M6 straps. The chip feeds
+them from its grid above.
 
 For the IR analysis the chip grid is modelled by feed points where the chip's M8 straps cross the
 block's M7 straps, every 40 um from y = 20 um. Each M7 strap is thus fed at each of y = 20, 60,
 100, 140, 180 and 220 um that it reaches. ``scripts/feed_points.py`` writes these points from the
-routed top's DEF into ``signoff/sardana_duc_grid_feeds.toml`` (release 1.4, 637 points on VDD and
-632 on VSS) and ``signoff/sardana_duc_feeds.toml`` (earlier releases, 257 on each), which sign-off
-reads. The drop in the chip grid up to the feed points is the chip's.
+routed top's DEF into ``signoff/sardana_duc_strip_feeds.toml`` (release 1.5, 639 points on VDD
+and 635 on VSS), ``signoff/sardana_duc_grid_feeds.toml`` (release 1.4, 637 and 632) and
+``signoff/sardana_duc_feeds.toml`` (earlier releases, 257 on each), which sign-off reads. The drop
+in the chip grid up to the feed points is the chip's. The chip must feed every M7 strap at each row
+that it reaches, the short straps over the queue SRAM included: unfed, they leave the top at 2.23%
+at SS, and with the strip's row 0.5 um lower or higher the top drops 1.70% or 1.72%
+(``runs/ir_ss_1_5.rst``).
 
 The chip's grid is sized for the block's planning power, which is its power at full load, the
 highest of normal operation (chapter *Full load*): every built carrier live at its top gain with
 its NCO near a band edge, every link at full rate, the monitor and the capture running. The limit
 of 3% per rail is shared out between the levels as the specification gives under *Power and
-cells*, and both levels are signed off at the full load's power at TT.
+cells*, and both levels are signed off at the full load's power at TT and, from release 1.5, at
+SS.
 
 .. list-table:: Planning power at full load in mW (release 1.4, leakage in parentheses)
    :header-rows: 1
@@ -258,31 +266,48 @@ cells*, and both levels are signed off at the full load's power at TT.
      - 94.77 (0.06)
      - 655 mA
 
-.. list-table:: Static drop at full load under the feed-point model (release 1.4)
+.. list-table:: Static drop at full load under the feed-point model (release 1.5, sign-off)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 22 13 13 52
 
-   * - figure
+   * - level
+     - corner
      - limit
      - measured
-   * - partition, TT
+   * - partition
+     - SS
      - 1.0%
-     - 0.23% (sign-off)
-   * - top, TT, worst node (the queue SRAM's)
+     - 0.23% on VDD, 0.22% on VSS
+   * - partition
+     - TT
+     - 1.0%
+     - 0.23% on VDD, 0.23% on VSS
+   * - partition
+     - FF
+     - 1.0%
+     - 0.25% on VDD, 0.25% on VSS (power run)
+   * - top
+     - SS
      - 2.0%
-     - 1.87% on VDD, 1.80% on VSS (sign-off); the partitions' nodes at most 1.61%
-   * - top, SS, for the record
-     -
-     - 2.27% on VDD at the queue SRAM's node (0.63 V supply)
-   * - top, FF, for the record
-     -
-     - 1.76% on VSS at ``u_part2``
+     - 1.64% on VDD at the queue SRAM's node, 1.64% on VSS at ``u_part2``
+   * - top
+     - TT
+     - 2.0%
+     - 1.56% on VDD at ``u_part0``, 1.61% on VSS at ``u_part2``
+   * - top
+     - FF
+     - 2.0%
+     - 1.70% on VDD at ``u_part0``, 1.76% on VSS at ``u_part2`` (power run)
 
-Power is taken with the activity of bench runs on release 1.3's partition and release 1.4's top
-(``runs/full_load_1_4.rst``). The block's figures include its four partitions. They are estimates,
+The partition's figures are those of its own grid fed on its M6 pins, and the top's those of its
+grid with each partition's current on its pins. The two are signed off against their shares of the
+3% and were not added in one run.
+
+Power is taken with the activity of bench runs on release 1.3's partition and release 1.5's top
+(``runs/ir_ss_1_5.rst``). The block's figures include its four partitions. They are estimates,
 because each SRAM counts with its typical-only model and sign-off's added 3 mW, at every corner.
 
-.. list-table:: Power by mode in mW, with leakage in parentheses (release 1.4)
+.. list-table:: Power by mode in mW, with leakage in parentheses (release 1.5)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -327,6 +352,18 @@ provide about 10 nF between VDD and VSS that acts on the block within a fraction
 cycle, or carry a cycle's charge of 381 pC at full load, 69.4 pC under each partition and 103.3 pC
 under the top's strip, in its own droop analysis. These figures rest on the typical-only SRAM model
 and on ``scripts/decap_need.py``.
+
+Metal above a partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition was timed with the top's M7 supply straps above it, 0.544 um wide and 3.6 um apart for
+each net, covering 29.5% to 30.2% of its area, and nothing of the block above M7. Its worst setup
+slack between registers then falls from +8.51 to +7.78 ps in the project's timing, and flat timing
+of the block stays at +7.7 ps setup and +11.5 ps hold (``runs/ir_ss_1_5.rst``). A top that uses the
+partition may put supply straps on M7 above it at that width and pitch or less densely, and no
+signal wire on M6 or above. Any other metal above a partition, the chip's M8 included where it
+covers more than an assumed 1.6 um strap every 40 um, must be extracted with the partition in
+context and timed again. The partition's views and its sign-off keep its own extraction.
 
 Resets
 ------
@@ -395,6 +432,30 @@ the top each chain passes an AND gate with ``scan_en`` on its way into a partiti
 out to ``scan_out[j]``. With ``scan_en`` = 0 the partitions' scan inputs and the block's scan
 outputs are therefore 0.
 
+A shift at 200 MHz with random data draws the following, from OpenSTA with the activity of a
+simulation of the routed netlists (``make shift-power``). These are the project's figures, not
+sign-off's, and the block's rest on the typical-only SRAM model and the specification's 3 mW for
+each SRAM, which set about a third of them.
+
+.. list-table:: Scan shift power in mW (release 1.5)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - corner
+     - partition
+     - block, with its four partitions
+   * - SS (0.63 V, 100 C)
+     - 10.28
+     - 79.13
+   * - TT (0.70 V)
+     - 11.81
+     - 87.05
+
+Its static drop is 0.035% in the partition and 0.74% at the top at worst, against 1.0% and
+2.0%. At the top full load bounds it at every node. In the partition's ingest band the FIFOs run
+at the shift clock, faster than their link clock, and a few nodes there drop up to 0.08 mV more in
+shift than at full load (``runs/ir_ss_1_5.rst``).
+
 Views
 -----
 
@@ -448,6 +509,42 @@ The SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical timing m
 the SDCs derate by 10% each way. All figures of the top that time a path through an SRAM are
 therefore estimates, at each corner and in the top's Liberty views too. The partition holds no
 SRAM.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 signs off both levels at full load at SS as well as TT, and adds five M7 straps over
+the queue SRAM at the top, with their vias to the strip's M6 straps. The partition is release 1.3's.
+At the top no cell moves, no signal wire changes and the netlist is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - top supply pins (LEF)
+     - M7 straps, a pair every 10.8 um, two more pairs between each over the partitions
+     - the same, and five straps over the queue SRAM
+   * - top static drop at full load, SS
+     - 2.27% on VDD, 2.17% on VSS, at the queue SRAM's node
+     - 1.64% on VDD at the queue SRAM's node, 1.64% on VSS at ``u_part2``
+   * - top static drop at full load, TT
+     - 1.87% on VDD, 1.80% on VSS
+     - 1.56% on VDD at ``u_part0``, 1.61% on VSS at ``u_part2``
+   * - feed points of the chip model
+     - 637 on VDD, 632 on VSS
+     - 639 on VDD, 635 on VSS
+   * - netlists, partition views and GDS, partition LEF
+     - as release 1.3
+     - unchanged; the top's GDS differs on M7 and V6
+   * - top setup and hold (sign-off)
+     - +7.723 ps, +12.748 ps
+     - +7.752 ps, +12.748 ps
+   * - scan shift power
+     - not given
+     - 79.13 mW at SS, 87.05 mW at TT (project's figure)
 
 Changes from release 1.3
 ------------------------

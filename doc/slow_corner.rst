@@ -162,3 +162,24 @@ and FF in both modes on each extraction, and the worst 200 endpoints are compare
 extraction. Flat timing then reads each instance's own context extraction. It must stay at 0 ps or
 more and no worse than release 1.4's +7.7 ps setup and +11.5 ps hold, or the loss is named with its
 path. The integration notes give the density of M7 above a partition that was timed.
+
+Results
+-------
+
+Sign-off at SS gives the strip stage's top 1.64% on VDD at the queue SRAM's node and 1.64% on VSS at ``u_part2``, SIGNOFF PASS, and the partition 0.23% on VDD and 0.22% on VSS, SIGNOFF PASS. The top's worst
+setup and hold slack stay release 1.4's (+7.752 ps setup against +7.723 ps, +12.748 ps hold). The figures by level, rail and corner, the
+picture of the new straps and every check are in ``runs/ir_ss_1_5.rst``.
+
+The review of the plan (``doc/design_review.rst``, V1 to V10) moved a strap that added no path,
+ran the drop of shift on the grid itself as well as tile by tile, and compared every one of the
+top's worst endpoints before and after the stage. Two of its cases stay open. Full load bounds the
+drop of shift at every node of the top but not in the partition's ingest band, where the FIFOs run
+at the shift clock, faster than their link clock, and some nodes drop up to 0.08 mV more in shift
+(``shift_drop_bound``). The drop of shift is 0.035% in the partition and at most 0.74% at the top (SS).
+Under the new straps the worst slack of each mode, check and corner holds, but ten of the top's
+endpoints compared lose 0.11 to 0.25 ps (``strip_endpoint_loss``).
+
+Under the top's straps the partition's worst setup slack between registers falls from +8.51 to
++7.78 ps in the project's timing, no endpoint goes below zero, and flat timing keeps release 1.4's
++7.7 ps setup and +11.5 ps hold.
+

@@ -340,10 +340,41 @@ because the SRAM models have a typical view only.
      - 0
      - 11,181
      - ``full_load_1_4.rst``, release 1.4; S2a failed two goals, S2 SIGNOFF PASS
+   * - partition
+     - S3, release 1.3's partition at full load at SS
+     - sign-off
+     - +10.776 (sign-off)
+     - 0
+     - +8.616 (sign-off)
+     - 0
+     - 0
+     - 11,176
+     - ``ir_ss_1_5.rst``, release 1.5; SIGNOFF PASS, 27 checks
+   * - top
+     - T1 to T3, strip stage on release 1.4's top: M7 straps over the queue SRAM
+     - GDS, power and IR
+     - as S2
+     - 0
+     - as S2
+     - 0
+     - 0 (S4)
+     - 11,181
+     - ``ir_ss_1_5.rst``, drop at full load at SS 2.27% to 1.64%
+   * - top
+     - S4 and S5, the strip stage's top at full load at TT and SS
+     - sign-off
+     - +7.752 (sign-off)
+     - 0
+     - +12.748 (sign-off)
+     - 0
+     - 0
+     - 11,181
+     - ``ir_ss_1_5.rst``, release 1.5; SIGNOFF PASS, 30 checks each; drop 1.56% / 1.61% at TT and 1.64% / 1.64% at SS
 
 Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutant runs in
 ``mutants.rst``, the rebuild from a clean checkout with its record and release runs in
 ``signoff_release.rst``, the clock regions of release 1.1 in ``clock_regions_1_1.rst``,
 release 1.2's ECO with its release run in ``eco_1_2.rst``, release 1.3's leakage recovery with
 the power of each operating mode in ``power_1_3.rst``, and release 1.4's full load, grid stage and
-extraction correlation in ``full_load_1_4.rst``.
+extraction correlation in ``full_load_1_4.rst``, and release 1.5's drop at SS, strip stage, scan
+shift and context timing in ``ir_ss_1_5.rst``.

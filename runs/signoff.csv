@@ -125,3 +125,17 @@ sardana_duc_strip,setup_slack_ns,0.007752
 sardana_duc_strip,synth_cells,60597
 sardana_duc_strip,timed_endpoints,43144
 sardana_duc_strip,wire_length_um,583089
+sardana_duc_strip_ss,bench_dac_samples_per_cycle,1
+sardana_duc_strip_ss,cell_area_um2,11180.8
+sardana_duc_strip_ss,core_area_um2,23764.5
+sardana_duc_strip_ss,die_area_um2,101886
+sardana_duc_strip_ss,excepted_endpoints,32
+sardana_duc_strip_ss,exceptions,10
+sardana_duc_strip_ss,hold_slack_ns,0.012748
+sardana_duc_strip_ss,max_delays_ns,0.678168
+sardana_duc_strip_ss,period_ns,0.678168
+sardana_duc_strip_ss,power_mw,335.631
+sardana_duc_strip_ss,setup_slack_ns,0.007752
+sardana_duc_strip_ss,synth_cells,60597
+sardana_duc_strip_ss,timed_endpoints,43144
+sardana_duc_strip_ss,wire_length_um,583089

@@ -12,35 +12,30 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 ![the routed top: four partitions above the top's strip, SRAMs at the strip's ends](runs/pictures/sardana_duc_routed.png)
 
-**Status.** Release 1.4 (commit 9ed0032) is release 1.3 signed off at full load, the block's
-highest power in normal operation, with the top's supply grid mended for it
-([doc/full_load.rst](doc/full_load.rst), [runs/full_load_1_4.rst](runs/full_load_1_4.rst)). At full
-load, with every built carrier live at its top gain and its NCO near a band edge, a partition draws
-71.75 mW and the block 394.61 mW at TT (estimate), against 15.31 and 143.95 mW for the sign-off
-workload. On release 1.3's top the static drop at that power was 3.15%, against 2.0%, because the
-partitions' current ran along their M6 pins to top straps 10.8 um apart. Release 1.4's grid stage
-adds two more M7 straps of each net between every pair over the partitions, with their vias, and
-decap in place of filler, on the routed top: no cell moves, no signal wire changes and the netlist
-is release 1.3's. The top's drop is now 1.87% at TT and the partition's 0.23%. The partition ships
-as release 1.3's layout. Sign-off's record runs at full load gave **SIGNOFF PASS** at the partition
-(27 checks) and the grid stage's top (30 checks), runs S1 and S2, figures in `runs/signoff.csv` of 9ed0032.
-The top's worst setup slack reads +7.723 ps against release 1.3's +7.725 ps: any supply shape that
-the stage adds moves sign-off's extraction of two `core_clk` trunk nets by about 0.001 fF, which
-the routes tried did not change (`runs/full_load_1_4.rst`).
-Later commits change documents and the source of the extraction correlation's sign-off parasitics
-(the same figures). No release run of 1.4 from a clean checkout has been made yet, so release 1.4 has no
-`make signoff SIGNOFF_FLAGS=--release` figures (release 1.3's is in `runs/power_1_3.rst`). Release 1.3 (commit 6d4642e) is the previous release, and `make` still rebuilds it byte
-for byte as the start of the grid stage.
+**Status.** Release 1.5 (release candidate) is release 1.4 with the static drop signed off at full load
+at SS, the specification's corner, as well as at TT ([doc/slow_corner.rst](doc/slow_corner.rst),
+[runs/ir_ss_1_5.rst](runs/ir_ss_1_5.rst)). At SS release 1.4's top dropped 2.27% at the queue
+SRAM's node against 2.0%: its 14.4 mA climbed one M7 strap at the macro's edge to the strip's only
+feed row and ran along the M6 straps to it. Release 1.5's strip stage adds five M7 straps over that
+SRAM on tracks free of other M7 shapes, with their vias, on the routed top: no cell moves, no
+signal wire changes and the netlist is release 1.4's. The top's drop at SS is now 1.64% on both rails (VDD at the queue SRAM's node, VSS at `u_part2`) and the
+partition's 0.23%. Sign-off's record runs at full load gave SIGNOFF PASS (27 checks) at the partition at SS (S3), and
+SIGNOFF PASS (30 checks) and SIGNOFF PASS (30 checks) at the strip stage's top at TT and SS (S4, S5), figures in `runs/signoff.csv` of
+the release candidate; the partition's TT run is release 1.4's S1. Scan shift draws 10.28 mW in a partition and
+79.13 mW in the block at SS (the project's figure, estimate), and its drop is 0.035% and 0.74% at
+worst. Under the top's straps the partition's worst setup slack falls from +8.51 to +7.78 ps in the
+project's timing and flat timing keeps +7.7 / +11.5 ps. The release run of the candidate from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has not finished, so until its figures stand here release 1.5's figures are those of the record runs on the cached build. Release 1.4 (commit 9ed0032) is
+the previous release, and `make` still rebuilds it byte for byte as the start of the strip stage.
 
-**RTL freeze.** The RTL in `rtl/` is frozen at commit bf4ffa1, and releases 1.2 to 1.4 change it
+**RTL freeze.** The RTL in `rtl/` is frozen at commit bf4ffa1, and releases 1.2 to 1.5 change it
 only through `eco/rtl.patch`. The block outline is **451.264 um x 225.780 um** (101,886 um2, 2:1, long
 side south), with four partitions of 102.816 um x 165.780 um, the same as in release 1.0.
 
 ## Targets and results
 
-Figures are sign-off's where the run column names it, from release 1.4's record runs of the
-partition and the grid stage's top (runs S1 and S2, `runs/full_load_1_4.rst`), or from release
-1.3's (runs L3 and L4, `runs/power_1_3.rst`) where the row says so. Neither the swaps of 1.3 nor the
+Figures are sign-off's where the run column names it, from release 1.5's record runs (S3 to S5,
+`runs/ir_ss_1_5.rst`), release 1.4's (S1 and S2, `runs/full_load_1_4.rst`) or release 1.3's (L3
+and L4, `runs/power_1_3.rst`) where the row says so. Neither the swaps of 1.3 nor the
 grid stage of 1.4 changes the clock network. The clock reports of release 1.3 equal release 1.2's
 line for line, and release 1.4's differ from them by at most 0.1 ps, so the clock rows hold for
 all three.
@@ -53,8 +48,8 @@ all three.
 | images below the carrier | at least 80 dB | 84.6 dB | `python3 model/quality.py` |
 | passband ripple over +/-49.152 MHz | at most 0.05 dB | 0.001 dB | `python3 model/quality.py` |
 | NCO spurs | at least 90 dBc | 101.0 dBc | `python3 model/quality.py` |
-| partition setup and hold, SS and FF, both modes | 0 ps or more, and release 1.4 no worse than 1.3 (+10.8, +8.6 ps) | +10.8 ps, +8.6 ps (the same layout) | partition sign-off (S1) |
-| top setup and hold, SS and FF, both modes | 0 ps or more, and release 1.4 no worse than 1.3 (+7.7, +12.7 ps) | +7.723 ps, +12.748 ps (release 1.3: +7.725, +12.748; the 2 fs are named in the run record) | top sign-off (S2) |
+| partition setup and hold, SS and FF, both modes | 0 ps or more, and no worse than release 1.3 (+10.8, +8.6 ps) | +10.8 ps, +8.6 ps (release 1.3's layout) | partition sign-off (S1, S3) |
+| top setup and hold, SS and FF, both modes | 0 ps or more, and release 1.5 no worse than 1.4 (+7.723, +12.748 ps) to 0.1 ps | +7.752 ps, +12.748 ps (release 1.4: +7.723, +12.748; release 1.3: +7.725) | top sign-off (S4, S5) |
 | flat setup and hold between registers across the levels | 0 ps or more, and no worse than the release before | +7.7 ps, +11.5 ps (release 1.4, on the open extractor's parasitics, which equal sign-off's; 1.3 the same, 1.2: +7.6, +11.5) | `make grid-flat-timing`, `leak-flat-timing`, `leak-flat-timing-start` |
 | core_clk insertion to partition flops | at most 646 ps | 405.4 to 417.5 ps | `make leak-clock-report` |
 | core_clk insertion at the top | at most 380 ps | 373.8 ps | `make leak-clock-report` |
@@ -67,18 +62,22 @@ all three.
 | SLVT share of cells | at most 35%, and release 1.3 no higher than 1.2 (17.8%, 21.5%) | 7.3% partition, 7.4% top | `make leak-slvt-share` |
 | leakage at SS, full workload | release 1.3 at least 30% below 1.2 at each level | partition 1.551 to 0.971 mW (-37.4%), top 2.898 to 1.959 mW (-32.4%, SRAMs an estimate) | power runs, `runs/power_1_3.rst` |
 | power at TT, full workload | release 1.3 no higher than 1.2 within 1% | partition 15.66 to 15.31 mW, top 145.69 to 143.95 mW (estimate) | sign-off power and goals |
-| planning power, full load (release 1.4) | the highest state of normal operation | partition 71.75 / 59.32 / 94.77 mW, block 394.61 / 335.63 / 504.15 mW at TT / SS / FF (estimate) | `make power-1.4`, sign-off power (S1, S2) |
+| planning power, full load (releases 1.4 and 1.5) | the highest state of normal operation | partition 71.75 / 59.32 / 94.77 mW, block 394.61 / 335.63 / 504.15 mW at TT / SS / FF (estimate) | `make power-1.5`, sign-off power (S1, S3 to S5) |
 | dropped carrier's gated region, dynamic power | at most 5% of the live region's | 0.42% (release 1.3), 0.41% (release 1.2) | `make power-gated-duc_partition_leak` |
 | partition utilization (decap and fill left out) | 68% routed (67.5 to 68.5%) | 67.86% | `make leak-check-floorplan` |
 | block outline | 2:1, long side south, at most 102,950 um2 | 451.264 x 225.780 um, 101,886 um2, as release 1.0 | `make leak-check-floorplan`, sign-off goals |
 | top channels | at most 12 um | 4.92 to 10.08 um | `make leak-check-floorplan` |
 | routing layers | partition M1-M6, top M1-M7 | as required, 0 router markers | sign-off routing |
-| static IR drop at full load (TT) | 1.0% partition, 2.0% top (3% in all) | 0.23% partition; 1.87% top at the queue SRAM's node (release 1.3's top: 3.15% at `u_part1`); estimate, typical-only SRAM model | sign-off ir (S1, S2) |
+| static IR drop at full load, SS | 1.0% partition, 2.0% top (3% in all) | 0.23% / 0.22% partition (S3); 1.64% / 1.64% top (S5; release 1.4: 2.27% / 2.17% at the queue SRAM's node, run B1); estimate, typical-only SRAM model | sign-off ir (S3, S5) |
+| static IR drop at full load, TT and FF | 1.0% partition, 2.0% top | TT: 0.23% partition, 1.56% / 1.61% top (S1, S4); FF: 0.25% partition, 1.70% / 1.76% top (power runs) | sign-off ir, `make power-1.5` |
+| static IR drop in scan shift, SS and TT | 1.0% partition, 2.0% top | 0.035% partition, 0.74% top at worst (SS) (project's grid analysis); full load bounds it at every top node but not in the partition's ingest band (`shift_drop_bound`) | `make shift-ir`, `shift-drop` |
+| strip stage of release 1.5 | no cell moved, no signal net rerouted, slack of release 1.4 held to 0.1 ps | 0 moved, 87,054 nets unchanged, netlist identical; 5 M7 straps, 33 V6 arrays; setup +7.752 ps and hold +12.748 ps at sign-off (1.4: +7.723, +12.748); ten compared endpoints lose 0.11 to 0.25 ps (`strip_endpoint_loss`) | sign-off frozen and goals, `make strip-checks` |
+| partitions under the top's M7 straps | 0 ps or more | worst partition setup +8.51 to +7.78 ps, no endpoint below zero, flat +7.7 / +11.5 ps as release 1.4 | `make context-timing`, `context-flat-timing` |
 | decap | droop of one cycle within 35 mV, as derived in the specification | not met at full load: 436.6 mV partition, 411.7 mV top, counting 43.4 / 116.3 pF of placed decap, the quiet gates and the grid; the chip must provide about 10 nF | `scripts/decap_need.py`, `signoff/pending` |
 | ECO of release 1.2 | metal-only, on release 1.1's spares | 0 cells added or moved, 19 nets rerouted, V4 to M9 unchanged | ECO sign-off, frozen and goals |
 | recovery of release 1.3 | no cell added, removed or moved, no net rerouted, every metal and via layer unchanged | 0, 0, 0, 0; 19,750 and 18,932 cells resized; GDS differs on 97/0 and 98/0 only | sign-off frozen and goals, `make leak-xor` |
 | grid stage of release 1.4 | no cell moved, no signal net rerouted | 0 moved, no signal net rerouted, netlist byte-identical; 151 M7 straps, 5,738 V6 arrays, 27,746 decap cells in place of filler; GDS differs on M7, V6 and the decap's cell layers only | sign-off frozen and goals, `make grid-netlist`, `grid-xor` |
-| hand-off abstracts | the partition's unchanged | the partition's LEF equals release 1.2's; the top's gains the new M7 straps as supply pins | `make leak-handoff`, `grid-handoff` |
+| hand-off abstracts | the partition's unchanged | the partition's LEF equals release 1.2's; the top's gains the new M7 straps as supply pins (releases 1.4 and 1.5) | `make leak-handoff`, `grid-handoff`, `strip-handoff` |
 | flow's extraction against sign-off's | within 2 ps at each of the worst 200 endpoints | 0.00 ps at both levels, setup at SS and hold at FF, with the open extractor that release 1.4's stages use (the flow's own: up to 25.2 ps) | `make extraction-correlation` |
 | equivalence of the routed netlists to the RTL | proved | partition to the RTL, top to the patched RTL | sign-off equiv, `make leak-equiv` |
 | bench coverage | 90% of lines and branches | 99.8% / 97.0% partition, 99.7% / 98.5% top | sign-off coverage |
@@ -88,9 +87,11 @@ all three.
 ## Power by operating mode
 
 Sign-off's power check on the final layouts, in mW with leakage in parentheses
-([runs/full_load_1_4.rst](runs/full_load_1_4.rst), [runs/power_1_3.rst](runs/power_1_3.rst)). The
+([runs/ir_ss_1_5.rst](runs/ir_ss_1_5.rst), [runs/full_load_1_4.rst](runs/full_load_1_4.rst),
+[runs/power_1_3.rst](runs/power_1_3.rst)). The
 block's figures include its four partitions and count each SRAM with its typical-only model and
-sign-off's added 3 mW, so they are estimates. Release 1.4's partition is release 1.3's. Full load
+sign-off's added 3 mW, so they are estimates. The partitions of releases 1.4 and 1.5 are release 1.3's, and release 1.5's block draws what
+release 1.4's does (every mode and corner to the hundredth of a mW). Full load
 has every built carrier live at its top gain with its NCO near a band edge; the full workload is
 the sign-off workload over its whole run; half carriers (0, 4, 8 and 12 live) and all dropped are
 steady states.
@@ -113,7 +114,7 @@ Release 1.3's block at full load was measured with the NCOs spread (`full_load`)
 The block's leakage is that of the top's own cells and SRAMs; each partition adds its own. A
 dropped carrier's gated region draws 0.42% of a live one's dynamic power.
 
-Run records: [runs/index.rst](runs/index.rst), with release 1.4 and the full load in
+Run records: [runs/index.rst](runs/index.rst), with release 1.5 in `runs/ir_ss_1_5.rst`, release 1.4 and the full load in
 `runs/full_load_1_4.rst`, release 1.3 and the power of each operating mode in `runs/power_1_3.rst`, release 1.2 in `runs/eco_1_2.rst`, release
 1.1 in `runs/release_1_1.rst` and its clock regions in `runs/clock_regions_1_1.rst`, release 1.0's
 closure in `runs/closure.rst`, and the flat timing and equivalence runs in `runs/flat_timing.rst`
@@ -149,7 +150,7 @@ markers, wiring, antennas and slack unless `signoff/pending` lists them), the eq
 the partition's and the ECO's routed netlists, the sign-off command's early checks on each placed
 level, the floorplan checks, the four-state reset check on the patched RTL and the ECO's netlists,
 the scan shift checks, the proofs and the clock slew of the partition and the ECO's top. CI does
-not run release 1.3's recovery or release 1.4's grid stage: the sign-off extractions, swap stages
+not run release 1.3's recovery or the grid and strip stages of releases 1.4 and 1.5: the sign-off extractions, swap stages
 and views add about 40 minutes to the 32 that CI already takes, so `make signoff` alone runs them.
 The full-load bench runs in no CI job either; through sign-off's power check it takes 15 to 25
 minutes a level.
@@ -159,11 +160,14 @@ minutes a level.
 | `make final-LEVEL gds-LEVEL` | a level to its routed, filled database and GDS |
 | `make views-LEVEL`, `make handoff` | the hand-off views of a level or of both: GDS, LEF, Liberty at SS, TT and FF (each corner in a session of its own), netlist, SPEF and both SDCs |
 | `make signoff-LEVEL` | the sign-off command on a level, the partition first |
-| `make signoff` | both levels of release 1.1 rebuilt to GDS, the ECO of release 1.2 applied to the top, release 1.3's recovery at both levels, release 1.4's grid stage on the top, sign-off at full load of the recovered partition and the grid stage's top, the project's own checks on them, the extraction correlation, and the power of each operating mode (`power-1.4`) |
+| `make signoff` | both levels of release 1.1 rebuilt to GDS, the ECO of release 1.2 applied to the top, release 1.3's recovery at both levels, release 1.4's grid stage and release 1.5's strip stage on the top, then, five jobs at a time, sign-off at full load at TT and SS of the recovered partition and the strip stage's top, the project's own checks on them, the extraction correlation, the context timing, the shift checks and the power of each operating mode (`power-1.5`) |
+| `make strip`, `strip-checks`, `strip-handoff`, `strip-picture` | release 1.5's strip stage on the grid stage's top with its GDS and parasitics, its project checks (netlist identity, signal wires, feed list, floorplan, clock reports and slew, flat timing, layer XOR, endpoint comparison), its views, and the picture of the straps |
+| `make shift-power`, `shift-drop`, `shift-ir` | scan shift power of both levels at SS and TT from a shift simulation, and its drop against full load tile by tile and node by node on the grid |
+| `make context-extraction`, `context-timing`, `context-flat-timing` | each partition instance extracted with the top's M7 above it, timed at SS and FF in both modes against its own extraction, and flat timing on those extractions |
 | `make grid`, `grid-checks`, `grid-handoff`, `grid-picture` | release 1.4's grid stage on the recovered top with its GDS and parasitics, its project checks (netlist identity, feed list, floorplan, clock reports and slew, flat timing, layer XOR), its views, and the picture of the straps |
 | `make extraction-correlation` | the worst 200 endpoints of each level on sign-off's extraction, the flow's, the router's closest setting and the open extractor's |
 | `make leak`, `leak-handoff`, `leak-checks` | release 1.3's recovery of both levels with GDS, its views with both LEFs compared with release 1.2's, and the project's checks on both recovered levels, the layer XOR included |
-| `make power-1.2`, `power-1.3`, `power-1.4`, `power-review` | sign-off's power of both levels in each operating mode at TT and SS, and from release 1.3 on at full load (TT, SS, FF) with the static drop, with region tables and the dropped region's bound; the review's variants of the full load |
+| `make power-1.2`, `power-1.3`, `power-1.4`, `power-1.5`, `power-variants-1.5`, `power-review` | sign-off's power of both levels in each operating mode at TT and SS, and from release 1.3 on at full load (TT, SS, FF) with the static drop, with region tables and the dropped region's bound; the review's variants of the full load |
 | `make eco`, `eco-gds`, `eco-handoff` | release 1.2's ECO on the routed top, its GDS, and its views with the LEF compared with release 1.1's |
 | `make eco-checks`, `check-formal-eco`, `eco-picture` | the project's checks on the ECO's top, the proofs on the patched RTL, the picture with the used spares marked |
 | `make clock-report-LEVEL`, `gating-share-LEVEL`, `slvt-share-LEVEL` | insertion and skew by region in both modes, clock-gating share, SLVT share |
@@ -191,39 +195,46 @@ its coverage and mutants at both levels; constraints for both modes with a clock
 at both levels; decap at both levels and spare cells at the top; both levels routed on the 1.0
 footprint and streamed to GDS with their hand-off views; release 1.2's ECO on the spares; release
 1.3's leakage recovery at both levels with its own sign-off, views, layer XOR and checks; the
-power of each operating mode at TT and SS on releases 1.2, 1.3 and 1.4 with the dropped region's
-bound; release 1.4's full load with its review variants, static drop signed off at full load at
-both levels, the top's grid stage with its checks, views and picture, and the extraction
-correlation with the open extractor in release 1.4's stages;
+power of each operating mode at TT and SS on releases 1.2 to 1.5 with the dropped region's bound;
+release 1.4's full load with its review variants and the top's grid stage; release 1.5's static
+drop signed off at full load at TT and SS at both levels, the strip stage with its checks, views
+and picture, scan shift power with its drop on the grid, the partitions timed under the top's
+straps, and flat timing on those extractions; the extraction correlation with the open extractor;
 the project's clock region, clock slew, gating, SLVT, floorplan, scan shift, four-state reset,
 flat timing, equivalence and proof checks.
 
 Releases 1.1 and 1.2 are still rebuilt as the recovery's start. CI routes release 1.1, applies
 the ECO and runs the flow gate, the sign-off command's early checks and the floorplan check on
-them; the recovery and its checks run in `make signoff` only.
+them; the recovery, the grid and strip stages and their checks run in `make signoff` only.
 
 Open:
 
+- the release run of 1.5 from a clean checkout of the release candidate has not finished (see the status above);
+- scan shift's drop: full load bounds it at every node of the top but not in the partition's
+  ingest band, where the FIFOs and their write-clock buffers run at the 200 MHz shift clock against
+  their 122.88 MHz link clock; 6,386 to 6,714 nodes drop up to 0.08 mV more in shift than at full
+  load, while shift's drop is 0.035% at worst against 1.0% (`shift_drop_bound` in
+  `signoff/pending`); the shift with an alternating pattern, which toggles every flop every
+  cycle, was not run;
+- under the strip stage's straps ten of the top's compared endpoints lose 0.11 to 0.25 ps, while
+  the worst slack of every mode, check and corner holds (`strip_endpoint_loss`);
+- no grid run adds the top's drop under a partition to the partition's own drop; each level is
+  signed off against its share of the 3%;
+- the partition's views, its sign-off and the clock reports keep the partition's own extraction;
+  the straps above cost its worst setup path up to 1.6 ps in the project's timing, which the
+  integration notes' rule for metal above a partition bounds;
 - decap: at full load the placed decap, the quiet gates and the grid keep a cycle's droop to
-  436.6 mV in the partition and 411.7 mV at the top, against 35 mV, after decap took the place of
-  filler at the top; the free rows cannot hold the rest, and the chip must provide about 10 nF
-  (`signoff/pending`, the integration notes' *Decoupling*); dynamic drop is not analysed;
-- the top's static drop at full load leaves 0.13% to its limit at TT, at the queue SRAM's node in
-  the strip, whose grid release 1.4 did not change; at SS it reads 2.27% (for the record);
-- the partitions' M6 wires under the top's new straps gain capacitance that no extraction counts;
+  436.6 mV in the partition and 411.7 mV at the top, against 35 mV; the free rows cannot hold the
+  rest, and the chip must provide about 10 nF (`signoff/pending`, the integration notes'
+  *Decoupling*); dynamic drop is not analysed;
 - AXI4-Lite traffic during full load is not measured, since the locked bench writes its registers
   before the time base loads;
-- the top's worst setup path (`u_equalizer.operand_q[5][2]` to `row_q[0][5][20]`) reads 2 fs below
-  release 1.3, +7.723 against +7.725 ps, from sign-off's extraction of two clock trunk nets once the
-  grid stage's supply shapes are present;
 - the stages of releases 1.1 to 1.3 keep the router's own extraction, which reads long top wires
   up to 25 ps faster than sign-off's, so that they rebuild as released; those releases are closed
   on sign-off's extraction;
-- the release run of 1.4 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-  release commit) was not made: with the rebuild of releases 1.1 to 1.3, the grid stage, both
-  sign-off runs and 32 power runs it takes over four hours, more than was left after the record
-  runs. Release 1.4's figures come from the record runs S1 and S2 and the power runs G2 on the
-  cached build, whose releases 1.1 to 1.3 are those of release 1.3's release run;
+- release 1.4's record gave the power and drop of its top from runs on the grid stage in its
+  variant with filler kept near clock wires; the released stage differs in decap and filler only,
+  and release 1.5's run B1 measured it at SS (2.27%);
 - survivor 12 of the top's mutants (a dropped lane's gate held open) stays a survivor. With the
   patched time base driving the ramp player, `make check-formal` and `check-formal-eco` show that
   it changes no port in normal operation, given that `TIME_LOAD` is not written while `ARMED`;
