@@ -36,7 +36,7 @@ $(EXTRACTION_OUT)/%/open.spef: $$(call leak_input,$$*,final.def) flow/extract.tc
 # The report must hold both checks. A run that stops before its verdict, or a report without one
 # of them, gets a FAIL line in its log.
 $(EXTRACTION_OUT)/%/correlation.log: THREADS = $(EXTRACTION_THREADS)
-$(EXTRACTION_OUT)/%/correlation.log: $$(call leak_input,$$*,final.odb) $(EXTRACTION_OUT)/%/open.spef $$(call held,$(LEAK)/start/$$*/parasitics/SS.spef) \
+$(EXTRACTION_OUT)/%/correlation.log: $$(call leak_input,$$*,final.odb) $(EXTRACTION_OUT)/%/open.spef $$(call held,$$(LEAK)/start/$$*/parasitics/SS.spef) \
     scripts/extraction_correlation.tcl $(EXTRACTION_HOOKS) FORCE
 	@mkdir -p $(@D)
 	LEVEL=$* IN_DB=$(LEAK)/$*/final.odb SDC=$(SDC_$*) $(EXTRACTION_LIBERTY_$*) \
