@@ -67,7 +67,8 @@ Runs
      - the table below
    * - H2
      - shift against full load tile by tile (``make shift-drop``)
-     - the partition fails in 56 tiles at SS and 57 at TT; open as ``shift_drop_bound``
+     - fails in 56 and 57 partition tiles and 86 and 90 top tiles at SS and TT; open as
+       ``shift_drop_bound``
    * - H3
      - shift against full load node by node on the grid (``make shift-ir``)
      - the top passes; the partition's ingest band is over (open as ``shift_drop_bound``)
@@ -290,7 +291,9 @@ top's figures are estimates.
 At full load the partition draws 59.32 mW at SS and the block 335.63 mW. In tiles of 2.16 by 4.32
 um (H2) shift draws more than full load in 56 partition tiles at SS and 57 at TT, by a few uA
 each, all below y = 13 um: the ingest FIFOs and their write-clock buffers, which run at the 200 MHz
-shift clock against 122.88 MHz at full load, and the scan input buffers, idle at full load.
+shift clock against 122.88 MHz at full load, and the scan input buffers, idle at full load. At the
+top 86 tiles at SS and 90 at TT are over, all in the strip, by a few uA: buffer trees fed by the
+register file, the equalizer and the ramp players, which are quiet at full load.
 
 H3 runs the drop of both on the grid. Each full-load run first matches sign-off's own run of the
 same layout, corner and rail:
@@ -431,4 +434,9 @@ Open and unchecked
 - No flat grid run adds the top's drop under a partition to the partition's own (review V1).
 - Shift with an alternating pattern, which toggles every flop every cycle, was not run.
 - The partition's views, its sign-off and the clock report keep its own extraction.
-- The release run from a clean checkout had not finished when this record was written.
+- The release run from a clean checkout (commit 5f8b982, ``make signoff SIGNOFF_FLAGS=--release``)
+  had not finished when this record was written. Its rebuild of releases 1.1 to 1.5 took 54
+  minutes from an empty build folder, the partition gave SIGNOFF PASS with ``--release`` at TT and
+  SS (28 checks each, the record's figures), the 18 power runs and the project checks gave the
+  figures above, and the two top runs were still going. Its first start, at 75ed7fc, found that
+  ``extraction-correlation`` had no rule outside ``HOLD_FLOW``, which 5f8b982 mends.

@@ -24,7 +24,7 @@ SIGNOFF PASS (30 checks) and SIGNOFF PASS (30 checks) at the strip stage's top a
 the release candidate; the partition's TT run is release 1.4's S1. Scan shift draws 10.28 mW in a partition and
 79.13 mW in the block at SS (the project's figure, estimate), and its drop is 0.035% and 0.74% at
 worst. Under the top's straps the partition's worst setup slack falls from +8.51 to +7.78 ps in the
-project's timing and flat timing keeps +7.7 / +11.5 ps. The release run of the candidate from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has not finished, so until its figures stand here release 1.5's figures are those of the record runs on the cached build. Release 1.4 (commit 9ed0032) is
+project's timing and flat timing keeps +7.7 / +11.5 ps. The release run of the candidate from a clean checkout and an empty build folder (`make signoff SIGNOFF_FLAGS=--release`, commit 5f8b982) had not finished when this was written: the rebuild of releases 1.1 to 1.5 took 54 minutes, both partition runs gave SIGNOFF PASS with `--release` (28 checks each), all 18 power runs and every project check gave the record's figures, and the two top runs were still going. Until its verdict stands here, release 1.5's figures are those of the record runs on the cached build. Release 1.4 (commit 9ed0032) is
 the previous release, and `make` still rebuilds it byte for byte as the start of the strip stage.
 
 **RTL freeze.** The RTL in `rtl/` is frozen at commit bf4ffa1, and releases 1.2 to 1.5 change it
@@ -209,7 +209,7 @@ them; the recovery, the grid and strip stages and their checks run in `make sign
 
 Open:
 
-- the release run of 1.5 from a clean checkout of the release candidate has not finished (see the status above);
+- the release run of 1.5 from a clean checkout of the release candidate had not finished its two top sign-off runs (see the status above); its first start, at 75ed7fc, found that `extraction-correlation` had no rule without `HOLD_FLOW`, as in release 1.4's `make signoff`, which 5f8b982 mends;
 - scan shift's drop: full load bounds it at every node of the top but not in the partition's
   ingest band, where the FIFOs and their write-clock buffers run at the 200 MHz shift clock against
   their 122.88 MHz link clock; 6,386 to 6,714 nodes drop up to 0.08 mV more in shift than at full
