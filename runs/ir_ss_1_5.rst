@@ -427,6 +427,37 @@ from -2.9 to -3.9 ps because the partitions' clocks arrive later. Sign-off times
 partition's own views, so neither sign-off nor the views count the straps. An assumed 1.6 um chip
 M8 strap over ``u_part2`` moved the partition's slack by at most 0.10 ps.
 
+Release run
+-----------
+
+A fresh clone with an empty build folder. The rebuild of releases 1.1 to 1.5 (the first step of
+``make signoff``) ran at ba3f0a8 from 01:34 to 02:28 UTC, and ``make -j 4 power-1.5`` made 8 of the
+18 power runs there while the top's record at SS was being made. ``make signoff
+SIGNOFF_FLAGS=--release`` started at 75ed7fc and stopped when ``extraction-correlation`` had no rule
+outside ``HOLD_FLOW``. It ran again at 5f8b982 from 03:30 to 06:06 and exited 0, with every stage
+up to date and the power runs not yet made added. The commits after ba3f0a8 change records,
+documents, ``signoff/pending`` and that rule only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - partition, TT (``duc_partition_full``)
+     - SIGNOFF PASS, 28 checks, record within 2%: 0.23% / 0.23%, 71.75 mW, +10.776 / +8.616 ps
+   * - partition, SS (``duc_partition_full_ss``)
+     - SIGNOFF PASS, 28 checks: 0.23% / 0.22%, 59.32 mW
+   * - top, TT (``sardana_duc_strip``)
+     - SIGNOFF PASS, 31 checks: 1.56% / 1.61%, 394.61 mW, +7.752 / +12.748 ps
+   * - top, SS (``sardana_duc_strip_ss``)
+     - SIGNOFF PASS, 31 checks: 1.64% / 1.64%, 335.63 mW, +7.752 / +12.748 ps
+   * - power-1.5
+     - 18 runs, the figures of P2
+   * - project checks
+     - as K1, H1 to H3, C1 and C2, with ``shift-drop``, ``shift-ir`` (partition) and
+       ``strip-timing`` open under their pending rows
+
 Open and unchecked
 ------------------
 
@@ -434,9 +465,4 @@ Open and unchecked
 - No flat grid run adds the top's drop under a partition to the partition's own (review V1).
 - Shift with an alternating pattern, which toggles every flop every cycle, was not run.
 - The partition's views, its sign-off and the clock report keep its own extraction.
-- The release run from a clean checkout (commit 5f8b982, ``make signoff SIGNOFF_FLAGS=--release``)
-  had not finished when this record was written. Its rebuild of releases 1.1 to 1.5 took 54
-  minutes from an empty build folder, the partition gave SIGNOFF PASS with ``--release`` at TT and
-  SS (28 checks each, the record's figures), the 18 power runs and the project checks gave the
-  figures above, and the two top runs were still going. Its first start, at 75ed7fc, found that
-  ``extraction-correlation`` had no rule outside ``HOLD_FLOW``, which 5f8b982 mends.
+- The release run was made in steps in one fresh clone and build folder, as below.

@@ -12,7 +12,7 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 ![the routed top: four partitions above the top's strip, SRAMs at the strip's ends](runs/pictures/sardana_duc_routed.png)
 
-**Status.** Release 1.5 (release candidate) is release 1.4 with the static drop signed off at full load
+**Status.** Release 1.5 (commit 5f8b982) is release 1.4 with the static drop signed off at full load
 at SS, the specification's corner, as well as at TT ([doc/slow_corner.rst](doc/slow_corner.rst),
 [runs/ir_ss_1_5.rst](runs/ir_ss_1_5.rst)). At SS release 1.4's top dropped 2.27% at the queue
 SRAM's node against 2.0%: its 14.4 mA climbed one M7 strap at the macro's edge to the strip's only
@@ -21,10 +21,10 @@ SRAM on tracks free of other M7 shapes, with their vias, on the routed top: no c
 signal wire changes and the netlist is release 1.4's. The top's drop at SS is now 1.64% on both rails (VDD at the queue SRAM's node, VSS at `u_part2`) and the
 partition's 0.23%. Sign-off's record runs at full load gave SIGNOFF PASS (27 checks) at the partition at SS (S3), and
 SIGNOFF PASS (30 checks) and SIGNOFF PASS (30 checks) at the strip stage's top at TT and SS (S4, S5), figures in `runs/signoff.csv` of
-the release candidate; the partition's TT run is release 1.4's S1. Scan shift draws 10.28 mW in a partition and
+75ed7fc; the partition's TT run is release 1.4's S1. Scan shift draws 10.28 mW in a partition and
 79.13 mW in the block at SS (the project's figure, estimate), and its drop is 0.035% and 0.74% at
 worst. Under the top's straps the partition's worst setup slack falls from +8.51 to +7.78 ps in the
-project's timing and flat timing keeps +7.7 / +11.5 ps. The release run of the candidate from a clean checkout and an empty build folder (`make signoff SIGNOFF_FLAGS=--release`, commit 5f8b982) had not finished when this was written: the rebuild of releases 1.1 to 1.5 took 54 minutes, both partition runs gave SIGNOFF PASS with `--release` (28 checks each), all 18 power runs and every project check gave the record's figures, and the two top runs were still going. Until its verdict stands here, release 1.5's figures are those of the record runs on the cached build. Release 1.4 (commit 9ed0032) is
+project's timing and flat timing keeps +7.7 / +11.5 ps. The release run from a fresh clone into an empty build folder ended with `make signoff SIGNOFF_FLAGS=--release` exiting 0 at commit 5f8b982: **SIGNOFF PASS** with `--release` for the partition at TT and SS (28 checks each) and the strip stage's top at TT and SS (31 checks each), every figure equal to the record runs' (drop 1.64% / 1.64% at SS and 1.56% / 1.61% at TT at the top, setup +7.752 ps, hold +12.748 ps), the 18 power runs and the project checks with the record's figures and the two listed misses open. The rebuild of releases 1.1 to 1.5 took 54 minutes and `make signoff` 2 hours 36 minutes, with 8 of the 18 power runs made beforehand in the same build folder (`runs/ir_ss_1_5.rst`). Release 1.4 (commit 9ed0032) is
 the previous release, and `make` still rebuilds it byte for byte as the start of the strip stage.
 
 **RTL freeze.** The RTL in `rtl/` is frozen at commit bf4ffa1, and releases 1.2 to 1.5 change it
@@ -209,7 +209,7 @@ them; the recovery, the grid and strip stages and their checks run in `make sign
 
 Open:
 
-- the release run of 1.5 from a clean checkout of the release candidate had not finished its two top sign-off runs (see the status above); its first start, at 75ed7fc, found that `extraction-correlation` had no rule without `HOLD_FLOW`, as in release 1.4's `make signoff`, which 5f8b982 mends;
+- the release run of 1.5 is not one uninterrupted `make signoff`: the rebuild ran first at ba3f0a8 and 8 power runs at that commit before the records of the top at SS existed, and its first start of `make signoff`, at 75ed7fc, found that `extraction-correlation` had no rule without `HOLD_FLOW` (as in release 1.4's `make signoff`), which 5f8b982 mends; the commits between change records, documents and that rule only;
 - scan shift's drop: full load bounds it at every node of the top but not in the partition's
   ingest band, where the FIFOs and their write-clock buffers run at the 200 MHz shift clock against
   their 122.88 MHz link clock; 6,386 to 6,714 nodes drop up to 0.08 mV more in shift than at full
