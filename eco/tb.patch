@@ -378,7 +378,26 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    // waiting
    task automatic wait_cycles(input int count);
      repeat (count) @(posedge core_clk);
-@@ -1669,6 +2019,7 @@
+@@ -1148,7 +1498,7 @@
+     int level;
+     int seen_at;
+ 
+-    watchdog_cycles = 20000;
++    watchdog_cycles = 45000;
+     ovr_mode = 1;
+     power_up();
+     links_random();
+@@ -1265,6 +1615,9 @@
+     if (status[STATUS_LATE] || status[STATUS_IGNORED] || status[STATUS_BAD_OPCODE] || status[STATUS_PUSH_ERROR]) begin
+       fail($sformatf("STATUS 0x%08h: an event flag is set", status));
+     end
++
++    queue_level_core_reset();
++    commands_core_reset();
+   endtask
+ 
+   // push until taken, counting refusals
+@@ -1669,6 +2022,7 @@
        sweep_points = 12;
      end
      power_up();
@@ -386,7 +405,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
      links_random();
      configure_block(16'h4000);
      restart_time();
-@@ -1693,6 +2044,180 @@
+@@ -1693,6 +2047,180 @@
      // each cycle of a FIFO word crossing, under the reset of either side
      sweep_word(RESET_ING, 6);
      sweep_word(RESET_CORE, 6);
@@ -567,7 +586,154 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    endtask
  
    // The reset is asserted the given number of core cycles after the QUEUE_HI
-@@ -2589,6 +3114,333 @@
+@@ -1828,6 +2356,146 @@
+     end
+   endtask
+ 
++  // QUEUE_LEVEL from the first cfg_clk_out cycles after a core reset that
++  // found the read pointer away from zero. The queue is empty, so every read
++  // returns 0.
++  task automatic queue_level_core_reset();
++    logic [47:0] stamp;
++    logic [31:0] data;
++    logic [1:0] response;
++    int level;
++    int entries;
++    int released_at;
++    int handshake_at;
++
++    for (int round = 0; round < 4; round++) begin
++      restart_time();
++      entries = 1 + 3 * round;
++      stamp = counter_now() + 48'd800;
++      for (int k = 0; k < entries; k++) begin
++        push_expect(queue_entry(OPCODE_ZONE, 0, k % 4, stamp + 48'(130 * k)), OKAY);
++      end
++      wait_until_counter(stamp + 48'(130 * entries) + 48'd40);
++      read_queue_level(level);
++      if (level != 0) begin
++        fail($sformatf("QUEUE_LEVEL %0d after %0d entries played, expected 0", level, entries));
++      end
++
++      // the read is presented right after cfg_clk_out edge round of the release
++      pulse_reset(RESET_CORE, CORE_RESET_CYCLES);
++      time_valid = 0;
++      released_at = cfg_edges;
++      handshake_at = 0;
++      repeat (round) @(posedge cfg_clk_out);
++      axi.align = 0;
++      fork
++        axi.read(REG_QUEUE_LEVEL, data, response);
++        while (handshake_at == 0) begin
++          @(negedge cfg_clk_out);
++          if (s_axi_arvalid && s_axi_arready) begin
++            handshake_at = cfg_edges - released_at;
++          end
++        end
++      join
++      $display("QUEUE_LEVEL after core_rst_n, %0d entries played before: 0x%08h, response %0d, taken at cfg_clk_out edge %0d",
++               entries, data, response, handshake_at);
++      if (response != OKAY || data != 0) begin
++        fail($sformatf("QUEUE_LEVEL read taken at cfg_clk_out edge %0d after a core reset answered %0d with 0x%08h, expected OKAY and 0",
++                       handshake_at, response, data));
++      end
++    end
++  endtask
++
++  // A ramp write, a ramp read and a capture read with a core reset asserted
++  // in each core cycle from the start of the access to its response. The
++  // slave answers each after the release, and an OKAY answer means that the
++  // access was carried out.
++  task automatic sweep_command(input int kind, input int points);
++    logic [63:0] word;
++    logic [31:0] data;
++    logic [31:0] expected;
++    logic [1:0] response;
++    int step;
++    int index;
++    int start;
++    bit good;
++
++    for (int delay = 0; delay < points; delay++) begin
++      step = 2 + delay;
++      index = 37 * delay + 5;
++      word = {$urandom, $urandom};
++      case (kind)
++        ACCESS_RAMP_WRITE: write_register(ramp_address(1, step, 0), word[31:0]);
++        ACCESS_RAMP_READ: write_ramp_step(1, step, word);
++        default: read_register(CAPTURE_BASE + 16'(4 * index), expected);
++      endcase
++      axi.drive_point();
++      start = cycle;
++      fork
++        case (kind)
++          ACCESS_RAMP_WRITE: axi.write(ramp_address(1, step, 1), word[63:32], 4'hF, response);
++          ACCESS_RAMP_READ: axi.read(ramp_address(1, step, 1), data, response);
++          default: axi.read(CAPTURE_BASE + 16'(4 * index), data, response);
++        endcase
++        begin
++          wait_until_cycle(start + delay);
++          #(random_phase());
++          pulse_reset(RESET_CORE, CORE_RESET_CYCLES);
++        end
++      join
++      time_valid = 0;
++      good = response == SLVERR;
++      if (response == OKAY) begin
++        case (kind)
++          ACCESS_RAMP_WRITE: begin
++            read_register(ramp_address(1, step, 0), data);
++            read_register(ramp_address(1, step, 1), expected);
++            good = data == word[31:0] && expected == word[63:32];
++          end
++          ACCESS_RAMP_READ: good = data == word[63:32];
++          default: good = data == expected;
++        endcase
++      end
++      if (good) begin
++        $display("SWEEP %s core_rst_n +%0d: answered %0d", access_name(kind), delay, response);
++      end else begin
++        $display("SWEEP %s core_rst_n +%0d: answered %0d and not carried out", access_name(kind), delay, response);
++      end
++      if (response != OKAY && response != SLVERR) begin
++        fail($sformatf("%s swept by core_rst_n at +%0d answered %0d", access_name(kind), delay, response));
++      end else if (!good) begin
++        fail($sformatf("%s swept by core_rst_n at +%0d answered OKAY and not carried out", access_name(kind), delay));
++      end
++    end
++  endtask
++
++  task automatic commands_core_reset();
++    int seen_at;
++
++    restart_time();
++    add_carrier(0, counter_now() + 200);
++    add_carrier(5, counter_now() + 200);
++    wait_until_counter(counter_now() + 220);
++    wait_dac_active(300, "carriers 0 and 5", seen_at);
++    wait_cycles(400);
++
++    // a ring of samples that are not 0, frozen; a peak threshold of 0 flags every sample
++    ovr_mode = 0;
++    write_register(REG_OVR_PEAK_THRESHOLD, 32'h0);
++    write_register(REG_CAPTURE_CONTROL, 32'(1023 << 16) | 32'h1);
++    write_register(REG_OVR_CONTROL, 32'h1);
++    wait_cycles(1200);
++    write_register(REG_OVR_CONTROL, 32'h0);
++    wait_cycles(12);
++    expect_register(REG_CAPTURE_STATUS, 32'h6, 32'h0000_0007, "CAPTURE_STATUS after the capture");
++    clear_status(32'h1 << STATUS_OVR_PEAK);
++    ovr_mode = 1;
++
++    sweep_command(ACCESS_RAMP_WRITE, 14);
++    sweep_command(ACCESS_RAMP_READ, 14);
++    sweep_command(ACCESS_CAPTURE_READ, 14);
++  endtask
++
+   // register map
+   task automatic expect_slverr_read(input logic [15:0] address, input string label);
+     logic [31:0] data;
+@@ -2589,6 +3257,333 @@
      set_overrange(0, 0, 4, peak_level, power_level);
    endtask
  
@@ -901,7 +1067,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    // ingest FIFO errors
    task automatic run_ingest_errors();
      logic [31:0] status;
-@@ -2704,6 +3556,7 @@
+@@ -2704,6 +3699,7 @@
        "queue_events": run_queue_events();
        "overrange_capture": run_overrange_capture();
        "ingest_errors": run_ingest_errors();
