@@ -363,3 +363,4 @@ include mk/power.mk
 include mk/ci.mk
 include mk/context.mk
 include mk/shift_power.mk
+include mk/reset_eco.mk

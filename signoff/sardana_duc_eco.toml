@@ -1,4 +1,5 @@
 include = ["signoff/sardana_duc_eco_common.toml", "signoff/sardana_duc_feeds.toml"]
+design = "designs/sardana_duc_eco.json"
 
 [files]
 synth = "build/eco/synth.v"

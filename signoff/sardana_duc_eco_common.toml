@@ -1,5 +1,4 @@
 include = "signoff/sardana_duc.limits.toml"
-design = "designs/sardana_duc_eco.json"
 
 [[mode]]
 name = "func"

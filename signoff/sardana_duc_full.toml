@@ -1,4 +1,5 @@
 include = ["signoff/sardana_duc_eco_common.toml", "signoff/sardana_duc_grid_feeds.toml", "signoff/power/full_load_edge.toml"]
+design = "designs/sardana_duc_eco.json"
 
 # release 1.4 is release 1.3's top with M7 straps and vias over the partitions and decap in place
 # of filler, judged at full load with each partition counted by the power of its own full-load run

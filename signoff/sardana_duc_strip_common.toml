@@ -1,4 +1,5 @@
 include = ["signoff/sardana_duc_eco_common.toml", "signoff/sardana_duc_strip_feeds.toml", "signoff/power/full_load_edge.toml"]
+design = "designs/sardana_duc_eco.json"
 
 # release 1.5 is release 1.4's top with M7 straps and their vias over the queue SRAM, fed by the
 # chip's first feed row where they cross it
