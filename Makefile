@@ -364,3 +364,4 @@ include mk/ci.mk
 include mk/context.mk
 include mk/shift_power.mk
 include mk/reset_eco.mk
+include mk/reset_crossing.mk

@@ -1188,3 +1188,146 @@ Release 1.1's top is still rebuilt, as the ECO's start, and CI routes it, holds 
 gate and runs the sign-off command's early checks and the floorplan check on it. Its equivalence
 and four-state reset checks are no longer run by CI or make signoff. The reset check failed on its
 netlists (``Netlist run``) and passes on release 1.2's.
+
+Reset crossing check
+--------------------
+
+Each reset synchronizer is cleared by its reset port without a clock, so its output falls at any
+point of the clock cycle. A register that takes that output through logic can capture a changing
+input and resolve late. The project therefore keeps the asynchronous fall to the synchronizer
+stages and to one register behind each synchronizer, its registered copy, from which the reset
+tree and the functional logic take the reset. The reset crossing check holds a synthesized
+netlist to that rule, and it fails while a register other than a synchronizer stage or that one
+copy takes the output of an asynchronously cleared register without a register between. Gates
+before the copy are allowed, as in the partition's ``write_hold``, which takes the ingest reset
+synchronizer's output through an OR gate. ``scripts/reset_crossing.py`` is the check and
+``mk/reset_crossing.mk`` holds its targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - target
+     - runs
+   * - ``make check-reset-crossing``
+     - the partition's netlist (``build/flow/duc_partition/synth.v``) with its RTL, and release
+       1.6's top (``build/reset_eco/synth.v``) with its patched RTL; both must pass
+   * - ``make check-reset-crossing-1.5``
+     - release 1.5's top (``build/eco/synth.v``) with its patched RTL, which must fail and name
+       ``u_clocks.phase`` and ``u_clocks.divider``
+   * - ``make check-reset-crossing-cases``
+     - the hand-written netlists of ``tests/cases/reset_crossing``, each against its expected exit
+       code and name
+
+The targets depend on the synthesized netlists only, so they run synthesis when its inputs have
+changed and never a layout stage. Each run takes 5 to 7 s and less than 0.5 GB. The reports are
+written to ``build/reset_crossing/``.
+
+What it checks
+~~~~~~~~~~~~~~
+
+The check reads one flat netlist, the kit's LEF files and the SRAM LEF files for pin directions
+and cell classes, and the RTL files of the level. A cell with a ``CLK`` pin is a register, a cell
+of class ``BLOCK`` in the LEF is a macro, and every other cell is logic. A module that the netlist
+instantiates but the LEF files do not define is taken from the RTL as a black box, with the
+directions of its port list (``duc_partition`` at the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - term
+     - meaning
+   * - source
+     - a register whose ``RESETN`` or ``SETN`` pin is on a net that is not constant; tie cells,
+       literals and logic whose inputs are all constant give constant nets
+   * - synchronizer stage
+     - a register inside an instance of ``duc_reset_sync`` or ``duc_sync``, that is, a register
+       whose name holds ``.INSTANCE.stage[`` or begins with ``INSTANCE.stage[``, where the
+       instance names are found in the RTL files
+   * - taker
+     - any other register, macro or black box that the source's output reaches, directly or
+       through logic
+   * - copy
+     - the taker of a source that has exactly one
+
+The trace starts at the output pins of each source and runs through logic cells and ``assign``
+statements. It ends at every register, macro and black box that it reaches. Reaching the
+``RESETN`` or ``SETN`` pin of another register is not counted, since that register is then a
+source of its own. Every other input pin counts, the ``D`` pin and also the enable of a clock gate
+or a clock pin. A macro or black box pin is named as ``INSTANCE/PIN``, because the level above
+cannot see what the register behind that pin is. Output ports that the trace reaches are listed
+but do not fail the check. A source fails when it has more than one taker. The stages that it
+feeds do not count against it.
+
+The report has a line on the netlist, one line for each source with its copy or its takers, its
+stages and its output ports, and the verdict as the last line. The check exits with 0 on
+``RESET CROSSING PASS``, with 1 on ``RESET CROSSING FAIL``, which gives the number of takers
+beyond one copy and the failing sources, and with 2 on ``RESET CROSSING ERROR``. An error is
+given for a missing or unreadable file, netlist text or a statement that the check does not read
+(for example ``reg`` or positional connections), a cell that neither the LEF files nor the RTL
+define, a pin whose direction is not known, an instance of a module of the netlist itself, which
+is then not flat, and a netlist without a source.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - netlist
+     - sources
+     - result
+   * - ``duc_partition``
+     - 3
+     - pass, ``u_ingest_reset.u_write_reset.stage[2]`` with the copy
+       ``u_ingest_reset.write_hold``
+   * - release 1.5's top
+     - 6
+     - fail, 57 takers beyond a copy at ``u_clocks.u_core_sync.stage[2]`` and
+       ``u_clocks.u_cfg_sync.stage[2]``
+   * - release 1.6's top
+     - 6
+     - pass, ``u_clocks.u_core_sync.stage[2]`` with the copy ``u_clocks.core_tree_n``, and
+       ``u_clocks.u_cfg_sync.stage[2]`` with the copy ``u_clocks.cfg_tree_n`` and the stage
+       ``u_clocks.u_cfg_core_sync.stage[0]``
+
+The netlists are those that the make rules synthesize from the sources of each release. Release
+1.5's report gives these lines, the first cut short here after its first takers::
+
+    source u_clocks.u_cfg_sync.stage[2]: FAIL, 56 registers take its output (u_clocks.cfg_rst_n_core, u_clocks.cfg_tree_n, u_regs.address[10], ...
+    source u_clocks.u_core_sync.stage[2]: FAIL, 3 registers take its output (u_clocks.core_tree_n, u_clocks.divider, u_clocks.phase), stages none, output ports none
+    RESET CROSSING FAIL: 57 registers take the output of an asynchronously cleared register beyond its registered copy, at 2 of 6 such registers (u_clocks.u_cfg_sync.stage[2], u_clocks.u_core_sync.stage[2])
+
+In release 1.5 the ``cfg_clk`` divider (``phase`` and ``divider``) takes ``core_sync_n`` beside
+``core_tree_n``, so a core reset that falls inside their setup or hold window can give a runt
+``cfg_clk`` pulse. ``cfg_rst_n_core`` takes ``cfg_sync_n`` beside ``cfg_tree_n``. The AXI4-Lite
+slave gates its ready and valid outputs with ``cfg_sync_n`` and took its own handshakes from the
+gated outputs, so the fall also reached the ``D`` pins of 54 of its registers (``address``,
+``write_data``, ``state``, ``writing``, ``strobe_full``, ``b_valid`` and ``r_valid``). In the
+netlist the path to ``u_regs.b_valid`` ran from the synchronizer's ``QN`` pin through an inverter,
+the AND2 gate that drives ``s_axi_bvalid``, an AND3, an inverter and an OA211 to the ``D`` pin.
+Release 1.6 moves the divider to ``core_tree_n``, puts the two-stage synchronizer
+``u_cfg_core_sync`` before ``cfg_rst_n_core``, and lets the slave's handshakes take its own
+flags, so only the ports stay gated.
+
+How it fails
+~~~~~~~~~~~~
+
+The cases of ``tests/cases/reset_crossing`` are written for the check and described in the
+folder's ``README.rst``. The good netlist passes. A second register on the synchronizer's output
+and a counter fed through an AND gate each fail with exit 1 and are named, and a cell that the kit
+does not have ends the run with exit 2. Beyond the cases, the check was seen to stop with exit 2
+on a ``reg`` statement, on an unknown pin of an ``INVx1``, on a positional connection, on a
+missing LEF file and on a netlist whose synchronizer has its ``RESETN`` pins on the tie-high net.
+
+What it does not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check is structural. It does not know the clocks, so it neither tells a register of another
+domain from one of the synchronizer's own, nor judges which of several takers ought to be the
+copy. It reads synthesized netlists, not the final ones with their scan flops and buffers. The
+stages are found by instance name, so a register named ``stage`` inside another instance of the
+same name would pass as a stage. Recovery and removal timing at the synchronizers belong to
+static timing.
