@@ -292,17 +292,18 @@ checks-1.2: $(OWN_CHECKS)
 
 # make signoff rebuilds both levels of release 1.1 to GDS, applies the ECO of release 1.2 to the
 # top, the leakage recovery of release 1.3 to both levels, and the grid stage of release 1.4 and the
-# strip stage of release 1.5 to the top. It then signs off what ships, release 1.3's partition and
-# the strip stage's top, at full load at TT and at SS, each top after the partition run of its
+# strip stage of release 1.5 and the ECO of release 1.6 to the top. It then signs off what ships,
+# release 1.3's partition and release 1.6's top, at full load at TT and at SS, each top after the partition run of its
 # corner, and runs the project checks and the power of each operating mode beside them. Jobs go
 # RELEASE_PARALLEL at a time on pinned thread counts (sign-off 4, power 3). Every job runs even if
 # another failed, and the target fails if any did.
 RELEASE_PARALLEL ?= 5
-RELEASE_SIGNOFF := duc_partition_full duc_partition_full_ss sardana_duc_strip sardana_duc_strip_ss
+RELEASE_SIGNOFF := duc_partition_full duc_partition_full_ss sardana_duc_reset sardana_duc_reset_ss
 RELEASE_CHECKS = $(filter-out %-clock-slew,$(LEAK_CHECKS) $(GRID_CHECKS) $(STRIP_CHECKS)) release-clock-slew \
-  extraction-correlation context-timing context-flat-timing shift-drop shift-ir leak-handoff grid-handoff strip-handoff
-run-signoff-sardana_duc_strip: run-signoff-duc_partition_full
-run-signoff-sardana_duc_strip_ss: run-signoff-duc_partition_full_ss
+  extraction-correlation context-timing context-flat-timing shift-drop shift-ir leak-handoff grid-handoff strip-handoff \
+  $(RESET_ECO_CHECKS) reset-eco-handoff
+run-signoff-sardana_duc_reset: run-signoff-duc_partition_full
+run-signoff-sardana_duc_reset_ss: run-signoff-duc_partition_full_ss
 
 # The clock slew checks of the three releases share the partition's reports, so they run in turn.
 release-clock-slew: FORCE
@@ -310,7 +311,8 @@ release-clock-slew: FORCE
 	exit $$status
 
 signoff: FORCE
-	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff strip strip-handoff
+	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff strip strip-handoff \
+	  reset-eco-src reset-eco-synth reset-eco
 	$(MAKE) -k -j $(RELEASE_PARALLEL) $(RELEASE_SIGNOFF:%=run-signoff-%) power-1.5 $(RELEASE_CHECKS)
 .PHONY: signoff release-clock-slew
 

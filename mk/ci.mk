@@ -16,10 +16,10 @@ ci-lock:
 ci-model:
 	python3 model/selftest.py
 
-# testbench, coverage and mutants on the RTL that ships: the partition's and the patched top's
-ci-bench: eco-src
+# testbench, coverage and mutants on the RTL that ships: the partition's and release 1.6's patched top
+ci-bench: reset-eco-src
 	$(SIGNOFF) run signoff/duc_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/duc_partition-bench
-	$(SIGNOFF) run signoff/sardana_duc_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sardana_duc_eco-bench
+	$(SIGNOFF) run signoff/sardana_duc_reset.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/sardana_duc_reset-bench
 
 # Full flow through detailed routing at each level, then the ECO on the routed top, gated on router
 # markers, wiring, antennas and slack unless signoff/pending lists them.
@@ -39,6 +39,8 @@ ci-early: place views
 
 ci-floorplan: check-floorplan eco-check-floorplan
 
-# reset and scan shift simulations, proofs and clock slew, on the partition and the ECO's top
+# reset and scan shift simulations, proofs and clock slew, on the partition and the ECO's top, and
+# the reset crossing check and four-state reset check on release 1.6's RTL
 ci-checks: eco-reset-xprop-rtl eco-reset-xprop check-scan-shift-duc_partition eco-scan-shift check-formal \
-  check-formal-eco clock-slew-duc_partition eco-clock-slew
+  check-formal-eco clock-slew-duc_partition eco-clock-slew reset-eco-reset-xprop-rtl check-reset-crossing \
+  check-reset-crossing-1.5 check-reset-crossing-cases

@@ -122,16 +122,22 @@ reset-eco-equiv: $(call reset_input,final.v) $(call held,$(RESET_ECO)/synth.v) e
 	$(MAKE) equiv-sardana_duc EQUIV_NETLIST=$(RESET_TOP)/final.v EQUIV_STAGES=$(RESET_ECO)/stages \
 	  EQUIV_OUT=$(EQUIV_ROOT)/reset_eco_equiv EQUIV_RENAME=eco/reset_registers.txt RTL_sardana_duc="$(RESET_RTL)"
 
-# scan shift and four-state reset check on the netlist traced from release 1.6's top, with release
-# 1.3's partition netlist and chain table
-RESET_PARTITION_SCAN := $(LEAK_REPORTS)/duc_partition/leak
+# scan shift and four-state reset check on the netlists traced from release 1.6's top and release
+# 1.3's partition
+RESET_PARTITION_SCAN := $(RESET_CHECKS_DIR)/duc_partition
 $(RESET_CHECKS_DIR)/netlist.v: $(call reset_input,final.odb) tools/scan_netlist.tcl
 	@mkdir -p $(@D)
 	IN_DB=$(RESET_TOP)/final.odb NETLIST=$@ $(LAYOUT_TOOL) -exit -no_splash -threads $(CHECK_THREADS) tools/scan_netlist.tcl \
 	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
-$(RESET_PARTITION_SCAN)/chains.mem: $(call leak_input,duc_partition,final.odb)
-	$(MAKE) $@ $(LEAK_SCAN)
+$(RESET_PARTITION_SCAN)/netlist.v: $(call leak_input,duc_partition,final.odb) tools/scan_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(LEAK)/duc_partition/final.odb NETLIST=$@ $(LAYOUT_TOOL) -exit -no_splash -threads $(CHECK_THREADS) \
+	  tools/scan_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+
+$(RESET_PARTITION_SCAN)/chains.mem: $(RESET_PARTITION_SCAN)/netlist.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py $< --top duc_partition --chains $(SCAN_CHAINS_duc_partition) \
+	  --table $@ --report $(@D)/chains.txt --order $(@D)/chains_order.txt
 
 $(RESET_CHECKS_DIR)/chains.mem: $(RESET_CHECKS_DIR)/netlist.v $(RESET_PARTITION_SCAN)/chains.mem scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< --top sardana_duc --chains $(SCAN_CHAINS_sardana_duc) \
@@ -158,9 +164,16 @@ reset-eco-reset-xprop: $(RESET_CHECKS_DIR)/netlist.v $(RESET_PARTITION_SCAN)/cha
 reset-eco-reset-xprop-rtl: reset-eco-src
 	$(MAKE) check-reset-xprop-rtl XPROP_REPLACE="$(RESET_RTL)"
 
-# Layer XOR against release 1.5's top: the ECO wires on M1 to M4 with their vias and the pins of
-# the cells that it connects.
-RESET_XOR_ALLOWED := 15/0 16/0 17/0 18/0 19/0 20/0 21/0 22/0 25/0
+# Every net that the ECO does not list keeps its wires, and the listed ones are wired on M1 to M4
+# only. Nine of them had wires up to M7 in release 1.5, which go, so the layer XOR against release
+# 1.5's top allows M2 to M7 with their vias; M8 and M9 and every cell layer must be the same.
+reset-eco-wires: $(call reset_input,final.def) $(call held,$(STRIP)/sardana_duc/final.def) scripts/eco_wires.py
+	@mkdir -p $(RESET_CHECKS_DIR)
+	python3 scripts/eco_wires.py $(STRIP)/sardana_duc/final.def $(RESET_TOP)/final.def --nets $(RESET_TOP)/eco_nets.txt \
+	  --layers M1 M2 M3 M4 | tee $(RESET_CHECKS_DIR)/wires.txt
+	@grep -q "^ECO WIRES PASS" $(RESET_CHECKS_DIR)/wires.txt
+
+RESET_XOR_ALLOWED := 20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0
 reset-eco-xor: $(call reset_input,final.gds) $(call held,$(STRIP)/sardana_duc/final.gds) scripts/gds_xor.py
 	@mkdir -p $(RESET_CHECKS_DIR)
 	klayout -zz -r scripts/gds_xor.py -rd a=$(STRIP)/sardana_duc/final.gds -rd b=$(RESET_TOP)/final.gds -rd top=sardana_duc \
@@ -171,7 +184,16 @@ reset-eco-xor: $(call reset_input,final.gds) $(call held,$(STRIP)/sardana_duc/fi
 
 RESET_ECO_CHECKS := reset-eco-clock-report reset-eco-slvt-share reset-eco-clock-slew reset-eco-flat-timing \
   reset-eco-check-floorplan reset-eco-equiv reset-eco-scan-shift reset-eco-reset-xprop reset-eco-reset-xprop-rtl \
-  reset-eco-xor check-reset-crossing check-reset-crossing-1.5
+  reset-eco-xor reset-eco-wires check-reset-crossing check-reset-crossing-1.5
 reset-eco-checks: $(RESET_ECO_CHECKS)
 .PHONY: reset-eco-clock-report reset-eco-slvt-share reset-eco-clock-slew reset-eco-flat-timing reset-eco-check-floorplan \
-  reset-eco-equiv reset-eco-scan-shift reset-eco-reset-xprop reset-eco-reset-xprop-rtl reset-eco-xor reset-eco-checks
+  reset-eco-equiv reset-eco-scan-shift reset-eco-reset-xprop reset-eco-reset-xprop-rtl reset-eco-xor reset-eco-wires \
+  reset-eco-checks
+
+# hand-off views of release 1.6's top; its abstract must equal release 1.5's
+$(eval $(call view_rules,sardana_duc,$(RESET_ECO),$(LEAK)/duc_partition/views,reset-eco-))
+reset-eco-handoff: reset-eco-views-sardana_duc $(STRIP)/sardana_duc/views/sardana_duc.lef scripts/lef_compare.py
+	python3 scripts/lef_compare.py $(STRIP)/sardana_duc/views/sardana_duc.lef $(RESET_TOP)/views/sardana_duc.lef \
+	  | tee $(RESET_TOP)/views/lef_compare.txt
+	@grep -q "^LEF COMPARE PASS" $(RESET_TOP)/views/lef_compare.txt
+.PHONY: reset-eco-handoff

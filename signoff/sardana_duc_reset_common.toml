@@ -10,8 +10,8 @@ gds = "build/reset_eco/sardana_duc/final.gds"
 [frozen]
 start = "build/strip/sardana_duc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.6 wires its fixes from the spare groups of release 1.1 on M1 to M4, so cells, fill, decap, clock tree, straps and pins stay as release 1.5 left them"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.6 wires its fixes from the spare groups of release 1.1 and routes the 62 nets whose pins change on M2 to M4; nine of them had wires up to M5, M6 or M7, which go, so V4 to M7 lose those segments and gain none, while cells, fill, decap, clock tree, straps and pins stay as release 1.5 left them"
 
 [[goal]]
 figure = "cells_added"
