@@ -81,7 +81,7 @@ def write_job(arguments):
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in
                                    (item.split("=") for item in arguments.constant)) + "}",
-        f"hints: {quoted_list([arguments.stages])}",
+        f"hints: {quoted_list(arguments.stages)}",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
         f"report_json: '{arguments.report}'",
@@ -107,7 +107,7 @@ job = commands.add_parser("job")
 job.add_argument("--top", required=True)
 job.add_argument("--reference", required=True)
 job.add_argument("--netlist", required=True)
-job.add_argument("--stages", required=True)
+job.add_argument("--stages", required=True, nargs="+")
 job.add_argument("--liberty", nargs="+", required=True)
 job.add_argument("--clock", nargs="+", required=True)
 job.add_argument("--constant", nargs="+", default=[])
