@@ -147,7 +147,22 @@ expect_same $first_n_gate A $command_first
 set command_first_n [pin_net $first_n_gate Y]
 expect_master u_regs._05437_ AND2*
 expect_same u_regs._05437_ A [pin_net spare_20_8 Y]
-set in_reset [register_out {u_clocks.core_rst_n_regs$_DFF_P_}]
+# The register's own output carries the slave's reset paths with little time to spare, so the
+# new gates take the copy after the first buffer of its hold chain to the scan path
+set in_reset ""
+foreach load [inputs [register_out {u_clocks.core_rst_n_regs$_DFF_P_}]] {
+  lassign $load name pin
+  if {[string match BUF* [[[inst $name] getMaster] getName]] && ![string match spare_* $name]} {
+    if {$in_reset ne ""} {
+      error "the core reset register drives more than one buffer"
+    }
+    set in_reset [pin_net $name Y]
+  }
+}
+if {$in_reset eq ""} {
+  error "the core reset register drives no buffer"
+}
+expect_copy $in_reset {u_clocks.core_rst_n_regs$_DFF_P_} 0
 set command_n [register_out {u_regs.command$_SDFF_PP0_}]
 
 # the state decode of STATE_WAIT_RAMP, the two inputs of the ramp answer's AND3 other than
@@ -207,6 +222,22 @@ if {$bresp_held_pin eq "" || $enable_n_pin eq ""} {
   error "$bresp_gate does not hold its value on the A term"
 }
 set bresp_held [pin_net $bresp_gate $bresp_held_pin]
+
+# s_axi_rresp[0] and s_axi_bresp[0]: 0 in every response, so each next state is an AND of the
+# register with the terms that no assignment is enabled and the configuration reset; the answer
+# clears them as the RTL's SLVERR does, also from a value that no reset gave
+set low_holds {}
+foreach flop {{u_regs.s_axi_rresp[0]$_SDFFE_PP0P_} {u_regs.s_axi_bresp[0]$_SDFFE_PP0P_}} {
+  set next [pin_net $flop D]
+  set gate [driver $next]
+  while {[string match BUF* [[[inst $gate] getMaster] getName]] || [string match HB* [[[inst $gate] getMaster] getName]]} {
+    set gate [driver [pin_net $gate A]]
+  }
+  expect_master $gate AND*
+  pin_copying $gate $cfg_reset 1
+  set pin [pin_copying $gate $flop 1]
+  lappend low_holds [list $flop $gate $pin]
+}
 
 # capture_failed's next state
 set capture_flop {u_regs.capture_failed$_SDFFE_PP0P_}
@@ -276,10 +307,22 @@ wire spare_6_1 A $core_tree_n
 wire spare_6_1 Y $core_tree
 wire $divider_gate B $core_tree
 
-# u_cfg_core_sync: spare_7_9 is the new stage 0, and release 1.2's spare_20_9 stage 1
+# u_cfg_core_sync: spare_7_9 is the new stage 0, and release 1.2's spare_20_9 stage 1. In shift
+# cfg_clk is core_clk, and stage 0 beside release 1.2's inverter would miss hold, so its input
+# passes two more inverting spares of the group.
 set stage_n [new_net eco_cfg_core_stage_n]
 set stage [new_net eco_cfg_core_stage]
-wire spare_7_9 D $sync_local
+set stage_delay_n [new_net eco_cfg_core_delay_n]
+set stage_delay [new_net eco_cfg_core_delay]
+foreach pin {A1 A2 B1 B2} {
+  wire spare_7_7 $pin $sync_local
+}
+wire spare_7_7 Y $stage_delay_n
+foreach pin {A B} {
+  wire spare_7_6 $pin $stage_delay_n
+}
+wire spare_7_6 Y $stage_delay
+wire spare_7_9 D $stage_delay
 wire spare_7_9 QN $stage_n
 wire spare_7_2 A $stage_n
 wire spare_7_2 Y $stage
@@ -382,6 +425,16 @@ wire spare_6_8 B1 $cut_answer
 wire spare_6_8 B2 $cut_answer
 wire spare_6_8 Y $bresp_held_cut
 wire $bresp_gate $bresp_held_pin $bresp_held_cut
+
+set low_spares {spare_18_5 spare_6_5}
+foreach hold $low_holds spare $low_spares {
+  lassign $hold flop gate pin
+  set held [new_net eco_[expr {[string match *rresp* $flop] ? "rresp" : "bresp"}]_low_held]
+  wire $spare A [register_out $flop]
+  wire $spare B $cut_answer
+  wire $spare Y $held
+  wire $gate $pin $held
+}
 
 # a capture read fails at a core reset
 set capture_next_cut [new_net eco_capture_failed_next]

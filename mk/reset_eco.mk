@@ -117,9 +117,12 @@ reset-eco-check-floorplan: $(call reset_input,final.odb) scripts/check_floorplan
 	  | tee $(RESET_TOP)/check_floorplan.log
 	@grep -q "^FLOORPLAN CHECK PASS" $(RESET_TOP)/check_floorplan.log
 
-# final netlist against release 1.6's patched RTL, the used spare flops paired with their registers
-reset-eco-equiv: $(call reset_input,final.v) $(call held,$(RESET_ECO)/synth.v) eco/reset_registers.txt
-	$(MAKE) equiv-sardana_duc EQUIV_NETLIST=$(RESET_TOP)/final.v EQUIV_STAGES=$(RESET_ECO)/stages \
+# final netlist against release 1.6's patched RTL, the used spare flops paired with their registers.
+# The layout's registers come from release 1.2's synthesis, so its stages guide the search beside
+# those of release 1.6's; with release 1.6's alone the search found no relation between the
+# equalizer's registers and ended without an answer.
+reset-eco-equiv: $(call reset_input,final.v) $(call held,$(RESET_ECO)/synth.v) $(call held,$(ECO)/synth.v) eco/reset_registers.txt
+	$(MAKE) equiv-sardana_duc EQUIV_NETLIST=$(RESET_TOP)/final.v EQUIV_STAGES="$(RESET_ECO)/stages $(ECO)/stages" \
 	  EQUIV_OUT=$(EQUIV_ROOT)/reset_eco_equiv EQUIV_RENAME=eco/reset_registers.txt RTL_sardana_duc="$(RESET_RTL)"
 
 # scan shift and four-state reset check on the netlists traced from release 1.6's top and release
@@ -165,7 +168,7 @@ reset-eco-reset-xprop-rtl: reset-eco-src
 	$(MAKE) check-reset-xprop-rtl XPROP_REPLACE="$(RESET_RTL)"
 
 # Every net that the ECO does not list keeps its wires, and the listed ones are wired on M1 to M4
-# only. Nine of them had wires up to M7 in release 1.5, which go, so the layer XOR against release
+# only. Ten of them had wires up to M7 in release 1.5, which go, so the layer XOR against release
 # 1.5's top allows M2 to M7 with their vias; M8 and M9 and every cell layer must be the same.
 reset-eco-wires: $(call reset_input,final.def) $(call held,$(STRIP)/sardana_duc/final.def) scripts/eco_wires.py
 	@mkdir -p $(RESET_CHECKS_DIR)
