@@ -300,7 +300,7 @@ If the DAC's mode inverts the spectrum, software loads the set with all
 minus 565.248 MHz, the widest band for which all four quantized sets keep
 the corrected response within 0.05 dB peak to peak. Beyond it the 11 taps
 cannot follow the slope near half the core rate, and the error of set 1
-grows to 0.1 dB at 596 MHz and to 1.5 dB at 700 MHz.
+grows to about 0.17 dB at 596 MHz and 1.8 dB at 700 MHz.
 
 Quality
 -------
@@ -465,14 +465,15 @@ carriers 0, 1, 4, 5, 8, 9, 12 and 13 are built.
      - checks of the package, the arithmetic, the model and the committed
        scenarios, ending in a count of passes and failures
 
+A commit on a lane in the cycles ``r - 1`` to ``r + 2`` around the lane's
+ramp read in cycle ``r = R + 2l`` cancels that read, as the interface chapter
+gives, and the lane's step and gain therefore stay together. The scenarios
+keep all commits on a ramping lane out of the cycles ``R`` to ``r + 4`` and
+``r - 1``, and all adds from rest out of the cycle ``r - 1``, and do not
+depend on this rule.
+
 The model settles these points, which the interface chapter leaves open:
 
-* A commit on a lane in the cycles ``r - 1`` to ``r + 2`` around the lane's
-  ramp read in cycle ``r = R + 2l`` cancels that read, and the lane skips that
-  tick's step. Its step and its gain therefore stay together. The scenarios
-  keep all commits on a ramping lane out of the cycles ``R`` to ``r + 4`` and
-  ``r - 1``, and all adds from rest out of the cycle ``r - 1``, and do not
-  depend on this choice.
 * An event for a carrier that is not built takes its target's pending slots
   like any other and is discarded when it commits, setting ``IGNORED``.
 * ``sample_tick`` counts cycles since the load modulo 12, also across the wrap

@@ -15,6 +15,7 @@ Sardana-DUC
    power
    full_load
    slow_corner
+   reset_eco
    integration
    verification
    checks

@@ -149,6 +149,11 @@ divides ``core_clk`` itself lands on the other phase after about half the resets
 launched at 678 ps is then captured at 1356 ps, a full core period short. ``cfg_clk_out`` has no
 edges while ``core_rst_n`` is low, and in shift it carries ``core_clk``.
 
+A core reset alone leaves the master and the slave in their state, and an access in flight
+completes after the release. A ramp access, capture read or ``CONTROL``, ``STATUS`` or
+``CAPTURE_CONTROL`` write that the reset cuts is answered SLVERR, and software that resets the
+core side repeats every access answered SLVERR (the chapter *Interface*, *Resets*).
+
 AXI4-Lite gets 680 ps each way outside the block, and the SDC uses 680 ps. The delays count from
 the mean arrival of ``cfg_clk`` at the block's ``cfg_clk`` registers (384.3 ps at SS and
 221.8 ps at FF from the ``core_clk`` port, nominal, run M). The clock tree stage builds
@@ -510,6 +515,51 @@ the SDCs derate by 10% each way. All figures of the top that time a path through
 therefore estimates, at each corner and in the top's Liberty views too. The partition holds no
 SRAM.
 
+Changes from release 1.5
+------------------------
+
+Release 1.6 mends three faults of the top around a core reset alone (the chapter *Release 1.6
+ECO*). The partition is release 1.3's. At the top no cell is added, removed or moved: the fixes
+are wired from release 1.1's spare cells, and 70 nets are routed again on M2 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.5
+     - release 1.6
+   * - ``QUEUE_LEVEL`` in the first ``cfg_clk_out`` cycles after a core reset
+     - up to 127, from the read pointer before the reset
+     - 0 until the queue's clear is acknowledged
+   * - a ramp access, capture read or ``CONTROL``, ``STATUS`` or ``CAPTURE_CONTROL`` write cut by
+       a core reset
+     - can be answered OKAY and not carried out, with stale or zero read data
+     - answered SLVERR; OKAY means carried out
+   * - ``cfg_clk`` and ``cfg_clk_out`` at a core reset
+     - low from the first ``core_clk`` edge after the fall of ``core_rst_n``, first rise at the
+       fourth edge after its release; the divider took the synchronizer's output, whose fall is
+       asynchronous
+     - one edge later at each: low from the second edge, first rise at the fifth (one more when
+       the reset changes in the synchronizer's setup and hold window)
+   * - ``cfg_rst_n_core``
+     - one register after ``cfg_rst_n_sync``
+     - a two-stage synchronizer: falls and rises one ``core_clk`` cycle later
+   * - the slave's handshakes
+     - its registers took the ready and valid ports, gated with ``cfg_rst_n_sync``
+     - its registers take its own flags; the ports are gated as before
+   * - top setup and hold (sign-off)
+     - +7.752 ps, +12.748 ps
+     - +7.730 ps, +12.748 ps
+   * - netlists, partition views and GDS, top LEF
+     - as release 1.5
+     - the partition's unchanged; the top's LEF equals release 1.5's; the top's GDS differs on
+       M2 to M7 and their vias
+
+Software that reset the core side alone and wrote a ramp word, ``ARM``, ``STATUS`` or a capture
+command again after it needs no change. An access answered SLVERR after a core reset may or may
+not have been carried out, and software repeats it.
+
 Changes from release 1.4
 ------------------------
 
@@ -659,10 +709,9 @@ wiring.
        takes one tick period longer
 
 Software needs no change. The power-up sequence of release 1.1 stays valid, and reloading the time
-base while carriers ramp is now safe. Two rules, which release 1.1 needed too, are now written
-down: ``TIME_LOAD`` is not written while ``ARMED`` is set, and a ramp, ``ARM``, ``STATUS`` or
-capture write that is answered just before a core reset is written again after it. The chapter
-*Interface* gives the rules in full.
+base while carriers ramp is now safe. One rule, which release 1.1 needed too, is now written
+down: ``TIME_LOAD`` is not written while ``ARMED`` is set. The chapter *Interface* gives the rules
+in full.
 
 Changes from release 1.0
 ------------------------

@@ -136,8 +136,13 @@ Clocks
      - ports, frequency-locked to ``core_clk`` / 12 with unknown phase
 
 ``cfg_clk_out`` has no edges during a core reset, because the divider is
-held while ``core_rst_n`` is low. Its phase against ``core_clk`` is fixed at each
-release of ``core_rst_n`` and can differ between releases. The AXI4-Lite
+held while ``core_rst_n`` is low. Counting the ``core_clk`` edges after
+``core_rst_n`` falls, ``cfg_clk_out`` keeps toggling up to edge 1 and is low
+from edge 2, or up to edge 2 and low from edge 3 when the fall comes within a
+register's setup and hold window of edge 1. After ``core_rst_n`` rises, its first rising edge comes at
+``core_clk`` edge 5, or 6 when the release comes within that window. Its phase
+against ``core_clk`` is fixed at each release of ``core_rst_n`` and can differ
+between releases. The AXI4-Lite
 master must run on ``cfg_clk_out``. With ``test_mode`` = 1, ``cfg_clk`` and
 all ingest write clocks are ``core_clk``.
 
@@ -156,9 +161,10 @@ on its running clock. At power-up ``cfg_rst_n`` is the exception given below.
      - clears
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
-     - all ``core_clk`` registers (time base, scheduler, pending events, ramp
-       state, carriers, sums, equalizer state, overrange, capture control), the
-       ``cfg_clk`` divider, the read sides of the queue and of all ingest FIFOs
+     - all ``core_clk`` registers (time base, ``ARMED``, scheduler, pending
+       events, ramp state, carriers, sums, equalizer state, overrange, capture
+       control), the ``cfg_clk`` divider, the read sides of the queue and of
+       all ingest FIFOs
    * - ``cfg_rst_n``
      - 16 ``cfg_clk`` cycles
      - the AXI4-Lite slave, all registers of the register map, the write side
@@ -180,26 +186,30 @@ What a reset of one domain alone does to the others:
    * - ``core_rst_n``
      - ``cfg_clk`` stops, and the AXI4-Lite slave and the master hold their
        state. An access in flight completes after the release. A ramp access,
-       ``ARM``, ``STATUS`` or capture write accepted in the last ``cfg_clk``
-       cycle before the assertion can be answered OKAY and not carried out,
-       because the core side's request registers are still in reset when the
-       command is passed on after the release. Software that resets the core
-       side during such a write must write it again. The queue is
+       a capture read, or a ``CONTROL``, ``STATUS`` or ``CAPTURE_CONTROL``
+       write whose request had been passed to the core side and which was not
+       yet answered when the reset came is answered SLVERR. It may or may not
+       have been carried out, and software repeats it. A capture read answered
+       so returns 0, and a ramp read returns data that is not the word's. An
+       access answered OKAY was carried out. The queue is
        emptied. Its write side is cleared at the first ``cfg_clk`` edges after
-       the release, and the read side stays empty until that clear is
-       acknowledged. Counting the rising edges of ``cfg_clk_out`` from the
+       the release, the read side stays empty until that clear is
+       acknowledged, and ``QUEUE_LEVEL`` reads 0 until then. Counting the rising edges of ``cfg_clk_out`` from the
        first one after the release as edge 1, a ``QUEUE_HI`` write accepted
        at edge 4 or later is pushed, and one accepted earlier is answered
        SLVERR. So is a push in flight whose response was not yet shown when
        the reset came. A push already answered OKAY is emptied with the rest.
        A core reset asserted before the previous clear was acknowledged can
-       end the refusal earlier. The register map keeps its values. All
+       end the refusal earlier. The register map keeps its values, and
+       ``ARMED`` is cleared. All
        ingest FIFOs are emptied and discard link words until the core side is
        out of reset.
    * - ``cfg_rst_n``
      - The queue is emptied, and the scheduler's pending events are discarded.
+       Events due within six cycles of the assertion may still commit.
        Register values return to their reset values, and the core side takes
-       them within four cycles. Carriers keep their ramp state and gate. An
+       them within ten cycles of the assertion. Carriers keep their ramp
+       state and gate. An
        access that has not been answered gets no response and is not
        retried. Its command may or may not be carried out. A ramp access or
        capture command that is carried out completes as usual, and an
@@ -209,6 +219,12 @@ What a reset of one domain alone does to the others:
      - Link N's FIFOs are emptied. Their read sides stop taking words,
        feed zero samples to their carriers and prime again once the write side
        is out of reset.
+
+A link's FIFOs are cleared by a reset only while its clock runs. A link
+whose clock stops during a core reset, or starts after ``core_rst_n`` is
+released, must be reset with ``ing_rst_nN`` for 8 cycles of its running clock
+before its carriers are added, and its underflow bits are then cleared by
+writing 1.
 
 No port takes a transfer while the logic behind it is in reset. From the
 assertion of ``cfg_rst_n`` until its synchronizer releases, the slave holds
@@ -245,10 +261,10 @@ AXI4-Lite
 ---------
 
 The slave takes one access at a time. A write is accepted when both the
-address and the data are valid, and answered on ``s_axi_bresp`` one or more
-cycles later. A read is answered on ``s_axi_rdata`` after at most 12
-``cfg_clk`` cycles. When a read and a write are both pending in one cycle, the
-read is served first and returns the old value of the register being written.
+address and the data are valid. A read or a write is answered after at most
+12 ``cfg_clk`` cycles. When a read and a write are both pending in one cycle,
+the read is served first and returns the old value of the register being
+written.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +286,12 @@ Register map
 ------------
 
 Addresses are byte addresses. All registers are 32 bits wide and read 0 in
-unused bits.
+unused bits. The registers that software writes reset to 0, except
+``CONTROL`` (``0x0000_0300``) and ``EQ_COEF`` (the reset sets of the chapter
+*Datapath*), and so do the held low half of a ramp word and the bits held for
+``TIME_NOW_HI``. A configuration reset returns them to these values.
+Read-only fields, sticky bits and bit 0 of ``CAPTURE_CONTROL`` show the state
+of the block, and their rows and the section *Resets* give what clears them.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +311,6 @@ unused bits.
      - Bit 0 (``ARM``) arms the time base and is cleared by the block when
        the next SYSREF edge loads it. Bits 11:8 (``RAMP_SHIFT``) set the ramp
        interval to ``2**RAMP_SHIFT`` cycles, and values below 3 act as 3.
-       Reset value ``0x0000_0300``.
    * - ``0x0008``
      - ``TIME_LOAD_LO``
      - RW
@@ -313,7 +333,9 @@ unused bits.
      - RO, W1C
      - bit 0 ``TIME_VALID`` (RO), bit 1 ``ARMED`` (RO), bit 4 ``LATE``,
        bit 5 ``IGNORED`` (an add to an active carrier or a drop to a dropped
-       one), bit 6 ``BAD_OPCODE``, bit 7 ``PUSH_ERROR``, bit 8 ``OVR_PEAK``,
+       one), bit 6 ``BAD_OPCODE``, bit 7 ``PUSH_ERROR`` (set by a push
+       answered SLVERR, except that a push cut by a core reset may leave it
+       clear), bit 8 ``OVR_PEAK``,
        bit 9 ``OVR_POWER``. The sticky bits 4 to 9 are cleared by writing 1.
    * - ``0x001C``
      - ``QUEUE_LEVEL``
@@ -354,7 +376,8 @@ unused bits.
      - ``CAPTURE_CONTROL``
      - RW
      - bit 0 ``ARM`` (cleared by the block at the trigger), bits 25:16
-       post-trigger count, 0 to 1023
+       post-trigger count, 0 to 1023. The capture takes the post-trigger
+       count that the register holds in the cycle before the trigger.
    * - ``0x0054``
      - ``CAPTURE_STATUS``
      - RO
@@ -366,7 +389,7 @@ unused bits.
      - equalizer set ``s`` at ``0x0400 + 0x40*s``. Words 0 to 5 are the real
        taps ``hr[0]`` to ``hr[5]`` (``hr[5]`` the center) and words 8 to 12
        the imaginary taps ``hi[0]`` to ``hi[4]``, each 16-bit signed in bits
-       15:0.
+       15:0. Words 6, 7 and 13 to 15 of a set are not in the map.
    * - ``0x0800`` to ``0x0BFC``
      - ``PARTITION``
      - RW
@@ -441,7 +464,9 @@ two pending slots, which the scheduler fills from the queue head as soon as
 the head's target has a free slot. A target's consecutive events must be at
 least 16 cycles apart, and its events ``n`` and ``n+2`` at least 256 cycles
 apart, so that the queue head does not wait for a slot past another target's
-timestamp.
+timestamp. An entry whose ``QUEUE_HI`` write is answered at least 32 cycles
+before its timestamp, with no entry ahead of it, commits on time, and as an
+add from ``low`` or a drop from ``high`` it takes the gain of step 1 or 254.
 
 An event commits in the cycle in which the time counter equals its timestamp.
 Timestamps are compared as ``(timestamp - counter) mod 2**48``. A difference
@@ -459,8 +484,10 @@ counter with ``TIME_LOAD`` so that the counter holds ``TIME_LOAD`` in cycle
 ``S + 2`` and counts up by one every cycle after. ``TIME_VALID`` is then set
 and ``ARMED`` cleared. The modulo-12 frame counter is aligned at the same load, and
 ``sample_tick`` is issued to all partitions in the cycles in which
-``(counter - TIME_LOAD) mod 12 = 0``. Before the first load the frame counter
-runs freely from the core reset release.
+``(counter - TIME_LOAD) mod 12 = 0``. ``sample_tick`` in cycles up to
+``S + 1`` follows the frame from before the load, and the loaded frame starts
+in ``S + 2``. Before the first load the frame counter runs freely from the
+core reset release.
 
 Software must not write ``TIME_LOAD_LO`` or ``TIME_LOAD_HI`` while ``ARMED`` is set,
 and writes them before ``ARM``. The load takes ``TIME_LOAD`` and ``TIME_LOAD + 1``
@@ -496,6 +523,12 @@ reset all carriers are ``low`` at step 0 with gain 0, and disabled.
        ``s+1`` = 255)
      - ignored, ``IGNORED`` set
 
+An add from ``low`` takes the gain of step 1, and a drop from ``high`` the
+gain of step 254, only when the event has been its carrier's next event (the
+first of its pending slots) for at least 10 cycles before its commit. Any
+other such event keeps the carrier's gain at the commit, and the carrier's
+next ramp step takes the gain of step 2 (253).
+
 A committed event is applied to the lane gain register at the first edge
 after the commit cycle ``C``. The carrier's gain register at its multiplier
 holds the new gain from the edge that ends cycle ``C + 3``, which is four
@@ -511,8 +544,8 @@ new step's gain at cycle ``R + 2l``. The lane gain register takes it at the
 edge that ends cycle ``R + 2l + 2``, and the carrier's gain register holds it
 three edges later. A ramp that reaches step 255 ends in ``high``. A ramp that
 reaches step 0 ends in ``low``, and the carrier is disabled with that step's
-gain. A commit on a lane discards that lane's ramp read issued in the four
-cycles before it.
+gain. A commit on lane ``l`` in cycles ``R + 2l - 1`` to ``R + 2l + 2``
+cancels the lane's step at tick ``R``. An ignored event cancels nothing.
 
 A time base load drops one ramp tick. With the load's ``sysref`` input
 register rise in cycle ``S``, the ticks up to cycle ``S + 1`` belong to the
@@ -562,7 +595,9 @@ rises five cycles after the sample that caused it is on ``dac_i`` and
 ``dac_q``, for one cycle per detection. A detection is a sample whose
 ``I*I + Q*Q`` reaches ``OVR_PEAK_THRESHOLD``, or the last sample of a window
 of ``2**k`` samples whose mean ``I*I + Q*Q`` reaches ``OVR_POWER_THRESHOLD``. Windows are aligned
-to the time counter's low ``k`` bits.
+to the time counter's low ``k`` bits. A write to ``OVR_CONTROL`` or a threshold
+applies to every sample on ``dac_i`` from 16 cycles after its address
+handshake.
 
 Capture writes each sample on ``dac_i`` and ``dac_q`` into a ring of 1,024
 while ``ARM`` is set. The first ``dac_ovr`` while armed is the trigger. The

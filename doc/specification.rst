@@ -132,9 +132,11 @@ Clocks and modes
 ``cfg_clk`` is synchronous to ``core_clk`` and timed against it in both
 directions. The divider register in ``duc_clocks`` drives the clock mux and
 nothing else, and its next state comes from a twin register (``phase``). Both
-are held by the core reset synchronizer, and ``cfg_clk`` stops low at the first
-``core_clk`` edge after ``core_rst_n`` falls and rises again at the fourth
-edge after ``core_rst_n`` rises. The phase of ``cfg_clk`` against
+are held by the registered copy of the core reset synchronizer's output, so
+their next state depends on ``core_clk`` registers alone. ``cfg_clk`` stops
+low at the second ``core_clk`` edge after ``core_rst_n`` falls and rises again
+at the fifth edge after ``core_rst_n`` rises, each one edge later when the
+reset changes within the synchronizer's setup and hold window. The phase of ``cfg_clk`` against
 ``core_clk`` is set at each release of the core reset and can differ
 from one release to the next. For this reason the block forwards ``cfg_clk``
 on ``cfg_clk_out``, and the AXI4-Lite master runs on that clock. The
@@ -199,8 +201,9 @@ Resets
      - three-stage ``duc_reset_sync`` on ``core_clk``, then a registered
        tree with one copy for each top unit and partition (two edges), which
        each partition registers and pipelines through three registers
-     - the ``core_clk`` registers that have a reset, the ``cfg_clk``
-       divider, the read sides of the queue and of the ingest FIFOs
+     - the ``core_clk`` registers that have a reset (the scheduler's pending
+       slots and armed state among them), the ``cfg_clk`` divider, the read
+       sides of the queue and of the ingest FIFOs
    * - ``cfg_rst_n``
      - three-stage ``duc_reset_sync`` on ``cfg_clk``, then a registered tree
        (two edges), which each partition registers once more

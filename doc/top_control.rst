@@ -110,9 +110,11 @@ Clocks and resets
 the test-mode mux ``u_cfg_mux`` selects ``core_clk`` instead when
 ``test_mode`` is 1. The divider's output drives the mux and nothing else. Its
 next state comes from a twin register, ``phase``, which toggles beside it.
-Both are held at 0 by the output of the core reset synchronizer.
-``cfg_clk`` therefore stops low at the first ``core_clk`` edge after
-``core_rst_n`` falls, and rises again at the first edge after the synchronizer releases.
+Both are held at 0 by ``core_tree_n``, the synchronizer's registered copy,
+and not by the synchronizer's output, whose fall is asynchronous and could cut
+a ``cfg_clk`` pulse short. ``cfg_clk`` therefore stops low at the second
+``core_clk`` edge after ``core_rst_n`` falls, and rises again at the second
+edge after the synchronizer releases, the fifth after ``core_rst_n`` rises.
 
 Each reset passes a three-stage ``duc_reset_sync`` on its clock, which
 asserts at once and releases on the clock. A common register then feeds one
@@ -143,13 +145,14 @@ edges after the core reset ends.
 The synchronizer's output, ``cfg_rst_n_sync``, also leaves ``duc_clocks``
 without a register. It is low from the assertion of ``cfg_rst_n``, without a
 clock, until the third ``cfg_clk`` edge after the release, and the slave gates
-its ready and valid outputs with it. Through logic, its asynchronous fall
-would reach ``core_clk`` registers at any point of their cycle, so
-``duc_clocks`` registers it once on ``core_clk`` as ``cfg_rst_n_core``, which
-has no reset. The register file gates the command hand-over with
-``cfg_rst_n_core``, and the queue's read side gates the clear acknowledge. On
-the core side the asynchronous assertion therefore reaches exactly one
-register, ``cfg_rst_n_core``.
+its ready and valid outputs with it. The slave's own registers take the
+ungated flags, so the asynchronous fall reaches the ports and no register.
+On the core side it passes a two-stage ``duc_sync`` on ``core_clk``
+(``u_cfg_core_sync``), whose output is ``cfg_rst_n_core``. The register file
+gates the command hand-over with ``cfg_rst_n_core``, and the queue's read side
+gates the clear acknowledge. Apart from the synchronizer stages, every
+register that a reset synchronizer's output reaches through logic is that
+synchronizer's single registered copy (``make check-reset-crossing``).
 
 .. list-table::
    :header-rows: 1
@@ -158,19 +161,19 @@ register, ``cfg_rst_n_core``.
    * - event
      - ``cfg_rst_n_core``
    * - power-up
-     - low from the first ``core_clk`` edge, because ``core_clk`` runs during
+     - low from the second ``core_clk`` edge, because ``core_clk`` runs during
        the core reset and ``cfg_rst_n`` holds the synchronizer's output low
    * - release of ``cfg_rst_n``
-     - rises one ``core_clk`` cycle after ``cfg_rst_n_sync``
+     - rises two ``core_clk`` cycles after ``cfg_rst_n_sync``
    * - assertion of ``cfg_rst_n``
-     - falls at the first ``core_clk`` edge after ``cfg_rst_n_sync`` falls,
-       or at the second when the register resolves late
+     - falls at the second ``core_clk`` edge after ``cfg_rst_n_sync`` falls,
+       or at the third when the first stage resolves late
 
 The copies reach their units two edges after the synchronizer, so at power-up
 the first two ``cfg_clk`` edges after the core reset find them unknown, while
 the core side already runs. Every register that a copy clears is cleared by
 the third edge, which is the earliest at which ``cfg_rst_n_sync`` rises, and
-``cfg_rst_n_core`` rises a ``core_clk`` cycle later. The gate therefore keeps
+``cfg_rst_n_core`` rises two ``core_clk`` cycles later. The gate therefore keeps
 those registers from the core side until they are known. At an assertion the
 copies clear them at the third ``cfg_clk`` edge, after ``cfg_rst_n_core`` has
 fallen.
@@ -224,7 +227,8 @@ taken during ``cfg_rst_n``.
      - 6
 
 A write of a partition word is answered without waiting for the partition,
-and a push to the queue waits two cycles for the queue's answer.
+and a push to the queue waits two cycles for the queue's answer. A write of
+the high half of a ramp word waits for the ramp player as a read does.
 
 The rules that the interface leaves open are settled as follows.
 
@@ -244,7 +248,8 @@ The rules that the interface leaves open are settled as follows.
   capture's armed state.
 * A sticky status bit whose event comes in the same cycle as its
   write-1-to-clear stays set. The sticky bits and all registers of the map
-  are cleared by ``cfg_rst_n`` and kept over a core reset alone.
+  are cleared by ``cfg_rst_n`` and kept over a core reset alone, except the
+  armed state, which a core reset clears too.
 * A partition word ``w`` is in the map when ``w`` is below 16 and
   ``w mod 4`` is not 3, whatever the number of built lanes. The partition
   answers 0 for lanes that it does not build.
@@ -260,9 +265,17 @@ players. The operands (arm value, step, write data, ring index) are the
 address and data registers of the slave, which hold still until the access
 is answered. The answers come back as ``core_clk`` pulses,
 which set ``core_clk`` flags in the register file. A flag is cleared by its
-request and read by the slave on ``cfg_clk``. A core reset sets the flags.
-An access cut by a core reset therefore completes after the release with
-undefined read data. The sticky bits ``LATE``, ``IGNORED``, ``BAD_OPCODE``,
+request and read by the slave on ``cfg_clk``. A core reset sets the flags,
+so an access that it cuts completes after the release. It also sets
+``capture_failed``, so a cut capture read is answered SLVERR with data 0, and
+``command_cut``, which ``command_first`` clears. The slave answers SLVERR on
+both responses at every ``cfg_clk`` edge where ``command_cut`` is set while
+it waits for a ramp player, or while ``command_seen`` shows that a command was
+passed on in the cycle before, unless the state sets a response of its own.
+``command_seen`` equals ``command`` at every ``cfg_clk`` edge, and a command
+that the core side took has cleared ``command_cut`` by then. An access is
+therefore answered OKAY only when no core reset came between its command and
+its answer. The sticky bits ``LATE``, ``IGNORED``, ``BAD_OPCODE``,
 ``OVR_PEAK`` and ``OVR_POWER`` are ``core_clk`` registers that their event
 pulses set.
 
@@ -274,12 +287,14 @@ request of unknown kind, which could write a ramp word, arm the time base,
 clear status bits or arm the capture. The gate on ``cfg_rst_n_core`` keeps
 ``command_first`` low until ``command`` is known, whatever the release order
 of the resets. An accepted access sets ``command`` at the ``cfg_clk`` edge
-after its handshake, and the handshake itself needs ``cfg_rst_n_sync`` high,
-so ``cfg_rst_n_core`` is high by then and the command of the first access
-after each reset is taken normally.
+after its handshake. The slave's flags leave their reset two ``cfg_clk``
+edges after ``cfg_rst_n_sync`` rises, and ``cfg_rst_n_core`` rises one
+``cfg_clk`` cycle after it, so ``cfg_rst_n_core`` is high before the first
+handshake and the command of the first access after each reset is taken
+normally.
 
-At an assertion of ``cfg_rst_n``, ``cfg_rst_n_core`` falls at the first or
-second ``core_clk`` edge, before the tree clears ``command`` at the third
+At an assertion of ``cfg_rst_n``, ``cfg_rst_n_core`` falls at the second or
+third ``core_clk`` edge, before the tree clears ``command`` at the third
 ``cfg_clk`` edge. A command issued before the assertion can still be taken
 until ``cfg_rst_n_core`` falls, and none is taken from then until the
 release. A command in flight at the assertion may therefore be taken or not.
@@ -304,7 +319,10 @@ The queue is a 64-entry FIFO on ``duc_queue_64x64``. The write side runs on
 ``cfg_clk`` and the read side on ``core_clk``. Both pointers are seven-bit
 binary counters, and each crosses to the other side as a Gray code through a
 three-stage ``duc_sync``. ``QUEUE_LEVEL`` is the write pointer minus the
-synchronized read pointer, registered on ``cfg_clk``. A push is stored when
+synchronized read pointer, registered on ``cfg_clk``, and the register takes 0
+while a clear is under way. The read pointer's synchronizer gets
+no ``cfg_clk`` edge during a core reset, so it holds the pointer from before
+the reset until it has flushed after the release. A push is stored when
 that level is below 64 and no clear is under way. The queue answers each
 push in the next ``cfg_clk`` cycle with ``push_accepted``, and the register
 file answers SLVERR and sets ``PUSH_ERROR`` when it is low.
@@ -335,7 +353,10 @@ flush, then sets ``clear_ack``. The read side clears its request at a
 side then drops its acknowledgement and takes pushes again, within eight
 ``cfg_clk`` cycles of the first one. Entries stored before the core
 reset are lost, even where their push was answered OKAY, and a push that the
-slave carries out while the clear runs is answered SLVERR.
+slave carries out while the clear runs is answered SLVERR. So is a push that
+the queue had taken but whose response was not yet shown at the core reset.
+Such a push sets ``PUSH_ERROR`` only when the reset came before the slave took
+the queue's answer.
 
 ``clear_ack`` is cleared by the queue's copy of the configuration reset. At
 power-up it is unknown for the first two ``cfg_clk`` edges after the core
@@ -536,7 +557,7 @@ one. Otherwise the first step keeps the lane's gain and the ramp continues
 from step 1 or 254 at the next tick. An event that obeys the interface's
 spacing rule (16 cycles) and is in its slot 10 cycles before its timestamp
 always takes its word. A late event, or the second of two events on one
-timestamp, does not. The fixed age makes the result independent of the
+timestamp, need not. The fixed age makes the result independent of the
 SRAM's arbitration. Ten cycles cover the longest prefetch, in which the read
 waits behind three ramp reads, one urgent window access and the other word's
 prefetch, and then takes three more cycles to reach the lane.

@@ -187,9 +187,12 @@ turns them into the sticky bits ``OVR_PEAK`` and ``OVR_POWER``.
 The enables, thresholds and window exponent are configuration registers on
 ``cfg_clk``. The monitor registers them in the ``core_clk`` domain every
 cycle, and the compare stages use those copies. The power threshold is
-compared in two halves a cycle apart. A change therefore takes effect within
-three cycles, and software should change them only while the
-detector it affects is disabled.
+compared in two halves a cycle apart. The sample on ``dac_i`` in cycle ``t``
+is judged with the register values of cycles ``t`` to ``t + 3``. The
+register file writes a register at the ``cfg_clk`` edge after the one that
+completes the address handshake, so a write applies to every sample on
+``dac_i`` from the cycle that this edge begins. Software should change these
+registers only while the detector that they affect is disabled.
 
 Capture
 -------

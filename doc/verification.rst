@@ -277,10 +277,6 @@ rules, which are the smallest that agree with it.
 
    * - case
      - rule
-   * - reset values not stated
-     - ``TIME_LOAD``, the overrange and capture registers, ``NCO_FREQ`` and
-       ``NCO_PHASE`` reset to 0, and the equalizer sets to the coefficient
-       package's defaults.
    * - push across a core reset
      - An entry whose push is answered before the reset is not played. An
        entry answered after the release plays if and only if the answer is

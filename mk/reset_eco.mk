@@ -200,3 +200,12 @@ reset-eco-handoff: reset-eco-views-sardana_duc $(STRIP)/sardana_duc/views/sardan
 	  | tee $(RESET_TOP)/views/lef_compare.txt
 	@grep -q "^LEF COMPARE PASS" $(RESET_TOP)/views/lef_compare.txt
 .PHONY: reset-eco-handoff
+
+# release 1.6's routed top with the used spares and the rerouted wires marked, and a detail of
+# spare groups 6 to 9, 18, 20 and 21
+$(RESET_TOP)/routed.png: $(call reset_input,final.gds) $(call reset_input,final.odb) flow/eco_picture.py
+	klayout -zz -rd gds=$(RESET_TOP)/final.gds -rd marks=$(RESET_TOP)/eco_marks.txt -rd image=$@ \
+	  -rd detail=$(RESET_TOP)/routed_spares.png -rd area="232 8 356 46" -r flow/eco_picture.py > $(RESET_TOP)/picture.log 2>&1 \
+	  || (tail -20 $(RESET_TOP)/picture.log; exit 1)
+reset-eco-picture: $(RESET_TOP)/routed.png
+.PHONY: reset-eco-picture
