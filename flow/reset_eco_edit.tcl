@@ -261,12 +261,22 @@ foreach port {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid
     error "$gate does not take the configuration reset synchronizer"
   }
   foreach load [buffered_inputs $gated] {
-    lappend handshakes [list {*}$load $flag]
+    lappend handshakes [list {*}$load $flag $port]
   }
+  set flags($port) $flag
+}
+# aw_ready's flag is an INVx1 of the register whose wire runs to the port's gate at the block's
+# edge; the loads inside the slave take their own copy of the register, so that the flag keeps
+# its load and its wires
+set aw_flag_gate [driver $flags(s_axi_awready)]
+expect_master $aw_flag_gate INV*
+set aw_ready_n [pin_net $aw_flag_gate A]
+if {[lindex [copied_from $aw_ready_n] 1] != 0 || ![string match {u_regs.aw_ready*} [lindex [copied_from $aw_ready_n] 0]]} {
+  error "s_axi_awready's flag is not an inverter of the aw_ready register: [copied_from $aw_ready_n]"
 }
 
 # Spare groups 6 to 9, 18, 20 and 21, beside the clock divider, the queue and the register
-# file. Group 19 is left alone, because the register file's wires crowd its pins.
+# file. Group 19 is left alone: the register file's wires wall in the pins of its flop.
 # Their gates and nets are do-not-touch, which is lifted while they are rewired.
 set spares {TIELOx1 INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 AO22x1 DFFHQNx1 TIEHIx1}
 set groups {6 7 8 9 18 20 21}
@@ -328,27 +338,39 @@ wire spare_7_2 A $stage_n
 wire spare_7_2 Y $stage
 wire spare_20_9 D $stage
 
-# The level registers take 0 while the queue clears, each through a NAND2, or an AOI22 or AO22
-# used as one, beside them. They take a buffered copy of !clear_request, so that the queue's
-# write side keeps its timing.
-set clear [new_net eco_clear_request]
-set clear_copy_n [new_net eco_clear_request_n]
-foreach pin {A B} {
-  wire spare_20_6 $pin $clear_n
+# The level registers take 0 while the queue clears. Their next states come from the queue's
+# subtractor, whose full adders drive weakly, so bits 1, 3, 5 and 6 are gated in groups 8 and 20
+# beside it, and bits 0, 2 and 4, whose next states have stronger drivers, in groups 9 and 21.
+# Each gate is a NAND2, or an AOI22 used as one, followed by an inverter, or a NOR2 used as one.
+# !clear_request comes from the BUFx4 of the register's hold chain, which drives them all.
+set clear_copy_n ""
+set net $clear_n
+while {$clear_copy_n eq ""} {
+  set next ""
+  foreach load [inputs $net] {
+    lassign $load name pin
+    if {![string match spare_* $name] && [string match BUF* [[[inst $name] getMaster] getName]]} {
+      set next [pin_net $name Y]
+      if {[string match BUFx4* [[[inst $name] getMaster] getName]]} {
+        set clear_copy_n $next
+      }
+      break
+    }
+  }
+  if {$next eq ""} {
+    error "clear_request's hold chain has no BUFx4"
+  }
+  set net $next
 }
-wire spare_20_6 Y $clear
-foreach pin {A1 A2 B1 B2} {
-  wire spare_20_7 $pin $clear
-}
-wire spare_20_7 Y $clear_copy_n
-set gates {{9 3 9 2} {9 4 9 5} {21 3 21 1} {21 4 21 2} {7 8} {7 3 7 5} {8 7 8 2}}
+expect_copy $clear_copy_n {u_queue.clear_request$_DFFE_PP_} 0
+set gates {{9 3 9 2} {20 3 8 5} {21 3 21 1} {20 4 20 5} {21 4 21 2} {20 7 20 6} {8 7 8 2}}
 for {set bit 0} {$bit < 7} {incr bit} {
   set fill [lindex $level_inputs $bit]
+  lassign [lindex $gates $bit] group_a index_a group_b index_b
+  set next_n [new_net eco_level_next_n_$bit]
   set next [new_net eco_level_next_$bit]
-  set gate [lindex $gates $bit]
-  set first spare_[lindex $gate 0]_[lindex $gate 1]
-  set master [[[inst $first] getMaster] getName]
-  if {[string match AO* $master]} {
+  set first spare_${group_a}_$index_a
+  if {[string match AOI22* [[[inst $first] getMaster] getName]]} {
     foreach pin {A1 B1} {
       wire $first $pin $fill
     }
@@ -356,29 +378,26 @@ for {set bit 0} {$bit < 7} {incr bit} {
       wire $first $pin $clear_copy_n
     }
   } else {
+    expect_master $first NAND2*
     wire $first A $fill
     wire $first B $clear_copy_n
   }
-  if {[llength $gate] == 2} {
-    wire $first Y $next
+  wire $first Y $next_n
+  set inverter spare_${group_b}_$index_b
+  if {[string match INV* [[[inst $inverter] getMaster] getName]]} {
+    wire $inverter A $next_n
   } else {
-    set next_n [new_net eco_level_next_n_$bit]
-    wire $first Y $next_n
-    set inverter spare_[lindex $gate 2]_[lindex $gate 3]
-    if {[string match INV* [[[inst $inverter] getMaster] getName]]} {
-      wire $inverter A $next_n
-    } else {
-      foreach pin {A B} {
-        wire $inverter $pin $next_n
-      }
+    foreach pin {A B} {
+      wire $inverter $pin $next_n
     }
-    wire $inverter Y $next
   }
+  wire $inverter Y $next
   wire "u_queue.level\[$bit\]\$_DFF_P_" D $next
 }
 
 # command_cut in spare_9_9, set by the core reset and cleared by command_first, whose inverted
-# copy it takes so that command_first keeps its load
+# copy it takes so that command_first keeps its load; spare_9_1 (INVx2) drives command_cut to
+# the answer beside the responses
 set cut_n [new_net eco_command_cut_n]
 set cut [new_net eco_command_cut]
 set cut_next [new_net eco_command_cut_next]
@@ -393,22 +412,34 @@ wire spare_9_8 Y $cut_next
 wire spare_9_9 D $cut_next
 
 # command_cut && (command_seen || STATE_WAIT_RAMP) enters both responses where they hold their
-# value, so that the state's own assignments come first
+# value, so that the state's own assignments come first. It is made in group 18 beside the
+# responses; command_seen reaches it through spare_20_2 (INVx2), so that its register keeps a
+# short load, and spare_18_2 (INVx2) drives the answer.
+set seen [new_net eco_command_seen]
+set seen_local_n [new_net eco_command_seen_n]
 set waiting_n [new_net eco_wait_ramp_n]
 set cut_open [new_net eco_cut_open]
-set cut_open_n [new_net eco_cut_open_n]
+set cut_answer_n [new_net eco_cut_answer_n]
 set cut_answer [new_net eco_cut_answer]
-wire spare_20_4 A [lindex $wait_ramp 0]
-wire spare_20_4 B [lindex $wait_ramp 1]
-wire spare_20_4 Y $waiting_n
-wire spare_20_3 A $seen_n
-wire spare_20_3 B $waiting_n
-wire spare_20_3 Y $cut_open
-wire spare_20_2 A $cut_open
-wire spare_20_2 Y $cut_open_n
-wire spare_20_5 A $cut_n
-wire spare_20_5 B $cut_open_n
-wire spare_20_5 Y $cut_answer
+wire spare_20_2 A $seen_n
+wire spare_20_2 Y $seen
+wire spare_18_1 A $seen
+wire spare_18_1 Y $seen_local_n
+wire spare_18_4 A [lindex $wait_ramp 0]
+wire spare_18_4 B [lindex $wait_ramp 1]
+wire spare_18_4 Y $waiting_n
+wire spare_18_3 A $seen_local_n
+wire spare_18_3 B $waiting_n
+wire spare_18_3 Y $cut_open
+foreach pin {A1 B1} {
+  wire spare_18_7 $pin $cut
+}
+foreach pin {A2 B2} {
+  wire spare_18_7 $pin $cut_open
+}
+wire spare_18_7 Y $cut_answer_n
+wire spare_18_2 A $cut_answer_n
+wire spare_18_2 Y $cut_answer
 
 set rresp_held_cut [new_net eco_rresp_held]
 wire spare_18_8 A1 $rresp_held
@@ -419,14 +450,14 @@ wire spare_18_8 Y $rresp_held_cut
 wire $rresp_hold $rresp_hold_pin $rresp_held_cut
 
 set bresp_held_cut [new_net eco_bresp_held]
-wire spare_6_8 A1 $bresp_held
-wire spare_6_8 A2 $bresp_held
-wire spare_6_8 B1 $cut_answer
-wire spare_6_8 B2 $cut_answer
-wire spare_6_8 Y $bresp_held_cut
+wire spare_7_8 A1 $bresp_held
+wire spare_7_8 A2 $bresp_held
+wire spare_7_8 B1 $cut_answer
+wire spare_7_8 B2 $cut_answer
+wire spare_7_8 Y $bresp_held_cut
 wire $bresp_gate $bresp_held_pin $bresp_held_cut
 
-set low_spares {spare_18_5 spare_6_5}
+set low_spares {spare_18_5 spare_7_5}
 foreach hold $low_holds spare $low_spares {
   lassign $hold flop gate pin
   set held [new_net eco_[expr {[string match *rresp* $flop] ? "rresp" : "bresp"}]_low_held]
@@ -445,10 +476,15 @@ wire spare_21_8 B2 $in_reset
 wire spare_21_8 Y $capture_next_cut
 wire $capture_flop D $capture_next_cut
 
-# the slave's handshakes on its own flags
+# the slave's handshakes on its own flags, aw_ready's through spare_7_4
+set aw_copy [new_net eco_aw_ready]
+foreach pin {A B} {
+  wire spare_7_4 $pin $aw_ready_n
+}
+wire spare_7_4 Y $aw_copy
 foreach handshake $handshakes {
-  lassign $handshake name pin flag
-  wire $name $pin $flag
+  lassign $handshake name pin flag port
+  wire $name $pin [expr {$port eq "s_axi_awready" ? $aw_copy : $flag}]
 }
 puts "eco edit: [llength $handshakes] handshake pins moved to the slave's flags"
 

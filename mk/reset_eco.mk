@@ -168,7 +168,7 @@ reset-eco-reset-xprop-rtl: reset-eco-src
 	$(MAKE) check-reset-xprop-rtl XPROP_REPLACE="$(RESET_RTL)"
 
 # Every net that the ECO does not list keeps its wires, and the listed ones are wired on M1 to M4
-# only. Ten of them had wires up to M7 in release 1.5, which go, so the layer XOR against release
+# only. Nine of them had wires up to M7 in release 1.5, which go, so the layer XOR against release
 # 1.5's top allows M2 to M7 with their vias; M8 and M9 and every cell layer must be the same.
 reset-eco-wires: $(call reset_input,final.def) $(call held,$(STRIP)/sardana_duc/final.def) scripts/eco_wires.py
 	@mkdir -p $(RESET_CHECKS_DIR)

@@ -11,7 +11,7 @@ gds = "build/reset_eco/sardana_duc/final.gds"
 start = "build/strip/sardana_duc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.6 wires its fixes from the spare groups of release 1.1 and routes the 70 nets whose pins change on M2 to M4; ten of them had wires up to M5, M6 or M7, which go, so V4 to M7 lose those segments and gain none, while cells, fill, decap, clock tree, straps and pins stay as release 1.5 left them"
+reason = "release 1.6 wires its fixes from the spare groups of release 1.1 and routes the 72 nets whose pins change on M2 to M4; nine of them had wires up to M5, M6 or M7, which go, so V4 to M7 lose those segments and gain none, while cells, fill, decap, clock tree, straps and pins stay as release 1.5 left them"
 
 [[goal]]
 figure = "cells_added"
@@ -28,4 +28,4 @@ max = 0
 # the outputs of the used spares, the nets whose pins moved and the tie-low nets of the groups
 [[goal]]
 figure = "nets_rerouted"
-max = 70
+max = 72
