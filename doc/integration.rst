@@ -520,7 +520,7 @@ Changes from release 1.5
 
 Release 1.6 mends three faults of the top around a core reset alone (the chapter *Release 1.6
 ECO*). The partition is release 1.3's. At the top no cell is added, removed or moved: the fixes
-are wired from release 1.1's spare cells, and 70 nets are routed again on M2 to M4.
+are wired from release 1.1's spare cells, and 72 nets are routed again on M2 to M4.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +550,7 @@ are wired from release 1.1's spare cells, and 70 nets are routed again on M2 to 
      - its registers take its own flags; the ports are gated as before
    * - top setup and hold (sign-off)
      - +7.752 ps, +12.748 ps
-     - +7.730 ps, +12.748 ps
+     - +7.807 ps, +12.748 ps
    * - netlists, partition views and GDS, top LEF
      - as release 1.5
      - the partition's unchanged; the top's LEF equals release 1.5's; the top's GDS differs on

@@ -68,13 +68,18 @@ new reset value gives it in synthesis.
 Spares
 ------
 
-The patch uses groups 6 to 9, 18, 20 and 21. Group 19 is left alone, because the register file's
-wires crowd its pins and the router left shorts there in trial routes. Gates that sit on the
-queue's and the command's critical paths take their inputs from copies that have time to spare.
-The register of the core reset, ``u_clocks.core_rst_n_regs``, drives the slave's reset paths,
-whose setup slack at SS is a few ps, so the new gates take its copy after the first buffer of
-the hold chain to a scan input. Loaded on the register itself, they made the path to
-``u_regs.capture_data[13]`` miss setup by 4.2 ps at SS in sign-off's slack check.
+The patch uses groups 6 to 9, 18, 20 and 21. Group 19 is left alone: the register file's wires
+wall in the pin of its flop, and the router left shorts there. Each new gate sits beside the
+signal that drives it weakly or beside the loads that it serves, so that no weak driver has a long
+wire: the level bits whose next state comes straight from a full adder of the queue's subtractor
+are gated in groups 8 and 20 beside it, the answer to a cut access is made in group 18 beside the
+responses, and long wires are driven by INVx2 spares. Gates that sit on critical paths take
+their inputs from copies that have time to spare. The register of the core reset,
+``u_clocks.core_rst_n_regs``, drives the slave's reset paths, whose setup slack at SS is a few
+ps, so the new gates take its copy after the first buffer of its hold chain to a scan input;
+loaded on the register itself, they made the path to ``u_regs.capture_data[13]`` miss setup by
+4.2 ps at SS. ``!clear_request`` for the level gates comes from the BUFx4 of its register's hold
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -99,39 +104,41 @@ the hold chain to a scan input. Loaded on the register itself, they made the pat
      - ``u_cfg_core_sync.stage[0]``
      - Y to D of ``spare_20_9``, which is now ``u_cfg_core_sync.stage[1]`` and keeps driving
        ``cfg_rst_n_core``
-   * - ``spare_20_6`` (NOR2), ``spare_20_7`` (AOI22)
-     - ``clear_request``, ``!clear_request``
-     - both used as inverters: a copy of ``!clear_request`` for the level gates
-   * - seven gates of groups 7, 8, 9 and 21, each a NAND2 or AOI22 and an inverter, or an AO22
+   * - seven pairs, each a NAND2 (or an AOI22 used as one) and an inverter (or a NOR2 used as
+       one): bits 0 ``spare_9_3``/``9_2``, 1 ``20_3``/``8_5``, 2 ``21_3``/``21_1``, 3
+       ``20_4``/``20_5``, 4 ``21_4``/``21_2``, 5 ``20_7``/``20_6``, 6 ``8_7``/``8_2``
      - ``fill[i] && !clear_request``
-     - A: the level bit's next state, B: the copy; Y to D of ``u_queue.level[i]``
+     - A: the level bit's next state, B: ``!clear_request`` from the hold chain's BUFx4; Y to D
+       of ``u_queue.level[i]``
    * - ``spare_9_9`` (DFF)
      - ``command_cut``
-     - D: ``spare_9_8``; QN to ``spare_9_1`` and ``spare_20_5``
+     - D: ``spare_9_8``; QN to ``spare_9_1``
    * - ``spare_9_8`` (AO22)
      - ``!core_rst_n || command_cut && !command_first``
      - A1, A2: ``!core_rst_n``, the copy of ``u_clocks.core_rst_n_regs`` after the first buffer
-       of its hold chain; B1: ``spare_9_1``; B2: ``!command_first``
-       (output of ``u_regs._05438_``)
-   * - ``spare_9_1`` (INV)
+       of its hold chain; B1: ``spare_9_1``; B2: ``!command_first`` (output of ``u_regs._05438_``)
+   * - ``spare_9_1`` (INVx2)
      - ``command_cut``
-     - A: QN of ``spare_9_9``
-   * - ``spare_20_4`` (NAND2)
+     - A: QN of ``spare_9_9``; Y to ``spare_9_8`` and to ``spare_18_7``
+   * - ``spare_20_2`` (INVx2), ``spare_18_1`` (INV)
+     - ``command_seen`` and its complement beside the responses
+     - A of ``spare_20_2``: QN of ``u_regs.command_seen``, its only new load
+   * - ``spare_18_4`` (NAND2)
      - ``!(state == STATE_WAIT_RAMP)``
      - the two state terms of ``u_regs._05774_``, the AND3 that gives the ramp answer
-   * - ``spare_20_3`` (NAND2), ``spare_20_2`` (INV)
-     - ``command_seen || state == STATE_WAIT_RAMP``, and its complement
-     - A: QN of ``u_regs.command_seen``, B: ``spare_20_4``
-   * - ``spare_20_5`` (NOR2)
-     - the answer, ``command_cut && (command_seen || state == STATE_WAIT_RAMP)``
-     - A: QN of ``spare_9_9``, B: ``spare_20_2``
-   * - ``spare_18_8`` (AO22)
-     - held ``s_axi_rresp[1]`` or the answer
-     - replaces the register's value at the AND3 that holds it
-   * - ``spare_6_8`` (AO22)
-     - held ``s_axi_bresp[1]`` or the answer
-     - replaces the register's value on the held term of the AO33 before it
-   * - ``spare_18_5``, ``spare_6_5`` (NOR2)
+   * - ``spare_18_3`` (NAND2)
+     - ``command_seen || state == STATE_WAIT_RAMP``
+     - A: ``spare_18_1``, B: ``spare_18_4``
+   * - ``spare_18_7`` (AOI22), ``spare_18_2`` (INVx2)
+     - the answer, ``command_cut && (command_seen || state == STATE_WAIT_RAMP)``, and before it
+       its complement
+     - AOI22 used as a NAND2 of ``spare_9_1`` and ``spare_18_3``; the INVx2 drives the four
+       gates below
+   * - ``spare_18_8``, ``spare_7_8`` (AO22)
+     - held ``s_axi_rresp[1]`` and ``s_axi_bresp[1]``, or the answer
+     - replace the register's value at the AND3 that holds ``s_axi_rresp[1]`` and on the held
+       term of the AO33 before ``s_axi_bresp[1]``
+   * - ``spare_18_5``, ``spare_7_5`` (NOR2)
      - held ``s_axi_rresp[0]`` and ``s_axi_bresp[0]`` and not the answer
      - A: QN of the register, B: the answer; Y to the AND gate that holds the register's value.
        Both bits are 0 in every response, so this changes nothing after a configuration reset,
@@ -139,20 +146,26 @@ the hold chain to a scan input. Loaded on the register itself, they made the pat
    * - ``spare_21_8`` (AO22)
      - ``capture_failed``'s next state or the core reset
      - A1, A2: the old next state; B1, B2: the same copy of ``!core_rst_n``
+   * - ``spare_7_4`` (NAND2 used as an inverter)
+     - ``aw_ready``
+     - A, B: QN of ``u_regs.aw_ready``; Y to the two loads inside the slave that took
+       ``s_axi_awready``
 
 The handshakes of the slave move without a gate: the five loads inside the slave of the AND gates
 that drive ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` go to the slave's flags. ``flow/reset_eco_edit.tcl`` checks every net that it
-taps against the register that it must copy, through buffers and inverters, before it wires.
+``s_axi_rvalid`` go to the slave's flags. ``aw_ready``'s flag is an INVx1 whose wire runs to the
+port's gate at the block's edge, so its two loads take ``spare_7_4``'s copy instead and the flag
+keeps its load and wires. ``flow/reset_eco_edit.tcl`` checks every net that it taps against the
+register that it must copy, through buffers and inverters, before it wires.
 
 Nets and routing
 ----------------
 
-The edit leaves 70 nets to route: the outputs of the used spares, the nets whose pins moved and
+The edit leaves 72 nets to route: the outputs of the used spares, the nets whose pins moved and
 the tie-low nets of the seven groups. A buffered copy of the ramp answer that lost its only load
 keeps its driver alone. The routing is release 1.2's (``flow/eco_route.tcl``): every other net is
-held as fixed metal in a window around the pins, and the 70 nets are routed on M2 to M4 inside it.
-Ten of the 70 had wires on M5 to M7 in release 1.5, which are removed with the rest of their
+held as fixed metal in a window around the pins, and the 72 nets are routed on M2 to M4 inside it.
+Nine of the 72 had wires on M5 to M7 in release 1.5, which are removed with the rest of their
 wires, so those layers change where they ran; V7, M8, V8 and M9 are unchanged, and cells, fill,
 decap, straps and the clock tree stay as release 1.5 left them. ``make reset-eco-wires``
 (``scripts/eco_wires.py``) fails if a net that is not on the list changed a wire, or if a listed
