@@ -370,6 +370,26 @@ because the SRAM models have a typical view only.
      - 0
      - 11,181
      - ``ir_ss_1_5.rst``, release 1.5; SIGNOFF PASS, 30 checks each; drop 1.56% / 1.61% at TT and 1.64% / 1.64% at SS
+   * - top
+     - M1 to M4, release 1.6's ECO on the strip stage's top: core reset fixes on the spares
+     - GDS, sign-off slack and electrical
+     - -4.154 (M2) to +7.807 (sign-off)
+     - -4.154 (M2), 0 (M4)
+     - -8.313 (M2) to +12.748 (sign-off)
+     - 0
+     - 0
+     - 11,181
+     - ``reset_eco_1_6.rst``, 72 nets rerouted, no cell added or moved
+   * - top
+     - S3 and S4, release 1.6's top at full load at TT and SS
+     - sign-off
+     - +7.807 (sign-off)
+     - 0
+     - +12.748 (sign-off)
+     - 0
+     - 0
+     - 11,181
+     - ``reset_eco_1_6.rst``, release 1.6; SIGNOFF PASS, 30 checks each; drop 1.562% / 1.610% at TT and 1.635% / 1.643% at SS
 
 Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutant runs in
 ``mutants.rst``, the rebuild from a clean checkout with its record and release runs in
@@ -377,4 +397,5 @@ Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutan
 release 1.2's ECO with its release run in ``eco_1_2.rst``, release 1.3's leakage recovery with
 the power of each operating mode in ``power_1_3.rst``, and release 1.4's full load, grid stage and
 extraction correlation in ``full_load_1_4.rst``, and release 1.5's drop at SS, strip stage, scan
-shift and context timing in ``ir_ss_1_5.rst``.
+shift and context timing in ``ir_ss_1_5.rst``, and release 1.6's core reset fixes in
+``reset_eco_1_6.rst``.

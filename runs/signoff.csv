@@ -111,6 +111,34 @@ sardana_duc_leak,setup_slack_ns,0.007725
 sardana_duc_leak,synth_cells,60597
 sardana_duc_leak,timed_endpoints,43144
 sardana_duc_leak,wire_length_um,583089
+sardana_duc_reset,bench_dac_samples_per_cycle,1
+sardana_duc_reset,cell_area_um2,11180.8
+sardana_duc_reset,core_area_um2,23764.5
+sardana_duc_reset,die_area_um2,101886
+sardana_duc_reset,excepted_endpoints,32
+sardana_duc_reset,exceptions,10
+sardana_duc_reset,hold_slack_ns,0.012748
+sardana_duc_reset,max_delays_ns,0.678168
+sardana_duc_reset,period_ns,0.678168
+sardana_duc_reset,power_mw,394.621
+sardana_duc_reset,setup_slack_ns,0.007807
+sardana_duc_reset,synth_cells,60454
+sardana_duc_reset,timed_endpoints,43148
+sardana_duc_reset,wire_length_um,584459
+sardana_duc_reset_ss,bench_dac_samples_per_cycle,1
+sardana_duc_reset_ss,cell_area_um2,11180.8
+sardana_duc_reset_ss,core_area_um2,23764.5
+sardana_duc_reset_ss,die_area_um2,101886
+sardana_duc_reset_ss,excepted_endpoints,32
+sardana_duc_reset_ss,exceptions,10
+sardana_duc_reset_ss,hold_slack_ns,0.012748
+sardana_duc_reset_ss,max_delays_ns,0.678168
+sardana_duc_reset_ss,period_ns,0.678168
+sardana_duc_reset_ss,power_mw,335.638
+sardana_duc_reset_ss,setup_slack_ns,0.007807
+sardana_duc_reset_ss,synth_cells,60454
+sardana_duc_reset_ss,timed_endpoints,43148
+sardana_duc_reset_ss,wire_length_um,584459
 sardana_duc_strip,bench_dac_samples_per_cycle,1
 sardana_duc_strip,cell_area_um2,11180.8
 sardana_duc_strip,core_area_um2,23764.5

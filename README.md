@@ -12,33 +12,43 @@ and 13), the value that the sizing rule gives ([runs/first_synthesis.rst](runs/f
 
 ![the routed top: four partitions above the top's strip, SRAMs at the strip's ends](runs/pictures/sardana_duc_routed.png)
 
-**Status.** Release 1.5 (commit 5f8b982) is release 1.4 with the static drop signed off at full load
-at SS, the specification's corner, as well as at TT ([doc/slow_corner.rst](doc/slow_corner.rst),
-[runs/ir_ss_1_5.rst](runs/ir_ss_1_5.rst)). At SS release 1.4's top dropped 2.27% at the queue
-SRAM's node against 2.0%: its 14.4 mA climbed one M7 strap at the macro's edge to the strip's only
-feed row and ran along the M6 straps to it. Release 1.5's strip stage adds five M7 straps over that
-SRAM on tracks free of other M7 shapes, with their vias, on the routed top: no cell moves, no
-signal wire changes and the netlist is release 1.4's. The top's drop at SS is now 1.64% on both rails (VDD at the queue SRAM's node, VSS at `u_part2`) and the
-partition's 0.23%. Sign-off's record runs at full load gave SIGNOFF PASS (27 checks) at the partition at SS (S3), and
-SIGNOFF PASS (30 checks) and SIGNOFF PASS (30 checks) at the strip stage's top at TT and SS (S4, S5), figures in `runs/signoff.csv` of
-75ed7fc; the partition's TT run is release 1.4's S1. Scan shift draws 10.28 mW in a partition and
-79.13 mW in the block at SS (the project's figure, estimate), and its drop is 0.035% and 0.74% at
-worst. Under the top's straps the partition's worst setup slack falls from +8.51 to +7.78 ps in the
-project's timing and flat timing keeps +7.7 / +11.5 ps. The release run from a fresh clone into an empty build folder ended with `make signoff SIGNOFF_FLAGS=--release` exiting 0 at commit 5f8b982: **SIGNOFF PASS** with `--release` for the partition at TT and SS (28 checks each) and the strip stage's top at TT and SS (31 checks each), every figure equal to the record runs' (drop 1.64% / 1.64% at SS and 1.56% / 1.61% at TT at the top, setup +7.752 ps, hold +12.748 ps), the 18 power runs and the project checks with the record's figures and the two listed misses open. The rebuild of releases 1.1 to 1.5 took 54 minutes and `make signoff` 2 hours 36 minutes, with 8 of the 18 power runs made beforehand in the same build folder (`runs/ir_ss_1_5.rst`). Release 1.4 (commit 9ed0032) is
-the previous release, and `make` still rebuilds it byte for byte as the start of the strip stage.
+**Status.** Release 1.6 is release 1.5 with three faults of the top around a core reset alone
+mended ([doc/reset_eco.rst](doc/reset_eco.rst), [runs/reset_eco_1_6.rst](runs/reset_eco_1_6.rst)):
+`QUEUE_LEVEL` reads 0 until the queue's clear after a core reset is acknowledged, an access that a
+core reset cuts is answered SLVERR so that OKAY always means carried out, and the `cfg_clk`
+divider takes the core reset's registered copy instead of the synchronizer's output, whose fall is
+asynchronous. The RTL change is `eco/reset_rtl.patch`, wired on release 1.5's routed top from
+release 1.1's spare cells: no cell is added, removed or moved, 72 nets are routed again on M2 to
+M4, and V7 to M9 are unchanged. The partition is release 1.3's. Figures of release 1.6 come from
+runs in a build folder rebuilt from empty, the top's on the layout of commit 189b101: **SIGNOFF PASS** for the partition at
+full load at TT and SS (S1, S2), and **SIGNOFF PASS** (30 checks) for release 1.6's top at full
+load at TT (S3): setup +7.807 ps and hold +12.748 ps (release 1.5: +7.752, +12.748), 394.62 mW,
+static drop 1.562% / 1.610%, and at SS (S4), 30 checks, the same slack, 335.64 mW and drop 1.635% /
+1.643% (release 1.5: 1.64% / 1.64%). The project's checks of the top pass, the equivalence of
+its final netlist to the patched RTL among them. Release 1.6 has had no release run from a fresh clone.
 
-**RTL freeze.** The RTL in `rtl/` is frozen at commit bf4ffa1, and releases 1.2 to 1.5 change it
-only through `eco/rtl.patch`. The block outline is **451.264 um x 225.780 um** (101,886 um2, 2:1, long
+Release 1.5 (commit 5f8b982) signed off the static drop at full load at SS as well as TT with five
+M7 straps over the queue SRAM ([doc/slow_corner.rst](doc/slow_corner.rst),
+[runs/ir_ss_1_5.rst](runs/ir_ss_1_5.rst)); its release run from a fresh clone into an empty build
+folder ended with `make signoff SIGNOFF_FLAGS=--release` exiting 0. Scan shift draws 10.28 mW in a
+partition and 79.13 mW in the block at SS (the project's figure, estimate), and its drop is 0.035%
+and 0.74% at worst. Under the top's straps the partition's worst setup slack falls from +8.51 to
++7.78 ps in the project's timing. `make` still rebuilds releases 1.1 to 1.5 byte for byte as the
+starts of the later stages.
+
+**RTL freeze.** The RTL in `rtl/` is frozen at commit bf4ffa1, and releases 1.2 to 1.6 change it
+only through `eco/rtl.patch` and, from release 1.6, `eco/reset_rtl.patch` applied after it. The block outline is **451.264 um x 225.780 um** (101,886 um2, 2:1, long
 side south), with four partitions of 102.816 um x 165.780 um, the same as in release 1.0.
 
 ## Targets and results
 
-Figures are sign-off's where the run column names it, from release 1.5's record runs (S3 to S5,
-`runs/ir_ss_1_5.rst`), release 1.4's (S1 and S2, `runs/full_load_1_4.rst`) or release 1.3's (L3
-and L4, `runs/power_1_3.rst`) where the row says so. Neither the swaps of 1.3 nor the
-grid stage of 1.4 changes the clock network. The clock reports of release 1.3 equal release 1.2's
-line for line, and release 1.4's differ from them by at most 0.1 ps, so the clock rows hold for
-all three.
+Figures are sign-off's where the run column names it, from release 1.6's runs (S1 to S4,
+`runs/reset_eco_1_6.rst`), release 1.5's record runs (S3 to S5, `runs/ir_ss_1_5.rst`), release
+1.4's (S1 and S2, `runs/full_load_1_4.rst`) or release 1.3's (L3 and L4, `runs/power_1_3.rst`)
+where the row says so. Neither the swaps of 1.3 nor the grid stage of 1.4 changes the clock
+network. The clock reports of release 1.3 equal release 1.2's line for line, and release 1.4's
+differ from them by at most 0.1 ps, so the clock rows hold for all three. Release 1.6's differ
+from release 1.5's by at most 0.2 ps.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -49,17 +59,17 @@ all three.
 | passband ripple over +/-49.152 MHz | at most 0.05 dB | 0.001 dB | `python3 model/quality.py` |
 | NCO spurs | at least 90 dBc | 101.0 dBc | `python3 model/quality.py` |
 | partition setup and hold, SS and FF, both modes | 0 ps or more, and no worse than release 1.3 (+10.8, +8.6 ps) | +10.8 ps, +8.6 ps (release 1.3's layout) | partition sign-off (S1, S3) |
-| top setup and hold, SS and FF, both modes | 0 ps or more, and release 1.5 no worse than 1.4 (+7.723, +12.748 ps) to 0.1 ps | +7.752 ps, +12.748 ps (release 1.4: +7.723, +12.748; release 1.3: +7.725) | top sign-off (S4, S5) |
-| flat setup and hold between registers across the levels | 0 ps or more, and no worse than the release before | +7.7 ps, +11.5 ps (release 1.4, on the open extractor's parasitics, which equal sign-off's; 1.3 the same, 1.2: +7.6, +11.5) | `make grid-flat-timing`, `leak-flat-timing`, `leak-flat-timing-start` |
+| top setup and hold, SS and FF, both modes | 0 ps or more | release 1.6: +7.807 ps, +12.748 ps (release 1.5: +7.752, +12.748; release 1.4: +7.723, +12.748) | top sign-off (release 1.6's S3, S4; release 1.5's S4, S5) |
+| flat setup and hold between registers across the levels | 0 ps or more, and no worse than the release before | +7.7 ps, +11.5 ps (release 1.4; release 1.6: +7.8, +11.5; on the open extractor's parasitics, which equal sign-off's; 1.3 the same, 1.2: +7.6, +11.5) | `make reset-eco-flat-timing`, `grid-flat-timing`, `leak-flat-timing`, `leak-flat-timing-start` |
 | core_clk insertion to partition flops | at most 646 ps | 405.4 to 417.5 ps | `make leak-clock-report` |
 | core_clk insertion at the top | at most 380 ps | 373.8 ps | `make leak-clock-report` |
 | core_clk skew within a partition | at most 60 ps | 42.9 ps alone, 45.2 ps at the top | clock reports |
 | core_clk skew within the top | at most 60 ps | 49.8 ps | `make leak-clock-report` |
 | core_clk skew between any two core flops | at most 120 ps | 113.5 ps | `make leak-clock-report` |
-| cfg_clk insertion at the top / in a partition | at most 450 / 765 ps | 438.3 / 519.3 (shift) ps | `make leak-clock-report` |
-| clock slew at every clock-tree pin, SS and FF, both modes | at most 60 ps | 52.5 ps partition, 57.0 ps top | `make leak-clock-slew` |
+| cfg_clk insertion at the top / in a partition | at most 450 / 765 ps | 438.4 / 519.4 ps (releases 1.5 and 1.6) | `make reset-eco-clock-report`, `leak-clock-report` |
+| clock slew at every clock-tree pin, SS and FF, both modes | at most 60 ps | 52.5 ps partition, 57.0 ps top (release 1.6 as 1.5) | `make reset-eco-clock-slew`, `leak-clock-slew` |
 | partition flops behind a carrier gate | at least 90% | 96.1% | `make leak-gating-share` |
-| SLVT share of cells | at most 35%, and release 1.3 no higher than 1.2 (17.8%, 21.5%) | 7.3% partition, 7.4% top | `make leak-slvt-share` |
+| SLVT share of cells | at most 35%, and release 1.3 no higher than 1.2 (17.8%, 21.5%) | 7.3% partition, 7.4% top (release 1.6 as 1.5) | `make reset-eco-slvt-share`, `leak-slvt-share` |
 | leakage at SS, full workload | release 1.3 at least 30% below 1.2 at each level | partition 1.551 to 0.971 mW (-37.4%), top 2.898 to 1.959 mW (-32.4%, SRAMs an estimate) | power runs, `runs/power_1_3.rst` |
 | power at TT, full workload | release 1.3 no higher than 1.2 within 1% | partition 15.66 to 15.31 mW, top 145.69 to 143.95 mW (estimate) | sign-off power and goals |
 | planning power, full load (releases 1.4 and 1.5) | the highest state of normal operation | partition 71.75 / 59.32 / 94.77 mW, block 394.61 / 335.63 / 504.15 mW at TT / SS / FF (estimate) | `make power-1.5`, sign-off power (S1, S3 to S5) |
@@ -68,21 +78,23 @@ all three.
 | block outline | 2:1, long side south, at most 102,950 um2 | 451.264 x 225.780 um, 101,886 um2, as release 1.0 | `make leak-check-floorplan`, sign-off goals |
 | top channels | at most 12 um | 4.92 to 10.08 um | `make leak-check-floorplan` |
 | routing layers | partition M1-M6, top M1-M7 | as required, 0 router markers | sign-off routing |
-| static IR drop at full load, SS | 1.0% partition, 2.0% top (3% in all) | 0.23% / 0.22% partition (S3); 1.64% / 1.64% top (S5; release 1.4: 2.27% / 2.17% at the queue SRAM's node, run B1); estimate, typical-only SRAM model | sign-off ir (S3, S5) |
-| static IR drop at full load, TT and FF | 1.0% partition, 2.0% top | TT: 0.23% partition, 1.56% / 1.61% top (S1, S4); FF: 0.25% partition, 1.70% / 1.76% top (power runs) | sign-off ir, `make power-1.5` |
+| static IR drop at full load, SS | 1.0% partition, 2.0% top (3% in all) | 0.23% / 0.22% partition (S3); 1.64% / 1.64% top (S5; release 1.6's S4: 1.635% / 1.643%; release 1.4: 2.27% / 2.17% at the queue SRAM's node, run B1); estimate, typical-only SRAM model | sign-off ir (release 1.5's S3, S5; release 1.6's S4) |
+| static IR drop at full load, TT and FF | 1.0% partition, 2.0% top | TT: 0.23% partition, 1.56% / 1.61% top (release 1.5's S1, S4; release 1.6's S3: 1.562% / 1.610%); FF: 0.25% partition, 1.70% / 1.76% top (power runs) | sign-off ir, `make power-1.5` |
 | static IR drop in scan shift, SS and TT | 1.0% partition, 2.0% top | 0.035% partition, 0.74% top at worst (SS) (project's grid analysis); full load bounds it at every top node but not in the partition's ingest band (`shift_drop_bound`) | `make shift-ir`, `shift-drop` |
 | strip stage of release 1.5 | no cell moved, no signal net rerouted, slack of release 1.4 held to 0.1 ps | 0 moved, 87,054 nets unchanged, netlist identical; 5 M7 straps, 33 V6 arrays; setup +7.752 ps and hold +12.748 ps at sign-off (1.4: +7.723, +12.748); ten compared endpoints lose 0.11 to 0.25 ps (`strip_endpoint_loss`) | sign-off frozen and goals, `make strip-checks` |
 | partitions under the top's M7 straps | 0 ps or more | worst partition setup +8.51 to +7.78 ps, no endpoint below zero, flat +7.7 / +11.5 ps as release 1.4 | `make context-timing`, `context-flat-timing` |
 | decap | droop of one cycle within 35 mV, as derived in the specification | not met at full load: 436.6 mV partition, 411.7 mV top, counting 43.4 / 116.3 pF of placed decap, the quiet gates and the grid; the chip must provide about 10 nF | `scripts/decap_need.py`, `signoff/pending` |
 | ECO of release 1.2 | metal-only, on release 1.1's spares | 0 cells added or moved, 19 nets rerouted, V4 to M9 unchanged | ECO sign-off, frozen and goals |
+| ECO of release 1.6 | metal-only, on release 1.1's spares | 0 cells added, removed or moved, 72 nets rerouted on M2 to M4, V7 to M9 unchanged; nine of the nets lose wires on M5 to M7; the top's LEF equals release 1.5's | sign-off frozen and goals (S3, S4), `make reset-eco-wires`, `reset-eco-xor`, `reset-eco-handoff` |
+| asynchronously cleared registers | their outputs reach synchronizer stages and one registered copy only | synthesized netlists: release 1.6's top and the partition pass; release 1.5's top fails (57 registers) | `make check-reset-crossing`, `check-reset-crossing-1.5` |
 | recovery of release 1.3 | no cell added, removed or moved, no net rerouted, every metal and via layer unchanged | 0, 0, 0, 0; 19,750 and 18,932 cells resized; GDS differs on 97/0 and 98/0 only | sign-off frozen and goals, `make leak-xor` |
 | grid stage of release 1.4 | no cell moved, no signal net rerouted | 0 moved, no signal net rerouted, netlist byte-identical; 151 M7 straps, 5,738 V6 arrays, 27,746 decap cells in place of filler; GDS differs on M7, V6 and the decap's cell layers only | sign-off frozen and goals, `make grid-netlist`, `grid-xor` |
 | hand-off abstracts | the partition's unchanged | the partition's LEF equals release 1.2's; the top's gains the new M7 straps as supply pins (releases 1.4 and 1.5) | `make leak-handoff`, `grid-handoff`, `strip-handoff` |
 | flow's extraction against sign-off's | within 2 ps at each of the worst 200 endpoints | 0.00 ps at both levels, setup at SS and hold at FF, with the open extractor that release 1.4's stages use (the flow's own: up to 25.2 ps) | `make extraction-correlation` |
-| equivalence of the routed netlists to the RTL | proved | partition to the RTL, top to the patched RTL | sign-off equiv, `make leak-equiv` |
+| equivalence of the routed netlists to the RTL | proved | partition to the RTL, release 1.6's top to its patched RTL | sign-off equiv and rtl, `make leak-equiv`, `reset-eco-equiv` |
 | bench coverage | 90% of lines and branches | 99.8% / 97.0% partition, 99.7% / 98.5% top | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent) and 17 of 20 partition, 28 of 30 and 17 of 20 top | sign-off mutants |
-| no control output unknown after reset (four-state) | none | patched RTL and the netlists of releases 1.2 and 1.3 pass; release 1.1's netlists failed | `make eco-reset-xprop-rtl`, `leak-reset-xprop` |
+| no control output unknown after reset (four-state) | none | release 1.6's patched RTL and netlists pass, as do releases 1.2 and 1.3; release 1.1's netlists failed | `make reset-eco-reset-xprop-rtl`, `reset-eco-reset-xprop`, `leak-reset-xprop` |
 
 ## Power by operating mode
 
@@ -109,7 +121,9 @@ steady states.
 | all dropped | SS | 88.43 (3.12) | 84.63 (2.06) | 84.63 (2.06) | 3.33 (1.79) | 2.65 (1.11) |
 
 Release 1.3's block at full load was measured with the NCOs spread (`full_load`), which draws
-1.0% less than the full load of release 1.4.
+1.0% less than the full load of release 1.4. Release 1.6's block draws 394.62 mW at TT and
+335.64 mW at SS at full load in its sign-off (S3, S4, estimate), within 0.01 mW of release 1.5's;
+its other modes and corners were not run again.
 
 The block's leakage is that of the top's own cells and SRAMs; each partition adds its own. A
 dropped carrier's gated region draws 0.42% of a live one's dynamic power.
@@ -144,13 +158,14 @@ The test command, which `.ci/run` calls:
     make ci
 
 It compares the locked limits, runs the model's self-test, the testbench with its coverage and
-mutants on the partition's RTL and on the patched top's, both levels of release 1.1 through
+mutants on the partition's RTL and on release 1.6's patched top, both levels of release 1.1 through
 detailed routing and the ECO of release 1.2 on the routed top, each held to the flow gate (router
 markers, wiring, antennas and slack unless `signoff/pending` lists them), the equivalence proofs of
 the partition's and the ECO's routed netlists, the sign-off command's early checks on each placed
 level, the floorplan checks, the four-state reset check on the patched RTL and the ECO's netlists,
-the scan shift checks, the proofs and the clock slew of the partition and the ECO's top. CI does
-not run release 1.3's recovery or the grid and strip stages of releases 1.4 and 1.5: the sign-off extractions, swap stages
+the scan shift checks, the proofs, the clock slew of the partition and the ECO's top, and the reset
+crossing check on releases 1.6 and 1.5 and its cases. CI does not run release 1.3's recovery, the
+grid and strip stages of releases 1.4 and 1.5 or release 1.6's ECO: the sign-off extractions, swap stages
 and views add about 40 minutes to the 32 that CI already takes, so `make signoff` alone runs them.
 The full-load bench runs in no CI job either; through sign-off's power check it takes 15 to 25
 minutes a level.
@@ -160,7 +175,9 @@ minutes a level.
 | `make final-LEVEL gds-LEVEL` | a level to its routed, filled database and GDS |
 | `make views-LEVEL`, `make handoff` | the hand-off views of a level or of both: GDS, LEF, Liberty at SS, TT and FF (each corner in a session of its own), netlist, SPEF and both SDCs |
 | `make signoff-LEVEL` | the sign-off command on a level, the partition first |
-| `make signoff` | both levels of release 1.1 rebuilt to GDS, the ECO of release 1.2 applied to the top, release 1.3's recovery at both levels, release 1.4's grid stage and release 1.5's strip stage on the top, then, five jobs at a time, sign-off at full load at TT and SS of the recovered partition and the strip stage's top, the project's own checks on them, the extraction correlation, the context timing, the shift checks and the power of each operating mode (`power-1.5`) |
+| `make signoff` | both levels of release 1.1 rebuilt to GDS, the ECO of release 1.2 applied to the top, release 1.3's recovery at both levels, release 1.4's grid stage, release 1.5's strip stage and release 1.6's ECO on the top, then, five jobs at a time, sign-off at full load at TT and SS of the recovered partition and release 1.6's top, the project's own checks on them, the extraction correlation, the context timing, the shift checks and the power of each operating mode (`power-1.5`) |
+| `make reset-eco`, `reset-eco-checks`, `reset-eco-handoff`, `reset-eco-picture` | release 1.6's ECO on the strip stage's top with its GDS and parasitics, its project checks (clock reports and slew, SLVT share, floorplan, flat timing, equivalence, scan shift, four-state reset on netlists and RTL, signal wires, layer XOR, reset crossing), its views with the LEF compared with release 1.5's, and the picture with the used spares marked |
+| `make check-reset-crossing`, `check-reset-crossing-1.5`, `check-reset-crossing-cases` | the reset crossing check on both levels of release 1.6, on release 1.5's top (which must fail) and on its hand-written cases |
 | `make strip`, `strip-checks`, `strip-handoff`, `strip-picture` | release 1.5's strip stage on the grid stage's top with its GDS and parasitics, its project checks (netlist identity, signal wires, feed list, floorplan, clock reports and slew, flat timing, layer XOR, endpoint comparison), its views, and the picture of the straps |
 | `make shift-power`, `shift-drop`, `shift-ir` | scan shift power of both levels at SS and TT from a shift simulation, and its drop against full load tile by tile and node by node on the grid |
 | `make context-extraction`, `context-timing`, `context-flat-timing` | each partition instance extracted with the top's M7 above it, timed at SS and FF in both modes against its own extraction, and flat timing on those extractions |
@@ -200,16 +217,25 @@ release 1.4's full load with its review variants and the top's grid stage; relea
 drop signed off at full load at TT and SS at both levels, the strip stage with its checks, views
 and picture, scan shift power with its drop on the grid, the partitions timed under the top's
 straps, and flat timing on those extractions; the extraction correlation with the open extractor;
-the project's clock region, clock slew, gating, SLVT, floorplan, scan shift, four-state reset,
+release 1.6's three core reset fixes in the top's RTL, wired from the spares with the project's
+checks, views and picture, and the reset crossing check; the project's clock region, clock slew, gating, SLVT, floorplan, scan shift, four-state reset,
 flat timing, equivalence and proof checks.
 
 Releases 1.1 and 1.2 are still rebuilt as the recovery's start. CI routes release 1.1, applies
 the ECO and runs the flow gate, the sign-off command's early checks and the floorplan check on
-them; the recovery, the grid and strip stages and their checks run in `make signoff` only.
+them; the recovery, the grid and strip stages, release 1.6's ECO and their checks run in
+`make signoff` only.
 
 Open:
 
-- the release run of 1.5 is not one uninterrupted `make signoff`: the rebuild ran first at ba3f0a8 and 8 power runs at that commit before the records of the top at SS existed, and its first start of `make signoff`, at 75ed7fc, found that `extraction-correlation` had no rule without `HOLD_FLOW` (as in release 1.4's `make signoff`), which 5f8b982 mends; the commits between change records, documents and that rule only;
+- release 1.6 has had no release run from a fresh clone; its figures come from runs in a build folder
+  rebuilt from empty, the top's on the layout of commit 189b101 (`runs/reset_eco_1_6.rst`), and the power of each
+  operating mode (`power-1.5`) was not run again for it;
+- the bench sweeps a core reset over every core cycle of one ramp write, one ramp read and one
+  capture read; a `CONTROL`, `STATUS` or `CAPTURE_CONTROL` write cut by a core reset is answered
+  SLVERR by the same flag but is not swept;
+- a ramp read that a core reset cuts is answered SLVERR with the data of an earlier ramp access,
+  as the interface states; only a cut capture read returns 0;
 - scan shift's drop: full load bounds it at every node of the top but not in the partition's
   ingest band, where the FIFOs and their write-clock buffers run at the 200 MHz shift clock against
   their 122.88 MHz link clock; 6,386 to 6,714 nodes drop up to 0.08 mV more in shift than at full
@@ -238,11 +264,9 @@ Open:
 - survivor 12 of the top's mutants (a dropped lane's gate held open) stays a survivor. With the
   patched time base driving the ramp player, `make check-formal` and `check-formal-eco` show that
   it changes no port in normal operation, given that `TIME_LOAD` is not written while `ARMED`;
-- the two spare flops of release 1.2 are on no scan chain. A single capture then no longer tests
-  the ramp tick's compare (about 100 stuck-at faults); no fault coverage was computed;
-- a ramp, `ARM`, `STATUS` or capture write accepted in the last `cfg_clk` cycle before a core reset
-  is answered OKAY and not carried out, as in release 1.1; the interface tells software to write
-  it again;
+- the spare flops that releases 1.2 and 1.6 use, four in all, are on no scan chain. A single
+  capture then no longer tests the ramp tick's compare (about 100 stuck-at faults), nor
+  `command_cut` and the first stage of `u_cfg_core_sync`; no fault coverage was computed;
 - the equalizer's register balance: its worst paths still run from its latest registers to its
   earliest (48 ps apart with OCV, 14 ps nominal, as in release 1.0), and evening the routed tree
   to 10 ps did not change that (`runs/release_1_1.rst`);
