@@ -188,7 +188,7 @@ What a reset of one domain alone does to the others:
        state. An access in flight completes after the release. A ramp access,
        a capture read, or a ``CONTROL``, ``STATUS`` or ``CAPTURE_CONTROL``
        write whose request had been passed to the core side and which was not
-       yet answered when the reset came is answered SLVERR. It may or may not
+       yet answered when ``cfg_clk_out`` stopped is answered SLVERR. It may or may not
        have been carried out, and software repeats it. A capture read answered
        so returns 0, and a ramp read returns data that is not the word's. An
        access answered OKAY was carried out. The queue is
@@ -198,7 +198,7 @@ What a reset of one domain alone does to the others:
        first one after the release as edge 1, a ``QUEUE_HI`` write accepted
        at edge 4 or later is pushed, and one accepted earlier is answered
        SLVERR. So is a push in flight whose response was not yet shown when
-       the reset came. A push already answered OKAY is emptied with the rest.
+       ``cfg_clk_out`` stopped. A push already answered OKAY is emptied with the rest.
        A core reset asserted before the previous clear was acknowledged can
        end the refusal earlier. The register map keeps its values, and
        ``ARMED`` is cleared. All

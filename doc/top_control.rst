@@ -274,8 +274,8 @@ it waits for a ramp player, or while ``command_seen`` shows that a command was
 passed on in the cycle before, unless the state sets a response of its own.
 ``command_seen`` equals ``command`` at every ``cfg_clk`` edge, and a command
 that the core side took has cleared ``command_cut`` by then. An access is
-therefore answered OKAY only when no core reset came between its command and
-its answer. The sticky bits ``LATE``, ``IGNORED``, ``BAD_OPCODE``,
+therefore answered OKAY only when ``cfg_clk_out`` did not stop between its
+command and its answer. The sticky bits ``LATE``, ``IGNORED``, ``BAD_OPCODE``,
 ``OVR_PEAK`` and ``OVR_POWER`` are ``core_clk`` registers that their event
 pulses set.
 
@@ -354,9 +354,9 @@ side then drops its acknowledgement and takes pushes again, within eight
 ``cfg_clk`` cycles of the first one. Entries stored before the core
 reset are lost, even where their push was answered OKAY, and a push that the
 slave carries out while the clear runs is answered SLVERR. So is a push that
-the queue had taken but whose response was not yet shown at the core reset.
-Such a push sets ``PUSH_ERROR`` only when the reset came before the slave took
-the queue's answer.
+the queue had taken but whose response was not yet shown when ``cfg_clk_out``
+stopped. Such a push sets ``PUSH_ERROR`` only when ``cfg_clk_out`` stopped
+before the slave took the queue's answer.
 
 ``clear_ack`` is cleared by the queue's copy of the configuration reset. At
 power-up it is unknown for the first two ``cfg_clk`` edges after the core
