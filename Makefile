@@ -313,7 +313,7 @@ release-clock-slew: FORCE
 signoff: FORCE
 	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff strip strip-handoff \
 	  reset-eco-src reset-eco-synth reset-eco
-	$(MAKE) -k -j $(RELEASE_PARALLEL) $(RELEASE_SIGNOFF:%=run-signoff-%) power-1.5 $(RELEASE_CHECKS)
+	$(MAKE) -k -j $(RELEASE_PARALLEL) $(RELEASE_SIGNOFF:%=run-signoff-%) power-1.6 $(RELEASE_CHECKS)
 .PHONY: signoff release-clock-slew
 
 # partition abstract from the placed database

@@ -17,14 +17,20 @@ POWER_LAYOUT_sardana_duc_eco := $(ECO)
 POWER_LAYOUT_sardana_duc_leak := $(LEAK)/sardana_duc
 POWER_LAYOUT_sardana_duc_grid := $(GRID)/sardana_duc
 POWER_LAYOUT_sardana_duc_strip := $(STRIP)/sardana_duc
+POWER_LAYOUT_sardana_duc_reset := build/reset_eco/sardana_duc
 POWER_PARTITION_sardana_duc_eco := duc_partition
 POWER_PARTITION_sardana_duc_leak := duc_partition_leak
 POWER_PARTITION_sardana_duc_grid := duc_partition_leak
 POWER_PARTITION_sardana_duc_strip := duc_partition_leak
+POWER_PARTITION_sardana_duc_reset := duc_partition_leak
 POWER_FEEDS_sardana_duc_eco := sardana_duc_feeds
 POWER_FEEDS_sardana_duc_leak := sardana_duc_feeds
 POWER_FEEDS_sardana_duc_grid := sardana_duc_grid_feeds
 POWER_FEEDS_sardana_duc_strip := sardana_duc_strip_feeds
+POWER_FEEDS_sardana_duc_reset := sardana_duc_strip_feeds
+# release 1.6's top has its own design (the patched RTL) and synthesis netlist
+POWER_TOML_sardana_duc_reset := sardana_duc_reset
+power_toml = $(or $(POWER_TOML_$(1)),sardana_duc)
 
 # A run passes when sign-off's power check passes; the .done file marks it. At the top each partition
 # counts with the power of its own run, which a file written from that run's report gives.
@@ -47,13 +53,14 @@ endef
 define power_top_run
 $(POWER)/$(1)-$(2)-$(3).done: $(POWER)/$(POWER_PARTITION_$(1))-$(2)-$(3).done $(POWER_LAYOUT_$(1))/final.def \
     $(POWER_LAYOUT_$(1))/final.gds $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_tt.lib \
-    $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_ss.lib signoff/power/sardana_duc.toml signoff/power/$(2).toml signoff/$(POWER_FEEDS_$(1)).toml | eco-src
+    $(POWER_LAYOUT_$(POWER_PARTITION_$(1)))/views/duc_partition_ss.lib signoff/power/$(call power_toml,$(1)).toml signoff/power/$(2).toml \
+    signoff/$(POWER_FEEDS_$(1)).toml | eco-src $(if $(POWER_TOML_$(1)),reset-eco-src reset-eco-synth)
 	@mkdir -p $(POWER)
 	rm -f $$@
 	python3 -c "import json, sys; figure = json.load(open(sys.argv[1]))['checks']['power']['figures']['power_mw']['value']; \
 	  print('# written by make from the partition run of the same mode and corner\n[power]\nmacro_mw.duc_partition = %.4f' % figure)" \
 	  $(POWER)/$(POWER_PARTITION_$(1))-$(2)-$(3)/report.json > $(POWER)/$(1)-$(2)-$(3).partition.toml
-	$$(SIGNOFF) run signoff/power/sardana_duc.toml --only $(call POWER_CHECKS,$(2)) -D release=$(1) -D layout=$(POWER_LAYOUT_$(1)) \
+	$$(SIGNOFF) run signoff/power/$(call power_toml,$(1)).toml --only $(call POWER_CHECKS,$(2)) -D release=$(1) -D layout=$(POWER_LAYOUT_$(1)) \
 	  -D partition=$(POWER_LAYOUT_$(POWER_PARTITION_$(1))) -D partition_release=$(POWER_PARTITION_$(1)) \
 	  -D scenario=$(2) -D corner=$(3) -D feeds=$(POWER_FEEDS_$(1)) -j $(POWER_JOBS) --out $(POWER)/$(1)-$(2)-$(3) \
 	  > $(POWER)/$(1)-$(2)-$(3).log 2>&1 || true
@@ -72,10 +79,10 @@ $(foreach release,sardana_duc_eco sardana_duc_leak,$(foreach scenario,$(POWER_SC
 $(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
   $(eval $(call power_partition_run,duc_partition_leak,$(scenario),$(corner))) \
   $(eval $(call power_top_run,sardana_duc_leak,$(scenario),$(corner)))))
-# the tops of releases 1.4 and 1.5, with the partition of release 1.3
-$(foreach release,sardana_duc_grid sardana_duc_strip,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
+# the tops of releases 1.4, 1.5 and 1.6, with the partition of release 1.3
+$(foreach release,sardana_duc_grid sardana_duc_strip sardana_duc_reset,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
   $(eval $(call power_top_run,$(release),$(scenario),$(corner))))))
-$(foreach release,sardana_duc_grid sardana_duc_strip,$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
+$(foreach release,sardana_duc_grid sardana_duc_strip sardana_duc_reset,$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
   $(eval $(call power_top_run,$(release),$(scenario),$(corner))))))
 
 power_runs = $(foreach level,$(1),$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
@@ -113,4 +120,8 @@ power-1.5: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak 
   $(call power_runs_peak,duc_partition_leak sardana_duc_strip)) power-gated-duc_partition_leak
 power-variants-1.5: $(patsubst %.done,%.regions.txt,$(filter-out $(call power_runs_peak,duc_partition_leak sardana_duc_strip), \
   $(call power_runs_full,duc_partition_leak sardana_duc_strip)))
-.PHONY: power-1.2 power-1.3 power-1.4 power-1.5 power-variants-1.5
+# Release 1.6 changes the top's wiring only: each operating mode and the peak again, on the layout
+# that ships, with release 1.3's partition runs of power-1.5.
+power-1.6: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_reset) \
+  $(call power_runs_peak,duc_partition_leak sardana_duc_reset)) power-gated-duc_partition_leak
+.PHONY: power-1.2 power-1.3 power-1.4 power-1.5 power-1.6 power-variants-1.5
