@@ -90,6 +90,13 @@ Runs
        drop 1.635% on VDD at the queue SRAM and 1.643% on VSS at ``u_part2`` (release 1.5: 1.64% /
        1.64%); mutants 28 of 30 and 18 of 20; frozen, goals, equiv, rtl and drc pass; 71 minutes
        on 4 cores
+   * - P1
+     - ``make power-1.6`` at commit 65cc0a1: sign-off's power check on release 1.6's top and
+       release 1.3's partition in each operating mode at TT and SS and at the full-load peak at
+       TT, SS and FF, with the static drop at full load
+     - power passes in all 18 runs; every mode and corner of the block within 0.01 mW of
+       release 1.5's (table below); drop at FF 1.70% / 1.76%; the dropped region draws 0.42% (TT)
+       and 0.39% (SS) of a live one's dynamic power
 
 M1 to M3
 --------
@@ -210,6 +217,74 @@ Sign-off's verdict lines of S3 (S4's are the same, with 30 checks)::
 Pictures: ``runs/pictures/sardana_duc_reset_routed.png`` and
 ``runs/pictures/sardana_duc_reset_spares.png`` (``make reset-eco-picture``), the used spares in red
 and the rerouted wires in yellow.
+
+Power of each operating mode (P1)
+---------------------------------
+
+Sign-off's power check (``make power-1.6``, commit 65cc0a1, 3 threads a run) on release 1.6's top,
+each partition counted with release 1.3's partition run of the same mode and corner, in mW with
+leakage in parentheses. The block's figures count each SRAM with its typical-only model, so they
+are estimates. Release 1.5's figures are its ``make power-1.5`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - block 1.6
+     - block 1.5
+     - partition
+   * - full load (peak)
+     - TT
+     - 394.62 (1.02)
+     - 394.61 (1.02)
+     - 71.754
+   * - full load (peak)
+     - SS
+     - 335.64 (1.82)
+     - 335.63 (1.82)
+     - 59.315
+   * - full load (peak)
+     - FF
+     - 504.16 (0.98)
+     - 504.15 (0.98)
+     - 94.768
+   * - full workload
+     - TT
+     - 143.96 (1.04)
+     - 143.95 (1.04)
+     - 15.312
+   * - full workload
+     - SS
+     - 131.24 (1.96)
+     - 131.24 (1.96)
+     - 13.337
+   * - half carriers
+     - TT
+     - 247.62 (1.03)
+     - 247.61 (1.03)
+     - 36.396
+   * - half carriers
+     - SS
+     - 216.03 (1.86)
+     - 216.03 (1.86)
+     - 30.556
+   * - all dropped
+     - TT
+     - 86.06 (1.06)
+     - 86.06 (1.06)
+     - 2.052
+   * - all dropped
+     - SS
+     - 84.64 (2.06)
+     - 84.63 (2.06)
+     - 2.647
+
+The static drop of the full-load runs equals S3's and S4's (1.562% / 1.610% at TT, 1.635% /
+1.643% at SS), and at FF it is 1.70% on VDD at ``u_part0`` and 1.76% on VSS at ``u_part2`` (release 1.5:
+1.70% / 1.76%), against 2.0%. ``make power-gated-duc_partition_leak`` on the partition's
+half-carrier runs: carrier 1's gated region draws 0.42% (TT) and 0.39% (SS) of carrier 0's
+dynamic power, against 5%.
 
 Open
 ----

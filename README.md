@@ -72,14 +72,14 @@ from release 1.5's by at most 0.2 ps.
 | SLVT share of cells | at most 35%, and release 1.3 no higher than 1.2 (17.8%, 21.5%) | 7.3% partition, 7.4% top (release 1.6 as 1.5) | `make reset-eco-slvt-share`, `leak-slvt-share` |
 | leakage at SS, full workload | release 1.3 at least 30% below 1.2 at each level | partition 1.551 to 0.971 mW (-37.4%), top 2.898 to 1.959 mW (-32.4%, SRAMs an estimate) | power runs, `runs/power_1_3.rst` |
 | power at TT, full workload | release 1.3 no higher than 1.2 within 1% | partition 15.66 to 15.31 mW, top 145.69 to 143.95 mW (estimate) | sign-off power and goals |
-| planning power, full load (releases 1.4 and 1.5) | the highest state of normal operation | partition 71.75 / 59.32 / 94.77 mW, block 394.61 / 335.63 / 504.15 mW at TT / SS / FF (estimate) | `make power-1.5`, sign-off power (S1, S3 to S5) |
+| planning power, full load (releases 1.4 to 1.6) | the highest state of normal operation | partition 71.75 / 59.32 / 94.77 mW, block 394.62 / 335.64 / 504.16 mW at TT / SS / FF (release 1.6, estimate; release 1.5: 394.61 / 335.63 / 504.15) | `make power-1.6` (P1 of `runs/reset_eco_1_6.rst`), sign-off power |
 | dropped carrier's gated region, dynamic power | at most 5% of the live region's | 0.42% (release 1.3), 0.41% (release 1.2) | `make power-gated-duc_partition_leak` |
 | partition utilization (decap and fill left out) | 68% routed (67.5 to 68.5%) | 67.86% | `make leak-check-floorplan` |
 | block outline | 2:1, long side south, at most 102,950 um2 | 451.264 x 225.780 um, 101,886 um2, as release 1.0 | `make leak-check-floorplan`, sign-off goals |
 | top channels | at most 12 um | 4.92 to 10.08 um | `make leak-check-floorplan` |
 | routing layers | partition M1-M6, top M1-M7 | as required, 0 router markers | sign-off routing |
 | static IR drop at full load, SS | 1.0% partition, 2.0% top (3% in all) | 0.23% / 0.22% partition (S3); 1.64% / 1.64% top (S5; release 1.6's S4: 1.635% / 1.643%; release 1.4: 2.27% / 2.17% at the queue SRAM's node, run B1); estimate, typical-only SRAM model | sign-off ir (release 1.5's S3, S5; release 1.6's S4) |
-| static IR drop at full load, TT and FF | 1.0% partition, 2.0% top | TT: 0.23% partition, 1.56% / 1.61% top (release 1.5's S1, S4; release 1.6's S3: 1.562% / 1.610%); FF: 0.25% partition, 1.70% / 1.76% top (power runs) | sign-off ir, `make power-1.5` |
+| static IR drop at full load, TT and FF | 1.0% partition, 2.0% top | TT: 0.23% partition, 1.56% / 1.61% top (release 1.5's S1, S4; release 1.6's S3: 1.562% / 1.610%); FF: 0.25% partition, 1.70% / 1.76% top (power runs of releases 1.5 and 1.6) | sign-off ir, `make power-1.5`, `power-1.6` |
 | static IR drop in scan shift, SS and TT | 1.0% partition, 2.0% top | 0.035% partition, 0.74% top at worst (SS) (project's grid analysis); full load bounds it at every top node but not in the partition's ingest band (`shift_drop_bound`) | `make shift-ir`, `shift-drop` |
 | strip stage of release 1.5 | no cell moved, no signal net rerouted, slack of release 1.4 held to 0.1 ps | 0 moved, 87,054 nets unchanged, netlist identical; 5 M7 straps, 33 V6 arrays; setup +7.752 ps and hold +12.748 ps at sign-off (1.4: +7.723, +12.748); ten compared endpoints lose 0.11 to 0.25 ps (`strip_endpoint_loss`) | sign-off frozen and goals, `make strip-checks` |
 | partitions under the top's M7 straps | 0 ps or more | worst partition setup +8.51 to +7.78 ps, no endpoint below zero, flat +7.7 / +11.5 ps as release 1.4 | `make context-timing`, `context-flat-timing` |
@@ -99,7 +99,7 @@ from release 1.5's by at most 0.2 ps.
 ## Power by operating mode
 
 Sign-off's power check on the final layouts, in mW with leakage in parentheses
-([runs/ir_ss_1_5.rst](runs/ir_ss_1_5.rst), [runs/full_load_1_4.rst](runs/full_load_1_4.rst),
+([runs/reset_eco_1_6.rst](runs/reset_eco_1_6.rst), [runs/ir_ss_1_5.rst](runs/ir_ss_1_5.rst), [runs/full_load_1_4.rst](runs/full_load_1_4.rst),
 [runs/power_1_3.rst](runs/power_1_3.rst)). The
 block's figures include its four partitions and count each SRAM with its typical-only model and
 sign-off's added 3 mW, so they are estimates. The partitions of releases 1.4 and 1.5 are release 1.3's, and release 1.5's block draws what
@@ -108,22 +108,22 @@ has every built carrier live at its top gain with its NCO near a band edge; the 
 the sign-off workload over its whole run; half carriers (0, 4, 8 and 12 live) and all dropped are
 steady states.
 
-| mode | corner | block 1.2 | block 1.3 | block 1.4 | partition 1.2 | partition 1.3 and 1.4 |
-|---|---|---|---|---|---|---|
-| full load | TT | | 390.69 (1.03), NCOs spread | 394.61 (1.02) | | 71.75 (0.09) |
-| full load | SS | | 332.41 (1.84), NCOs spread | 335.63 (1.82) | | 59.32 (0.72) |
-| full load | FF | | 498.95 (0.98), NCOs spread | 504.15 (0.98) | | 94.77 (0.06) |
-| full workload | TT | 145.69 (1.20) | 143.95 (1.04) | 143.95 (1.04) | 15.66 (0.22) | 15.31 (0.13) |
-| full workload | SS | 136.56 (2.90) | 131.24 (1.96) | 131.24 (1.96) | 14.35 (1.55) | 13.34 (0.97) |
-| half carriers | TT | 251.89 (1.17) | 247.61 (1.03) | 247.61 (1.03) | 37.20 (0.20) | 36.40 (0.12) |
-| half carriers | SS | 225.69 (2.71) | 216.03 (1.86) | 216.03 (1.86) | 32.35 (1.44) | 30.56 (0.91) |
-| all dropped | TT | 86.67 (1.23) | 86.06 (1.06) | 86.06 (1.06) | 2.16 (0.25) | 2.05 (0.15) |
-| all dropped | SS | 88.43 (3.12) | 84.63 (2.06) | 84.63 (2.06) | 3.33 (1.79) | 2.65 (1.11) |
+| mode | corner | block 1.2 | block 1.3 | block 1.4 | block 1.6 | partition 1.2 | partition 1.3 to 1.6 |
+|---|---|---|---|---|---|---|---|
+| full load | TT | | 390.69 (1.03), NCOs spread | 394.61 (1.02) | 394.62 (1.02) | | 71.75 (0.09) |
+| full load | SS | | 332.41 (1.84), NCOs spread | 335.63 (1.82) | 335.64 (1.82) | | 59.32 (0.72) |
+| full load | FF | | 498.95 (0.98), NCOs spread | 504.15 (0.98) | 504.16 (0.98) | | 94.77 (0.06) |
+| full workload | TT | 145.69 (1.20) | 143.95 (1.04) | 143.95 (1.04) | 143.96 (1.04) | 15.66 (0.22) | 15.31 (0.13) |
+| full workload | SS | 136.56 (2.90) | 131.24 (1.96) | 131.24 (1.96) | 131.24 (1.96) | 14.35 (1.55) | 13.34 (0.97) |
+| half carriers | TT | 251.89 (1.17) | 247.61 (1.03) | 247.61 (1.03) | 247.62 (1.03) | 37.20 (0.20) | 36.40 (0.12) |
+| half carriers | SS | 225.69 (2.71) | 216.03 (1.86) | 216.03 (1.86) | 216.03 (1.86) | 32.35 (1.44) | 30.56 (0.91) |
+| all dropped | TT | 86.67 (1.23) | 86.06 (1.06) | 86.06 (1.06) | 86.06 (1.06) | 2.16 (0.25) | 2.05 (0.15) |
+| all dropped | SS | 88.43 (3.12) | 84.63 (2.06) | 84.63 (2.06) | 84.64 (2.06) | 3.33 (1.79) | 2.65 (1.11) |
 
 Release 1.3's block at full load was measured with the NCOs spread (`full_load`), which draws
-1.0% less than the full load of release 1.4. Release 1.6's block draws 394.62 mW at TT and
-335.64 mW at SS at full load in its sign-off (S3, S4, estimate), within 0.01 mW of release 1.5's;
-its other modes and corners were not run again.
+1.0% less than the full load of release 1.4. Release 1.6's block (`make power-1.6` at commit
+65cc0a1, P1 of `runs/reset_eco_1_6.rst`) draws within 0.01 mW of release 1.5's in every mode and
+corner, and its full load equals its sign-off's (S3, S4).
 
 The block's leakage is that of the top's own cells and SRAMs; each partition adds its own. A
 dropped carrier's gated region draws 0.42% of a live one's dynamic power.
@@ -175,7 +175,7 @@ minutes a level.
 | `make final-LEVEL gds-LEVEL` | a level to its routed, filled database and GDS |
 | `make views-LEVEL`, `make handoff` | the hand-off views of a level or of both: GDS, LEF, Liberty at SS, TT and FF (each corner in a session of its own), netlist, SPEF and both SDCs |
 | `make signoff-LEVEL` | the sign-off command on a level, the partition first |
-| `make signoff` | both levels of release 1.1 rebuilt to GDS, the ECO of release 1.2 applied to the top, release 1.3's recovery at both levels, release 1.4's grid stage, release 1.5's strip stage and release 1.6's ECO on the top, then, five jobs at a time, sign-off at full load at TT and SS of the recovered partition and release 1.6's top, the project's own checks on them, the extraction correlation, the context timing, the shift checks and the power of each operating mode (`power-1.5`) |
+| `make signoff` | both levels of release 1.1 rebuilt to GDS, the ECO of release 1.2 applied to the top, release 1.3's recovery at both levels, release 1.4's grid stage, release 1.5's strip stage and release 1.6's ECO on the top, then, five jobs at a time, sign-off at full load at TT and SS of the recovered partition and release 1.6's top, the project's own checks on them, the extraction correlation, the context timing, the shift checks and the power of each operating mode on release 1.6's top (`power-1.6`) |
 | `make reset-eco`, `reset-eco-checks`, `reset-eco-handoff`, `reset-eco-picture` | release 1.6's ECO on the strip stage's top with its GDS and parasitics, its project checks (clock reports and slew, SLVT share, floorplan, flat timing, equivalence, scan shift, four-state reset on netlists and RTL, signal wires, layer XOR, reset crossing), its views with the LEF compared with release 1.5's, and the picture with the used spares marked |
 | `make check-reset-crossing`, `check-reset-crossing-1.5`, `check-reset-crossing-cases` | the reset crossing check on both levels of release 1.6, on release 1.5's top (which must fail) and on its hand-written cases |
 | `make strip`, `strip-checks`, `strip-handoff`, `strip-picture` | release 1.5's strip stage on the grid stage's top with its GDS and parasitics, its project checks (netlist identity, signal wires, feed list, floorplan, clock reports and slew, flat timing, layer XOR, endpoint comparison), its views, and the picture of the straps |
@@ -184,7 +184,7 @@ minutes a level.
 | `make grid`, `grid-checks`, `grid-handoff`, `grid-picture` | release 1.4's grid stage on the recovered top with its GDS and parasitics, its project checks (netlist identity, feed list, floorplan, clock reports and slew, flat timing, layer XOR), its views, and the picture of the straps |
 | `make extraction-correlation` | the worst 200 endpoints of each level on sign-off's extraction, the flow's, the router's closest setting and the open extractor's |
 | `make leak`, `leak-handoff`, `leak-checks` | release 1.3's recovery of both levels with GDS, its views with both LEFs compared with release 1.2's, and the project's checks on both recovered levels, the layer XOR included |
-| `make power-1.2`, `power-1.3`, `power-1.4`, `power-1.5`, `power-variants-1.5`, `power-review` | sign-off's power of both levels in each operating mode at TT and SS, and from release 1.3 on at full load (TT, SS, FF) with the static drop, with region tables and the dropped region's bound; the review's variants of the full load |
+| `make power-1.2`, `power-1.3`, `power-1.4`, `power-1.5`, `power-1.6`, `power-variants-1.5`, `power-review` | sign-off's power of both levels in each operating mode at TT and SS, and from release 1.3 on at full load (TT, SS, FF) with the static drop, with region tables and the dropped region's bound; the review's variants of the full load |
 | `make eco`, `eco-gds`, `eco-handoff` | release 1.2's ECO on the routed top, its GDS, and its views with the LEF compared with release 1.1's |
 | `make eco-checks`, `check-formal-eco`, `eco-picture` | the project's checks on the ECO's top, the proofs on the patched RTL, the picture with the used spares marked |
 | `make clock-report-LEVEL`, `gating-share-LEVEL`, `slvt-share-LEVEL` | insertion and skew by region in both modes, clock-gating share, SLVT share |
@@ -212,7 +212,7 @@ its coverage and mutants at both levels; constraints for both modes with a clock
 at both levels; decap at both levels and spare cells at the top; both levels routed on the 1.0
 footprint and streamed to GDS with their hand-off views; release 1.2's ECO on the spares; release
 1.3's leakage recovery at both levels with its own sign-off, views, layer XOR and checks; the
-power of each operating mode at TT and SS on releases 1.2 to 1.5 with the dropped region's bound;
+power of each operating mode at TT and SS on releases 1.2 to 1.6 with the dropped region's bound;
 release 1.4's full load with its review variants and the top's grid stage; release 1.5's static
 drop signed off at full load at TT and SS at both levels, the strip stage with its checks, views
 and picture, scan shift power with its drop on the grid, the partitions timed under the top's
@@ -229,8 +229,7 @@ them; the recovery, the grid and strip stages, release 1.6's ECO and their check
 Open:
 
 - release 1.6 has had no release run from a fresh clone; its figures come from runs in a build folder
-  rebuilt from empty, the top's on the layout of commit 189b101 (`runs/reset_eco_1_6.rst`), and the power of each
-  operating mode (`power-1.5`) was not run again for it;
+  rebuilt from empty, the top's on the layout of commit 189b101 (`runs/reset_eco_1_6.rst`);
 - the bench sweeps a core reset over every core cycle of one ramp write, one ramp read and one
   capture read; a `CONTROL`, `STATUS` or `CAPTURE_CONTROL` write cut by a core reset is answered
   SLVERR by the same flag but is not swept;
