@@ -98,3 +98,26 @@ check-reset-xprop-final: $(xprop_netlists) $(SCAN_MODELS) tb/scan_cells.sv
 	  || { grep -h -i "error\|fatal" $(xprop_final_log) | head -40; exit 1; }
 	@grep -h "known\|^resets\|^RESET" $(xprop_final_log)
 	@grep -q "^RESET XCHECK PASS" $(xprop_final_log)
+
+# Core reset swept over each core_clk edge of five accesses into the core side, on release 1.6's
+# patched RTL. Release 1.5's RTL answers cut accesses OKAY without carrying them out, so its target
+# passes only when the bench fails there on an OKAY answer that was not carried out.
+SWEEP_SOURCES := rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v tb/kit_cells.sv tb/core_reset_sweep_tb.sv
+sweep_log = $(CHECKS)/core_reset_sweep/sim_$(1).log
+sweep_run = timeout $(CHECK_TIMEOUT) $(SIMULATION_TOOL) sim $(1) $(SWEEP_SOURCES) --top core_reset_sweep_tb \
+  --timescale 1ps/1ps --seed $(CHECK_SEED) --threads $(CHECK_THREADS) > $(call sweep_log,$(2)) 2>&1
+
+.PHONY: check-core-reset-sweep check-core-reset-sweep-1.5
+
+check-core-reset-sweep: reset-eco-src
+	@mkdir -p $(CHECKS)/core_reset_sweep
+	$(call sweep_run,$(RESET_RTL),1.6) || { grep -h -i "error\|fatal\|sweep" $(call sweep_log,1.6) | head -40; exit 1; }
+	@grep -h ": offsets \|^not observable\|^CORE RESET SWEEP" $(call sweep_log,1.6)
+	@grep -q "^CORE RESET SWEEP PASS" $(call sweep_log,1.6)
+
+check-core-reset-sweep-1.5: eco-src
+	@mkdir -p $(CHECKS)/core_reset_sweep
+	$(call sweep_run,$(ECO_RTL),1.5) || true
+	@grep -h ": offsets \|^CORE RESET SWEEP" $(call sweep_log,1.5)
+	@grep -q "^CORE RESET SWEEP FAIL" $(call sweep_log,1.5)
+	@grep -q "OKAY not carried out: [+-]" $(call sweep_log,1.5)
