@@ -40,7 +40,7 @@ ci-early: place views
 ci-floorplan: check-floorplan eco-check-floorplan
 
 # reset and scan shift simulations, proofs and clock slew, on the partition and the ECO's top, and
-# the reset crossing check and four-state reset check on release 1.6's RTL
+# the reset crossing check, four-state reset check and core reset sweep on release 1.6's RTL
 ci-checks: eco-reset-xprop-rtl eco-reset-xprop check-scan-shift-duc_partition eco-scan-shift check-formal \
   check-formal-eco clock-slew-duc_partition eco-clock-slew reset-eco-reset-xprop-rtl check-reset-crossing \
-  check-reset-crossing-1.5 check-reset-crossing-cases
+  check-reset-crossing-1.5 check-reset-crossing-cases check-core-reset-sweep check-core-reset-sweep-1.5

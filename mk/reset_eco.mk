@@ -187,7 +187,8 @@ reset-eco-xor: $(call reset_input,final.gds) $(call held,$(STRIP)/sardana_duc/fi
 
 RESET_ECO_CHECKS := reset-eco-clock-report reset-eco-slvt-share reset-eco-clock-slew reset-eco-flat-timing \
   reset-eco-check-floorplan reset-eco-equiv reset-eco-scan-shift reset-eco-reset-xprop reset-eco-reset-xprop-rtl \
-  reset-eco-xor reset-eco-wires check-reset-crossing check-reset-crossing-1.5
+  reset-eco-xor reset-eco-wires check-reset-crossing check-reset-crossing-1.5 check-core-reset-sweep \
+  check-core-reset-sweep-1.5
 reset-eco-checks: $(RESET_ECO_CHECKS)
 .PHONY: reset-eco-clock-report reset-eco-slvt-share reset-eco-clock-slew reset-eco-flat-timing reset-eco-check-floorplan \
   reset-eco-equiv reset-eco-scan-shift reset-eco-reset-xprop reset-eco-reset-xprop-rtl reset-eco-xor reset-eco-wires \
