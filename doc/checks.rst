@@ -1331,3 +1331,77 @@ copy. It reads synthesized netlists, not the final ones with their scan flops an
 stages are found by instance name, so a register named ``stage`` inside another instance of the
 same name would pass as a stage. Recovery and removal timing at the synchronizers belong to
 static timing.
+
+Core reset sweep
+----------------
+
+A core reset alone stops ``cfg_clk`` while the AXI4-Lite slave may be in the middle of an access
+into the core side. The interface promises that such an access is answered OKAY only when it was
+carried out, and SLVERR otherwise. The locked bench sweeps a core reset over a ramp write, a ramp
+read and a capture read (``r2_axi_core_reset``). ``tb/core_reset_sweep_tb.sv`` sweeps it over the
+other writes that pass a request to the core side, on the top's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - target
+     - runs
+   * - ``make check-core-reset-sweep``
+     - release 1.6's patched RTL, which must print ``CORE RESET SWEEP PASS``
+   * - ``make check-core-reset-sweep-1.5``
+     - release 1.5's patched RTL, which must fail with at least one OKAY answer not carried out
+
+Each sweep point brings the block up with both resets, sets a precondition, starts one access from
+a master on ``cfg_clk_out`` and asserts ``core_rst_n`` alone a quarter cycle after a chosen core
+edge, for 64 core cycles. The offsets run from 3 core cycles before the access's handshake to 16
+after its undisturbed response, so both ``cfg_clk`` phases are taken. Both targets run in about a
+second and write their logs to ``build/checks/core_reset_sweep/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - access
+     - points
+     - effect checked after the release
+   * - ``STATUS`` write 1 to clear
+     - 24
+     - ``OVR_PEAK`` and ``BAD_OPCODE`` set beforehand and cleared, ``OVR_POWER`` kept; SLVERR
+       allows both cleared or neither
+   * - ``CONTROL`` write ``0x0A01``
+     - 24
+     - ``RAMP_SHIFT`` reads 10, and ``ARMED`` follows the arm where the reset leaves it visible
+   * - ``CAPTURE_CONTROL`` arm
+     - 24
+     - the post-trigger count and the armed state, with no capture triggered
+   * - ``QUEUE_HI`` push
+     - 28
+     - a response shown before ``cfg_clk_out`` stopped is OKAY, a push in flight is SLVERR with
+       ``PUSH_ERROR``, a push accepted after the release follows the clear's edge 4 rule,
+       ``QUEUE_LEVEL`` reads 0 and a later push is taken
+   * - ramp word, high half
+     - 32
+     - the whole 64-bit word on OKAY, the old or the new word on SLVERR, the next word unchanged
+
+At every point the bench also checks the clock: ``cfg_clk_out`` toggles at core edge +1 after the
+fall, is low from edge +2, rises first at edge 5 after the release and has no phase shorter than a
+core cycle. The slave's outputs hold while the clock is stopped, and no response shows later than
+edge +1 of the fall. An unknown response, a third response code or an access without a response
+within 300 core cycles fails.
+
+Release 1.5's RTL fails the sweep: ``CONTROL``, ``CAPTURE_CONTROL`` and ramp writes cut at offsets
++0 to +2 are answered OKAY and not carried out, and ``cfg_clk_out`` stops one edge earlier and
+restarts at edge 4.
+
+What it does not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+The simulation has no delays, so every bring-up gives the same ``cfg_clk`` phase and a reset
+edge never falls inside a register's setup and hold window. ``s_axi_bready`` and
+``s_axi_rready`` stay high, so no response is held back across a reset. An arm that the core side
+took before the fall is cleared by the reset and cannot be seen (20 points each for ``CONTROL``
+and ``CAPTURE_CONTROL``), nor can an entry that the queue's clear empties before the scheduler
+takes it (9 points). Only arming is tested, not disarming. The ``STATUS`` write clears two of the
+five sticky bits. A push accepted after the release is tried at edge 1 only. Reads are not swept
+here.

@@ -317,7 +317,9 @@ names the testbench run (``+test=``) or the script that covers the case.
      - Release 1.6 answers every access that a core reset cuts SLVERR
        (``command_cut``), so an OKAY answer means the access was carried out.
      - bench ``r2_axi_core_reset`` (core reset swept over each cycle of a ramp
-       write, a ramp read and a capture read), ``runs/reset_eco_1_6.rst``
+       write, a ramp read and a capture read), ``make check-core-reset-sweep``
+       (``STATUS``, ``CONTROL``, ``CAPTURE_CONTROL``, ``QUEUE_HI`` and ramp
+       writes), ``runs/reset_eco_1_6.rst``
    * - E4
      - A ``TIME_LOAD`` write in the cycle before a load gives ticks 2 cycles
        apart, and the tick spacing was stated without that condition.

@@ -187,11 +187,12 @@ What a reset of one domain alone does to the others:
      - ``cfg_clk`` stops, and the AXI4-Lite slave and the master hold their
        state. An access in flight completes after the release. A ramp access,
        a capture read, or a ``CONTROL``, ``STATUS`` or ``CAPTURE_CONTROL``
-       write whose request had been passed to the core side and which was not
-       yet answered when ``cfg_clk_out`` stopped is answered SLVERR. It may or may not
-       have been carried out, and software repeats it. A capture read answered
-       so returns 0, and a ramp read returns data that is not the word's. An
-       access answered OKAY was carried out. The queue is
+       write whose request had been passed to the core side is answered SLVERR
+       when ``cfg_clk_out`` stopped before the slave had taken the core side's
+       answer. It may or may not have been carried out, and software repeats
+       it. A capture read answered so returns 0, and a ramp read returns data
+       that is not the word's. An access answered OKAY was carried out, also
+       where its response shows only after the release. The queue is
        emptied. Its write side is cleared at the first ``cfg_clk`` edges after
        the release, the read side stays empty until that clear is
        acknowledged, and ``QUEUE_LEVEL`` reads 0 until then. Counting the rising edges of ``cfg_clk_out`` from the

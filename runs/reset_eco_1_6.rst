@@ -199,6 +199,14 @@ On M4's layout (``make reset-eco-checks``, ``reset-eco-handoff``, ``check-reset-
        order
    * - ``make check-reset-crossing-cases``
      - the four hand-written cases exit 0, 1, 1 and 2 as expected
+   * - ``make check-core-reset-sweep`` (commit c9d02c7, on the patched RTL)
+     - CORE RESET SWEEP PASS, 132 points: ``STATUS``, ``CONTROL`` and ``CAPTURE_CONTROL`` 22 OKAY
+       and 2 SLVERR each, ``QUEUE_HI`` 18 and 10, ramp high half 24 and 8, every OKAY carried out
+       where the effect survives the reset; a response first at core edge +1 once in each kind
+   * - ``make check-core-reset-sweep-1.5``
+     - release 1.5's RTL fails as it must: ``CONTROL``, ``CAPTURE_CONTROL`` and ramp writes cut at
+       +0 to +2 answered OKAY and not carried out; ``cfg_clk_out`` stops one edge earlier and
+       restarts at edge 4
 
 Sign-off's verdict lines of S3 (S4's are the same, with 30 checks)::
 
@@ -294,5 +302,6 @@ Open
 - A ramp read answered SLVERR after a core reset returns the data of an earlier ramp access, as
   the interface states; only a capture read returns 0.
 - The bench checks the cut accesses at each core cycle of one ramp write, one ramp read and one
-  capture read (``r2_axi_core_reset``); a cut ``CONTROL``, ``STATUS`` or ``CAPTURE_CONTROL``
-  write is not swept.
+  capture read (``r2_axi_core_reset``), and the core reset sweep the cut ``STATUS``, ``CONTROL``,
+  ``CAPTURE_CONTROL``, ``QUEUE_HI`` and ramp writes, on the RTL without delays and with the
+  ready signals held high (``doc/checks.rst``).

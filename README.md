@@ -87,6 +87,7 @@ from release 1.5's by at most 0.2 ps.
 | ECO of release 1.2 | metal-only, on release 1.1's spares | 0 cells added or moved, 19 nets rerouted, V4 to M9 unchanged | ECO sign-off, frozen and goals |
 | ECO of release 1.6 | metal-only, on release 1.1's spares | 0 cells added, removed or moved, 72 nets rerouted on M2 to M4, V7 to M9 unchanged; nine of the nets lose wires on M5 to M7; the top's LEF equals release 1.5's | sign-off frozen and goals (S3, S4), `make reset-eco-wires`, `reset-eco-xor`, `reset-eco-handoff` |
 | asynchronously cleared registers | their outputs reach synchronizer stages and one registered copy only | synthesized netlists: release 1.6's top and the partition pass; release 1.5's top fails (57 registers) | `make check-reset-crossing`, `check-reset-crossing-1.5` |
+| access cut by a core reset alone | answered OKAY only when carried out | release 1.6's RTL: 132 points over five writes pass, and the bench's ramp and capture sweeps; release 1.5's fails (OKAY not carried out at +0 to +2) | `make check-core-reset-sweep`, `check-core-reset-sweep-1.5`, bench `r2_axi_core_reset` |
 | recovery of release 1.3 | no cell added, removed or moved, no net rerouted, every metal and via layer unchanged | 0, 0, 0, 0; 19,750 and 18,932 cells resized; GDS differs on 97/0 and 98/0 only | sign-off frozen and goals, `make leak-xor` |
 | grid stage of release 1.4 | no cell moved, no signal net rerouted | 0 moved, no signal net rerouted, netlist byte-identical; 151 M7 straps, 5,738 V6 arrays, 27,746 decap cells in place of filler; GDS differs on M7, V6 and the decap's cell layers only | sign-off frozen and goals, `make grid-netlist`, `grid-xor` |
 | hand-off abstracts | the partition's unchanged | the partition's LEF equals release 1.2's; the top's gains the new M7 straps as supply pins (releases 1.4 and 1.5) | `make leak-handoff`, `grid-handoff`, `strip-handoff` |
@@ -178,6 +179,7 @@ minutes a level.
 | `make signoff` | both levels of release 1.1 rebuilt to GDS, the ECO of release 1.2 applied to the top, release 1.3's recovery at both levels, release 1.4's grid stage, release 1.5's strip stage and release 1.6's ECO on the top, then, five jobs at a time, sign-off at full load at TT and SS of the recovered partition and release 1.6's top, the project's own checks on them, the extraction correlation, the context timing, the shift checks and the power of each operating mode on release 1.6's top (`power-1.6`) |
 | `make reset-eco`, `reset-eco-checks`, `reset-eco-handoff`, `reset-eco-picture` | release 1.6's ECO on the strip stage's top with its GDS and parasitics, its project checks (clock reports and slew, SLVT share, floorplan, flat timing, equivalence, scan shift, four-state reset on netlists and RTL, signal wires, layer XOR, reset crossing), its views with the LEF compared with release 1.5's, and the picture with the used spares marked |
 | `make check-reset-crossing`, `check-reset-crossing-1.5`, `check-reset-crossing-cases` | the reset crossing check on both levels of release 1.6, on release 1.5's top (which must fail) and on its hand-written cases |
+| `make check-core-reset-sweep`, `check-core-reset-sweep-1.5` | a core reset swept over every core edge of a cut `STATUS`, `CONTROL`, `CAPTURE_CONTROL`, `QUEUE_HI` and ramp write on release 1.6's RTL, and on release 1.5's, which must fail |
 | `make strip`, `strip-checks`, `strip-handoff`, `strip-picture` | release 1.5's strip stage on the grid stage's top with its GDS and parasitics, its project checks (netlist identity, signal wires, feed list, floorplan, clock reports and slew, flat timing, layer XOR, endpoint comparison), its views, and the picture of the straps |
 | `make shift-power`, `shift-drop`, `shift-ir` | scan shift power of both levels at SS and TT from a shift simulation, and its drop against full load tile by tile and node by node on the grid |
 | `make context-extraction`, `context-timing`, `context-flat-timing` | each partition instance extracted with the top's M7 above it, timed at SS and FF in both modes against its own extraction, and flat timing on those extractions |
@@ -218,7 +220,7 @@ drop signed off at full load at TT and SS at both levels, the strip stage with i
 and picture, scan shift power with its drop on the grid, the partitions timed under the top's
 straps, and flat timing on those extractions; the extraction correlation with the open extractor;
 release 1.6's three core reset fixes in the top's RTL, wired from the spares with the project's
-checks, views and picture, and the reset crossing check; the project's clock region, clock slew, gating, SLVT, floorplan, scan shift, four-state reset,
+checks, views and picture, the reset crossing check and the core reset sweep; the project's clock region, clock slew, gating, SLVT, floorplan, scan shift, four-state reset,
 flat timing, equivalence and proof checks.
 
 Releases 1.1 and 1.2 are still rebuilt as the recovery's start. CI routes release 1.1, applies
@@ -230,9 +232,10 @@ Open:
 
 - release 1.6 has had no release run from a fresh clone; its figures come from runs in a build folder
   rebuilt from empty, the top's on the layout of commit 189b101 (`runs/reset_eco_1_6.rst`);
-- the bench sweeps a core reset over every core cycle of one ramp write, one ramp read and one
-  capture read; a `CONTROL`, `STATUS` or `CAPTURE_CONTROL` write cut by a core reset is answered
-  SLVERR by the same flag but is not swept;
+- the core reset sweep (`make check-core-reset-sweep`, `doc/checks.rst`) runs on the RTL without
+  delays, with `s_axi_bready` and `s_axi_rready` held high; an arm that the core side took before
+  the fall cannot be seen after it, and reads other than the locked bench's ramp and capture reads
+  are not swept;
 - a ramp read that a core reset cuts is answered SLVERR with the data of an earlier ramp access,
   as the interface states; only a cut capture read returns 0;
 - scan shift's drop: full load bounds it at every node of the top but not in the partition's
