@@ -1,6 +1,7 @@
 # power of the top in one operating mode at one corner, each partition counted with its own run of
 # the same mode and corner, on release 1.2's layouts or release 1.3's
 include = ["signoff/sardana_duc_eco_common.toml", "signoff/$feeds.toml", "signoff/power/$scenario.toml", "build/power/$release-$scenario-$corner.partition.toml"]
+design = "designs/sardana_duc_eco.json"
 name = "$release-$scenario-$corner"
 
 [vars]
