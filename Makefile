@@ -300,7 +300,7 @@ checks-1.2: $(OWN_CHECKS)
 RELEASE_PARALLEL ?= 5
 RELEASE_SIGNOFF := duc_partition_full duc_partition_full_ss sardana_duc_reset sardana_duc_reset_ss
 RELEASE_CHECKS = $(filter-out %-clock-slew,$(LEAK_CHECKS) $(GRID_CHECKS) $(STRIP_CHECKS)) release-clock-slew \
-  extraction-correlation context-timing context-flat-timing shift-drop shift-ir leak-handoff grid-handoff strip-handoff \
+  extraction-correlation context-timing context-flat-timing release-shift leak-handoff grid-handoff strip-handoff \
   $(RESET_ECO_CHECKS) reset-eco-handoff
 run-signoff-sardana_duc_reset: run-signoff-duc_partition_full
 run-signoff-sardana_duc_reset_ss: run-signoff-duc_partition_full_ss
@@ -310,11 +310,16 @@ release-clock-slew: FORCE
 	status=0; for target in leak-clock-slew grid-clock-slew strip-clock-slew; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
+# The shift checks read the same full-load power runs, and each check's own make calls can start
+# one, so they run in turn as well.
+release-shift: FORCE
+	status=0; for target in shift-drop shift-ir; do $(MAKE) $$target || status=1; done; exit $$status
+
 signoff: FORCE
 	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff strip strip-handoff \
 	  reset-eco-src reset-eco-synth reset-eco
 	$(MAKE) -k -j $(RELEASE_PARALLEL) $(RELEASE_SIGNOFF:%=run-signoff-%) power-1.6 $(RELEASE_CHECKS)
-.PHONY: signoff release-clock-slew
+.PHONY: signoff release-clock-slew release-shift
 
 # partition abstract from the placed database
 $(BUILD)/duc_partition/duc_partition.lef: $(BUILD)/duc_partition/place.odb flow/abstract.tcl
