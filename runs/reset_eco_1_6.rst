@@ -294,6 +294,66 @@ The static drop of the full-load runs equals S3's and S4's (1.562% / 1.610% at T
 half-carrier runs: carrier 1's gated region draws 0.42% (TT) and 0.39% (SS) of carrier 0's
 dynamic power, against 5%.
 
+Release run
+-----------
+
+A fresh clone of commit 65cc0a1 with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--release`` from 02:29 to 05:04 UTC (2 h 34 min). The rebuild of releases 1.1 to 1.6
+took 35 minutes, and every final DEF equals the record's: partition ``cbea4f73``, release 1.1's top
+``c04e0db9``, release 1.2 ``ac8b0925``, release 1.3 ``b94e53b8`` and ``4efc28ad``, release 1.4
+``c403c7e7``, release 1.5 ``9d802d99``, release 1.6 ``1202d9cf`` (GDS ``01e80649``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - partition, TT (``duc_partition_full``)
+     - SIGNOFF PASS, 27 checks: +10.776 / +8.616 ps, 71.754 mW
+   * - partition, SS (``duc_partition_full_ss``)
+     - SIGNOFF PASS, 27 checks: 59.315 mW
+   * - top, TT (``sardana_duc_reset``)
+     - SIGNOFF PASS, 30 checks: +7.807 / +12.748 ps, 394.62 mW
+   * - top, SS (``sardana_duc_reset_ss``)
+     - SIGNOFF PASS, 30 checks: +7.807 / +12.748 ps, 335.64 mW
+   * - ``power-1.6``
+     - 18 runs, the figures of P1; dropped region 0.42% / 0.39%
+   * - project checks
+     - every target passed (clock reports and slew, shares, floorplans, flat timing of releases 1.3
+       to 1.6, equivalence, scan shift, four-state reset, layer XOR, LEF comparisons, netlist and
+       wire checks, reset crossing, extraction correlation, context timing), with ``strip-timing``
+       open under ``strip_endpoint_loss``, except ``shift-drop`` and ``shift-ir`` (below)
+
+The clone did not sit beside the locked limits, so sign-off's lock check had nothing to compare
+(N/A) and each level counts one check fewer than release 1.5's release run. ``signoff lock`` in a
+checkout of 65cc0a1 beside them gave LOCK PASS (46 locked files, none missing or changed).
+
+``shift-drop`` and ``shift-ir`` were not made: the strip top's full-load power runs that they read
+stopped at once with "there is no file design.json". Release 1.6 had moved the design file out of
+``signoff/sardana_duc_eco_common.toml`` and left ``signoff/power/sardana_duc.toml`` without one,
+which commit 355f544 mends (make exit 2). In the same clone and build folder at 355f544, a first
+try with ``HOLD_FLOW=1`` failed another way: with held inputs every make call streams the strip
+top's GDS again and so restarts its power runs, and the make calls of ``shift-drop`` and
+``shift-ir`` started the TT run together (another run using its folder). Commit 6393ff8 runs the
+two checks in turn in ``make signoff`` (``release-shift``), and ``make release-shift`` there, without
+``HOLD_FLOW``, gave:
+
+exit 0 (05:43 to 06:14 UTC). The strip stage was taken again (the netlist and DEF unchanged; GDS
+``3e004598`` as before) and its full-load power runs at SS and TT were made. ``shift-drop`` is open
+under ``shift_drop_bound`` as in release 1.5 (56 and 57 of 1,851 partition tiles, 86 and 90 of
+10,127 top tiles at SS and TT), and ``shift-ir`` gives the top 0.74% / 0.71% at SS and 0.60% /
+0.58% at TT, every node at most 0.516 of its full-load drop, with the partition's ingest band open
+under the same row::
+
+    SHIFT DROP OPEN: tiles draw more in shift than at full load, listed in signoff/pending as shift_drop_bound
+    SHIFT IR PASS sardana_duc SS VDD: shift drops 0.7386% at worst, full load 1.6356%; every node drops less in shift, at most 0.516 of its full-load drop
+    SHIFT IR OPEN duc_partition TT VSS: 6714 nodes drop more in shift than at full load, the most by 0.0790 mV at clkbuf_leaf_2__1249_, ...
+
+At 355f544 in the same build, ``make check-core-reset-sweep`` printed CORE RESET SWEEP PASS and
+``check-core-reset-sweep-1.5`` failed release 1.5's RTL as it must. Later commits change records
+and documents only.
+
 Open
 ----
 

@@ -25,7 +25,12 @@ full load at TT and SS (S1, S2), and **SIGNOFF PASS** (30 checks) for release 1.
 load at TT (S3): setup +7.807 ps and hold +12.748 ps (release 1.5: +7.752, +12.748), 394.62 mW,
 static drop 1.562% / 1.610%, and at SS (S4), 30 checks, the same slack, 335.64 mW and drop 1.635% /
 1.643% (release 1.5: 1.64% / 1.64%). The project's checks of the top pass, the equivalence of
-its final netlist to the patched RTL among them. Release 1.6 has had no release run from a fresh clone.
+its final netlist to the patched RTL among them. A release run from a fresh clone of commit
+65cc0a1 (`make signoff SIGNOFF_FLAGS=--release`, 2 h 34 min) rebuilt every release byte for byte and
+gave SIGNOFF PASS at both levels and corners with the same figures, but exited 2: the shift checks'
+power runs of release 1.5's top had lost their design file. With that mended (355f544) and the
+shift checks run in turn (6393ff8), they passed in the same build, open under `shift_drop_bound`
+as before ([runs/reset_eco_1_6.rst](runs/reset_eco_1_6.rst), *Release run*).
 
 Release 1.5 (commit 5f8b982) signed off the static drop at full load at SS as well as TT with five
 M7 straps over the queue SRAM ([doc/slow_corner.rst](doc/slow_corner.rst),
@@ -230,8 +235,11 @@ them; the recovery, the grid and strip stages, release 1.6's ECO and their check
 
 Open:
 
-- release 1.6 has had no release run from a fresh clone; its figures come from runs in a build folder
-  rebuilt from empty, the top's on the layout of commit 189b101 (`runs/reset_eco_1_6.rst`);
+- release 1.6's release run is not one uninterrupted `make signoff` with exit 0: the shift checks
+  were made after two fixes in the same clone and build, and sign-off's lock check had no locked
+  limits beside the clone (N/A there; `signoff lock` on a checkout of 65cc0a1 passes);
+- the shift checks still read release 1.5's strip top, not release 1.6's, whose wiring differs in
+  72 nets;
 - the core reset sweep (`make check-core-reset-sweep`, `doc/checks.rst`) runs on the RTL without
   delays, with `s_axi_bready` and `s_axi_rready` held high; an arm that the core side took before
   the fall cannot be seen after it, and reads other than the locked bench's ramp and capture reads
