@@ -335,7 +335,7 @@ stopped at once with "there is no file design.json". Release 1.6 had moved the d
 which commit 355f544 mends (make exit 2). In the same clone and build folder at 355f544, a first
 try with ``HOLD_FLOW=1`` failed another way: with held inputs every make call streams the strip
 top's GDS again and so restarts its power runs, and the make calls of ``shift-drop`` and
-``shift-ir`` started the TT run together (another run using its folder). Commit 6393ff8 runs the
+``shift-ir`` started the TT run together (another run using its folder). Commit bc51b53 runs the
 two checks in turn in ``make signoff`` (``release-shift``), and ``make release-shift`` there, without
 ``HOLD_FLOW``, gave:
 

@@ -29,7 +29,7 @@ its final netlist to the patched RTL among them. A release run from a fresh clon
 65cc0a1 (`make signoff SIGNOFF_FLAGS=--release`, 2 h 34 min) rebuilt every release byte for byte and
 gave SIGNOFF PASS at both levels and corners with the same figures, but exited 2: the shift checks'
 power runs of release 1.5's top had lost their design file. With that mended (355f544) and the
-shift checks run in turn (6393ff8), they passed in the same build, open under `shift_drop_bound`
+shift checks run in turn (bc51b53), they passed in the same build, open under `shift_drop_bound`
 as before ([runs/reset_eco_1_6.rst](runs/reset_eco_1_6.rst), *Release run*).
 
 Release 1.5 (commit 5f8b982) signed off the static drop at full load at SS as well as TT with five
