@@ -68,11 +68,12 @@ grid-clock-report: $(GRID)/sardana_duc/clock_report_func.txt $(GRID)/sardana_duc
 	@! grep -q "^CLOCK REPORT FAIL" $^
 
 # clock slew through a flow folder with the recovered partition and the grid stage's top
-grid-clock-slew: $(call grid_input,final.spef)
+grid-clock-slew: $(call grid_input,final.spef) $(EXTRACTION_OUT)/duc_partition/open.spef
 	@mkdir -p $(GRID)/flow
 	ln -sfn ../../leak/duc_partition $(GRID)/flow/duc_partition
 	ln -sfn ../sardana_duc $(GRID)/flow/sardana_duc
-	$(MAKE) clock-slew CLOCK_SLEW_FLOW=$(GRID)/flow
+	$(MAKE) clock-slew CLOCK_SLEW_FLOW=$(GRID)/flow $(CLOCK_SLEW_OPEN_PARTITION) \
+	  CLOCK_SLEW_SPEF_sardana_duc=$(GRID)/sardana_duc/final.spef
 
 # flat timing on the open extractor's parasitics of the top and sign-off's of the partition
 grid-flat-timing: $(call grid_input,final.v) $(call grid_input,final.spef) $(LEAK)/start/duc_partition/parasitics/SS.spef

@@ -34,8 +34,9 @@ $(foreach level,$(LEVELS),$(LEAK)/flow/$(level)/final.odb): $(LEAK)/flow/%/final
 	@mkdir -p $(LEAK)/flow
 	ln -sfn ../$* $(LEAK)/flow/$*
 
-leak-clock-slew: $(foreach level,$(LEVELS),$(LEAK)/flow/$(level)/final.odb)
-	$(MAKE) clock-slew CLOCK_SLEW_FLOW=$(LEAK)/flow
+leak-clock-slew: $(foreach level,$(LEVELS),$(LEAK)/flow/$(level)/final.odb $(EXTRACTION_OUT)/$(level)/open.spef)
+	$(MAKE) clock-slew CLOCK_SLEW_FLOW=$(LEAK)/flow $(CLOCK_SLEW_OPEN_PARTITION) \
+	  CLOCK_SLEW_SPEF_sardana_duc=$(EXTRACTION_OUT)/sardana_duc/open.spef
 
 # The gating share is checked in the partition only because the top registers have no carrier gate.
 leak-gating-share: $(call leak_input,duc_partition,final.odb) scripts/gating_share.tcl

@@ -102,11 +102,12 @@ reset-eco-slvt-share: $(call reset_input,final.odb) scripts/slvt_share.tcl
 	@tail -2 $(RESET_TOP)/slvt_share.txt.log
 	@grep -q "^SLVT SHARE PASS" $(RESET_TOP)/slvt_share.txt.log
 
-reset-eco-clock-slew: $(call reset_input,final.spef)
+reset-eco-clock-slew: $(call reset_input,final.spef) $(EXTRACTION_OUT)/duc_partition/open.spef
 	@mkdir -p $(RESET_ECO)/flow
 	ln -sfn ../../leak/duc_partition $(RESET_ECO)/flow/duc_partition
 	ln -sfn ../sardana_duc $(RESET_ECO)/flow/sardana_duc
-	$(MAKE) clock-slew CLOCK_SLEW_FLOW=$(RESET_ECO)/flow
+	$(MAKE) clock-slew CLOCK_SLEW_FLOW=$(RESET_ECO)/flow $(CLOCK_SLEW_OPEN_PARTITION) \
+	  CLOCK_SLEW_SPEF_sardana_duc=$(RESET_TOP)/final.spef
 
 reset-eco-flat-timing: $(call reset_input,final.v) $(call reset_input,final.spef) $(LEAK)/start/duc_partition/parasitics/SS.spef
 	$(MAKE) flat-timing FLAT_TOP=$(RESET_TOP) FLAT_PARTITION=$(LEAK)/duc_partition \

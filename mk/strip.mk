@@ -74,11 +74,12 @@ strip-clock-report: $(STRIP)/sardana_duc/clock_report_func.txt $(STRIP)/sardana_
 	@grep -H "^CLOCK REPORT" $^
 	@! grep -q "^CLOCK REPORT FAIL" $^
 
-strip-clock-slew: $(call strip_input,final.spef)
+strip-clock-slew: $(call strip_input,final.spef) $(EXTRACTION_OUT)/duc_partition/open.spef
 	@mkdir -p $(STRIP)/flow
 	ln -sfn ../../leak/duc_partition $(STRIP)/flow/duc_partition
 	ln -sfn ../sardana_duc $(STRIP)/flow/sardana_duc
-	$(MAKE) clock-slew CLOCK_SLEW_FLOW=$(STRIP)/flow
+	$(MAKE) clock-slew CLOCK_SLEW_FLOW=$(STRIP)/flow $(CLOCK_SLEW_OPEN_PARTITION) \
+	  CLOCK_SLEW_SPEF_sardana_duc=$(STRIP)/sardana_duc/final.spef
 
 strip-flat-timing: $(call strip_input,final.v) $(call strip_input,final.spef) $(LEAK)/start/duc_partition/parasitics/SS.spef
 	$(MAKE) flat-timing FLAT_TOP=$(STRIP)/sardana_duc FLAT_PARTITION=$(LEAK)/duc_partition \

@@ -10,7 +10,8 @@ proc fail {message} {
   lappend failures $message
 }
 
-# extracted wires of the final layout
+# extracted wires of the final layout, as the open extractor gives them with the platform's via
+# resistances (flow/extract.tcl), which matched sign-off's extraction at every endpoint compared
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -21,7 +22,13 @@ foreach net [$block getNets] {
 if {!$routed} {
   error "$::env(IN_DB) has no routed wires"
 }
-extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {![info exists ::env(SPEF)] || $::env(SPEF) eq ""} {
+  error "no SPEF of the final layout given"
+}
+if {![file isfile $::env(SPEF)] || [file size $::env(SPEF)] == 0} {
+  error "no SPEF $::env(SPEF)"
+}
+read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -217,6 +224,34 @@ foreach net [dict keys $clock_nets] {
 
 if {[llength $stray]} {
   fail "[llength $stray] clock nets reached from no clock port, such as [lrange $stray 0 4]"
+}
+
+# every clock net's driver annotated from the SPEF
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  error "unread parasitic annotation report: [string range $annotation 0 200]"
+}
+set unannotated {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name ne ""} {
+    dict set unannotated [string map {\\ {}} $name] 1
+  }
+}
+set bare {}
+foreach net [dict keys $clock_nets] {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [dict exists $unannotated [$bterm getName]]} {
+      lappend bare [plain_name $net]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [dict exists $unannotated "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]"]} {
+    lappend bare [plain_name $net]
+  }
+}
+if {[llength $bare]} {
+  fail "[llength $bare] clock nets without parasitics in $::env(SPEF), such as [lrange $bare 0 4]"
 }
 
 # The timer leaves the cfg_clk divider output out of the clock network because it reaches the clock
