@@ -291,35 +291,36 @@ checks-1.2: $(OWN_CHECKS)
 .PHONY: checks-1.2
 
 # make signoff rebuilds both levels of release 1.1 to GDS, applies the ECO of release 1.2 to the
-# top, the leakage recovery of release 1.3 to both levels, and the grid stage of release 1.4 and the
-# strip stage of release 1.5 and the ECO of release 1.6 to the top. It then signs off what ships,
-# release 1.3's partition and release 1.6's top, at full load at TT and at SS, each top after the partition run of its
-# corner, and runs the project checks and the power of each operating mode beside them. Jobs go
-# RELEASE_PARALLEL at a time on pinned thread counts (sign-off 4, power 3). Every job runs even if
-# another failed, and the target fails if any did.
+# top, the leakage recovery of release 1.3 to both levels, and the grid stage of release 1.4, the
+# strip stage of release 1.5, the ECO of release 1.6 and the trunk ECO of release 1.7 to the top. It
+# then signs off what ships, release 1.3's partition and release 1.7's top, at full load at TT and
+# at SS, each top after the partition run of its corner, and runs the project checks and the power
+# of each operating mode beside them. Jobs go RELEASE_PARALLEL at a time on pinned thread counts
+# (sign-off 4, power 3). Every job runs even if another failed, and the target fails if any did.
+# The clock slew check runs on what ships (trunk-eco-clock-slew, both levels): the tops of releases
+# 1.2 to 1.6 keep release 1.1's west core_clk feed and miss its limit at the west branch buffer, a
+# listed miss that make leak-clock-slew, grid-clock-slew, strip-clock-slew and reset-eco-clock-slew
+# still show.
 RELEASE_PARALLEL ?= 5
-RELEASE_SIGNOFF := duc_partition_full duc_partition_full_ss sardana_duc_reset sardana_duc_reset_ss
-RELEASE_CHECKS = $(filter-out %-clock-slew,$(LEAK_CHECKS) $(GRID_CHECKS) $(STRIP_CHECKS)) release-clock-slew \
-  extraction-correlation context-timing context-flat-timing release-shift leak-handoff grid-handoff strip-handoff \
-  $(RESET_ECO_CHECKS) reset-eco-handoff
+RELEASE_SIGNOFF := duc_partition_full duc_partition_full_ss sardana_duc_trunk sardana_duc_trunk_ss
+RELEASE_CHECKS = $(filter-out %-clock-slew,$(LEAK_CHECKS) $(GRID_CHECKS) $(STRIP_CHECKS) $(RESET_ECO_CHECKS)) \
+  $(TRUNK_ECO_CHECKS) extraction-correlation context-timing context-flat-timing release-shift leak-handoff grid-handoff \
+  strip-handoff reset-eco-handoff trunk-eco-handoff
+run-signoff-sardana_duc_trunk: run-signoff-duc_partition_full
+run-signoff-sardana_duc_trunk_ss: run-signoff-duc_partition_full_ss
 run-signoff-sardana_duc_reset: run-signoff-duc_partition_full
 run-signoff-sardana_duc_reset_ss: run-signoff-duc_partition_full_ss
 
-# The clock slew checks of the three releases share the partition's reports, so they run in turn.
-release-clock-slew: FORCE
-	status=0; for target in leak-clock-slew grid-clock-slew strip-clock-slew; do $(MAKE) $$target || status=1; done; \
-	exit $$status
-
 # The shift checks read the same full-load power runs, and each check's own make calls can start
-# one, so they run in turn as well.
+# one, so they run in turn.
 release-shift: FORCE
 	status=0; for target in shift-drop shift-ir; do $(MAKE) $$target || status=1; done; exit $$status
 
 signoff: FORCE
 	$(MAKE) gds-duc_partition views gds-sardana_duc eco-src eco-synth eco-gds leak leak-handoff grid grid-handoff strip strip-handoff \
-	  reset-eco-src reset-eco-synth reset-eco
-	$(MAKE) -k -j $(RELEASE_PARALLEL) $(RELEASE_SIGNOFF:%=run-signoff-%) power-1.6 $(RELEASE_CHECKS)
-.PHONY: signoff release-clock-slew release-shift
+	  reset-eco-src reset-eco-synth reset-eco trunk-eco
+	$(MAKE) -k -j $(RELEASE_PARALLEL) $(RELEASE_SIGNOFF:%=run-signoff-%) power-1.7 $(RELEASE_CHECKS)
+.PHONY: signoff release-shift
 
 # partition abstract from the placed database
 $(BUILD)/duc_partition/duc_partition.lef: $(BUILD)/duc_partition/place.odb flow/abstract.tcl
@@ -372,3 +373,4 @@ include mk/context.mk
 include mk/shift_power.mk
 include mk/reset_eco.mk
 include mk/reset_crossing.mk
+include mk/trunk_eco.mk

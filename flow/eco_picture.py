@@ -1,6 +1,7 @@
 import pya
 
-# routed top from its GDS, with the used spares and the rerouted wires drawn over it
+# routed top from its GDS, with the used spares or a new trunk wire (red) and the rerouted wires
+# (yellow) drawn over it
 view = pya.LayoutView()
 view.load_layout(gds, True)
 layout = view.cellview(0).layout()
@@ -8,7 +9,7 @@ top = layout.top_cell()
 dbu_per_micron = 1000.0
 scale = 1.0 / (dbu_per_micron * layout.dbu)
 
-spares = layout.layer(pya.LayerInfo(1000, 0, "ECO spares"))
+spares = layout.layer(pya.LayerInfo(1000, 0, "ECO spares or trunk"))
 wires = layout.layer(pya.LayerInfo(1001, 0, "ECO wires"))
 for line in open(marks):
     fields = line.split()
@@ -18,6 +19,11 @@ for line in open(marks):
     elif fields[0] == "wire":
         box = [int(int(value) * scale) for value in fields[3:7]]
         top.shapes(wires).insert(pya.Box(*box))
+    elif fields[0] == "trunk":
+        box = [int(int(value) * scale) for value in fields[3:7]]
+        top.shapes(spares).insert(pya.Box(*box))
+    else:
+        raise ValueError(f"unknown mark: {line.strip()}")
 
 view.add_missing_layers()
 view.max_hier()

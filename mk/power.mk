@@ -18,18 +18,22 @@ POWER_LAYOUT_sardana_duc_leak := $(LEAK)/sardana_duc
 POWER_LAYOUT_sardana_duc_grid := $(GRID)/sardana_duc
 POWER_LAYOUT_sardana_duc_strip := $(STRIP)/sardana_duc
 POWER_LAYOUT_sardana_duc_reset := build/reset_eco/sardana_duc
+POWER_LAYOUT_sardana_duc_trunk := build/trunk_eco/sardana_duc
 POWER_PARTITION_sardana_duc_eco := duc_partition
 POWER_PARTITION_sardana_duc_leak := duc_partition_leak
 POWER_PARTITION_sardana_duc_grid := duc_partition_leak
 POWER_PARTITION_sardana_duc_strip := duc_partition_leak
 POWER_PARTITION_sardana_duc_reset := duc_partition_leak
+POWER_PARTITION_sardana_duc_trunk := duc_partition_leak
 POWER_FEEDS_sardana_duc_eco := sardana_duc_feeds
 POWER_FEEDS_sardana_duc_leak := sardana_duc_feeds
 POWER_FEEDS_sardana_duc_grid := sardana_duc_grid_feeds
 POWER_FEEDS_sardana_duc_strip := sardana_duc_strip_feeds
 POWER_FEEDS_sardana_duc_reset := sardana_duc_strip_feeds
-# release 1.6's top has its own design (the patched RTL) and synthesis netlist
+POWER_FEEDS_sardana_duc_trunk := sardana_duc_strip_feeds
+# the tops of releases 1.6 and 1.7 have their own design (the patched RTL) and synthesis netlist
 POWER_TOML_sardana_duc_reset := sardana_duc_reset
+POWER_TOML_sardana_duc_trunk := sardana_duc_reset
 power_toml = $(or $(POWER_TOML_$(1)),sardana_duc)
 
 # A run passes when sign-off's power check passes; the .done file marks it. At the top each partition
@@ -79,10 +83,10 @@ $(foreach release,sardana_duc_eco sardana_duc_leak,$(foreach scenario,$(POWER_SC
 $(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
   $(eval $(call power_partition_run,duc_partition_leak,$(scenario),$(corner))) \
   $(eval $(call power_top_run,sardana_duc_leak,$(scenario),$(corner)))))
-# the tops of releases 1.4, 1.5 and 1.6, with the partition of release 1.3
-$(foreach release,sardana_duc_grid sardana_duc_strip sardana_duc_reset,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
+# the tops of releases 1.4 to 1.7, with the partition of release 1.3
+$(foreach release,sardana_duc_grid sardana_duc_strip sardana_duc_reset sardana_duc_trunk,$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
   $(eval $(call power_top_run,$(release),$(scenario),$(corner))))))
-$(foreach release,sardana_duc_grid sardana_duc_strip sardana_duc_reset,$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
+$(foreach release,sardana_duc_grid sardana_duc_strip sardana_duc_reset sardana_duc_trunk,$(foreach scenario,$(POWER_SCENARIOS_FULL),$(foreach corner,$(POWER_CORNERS_$(scenario)), \
   $(eval $(call power_top_run,$(release),$(scenario),$(corner))))))
 
 power_runs = $(foreach level,$(1),$(foreach scenario,$(POWER_SCENARIOS),$(foreach corner,$(POWER_CORNERS), \
@@ -124,4 +128,7 @@ power-variants-1.5: $(patsubst %.done,%.regions.txt,$(filter-out $(call power_ru
 # that ships, with release 1.3's partition runs of power-1.5.
 power-1.6: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_reset) \
   $(call power_runs_peak,duc_partition_leak sardana_duc_reset)) power-gated-duc_partition_leak
-.PHONY: power-1.2 power-1.3 power-1.4 power-1.5 power-1.6 power-variants-1.5
+# Release 1.7 changes the top's wiring only: the same runs on the layout that ships.
+power-1.7: $(patsubst %.done,%.regions.txt,$(call power_runs,duc_partition_leak sardana_duc_trunk) \
+  $(call power_runs_peak,duc_partition_leak sardana_duc_trunk)) power-gated-duc_partition_leak
+.PHONY: power-1.2 power-1.3 power-1.4 power-1.5 power-1.6 power-1.7 power-variants-1.5

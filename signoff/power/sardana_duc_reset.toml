@@ -1,4 +1,4 @@
-# power of release 1.6's top in one operating mode at one corner, each partition counted with its own
+# power of the top of release 1.6 or 1.7 (the layout named below) in one operating mode at one corner, each partition counted with its own
 # run of the same mode and corner (release 1.3's partition)
 include = ["signoff/sardana_duc_eco_common.toml", "signoff/$feeds.toml", "signoff/power/$scenario.toml", "build/power/$release-$scenario-$corner.partition.toml"]
 design = "designs/sardana_duc_reset.json"

@@ -1,0 +1,54 @@
+set ::clock_tree_built 1
+source flow/corners.tcl
+set_propagated_clock [all_clocks]
+add_shift_mode
+set block [ord::get_db_block]
+
+# The routing blockages that kept the tracks beside the new trunk wire free go.
+set file [open $out/trunk_blockages.txt]
+set listed [split [string trim [read $file]] "\n"]
+close $file
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set entry "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {$entry in $listed} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed != [llength $listed]} {
+  error "$removed of [llength $listed] trunk blockages found"
+}
+puts "trunk eco: $removed routing blockages removed"
+
+# cells, fill and decap as release 1.6 left them
+check_placement
+
+# wiring checks
+set opens [check_routed_layout $out/final_drc.rpt]
+set antennas [check_antennas -report_file $out/final_antenna.rpt]
+puts "final checks: $opens wiring faults, $antennas antenna violations"
+
+# the new trunk wire and the wires of the rerouted nets, for the picture
+set file [open $::env(ECO_NETS)]
+set eco_nets [split [string trim [read $file]] "\n"]
+close $file
+set marks [open $out/eco_marks.txt w]
+set shape [odb::dbShape]
+foreach name [concat [list $::env(TRUNK_NET)] $eco_nets] {
+  set kind [expr {$name eq $::env(TRUNK_NET) ? "trunk" : "wire"}]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [[$block findNet $name] getWire]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      puts $marks "$kind $name [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+  }
+}
+close $marks
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*} $out/final.v
+report_stage final
