@@ -22,7 +22,35 @@ if {$removed != [llength $listed]} {
 }
 puts "trunk eco: $removed routing blockages removed"
 
-# cells, fill and decap as release 1.6 left them
+# Flavour swaps on the paths that the rerouted nets slowed, each to a faster threshold voltage of
+# the same cell: the flavours share footprint, pins and wiring and differ in implant layers only.
+set swapped 0
+foreach {name master_name} $::env(TRUNK_SWAPS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set old [$inst getMaster]
+  if {[regsub {_(L|R|SL)$} [$old getName] {}] ne [regsub {_(L|R|SL)$} $master_name {}]
+      || [$old getName] eq $master_name} {
+    error "$master_name is no other flavour of [$old getName] ($name)"
+  }
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    error "$master_name and [$old getName] differ in size"
+  }
+  if {![$inst swapMaster $master]} {
+    error "$name could not take $master_name"
+  }
+  puts "trunk eco: $name [$old getName] to $master_name"
+  incr swapped
+}
+puts "trunk eco: $swapped flavour swaps"
+
+# cells in their places, fill and decap as release 1.6 left them
 check_placement
 
 # wiring checks

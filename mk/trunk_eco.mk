@@ -7,10 +7,14 @@ TRUNK_NET := core_clk_west_trunk
 # the M6 track of the long run in um; empty takes the root stub's (run W3 of the record tried 1.36)
 TRUNK_Y ?=
 TRUNK_ECO_START := $(RESET_TOP)
+# Flavour swaps, instance and cell, on the two paths that the rerouted nets slowed most at SS
+# (runs/trunk_eco_1_7.rst, W4 and W5): the overrange monitor's products from the equalizer's output
+# and the capture read data.
+TRUNK_SWAPS := u_overrange._3233_ OR2x2_ASAP7_75t_SL u_overrange._4214_ FAx1_ASAP7_75t_SL rebuffer5741 BUFx3_ASAP7_75t_SL
 TRUNK_ECO_TOP_LAYER := M7
 TRUNK_ECO_ENV = LEVEL=sardana_duc OUT=$(TRUNK_TOP) SDC=$(SDC_sardana_duc) SHIFT_SDC=$(SHIFT_SDC_sardana_duc) \
   LEF="$(LEF_sardana_duc)" ECO_NETS=$(TRUNK_TOP)/eco_nets.txt ECO_TOP_LAYER=$(TRUNK_ECO_TOP_LAYER) \
-  TRUNK_NET=$(TRUNK_NET) TRUNK_Y=$(TRUNK_Y) $(LEAK_VIEW_TIMING_sardana_duc)
+  TRUNK_NET=$(TRUNK_NET) TRUNK_Y=$(TRUNK_Y) TRUNK_SWAPS="$(TRUNK_SWAPS)" $(LEAK_VIEW_TIMING_sardana_duc)
 define trunk_eco_stage
 @mkdir -p $(TRUNK_TOP)
 @echo "trunk eco stage $(3)"
@@ -35,7 +39,7 @@ $(TRUNK_TOP)/eco_merged.odb: $(TRUNK_TOP)/eco_merged.sum
 
 $(TRUNK_TOP)/final.sum: $(TRUNK_TOP)/eco_merged.odb flow/load.tcl flow/corners.tcl flow/trunk_eco_finish.tcl \
     $(LAYOUT_HOOKS) $(SDC_sardana_duc) $(SHIFT_SDC_sardana_duc) FORCE
-	$(call stamp,$(LIBERTY) $(LIBERTY_FAST) $(DONT_USE))
+	$(call stamp,$(LIBERTY) $(LIBERTY_FAST) $(DONT_USE) $(TRUNK_SWAPS))
 $(TRUNK_TOP)/final.odb: $(TRUNK_TOP)/final.sum
 	$(call trunk_eco_stage,flow/trunk_eco_finish.tcl,IN_DB=$(TRUNK_TOP)/eco_merged.odb,final)
 $(TRUNK_TOP)/final.def $(TRUNK_TOP)/final.v: $(TRUNK_TOP)/final.odb ;
@@ -95,10 +99,11 @@ trunk-eco-check-floorplan: $(call trunk_input,final.odb) scripts/check_floorplan
 	  | tee $(TRUNK_TOP)/check_floorplan.log
 	@grep -q "^FLOORPLAN CHECK PASS" $(TRUNK_TOP)/check_floorplan.log
 
-# The netlist is release 1.6's, so the equivalence, scan and reset checks of release 1.6 hold for it.
-trunk-eco-netlist: $(call trunk_input,final.v) $(call reset_input,final.v)
-	cmp $(RESET_TOP)/final.v $(TRUNK_TOP)/final.v
-	@echo "TRUNK NETLIST PASS: release 1.7's netlist equals release 1.6's"
+# The netlist is release 1.6's with the flavour swaps, which keep each cell's function.
+trunk-eco-netlist: $(call trunk_input,final.v) $(call reset_input,final.v) scripts/netlist_swaps.py
+	python3 scripts/netlist_swaps.py $(RESET_TOP)/final.v $(TRUNK_TOP)/final.v \
+	  $(foreach index,$(shell seq 1 2 $(words $(TRUNK_SWAPS))),--swap $(word $(index),$(TRUNK_SWAPS)) \
+	  $(word $(shell expr $(index) + 1),$(TRUNK_SWAPS)))
 
 # Every net off the list keeps its wires; the trunk and the nets in its way are wired on M1 to M7.
 trunk-eco-wires: $(call trunk_input,final.def) $(call reset_input,final.def) scripts/eco_wires.py
@@ -108,8 +113,9 @@ trunk-eco-wires: $(call trunk_input,final.def) $(call reset_input,final.def) scr
 	  --layers M1 M2 M3 M4 M5 M6 M7 | tee $(TRUNK_CHECKS_DIR)/wires.txt
 	@grep -q "^ECO WIRES PASS" $(TRUNK_CHECKS_DIR)/wires.txt
 
-# against release 1.6's top: M2 to M7 with their vias may differ; M8, M9 and every cell layer not
-TRUNK_XOR_ALLOWED := $(RESET_XOR_ALLOWED)
+# against release 1.6's top: M2 to M7 with their vias and the threshold-voltage implants of the
+# swapped cells may differ; M8, M9 and every other cell layer not
+TRUNK_XOR_ALLOWED := $(RESET_XOR_ALLOWED) $(LEAK_XOR_ALLOWED)
 trunk-eco-xor: $(call trunk_input,final.gds) $(call reset_input,final.gds) scripts/gds_xor.py
 	@mkdir -p $(TRUNK_CHECKS_DIR)
 	klayout -zz -r scripts/gds_xor.py -rd a=$(RESET_TOP)/final.gds -rd b=$(TRUNK_TOP)/final.gds -rd top=sardana_duc \
@@ -136,7 +142,7 @@ trunk-eco-handoff: trunk-eco-views-sardana_duc reset-eco-views-sardana_duc scrip
 # the west feed
 $(TRUNK_TOP)/routed.png: $(call trunk_input,final.gds) $(call trunk_input,final.odb) flow/eco_picture.py
 	klayout -zz -rd gds=$(TRUNK_TOP)/final.gds -rd marks=$(TRUNK_TOP)/eco_marks.txt -rd image=$@ \
-	  -rd detail=$(TRUNK_TOP)/routed_trunk.png -rd area="100 -4 230 34" -r flow/eco_picture.py > $(TRUNK_TOP)/picture.log 2>&1 \
+	  -rd detail=$(TRUNK_TOP)/routed_trunk.png -rd area="100 -14 230 51" -r flow/eco_picture.py > $(TRUNK_TOP)/picture.log 2>&1 \
 	  || (tail -20 $(TRUNK_TOP)/picture.log; exit 1)
 trunk-eco-picture: $(TRUNK_TOP)/routed.png
 .PHONY: trunk-eco-picture

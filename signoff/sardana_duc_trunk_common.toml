@@ -9,9 +9,9 @@ gds = "build/trunk_eco/sardana_duc/final.gds"
 
 [frozen]
 start = "build/reset_eco/sardana_duc/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.7 lays the west core_clk feed again as one M6 run and one M7 run on the tracks of its pin stubs and routes the 12 nets in its way on M2 to M7, while cells, fill, decap, the clock tree's cells and sinks, straps and pins stay as release 1.6 left them"
+reason = "release 1.7 lays the west core_clk feed again as one M6 run and one M7 run on the tracks of its pin stubs, routes the 12 nets in its way on M2 to M7 and swaps three cells to a faster flavour in place, while every cell's place, fill, decap, the clock tree's cells and sinks, straps and pins stay as release 1.6 left them"
 
 [[goal]]
 figure = "cells_added"
@@ -24,6 +24,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# three flavour swaps on the paths that the rerouted nets slowed
+[[goal]]
+figure = "cells_resized"
+max = 3
 
 # the west core_clk feed and the nets that had wires on its new tracks or beside them
 [[goal]]
