@@ -883,6 +883,16 @@ Every region must hold pins in every mode, except the top's ``ing_clk``.
 The top's shift constraints hold the link clocks low, so that region is empty
 in shift and left out.
 
+The wires are those of the level's final layout as the open extractor gives
+them with the platform's via resistances (``flow/extract.tcl``), read from a
+SPEF. That extraction gave sign-off's delays at every endpoint that ``make
+extraction-correlation`` compares, and on release 1.6's top it gives sign-off's
+62.02 ps at ``core_clk_west_buffer/A`` to the tenth of a picosecond. Each
+release's target names the SPEF of its top (the one its flat timing reads)
+and the open extraction of release 1.3's partition; ``make
+clock-slew-LEVEL`` on another folder extracts ``LEVEL/final.def`` into
+``LEVEL/open.spef`` beside it.
+
 The limit is read back from the timer once the constraints are read: the
 constraints are written out again and the ``set_max_transition -clock_path``
 line of each clock is read. A pin's limit is that of the tightest clock that
@@ -906,7 +916,7 @@ The run fails on a pin over its limit and on each of these: a clock of the
 mode without a ``set_max_transition -clock_path`` line, a limit line that
 can't be read, a region that must hold pins and holds none, a clock net that
 no clock port reaches, and a pin without a slew. A layout without routed
-wires, a time unit other than ps, a missing clock port or clock mux, and
+wires, a missing or empty SPEF, a time unit other than ps, a missing clock port or clock mux, and
 constraints that the timer can't read end the run with an error, and make
 fails. The target fails unless both reports of the level end with
 ``CLOCK SLEW PASS``, so a missing report fails it too.
@@ -1044,7 +1054,8 @@ corner and 4 at the fast one, all on the two trunks::
 Each trunk runs from its root buffer beside the port, at the centre of the
 south edge, to a branch buffer near a quarter and three quarters of the
 width, and from each branch buffer to a leg buffer under each partition pin.
-One BUFx12f drives each of these nets, on wires of double width and spacing:
+One BUFx12f drives each of these nets, on wires whose rule of double width and
+spacing the router tapers to the default width:
 248 um of routed wire from the ``core_clk`` root to both branch buffers, 254
 um from the ``cfg_clk`` root, and 125 to 145 um from each branch buffer to
 its two legs. At the slow corner the branch buffers see 84 to 111 ps and
@@ -1086,7 +1097,8 @@ Results on release 1.1
 
 Partition run I and top run W pass in both modes. The trees are built for
 the limit, and the top's trunk has a BUFx24 root buffer for each half
-(``runs/release_1_1.rst``).
+(``runs/release_1_1.rst``). These figures came from the flow's own
+extraction, which the check read until release 1.7 (below).
 
 .. list-table:: Worst slew at SS, both modes alike
    :header-rows: 1
@@ -1113,11 +1125,46 @@ the limit, and the top's trunk has a BUFx24 root buffer for each half
      - 53.2 ps
      - ``cfg_clk_u_part0_buffer/A``
 
+Results on the open extractor's parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the flow's extraction the check read 55.7 to 57.0 ps at the tops of
+releases 1.1 to 1.6, while sign-off, with the SDC's clock limit, found
+0.06202 ns at ``core_clk_west_buffer/A`` of release 1.6's top at SS. On the
+open extractor's parasitics (``runs/trunk_eco_1_7.rst``, runs C1 and C2):
+
+.. list-table:: Worst slew at SS, both modes alike, limit 60 ps
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - layout
+     - slew
+     - pin, verdict
+   * - release 1.3's partition
+     - 51.0 ps
+     - a product register of carrier 1's polyphase filter, PASS
+   * - tops of releases 1.2 to 1.6
+     - 62.0 ps
+     - ``core_clk_west_buffer/A``, the only pin over the limit, FAIL
+   * - release 1.7's top
+     - 58.8 ps
+     - ``core_clk_u_part0_buffer/A``; ``core_clk_west_buffer/A`` 58.4 ps, PASS
+
+The tops of releases 1.2 to 1.6 are the bad input on which the check is seen
+to fail. ``make eco-clock-slew-listed``, in CI, runs the check on release
+1.2's top and passes only when both modes fail with that pin as the only one
+over the limit, since CI can't build release 1.7. The check also failed as it
+must on release 1.7's top with the west feed's net taken out of the SPEF
+(``FAIL 1 clock nets without parasitics``) and with a SPEF that does not
+exist (an error, exit 1).
+
 What it does not cover
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The typical corner is not run. The slews come from the flow's extraction,
-not sign-off's, and without crosstalk. Each level is measured alone: the
+The typical corner is not run. The slews come from the open extractor's
+SPEF, without crosstalk. A clock net whose driver the SPEF does not annotate
+fails the run, but a SPEF of another layout with the same netlist is not
+detected. Each level is measured alone: the
 partition's clock ports are driven by the constraints' driving cell
 (BUFx4), where in the block the top's leg buffers (BUFx12f) drive them, and
 the top measures up to the partition's pins, loaded as the partition's views
@@ -1142,9 +1189,46 @@ with an error.
    * - ``CLOCK_SLEW_SDC_LEVEL_MODE``
      - the level's SDC of the mode
      - constraints of each level and mode
+   * - ``CLOCK_SLEW_SPEF_LEVEL``
+     - ``CLOCK_SLEW_FLOW/LEVEL/open.spef``
+     - parasitics of the level's final layout; the release targets name
+       their own
    * - ``CLOCK_SLEW_THREADS``
      - 4
      - threads of each run
+
+Checks of the release 1.7 top
+-----------------------------
+
+Release 1.7's top is release 1.6's routed top with the west ``core_clk`` feed laid again and three
+flavour swaps (``runs/trunk_eco_1_7.rst``); ``mk/trunk_eco.mk`` holds the targets, and ``make
+signoff`` runs them on what ships.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - runs
+   * - ``make trunk-eco-clock-report``, ``trunk-eco-clock-slew``, ``trunk-eco-slvt-share``
+     - the clock report, the clock slew (both levels, open extractor) and the SLVT share
+   * - ``make trunk-eco-flat-timing``, ``trunk-eco-check-floorplan``
+     - flat timing with release 1.3's partition, and the floorplan and chain check
+   * - ``make trunk-eco-netlist``
+     - ``scripts/netlist_swaps.py``: the final netlist against release 1.6's with the listed swaps
+       applied; each swap must name another flavour of the same cell, and any other difference
+       fails
+   * - ``make trunk-eco-wires``, ``trunk-eco-xor``
+     - every net off the list keeps its wires; the GDS against release 1.6's with M2 to M7, their
+       vias and the implant layers allowed to differ
+   * - ``make trunk-eco-handoff``
+     - the views, with the LEF compared with release 1.6's
+
+``scripts/netlist_swaps.py`` was seen to fail on release 1.7's netlist before its swaps, given
+two swaps (``NETLIST SWAPS FAIL: 2 lines differ beyond the 2 swaps``). The equivalence, scan
+shift and four-state reset checks are not rerun on release 1.7: its netlist differs from release
+1.6's in three cells' flavour only, which the netlist check confirms, and sign-off's equiv and rtl
+checks pass on it.
 
 Checks of the release 1.2 top
 -----------------------------

@@ -515,6 +515,40 @@ the SDCs derate by 10% each way. All figures of the top that time a path through
 therefore estimates, at each corner and in the top's Liberty views too. The partition holds no
 SRAM.
 
+Changes from release 1.6
+------------------------
+
+Release 1.7 lays the west ``core_clk`` feed of the top's trunk (``core_clk_west_trunk``, from the
+west root buffer beside the port to the west branch buffer) again as one M6 run and one M7 run,
+routes the 12 nets that had metal on its new tracks or beside them again on M2 to M7, and swaps
+three cells on the paths that this slowed to their SLVT flavour in place
+(``runs/trunk_eco_1_7.rst``). The RTL and the partition are release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.6
+     - release 1.7
+   * - slew at ``core_clk_west_buffer/A``, SS / FF (open extractor, as sign-off)
+     - 62.0 / 58.4 ps, over the 60 ps clock limit at SS
+     - 58.4 / 55.1 ps
+   * - the west feed
+     - 131.7 um in eight M6 and M7 pieces, 12 vias, 20.1 fF, 1,850 ohm
+     - 128.5 um in one M6 and one M7 run, 2 vias, 17.2 fF, 1,729 ohm
+   * - ``core_clk`` at the west partitions' pins (clock report, SS, nominal mean)
+     - 148.1 and 147.4 ps, 11.4 ps of spread over the four pins
+     - 144.0 and 143.3 ps, 7.2 ps of spread
+   * - top setup and hold (sign-off)
+     - +7.807 ps, +12.748 ps
+     - +7.546 ps, +12.748 ps
+   * - netlists, partition views, top LEF and GDS
+     - as release 1.6
+     - the netlist is release 1.6's with three cells in a faster flavour
+       (``u_overrange._3233_``, ``u_overrange._4214_``, ``rebuffer5741``); the top's GDS differs
+       on M2 to M7, their vias and two implant layers; its LEF equals release 1.6's
+
 Changes from release 1.5
 ------------------------
 

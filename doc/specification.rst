@@ -546,7 +546,11 @@ to the partitions' ``cfg_clk`` pins. Its legs are longer, and its branch
 points stand 60% of the way up, behind a repeater on each feed. Trunk buffers
 are placed by script, and the trunk is routed on M6 and M7. The trunk nets
 carry a rule of double width and spacing, but the router tapers them to the
-default width over their whole length (DEFs of releases 1.0 and 1.1).
+default width over their whole length (DEFs of releases 1.0 and 1.1): the
+width tables of M6 and M7 allow 0.032 um and then 0.160 um and up, not
+0.064 um. Release 1.7 lays the west ``core_clk`` feed again as one M6 run and
+one M7 run, as the east feed runs, which brings its branch buffer's input from
+62.0 to 58.4 ps at SS (``runs/trunk_eco_1_7.rst``).
 Configuration values are registered in the ``core_clk`` domain before use.
 
 Insertion is the late arrival from the ``core_clk`` port with the 5% OCV

@@ -390,6 +390,26 @@ because the SRAM models have a typical view only.
      - 0
      - 11,181
      - ``reset_eco_1_6.rst``, release 1.6; SIGNOFF PASS, 30 checks each; drop 1.562% / 1.610% at TT and 1.635% / 1.643% at SS
+   * - top
+     - C1, C2, W1 to W6, T1, release 1.7's trunk ECO on release 1.6's top: the west ``core_clk`` feed laid again, three flavour swaps
+     - GDS, sign-off slack, electrical and clocks
+     - +6.332 (T1) to +7.546 (W5, sign-off)
+     - 0
+     - +12.748 (sign-off)
+     - 0
+     - 0
+     - 11,181
+     - ``trunk_eco_1_7.rst``, 13 nets rerouted, 3 cells resized, no cell added or moved; clock slew 62.0 to 58.4 ps at ``core_clk_west_buffer/A``
+   * - top
+     - S3 and S4, release 1.7's top at full load at TT and SS
+     - sign-off
+     - +7.546 (sign-off)
+     - 0
+     - +12.748 (sign-off)
+     - 0
+     - 0
+     - 11,181
+     - ``trunk_eco_1_7.rst``, release 1.7; SIGNOFF PASS, 30 checks each; drop 1.562% / 1.610% at TT and 1.635% / 1.643% at SS
 
 Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutant runs in
 ``mutants.rst``, the rebuild from a clean checkout with its record and release runs in
@@ -397,5 +417,8 @@ Gate-level and RTL simulation checks are in ``simulation_checks.rst``, the mutan
 release 1.2's ECO with its release run in ``eco_1_2.rst``, release 1.3's leakage recovery with
 the power of each operating mode in ``power_1_3.rst``, and release 1.4's full load, grid stage and
 extraction correlation in ``full_load_1_4.rst``, and release 1.5's drop at SS, strip stage, scan
-shift and context timing in ``ir_ss_1_5.rst``, and release 1.6's core reset fixes in
-``reset_eco_1_6.rst``.
+shift and context timing in ``ir_ss_1_5.rst``, release 1.6's core reset fixes in
+``reset_eco_1_6.rst``, and release 1.7's trunk ECO in ``trunk_eco_1_7.rst``. The clock slew
+figures of the records before release 1.7 come from the flow's own extraction; on the open
+extractor's parasitics, which give sign-off's, the tops of releases 1.2 to 1.6 miss the 60 ps
+limit at ``core_clk_west_buffer/A`` with 62.0 ps at SS (``trunk_eco_1_7.rst``, C1 and C2).

@@ -171,7 +171,10 @@ On M4's layout (``make reset-eco-checks``, ``reset-eco-handoff``, ``check-reset-
        and 519.4 ps in a partition). M3's layout had put the whole ``cfg_clk`` tree 1.0 to 1.1 ps
        later; the cause was not traced
    * - ``make reset-eco-clock-slew``
-     - CLOCK SLEW PASS, worst 57.0 ps at the top and 52.5 ps in the partition, both modes
+     - CLOCK SLEW PASS, worst 57.0 ps at the top and 52.5 ps in the partition, both modes, on the
+       flow's own extraction, which the check read then. On the open extractor's parasitics, which
+       give sign-off's figures, the same layout fails: ``core_clk_west_buffer/A`` 62.0 ps at SS
+       against 60 ps (``runs/trunk_eco_1_7.rst``, run C1; release 1.7 mends it)
    * - ``make reset-eco-slvt-share``
      - SLVT SHARE PASS, 6,010 of 81,001 cells, 7.4%
    * - ``make reset-eco-check-floorplan``

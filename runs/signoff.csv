@@ -167,3 +167,31 @@ sardana_duc_strip_ss,setup_slack_ns,0.007752
 sardana_duc_strip_ss,synth_cells,60597
 sardana_duc_strip_ss,timed_endpoints,43144
 sardana_duc_strip_ss,wire_length_um,583089
+sardana_duc_trunk,bench_dac_samples_per_cycle,1
+sardana_duc_trunk,cell_area_um2,11180.8
+sardana_duc_trunk,core_area_um2,23764.5
+sardana_duc_trunk,die_area_um2,101886
+sardana_duc_trunk,excepted_endpoints,32
+sardana_duc_trunk,exceptions,10
+sardana_duc_trunk,hold_slack_ns,0.012748
+sardana_duc_trunk,max_delays_ns,0.678168
+sardana_duc_trunk,period_ns,0.678168
+sardana_duc_trunk,power_mw,394.623
+sardana_duc_trunk,setup_slack_ns,0.007546
+sardana_duc_trunk,synth_cells,60454
+sardana_duc_trunk,timed_endpoints,43148
+sardana_duc_trunk,wire_length_um,584455
+sardana_duc_trunk_ss,bench_dac_samples_per_cycle,1
+sardana_duc_trunk_ss,cell_area_um2,11180.8
+sardana_duc_trunk_ss,core_area_um2,23764.5
+sardana_duc_trunk_ss,die_area_um2,101886
+sardana_duc_trunk_ss,excepted_endpoints,32
+sardana_duc_trunk_ss,exceptions,10
+sardana_duc_trunk_ss,hold_slack_ns,0.012748
+sardana_duc_trunk_ss,max_delays_ns,0.678168
+sardana_duc_trunk_ss,period_ns,0.678168
+sardana_duc_trunk_ss,power_mw,335.64
+sardana_duc_trunk_ss,setup_slack_ns,0.007546
+sardana_duc_trunk_ss,synth_cells,60454
+sardana_duc_trunk_ss,timed_endpoints,43148
+sardana_duc_trunk_ss,wire_length_um,584455

@@ -18,8 +18,9 @@ two partition pins of each half, near a quarter and three quarters of the width,
 ahead of the top's tree, which the tree builder then builds below it alone. The ``cfg_clk``
 divider register and the test-mode mux's ``core_clk`` input stay on the port's net. ``cfg_clk``
 has a trunk of the same shape from the mux output to the partitions' ``cfg_clk`` pins, and a common
-delay ahead of its tree. The trunk nets from the root to the legs have double width and spacing
-on M4 to M7. The legs end on the partitions' 24 nm pins and keep the default rule.
+delay ahead of its tree. The trunk nets from the root to the legs carry a rule of double width and
+spacing on M4 to M7, which the router tapers to the default width, since the width tables of M6
+and M7 have no 0.064 um step. The legs end on the partitions' 24 nm pins and keep the default rule.
 
 Each SRAM clock pin is taken off before the tree is built and then driven by a dedicated buffer,
 beside the leaf buffer of the nearest register of its clock. ``cfg_clk_out`` leaves through a
@@ -94,7 +95,8 @@ Runs
      - setup/func/SS -68.0 ps on 709 ends, ``scan_out[14]`` -21.9 ps, 7 output ports without a
        buffer
    * - B
-     - trunk nets at double width and spacing, branch points midway between the pins
+     - trunk nets with a rule of double width and spacing (tapered), branch points midway between
+       the pins
      - -80.8 / -8,704 / +12.5
      - not run
    * - C
