@@ -117,7 +117,8 @@ Runs
        the 0.032 um spacing
    * - S1, S2
      - sign-off of release 1.3's partition at full load, TT and SS
-     - SIGNOFF PASS, 28 checks each
+     - SIGNOFF PASS, 28 checks each; run again with ``--record`` before S3 and S4, 27 checks each
+       and record not applicable, figures unchanged in ``runs/signoff.csv``
    * - S3
      - sign-off of release 1.7's top at full load at TT (``--record``)
      - SIGNOFF PASS, 30 checks (antenna, rebuilt, faults and record not applicable): setup
