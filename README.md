@@ -43,8 +43,9 @@ runs in a build folder rebuilt from empty, the top's on the layout of commit 189
 full load at TT and SS (S1, S2), and **SIGNOFF PASS** (30 checks) for release 1.6's top at full
 load at TT (S3): setup +7.807 ps and hold +12.748 ps (release 1.5: +7.752, +12.748), 394.62 mW,
 static drop 1.562% / 1.610%, and at SS (S4), 30 checks, the same slack, 335.64 mW and drop 1.635% /
-1.643% (release 1.5: 1.64% / 1.64%). The project's checks of the top pass, the equivalence of
-its final netlist to the patched RTL among them. A release run from a fresh clone of commit
+1.643% (release 1.5: 1.64% / 1.64%). The project's checks of the top passed, the equivalence of
+its final netlist to the patched RTL among them, with the clock slew check then on the flow's own
+extraction. A release run from a fresh clone of commit
 65cc0a1 (`make signoff SIGNOFF_FLAGS=--release`, 2 h 34 min) rebuilt every release byte for byte and
 gave SIGNOFF PASS at both levels and corners with the same figures, but exited 2: the shift checks'
 power runs of release 1.5's top had lost their design file. With that mended (355f544) and the
